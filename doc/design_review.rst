@@ -1,0 +1,129 @@
+=============
+Design review
+=============
+
+The plan was broken against concrete cases before design work started, and again after the
+specification changed it. Each row gives the failing case, its severity, the fix in the
+design or the reason for none, and the bench run, assertion or flow run that covers it. The
+result column gives the outcome of that run and the commit it was taken at.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P0
+     - A single-port product buffer must take 256 writes and 256 reads in overlapping windows of every 512-cycle period. One port forces about 509 cycles of latency against 296.
+     - high
+     - Two-port ``u_product``, reused in place with the address order alternating by block parity.
+     - bench ``workload`` (LATENCY and BLOCK_CYCLES registers, results against the model)
+   * - R1
+     - Multiplying by the replica spectrum itself gives a convolution, so a block equal to the replica advanced by 40 samples shows no peak.
+     - high
+     - The replica spectrum is stored conjugated. The lag convention is ``L = (256 - k) mod 256``, valid for 0 to 128.
+     - bench ``replica_offsets`` (lags 0, 40, 128)
+   * - R2
+     - With consecutive blocks and one replica the code moves 128 lags per block, so a fixed lag holds the code in one block only.
+     - high
+     - Programmable block interval, carrier phase per block from the time tags, code drift into the lag and the Farrow start fraction.
+     - bench ``satellite`` (code phase and Doppler bin against the model)
+   * - R3
+     - One list serves the port and the next pass, so a pass that ends while candidates are still queued loses or mixes them.
+     - high
+     - Eight-entry candidate queue, loaded only when empty. The pass waits with ``STATUS.waiting``.
+     - bench ``queue``
+   * - R4
+     - A reset of one domain alone could start a pass or report one done, change configuration under a pass, or run a command written during the reset.
+     - high
+     - Configuration copied at accept, each domain sees the other's reset, commands refused while busy or in reset, minimum reset length 160 ns.
+     - bench ``reset_core``, ``reset_apb``, ``reset_both``
+   * - R5
+     - Six macros stacked in one column leave about 20 um of rows in each channel.
+     - high
+     - Two macro groups per column, 150 um channels, 10 um halos on pin edges.
+     - floorplan script's channel report, first placement
+   * - R6
+     - Registers placed by function leave a 2.9 ns spread of stage slacks against 1.3 ns.
+     - high
+     - One logic-depth target per stage, rescales folded into the stage before.
+     - stage slack spread script after synthesis, placement and routing
+   * - R7
+     - Raising ``bist_en`` during a pass breaks the idle cycles around the BIST enable and corrupts the delay line.
+     - medium
+     - ``bist_mux`` holds every enable low around each change. ``bist_en`` aborts the command.
+     - bench ``bist``
+   * - R8
+     - Two candidates with the same lag need two writes to a single-port bank in one cycle.
+     - medium
+     - One holding register per candidate, written in idle cycles.
+     - bench ``equal_lags``
+   * - R9
+     - The cubic interpolator needs taps outside the block, and a wrapped word address would read the start of the record.
+     - medium
+     - Taps outside samples 0 to 127 are zero, and only the block's own 16 words are read. ``CODE_RATE`` is bounded to 10 bits.
+     - bench ``code_doppler``
+   * - R10
+     - SRAM input hold at the slow corner is about 1 ns, so every macro input launched from a flop misses hold.
+     - medium
+     - Macro clock pins tapped early from the tree, hold repaired with both corners loaded.
+     - hold at both corners after the clock tree
+   * - R11
+     - About 5,200 scan flops leave too little area for the other cells in a core sized before synthesis.
+     - medium
+     - Outline sized from the first full synthesis after scan insertion.
+     - floorplan derivation, placed utilization check
+   * - R12
+     - A uniform Metal5 strap pitch can miss the 19 um ``VDDARRAY!`` band of the 64x64 macros.
+     - medium
+     - A macro grid per SRAM instance with a strap on each supply band.
+     - check_power_grid after the grid step
+   * - R13
+     - Zoom transforms entering stage 3 while the last inverse occupies it, or reading block 63 before it is written.
+     - medium
+     - Zoom frames enter at ``P65 + 320``, after the last inverse output and the bank swap.
+     - bench ``satellite``, ``workload`` (zoom words against the model)
+   * - R14
+     - Block 0 reads ``u_replica`` while the replica transform still writes it.
+     - medium
+     - A pass is accepted only after the replica load has completed its last write.
+     - bench ``workload``
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Every E5 component carries a secondary code with one chip per primary period. With blocks one period apart, E5b-I's 1110 gives four equal Doppler peaks 16 bins apart.
+     - high
+     - A 64-bit sign word per pass (``SIGN_LO``, ``SIGN_HI``) negates each block's zoom value before the dechirp.
+     - bench ``satellite`` (one peak at the expected bin)
+   * - S2
+     - The command toggle and the reset state cross in separate synchronizers, so a reset of one domain alone can be seen as a toggle edge one cycle before the reset.
+     - high
+     - Each synchronized toggle is delayed two cycles more than the reset state, and the edge detector follows the toggle while the other side is in reset and until its own synchronizers have filled.
+     - bench ``reset_core``, ``reset_apb`` (each cycle of a toggle crossing)
+   * - S3
+     - One code phase repeated in every block fills all eight places of the search list, hiding a weaker phase.
+     - high
+     - One list entry per code phase (lag corrected for block start and drift). A later value for a listed phase only replaces its entry, and only if larger.
+     - bench ``two_phases``
+   * - S4
+     - A memory test during a capture, or between a capture and a pass, leaves test patterns in the record, and the next pass sends candidates without an error.
+     - high
+     - Record-valid and replica-valid flags, set when a load completes and cleared by ``bist_en`` or a core reset. Loads abort on ``bist_en``, and passes lacking either flag are refused.
+     - bench ``bist``

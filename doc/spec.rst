@@ -1,0 +1,448 @@
+=====================================
+e5_acq acquisition engine
+=====================================
+
+``e5_acq`` searches a captured Galileo E5 baseband record for the AltBOC code of one
+satellite. The record holds 64 blocks of 128 samples. Each block is resampled for carrier
+and code Doppler, transformed by a 256-point FFT, multiplied by the stored conjugate
+spectrum of a 256-sample replica, and transformed back, which gives the correlation of
+the block against the replica at 129 lags. A search pass reports the eight strongest code
+phases over all blocks. A zoom pass keeps the value of eight chosen code phases in every
+block, removes the secondary-code signs and the Doppler-rate chirp, and resolves fine
+Doppler with a 64-point FFT across the blocks. The best eight results leave on the
+candidate port for the tracking channels.
+
+The block is one flat hard macro in IHP SG13G2 with eight SRAM macros. The core runs at
+115 MHz, the APB slave at 50 MHz. Ports, registers and every ordering rule that a user or a
+testbench can observe are in ``interface.rst``. This document gives the operation, the
+arithmetic that the reference model (``model/``) implements bit for bit, the schedules, and
+the internal unit boundaries.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 8.696 ns (115 MHz), 40 ns in scan shift
+     - everything but the APB slave
+   * - ``pclk``
+     - 20 ns (50 MHz), 40 ns in scan shift
+     - ``acq_regs`` and the APB side of ``acq_cdc``
+
+The two clocks are asynchronous. ``rst_n`` resets the ``clk`` domain and ``presetn`` the
+``pclk`` domain. Both are asserted asynchronously and released through a ``reset_sync`` of
+two flip-flops in their own domain. ``test_mode`` bypasses the reset synchronizers so that
+scan controls every reset.
+
+Each domain sees the other's reset state through a ``sync_2ff`` and never takes a command
+or a completion across while the other side is in reset, or until its own synchronizers have
+filled after its own reset. The effect of each reset alone is given in ``interface.rst``.
+Each reset must be held low for at least 160 ns (8 ``pclk`` cycles, 19 ``clk`` cycles), which
+covers the two-stage synchronizers and edge detectors of both directions.
+
+Sample format and rounding
+==========================
+
+Samples on the sample and replica ports are 4-bit two's complement I and Q values. All
+arithmetic is two's complement. Two operators are used for every rescale:
+
+``rne(x, s)``
+   ``x / 2**s`` rounded to the nearest integer, ties to the even integer. ``rne(x, 0) = x``.
+``sat(x, w)``
+   ``x`` clipped to ``[-2**(w-1), 2**(w-1) - 1]``.
+
+``rs(x, s, w) = sat(rne(x, s), w)`` is a rescale to ``w`` bits. Negation and conjugation of
+a 12-bit value saturate (``-(-2048) = 2047``).
+
+The sine and cosine table has 1024 points per turn. For a 32-bit phase ``phi``, the index is
+``t = phi[31:22]`` and::
+
+   cos_q(t) = round_half_even(511 * cos(2*pi*t/1024))
+   sin_q(t) = round_half_even(511 * sin(2*pi*t/1024))
+
+both 10-bit signed. The resampler and the zoom reader use copies of the same table.
+
+The transform twiddle table holds ``W(m) = exp(-2j*pi*m/256)`` for ``m = 0..255``::
+
+   wr(m) = round_half_even(511 * cos(2*pi*m/256))
+   wi(m) = round_half_even(-511 * sin(2*pi*m/256))
+
+Ties in both tables are resolved by exact rational arithmetic in the model. The model
+generates both tables and ``rtl/`` holds them as generated files.
+
+Capture
+=======
+
+A capture command clears the record-valid flag and takes 64 blocks of 128 samples. Strobes
+(``sample_valid`` high) are counted from the first strobe after the command is accepted,
+starting at 0. Block ``b`` takes the 128 strobes numbered ``b*I`` to ``b*I + 127``, where ``I`` is
+``BLOCK_INTERVAL`` (128 to 131,071). ``I = 128`` gives a contiguous record. ``I = 61,380``
+(one primary code period) puts the code at the same phase in every block.
+
+Eight samples form one 64-bit record word. Sample ``j`` of a word (``j = 0..7``) sits in bits
+``[8j+3:8j]`` (I) and ``[8j+7:8j+4]`` (Q). Word ``w`` of block ``b`` (``w = 0..15``) holds samples
+``8w`` to ``8w+7`` and has the record index ``g = 16b + w``. Words 0 to 511 are in ``u_rec0`` at
+address ``g``, words 512 to 1023 in ``u_rec1`` at address ``g - 512``. When the last word is
+written the record-valid flag is set and the command completes.
+
+The time tag of block ``b`` is its first strobe number ``b*I``. The engine uses it modulo the
+code period ``P`` (``CODE_PERIOD``)::
+
+   tagmod(0) = 0
+   tagmod(b+1) = tagmod(b) + I, minus P if the sum is P or more
+
+Software keeps ``I <= P``.
+
+Replica load
+============
+
+A replica command clears the replica-valid flag and takes exactly 256 samples over the
+valid/ready replica port. They are staged in ``u_product`` (sample ``j`` at address ``j``,
+I in bits ``[3:0]``, Q in ``[7:4]``, other bits zero). The staged samples then pass once
+through the transform as a forward frame with the input ``x(j) = 128 * s(j)`` (I and Q alike,
+12-bit). Output position ``p`` of that frame (bin ``bitrev8(p)``) is conjugated and written to
+``u_replica`` at address ``p``, each 12-bit part sign-extended into a 16-bit field (I in
+``[15:0]``, Q in ``[31:16]``). The replica-valid flag is then set and the command completes.
+The replica frame starts on a 512-cycle boundary of its own, so its last write precedes
+the first read of any later pass.
+
+Passes
+======
+
+A pass (search or zoom) runs the 64 blocks through the same chain with the configuration
+copied when the command was accepted. It is refused unless both the record-valid and the
+replica-valid flags are set.
+
+Per-block parameters
+--------------------
+
+The sequencer forms each block's parameters by accumulation, all modulo ``2**32`` unless
+stated::
+
+   phase(0) = CARRIER_PHASE     phase(b+1) = phase(b) + bstep(b)
+   bstep(0) = CARRIER_BSTEP     bstep(b+1) = bstep(b) + CARRIER_BACCEL
+   freq(0)  = CARRIER_FREQ      freq(b+1)  = freq(b) + CARRIER_FSTEP
+   drift(0) = CODE_START        drift(b+1) = drift(b) + CODE_STEP        (signed Q16.16)
+   chirp(0) = 0                 chirp(b+1) = chirp(b) + cstep(b)
+   cstep(0) = DECHIRP_STEP      cstep(b+1) = cstep(b) + DECHIRP_ACCEL
+
+Software derives these words from the carrier frequency, Doppler rate and block interval,
+so that ``phase(b)`` is the carrier phase at the block's time tag. The integer part
+``d(b) = drift(b) >> 16`` (arithmetic) is the code drift in whole samples, and
+``mu0(b) = drift(b) & 0xFFFF`` the Farrow start fraction.
+
+The code-phase base of block ``b`` is computed in this order from ``x = d(b) - tagmod(b)``::
+
+   if x < 0:  x = x + P
+   if x < 0:  x = x + P
+   if x >= P: x = x - P
+   base(b) = x
+
+The code phase of lag ``L`` in block ``b`` is ``K = L + base(b)``, minus ``P`` if that is ``P``
+or more.
+
+Resampler
+---------
+
+Output sample ``n = 0..127`` of block ``b`` is taken at the block-local position (unsigned,
+16 fraction bits)::
+
+   pos(n) = mu0(b) + n * (65536 + CODE_RATE)
+
+``CODE_RATE`` is a 10-bit signed code Doppler in units of ``2**-16`` (at most 0.78%). With
+``k = pos >> 16`` and ``mu = pos[15:6]`` (10 bits, truncated), the cubic Lagrange
+interpolator uses the taps ``t(-1..2) = s(k-1), s(k), s(k+1), s(k+2)`` of the block's own
+samples, where a tap outside samples 0 to 127 is zero. It runs separately on I and Q::
+
+   c3 = (t2 - tm1) + 3*(t0 - t1)
+   c2 = 3*(t1 + tm1) - 6*t0
+   c1 = 6*t1 - t2 - 3*t0 - 2*tm1
+   v3 = 64*c3
+   v2 = 64*c2 + rne(mu*v3, 10)
+   v1 = 64*c1 + rne(mu*v2, 10)
+   y  = sat(384*t0 + rne(mu*v1, 10), 14)
+
+``y`` is six times the interpolated sample with six fraction bits. The carrier is removed
+with the phase ``phi(n) = phase(b) + n * freq(b)``::
+
+   zr = yr*cos_q(t) + yi*sin_q(t)
+   zi = yi*cos_q(t) - yr*sin_q(t)
+   x(n) = rs(zr, 10, 12) + j*rs(zi, 10, 12)
+
+Samples 128 to 255 of the forward frame are zero.
+
+Transform
+---------
+
+``fft_pipe`` is a radix-2^2 single-path delay-feedback pipeline of eight butterfly stages with
+feedback delays of 128, 64, 32, 16, 8, 4, 2 and 1 samples and three twiddle multipliers, one
+after each stage pair except the last. Data are 12-bit I and Q. A 256-point frame enters
+stage 1. A 64-point frame enters stage 3 and uses stages 3 to 8.
+
+The pipeline computes exactly the following in-place procedure on an array ``x`` of
+``N = 256`` or ``64`` values. Output position ``p`` holds bin ``bitrev(p)``, with
+``log2(N)`` bits::
+
+   for M in N, N/4, ..., 4:                       # one stage pair per block size
+       for base in 0, M, 2M, ... < N:
+           h = M/2 ; q = M/4
+           for n in 0 .. h-1:                     # first stage of the pair
+               a, b = x[base+n], x[base+n+h]
+               x[base+n]   = sat(a + b, 12)
+               x[base+n+h] = sat(a - b, 12)
+           for n in 3q .. M-1:                    # trivial twiddle -j
+               x[base+n] = (x[base+n].im) + j*sat(-x[base+n].re, 12)
+           for n in (0 .. q-1) and (h .. h+q-1):  # second stage, scaled by 1/2
+               a, b = x[base+n], x[base+n+q]
+               x[base+n]   = rs(a + b, 1, 12)
+               x[base+n+q] = rs(a - b, 1, 12)
+           if M > 4:                              # twiddle multiplier
+               for r in 0 .. M-1:
+                   k1 = (r // q) >> 1 ; k2 = (r // q) & 1 ; n3 = r % q
+                   m = (n3 * (k1 + 2*k2)) * (256 // M)
+                   if m != 0:
+                       x[base+r] = rs(x.re*wr(m) - x.im*wi(m), 9, 12)
+                                 + j*rs(x.re*wi(m) + x.im*wr(m), 9, 12)
+
+The second stage of each pair halves, so a 256-point frame is scaled by 1/16 and a 64-point
+frame by 1/8. A twiddle of index 0 is passed unchanged.
+
+An inverse frame is computed as ``conj(T(conj(x)))``, where ``T`` is the procedure above and
+both conjugations saturate. It is the inverse DFT times ``N``, scaled as above.
+
+Code multiply
+-------------
+
+Forward output position ``p`` of block ``b`` (value ``X``) is multiplied by the stored conjugate
+replica ``R = u_replica[p]``::
+
+   prod = rs(X.re*R.re - X.im*R.im, 11, 12) + j*rs(X.re*R.im + X.im*R.re, 11, 12)
+
+Each product is written to ``u_product`` in the same field layout as the replica. Block ``b``
+of a pass is even or odd by ``b mod 2``. An even block writes position ``p`` at address
+``bitrev8(p)`` and its inverse frame reads address ``n`` as input ``n``. An odd block writes
+position ``p`` at address ``p`` and its inverse frame reads address ``bitrev8(n)`` as input
+``n``. Either way input ``n`` of the inverse frame is bin ``n`` of the product. The order
+alternates so that block ``b+1`` writes its ``t``-th product to the address that block ``b``
+read ``t``-th, about 25 cycles after that read.
+
+Correlation and lags
+--------------------
+
+Inverse output position ``p`` of block ``b`` is the circular correlation at index
+``k = bitrev8(p)``. Its lag is ``L = (256 - k) mod 256``, and the value equals
+``sum(x(m) * conj(r(m + L)))`` over the block's 128 samples (scaled), where ``r`` is the
+replica. Lags 0 to 128 are valid, since the 128-sample block then lies inside the 256-sample
+replica. A block equal to the replica advanced by 40 samples (``x(m) = r(m + 40)``) peaks
+at ``L = 40``.
+
+Search pass
+-----------
+
+Every valid lag of every block is offered to the peak sort with the power
+``pw = re**2 + im**2`` (23 bits), the key ``K`` (its code phase), the lag ``L`` and the block
+``b``.
+
+Zoom pass
+---------
+
+The registers ``ZOOM_PHASE0..7`` give eight code phases ``Kc``. In block ``b`` the lag of
+candidate ``c`` is ``Lc = Kc - base(b)``, plus ``P`` if that is negative. If ``Lc <= 128`` the
+inverse output at that lag is stored, otherwise zero is stored. Each value goes to the
+active zoom bank at address ``{c, b}`` (``c`` in bits [8:6]), 12-bit parts sign-extended into
+16-bit fields. Equal lags of several candidates each get their own copy. After the last
+block the banks swap, and the eight 64-point zoom transforms read the written bank in the
+order ``c = 0..7``, ``b = 0..63``. Each value ``v`` becomes::
+
+   u = -v if SIGN bit b is 1, else v              (secondary-code sign, saturating)
+   t = chirp(b)[31:22]
+   zr = u.re*cos_q(t) + u.im*sin_q(t)
+   zi = u.im*cos_q(t) - u.re*sin_q(t)
+   input b = rs(zr, 9, 12) + j*rs(zi, 9, 12)
+
+and the 64 inputs of candidate ``c`` form one forward 64-point frame. Output position ``p``
+is Doppler bin ``bitrev6(p)`` and is offered to the peak sort with its power, the key ``c``,
+the bin and the candidate.
+
+Peak sort
+---------
+
+The list holds at most eight entries, sorted by power, strongest first. It is emptied when
+a pass starts. Each offered value is handled in output order:
+
+1. A power below ``THRESHOLD`` is ignored.
+2. If an entry has the same key, a larger power removes that entry and the value is
+   inserted in order. A power that is not larger is ignored.
+3. Otherwise, with fewer than eight entries, the value is inserted in order.
+4. Otherwise, if the power exceeds the last entry's, the last entry is dropped and the value
+   inserted in order.
+
+Inserted in order means after every entry of equal or larger power. So one code phase (in
+a search) or one candidate (in a zoom) holds at most one place, and a strong phase that
+repeats in every block cannot crowd out the others.
+
+At the end of a pass the list is copied into the eight-entry candidate queue if the queue is
+empty. Otherwise the sequencer waits, shows it in ``STATUS.waiting``, and copies the list once
+the queue has drained. The pass completes when the list is copied. The word layout is in
+``interface.rst``.
+
+Schedules and latency
+=====================
+
+Pass schedule
+-------------
+
+A pass starts at cycle ``S``. Block period ``b`` begins at ``Pb = S + 512*b`` for ``b = 0..64``.
+Within it, the transform input (stage 1) carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - frame
+   * - ``Pb + 0 .. Pb + 255``
+     - forward frame of block ``b`` (``b <= 63``), inputs 128 to 255 zero
+   * - ``Pb + 256 .. Pb + 511``
+     - inverse frame of block ``b - 1`` (``b >= 1``), read from ``u_product``
+
+So the block interval in a pass is 512 cycles. Every frame carries a start marker through
+the pipeline and each stage's control counter restarts on it, so a frame may start in any
+cycle in which it does not overlap the previous one in any stage.
+
+.. list-table:: Fixed event times of block ``b``
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - record read of word 0 presented to ``u_rec0`` or ``u_rec1``
+     - ``Pb - 16``
+   * - sample 0 presented at the transform input
+     - ``Pb``
+   * - forward output position 0 leaves the transform
+     - ``Pb + 273``
+   * - product of position 0 presented to ``u_product`` port A
+     - ``Pb + 277``
+   * - inverse input ``n`` presented at the transform input
+     - ``Pb+1 + 256 + n``
+   * - inverse output position 0 leaves the transform
+     - ``Pb+2 + 17``
+
+The latency from the record read of a block's first word to the product-buffer write of its
+first product is therefore fixed at 293 cycles, within the limit of 296. It does not depend
+on the block, the code Doppler or the data. The sequencer measures it for every block from
+the two events themselves and reports the smallest and largest value of the last pass in
+``LATENCY``, and the largest interval between the first product writes of consecutive
+blocks in ``BLOCK_CYCLES``.
+
+.. list-table:: Register budget from record read to product write
+   :header-rows: 1
+
+   * - section
+     - cycles
+   * - record read, macro, read register, unpack
+     - 4
+   * - Farrow and rotator
+     - 12
+   * - transform feedback delays
+     - 255
+   * - transform registers (eight butterflies, three twiddle multipliers)
+     - 18
+   * - replica read, code multiply, rescale
+     - 4
+   * - total
+     - 293 of 296
+
+After the inverse output of block 63 (ending at ``P65 + 272``) the zoom bank swaps. The zoom
+frames enter stage 3 at ``Z + 64*c``, ``c = 0..7``, with ``Z = P65 + 320``.
+
+Peak sort and zoom-store timing
+-------------------------------
+
+The sequencer's ``inv_base`` output changes to ``base(b-1)`` at cycle ``Pb + 300`` and stays
+until ``Pb+1 + 300``, so it covers the inverse output of block ``b - 1``. The zoom store and
+the peak sort take the base and the block number of each inverse frame from there.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - ``u_rec0``, ``u_rec1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - record, written by capture, read 16 words per block in a pass
+   * - ``u_fftd128``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - stage 1 feedback delay, two 24-bit samples a word
+   * - ``u_fftd64``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - stage 2 feedback delay, 32 words used
+   * - ``u_replica``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - conjugate replica spectrum in output position order
+   * - ``u_product``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - products (port A writes, port B reads), and the staged replica samples
+   * - ``u_zoom0``, ``u_zoom1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - zoom banks, address ``{c, b}``
+
+Each macro sits in a wrapper that ties ``A_DLY`` (and ``B_DLY``) to 1, clocks the BIST clock
+pin from ``clk``, and registers read data at the macro's pin edge. A read presented in cycle
+``t`` gives its data at the wrapper output in cycle ``t + 2``.
+
+The delay macros are read and written alternately, one access per cycle, since each word
+carries two samples. The two-port product buffer is needed because writes of block ``b``
+and reads of block ``b - 1`` overlap for about 230 cycles of every period.
+
+Unit boundaries
+===============
+
+Every unit is in the ``clk`` domain except ``acq_regs``. Memory ports of the units are plain
+wrapper-style ports (``men``, ``wen``, ``ren``, ``addr``, ``din``, ``bm``, ``dout``) that the top
+connects through ``bist_mux``. ``bist_mux`` adds no register on a functional path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - takes
+     - gives
+   * - ``acq_seq``
+     - command and configuration from ``acq_cdc``, unit done strobes, latency events, ``bist_active``
+     - capture start, replica start, per-block parameters and start strobes, frame kinds at the transform input, ``inv_base``, zoom start, list copy, status
+   * - ``sample_capture``
+     - sample port, start, interval
+     - record writes, done
+   * - ``resampler``
+     - block start in cycle ``Pb - 17`` with the block's parameters
+     - record reads (word 0 in ``Pb - 16``), samples at the transform input in ``Pb .. Pb+127``
+   * - ``replica_in``
+     - replica port, start
+     - staging writes into ``u_product`` port A, done
+   * - ``fft_pipe``
+     - forward samples, inverse or replica samples, zoom samples at stage 3, frame kind and number
+     - output value with kind, frame number and position
+   * - ``code_mult``
+     - forward and replica outputs, inverse-frame read start
+     - ``u_replica`` reads and writes, ``u_product`` writes and reads, inverse and replica input samples
+   * - ``zoom_store``
+     - inverse outputs, ``inv_base``, ``ZOOM_PHASE``
+     - zoom bank writes
+   * - ``zoom_read``
+     - start, signs, ``chirp(b)`` by accumulation
+     - zoom bank reads, samples into stage 3
+   * - ``peak_sort``
+     - inverse and zoom outputs, ``inv_base``, threshold, list copy, ``cand_ready``
+     - candidate port
+   * - ``bist_mux``
+     - BIST port, functional memory ports
+     - wrapper ports, ``bist_active``, ``bist_rdata``
