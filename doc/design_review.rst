@@ -127,3 +127,45 @@ Second review of the plan
      - high
      - Record-valid and replica-valid flags, set when a load completes and cleared by ``bist_en`` or a core reset. Loads abort on ``bist_en``, and passes lacking either flag are refused.
      - bench ``bist``
+
+Review of the specification
+===========================
+
+The specification changed the plan (sign word, one list entry per code phase, valid flags,
+delayed toggles), so it was reviewed the same way, from the requirements and the changed
+plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The reset state crossed through a plain ``sync_2ff``. ``rst_n`` falling clears the done toggle and raises the reset state together, and with 0.5 ns of skew a ``pclk`` edge can take the toggle change first, so the APB side reports a completion and never gives result 6. ``presetn`` alone is the same in the other direction.
+     - high
+     - Each side's view of the other's reset is a ``reset_sync`` of its own clock fed by the other reset pin, asserted at once. Toggles pass two more stages than that view.
+     - bench ``reset_core``, ``reset_apb``
+   * - C2
+     - An abort by ``presetn`` or ``bist_en`` leaves frames in the transform. A replica load started 20 cycles later stages samples on ``u_product`` port A while aborted products still write it, and a new pass's list takes aborted inverse outputs.
+     - high
+     - After an abort the core accepts the next command only when the pipeline has drained (800 cycles).
+     - bench ``reset_apb``, ``bist`` (a load or pass right after the abort, results against the model)
+   * - C3
+     - For two ``pclk`` cycles after ``rst_n`` falls, a ``COMMAND`` write is still accepted. After ``presetn`` alone, the first access sees the reset values of the status synchronizers and a pass is refused although the record is valid.
+     - medium
+     - The core-reset view asserts at once. For four ``pclk`` cycles after ``presetn`` ends, ``STATUS`` shows ``core_reset`` and ``COMMAND`` is refused, as the interface states.
+     - bench ``reset_core``, ``reset_apb`` (an access in the first cycle after each reset)
+   * - C4
+     - ``rst_n`` falling in a BIST write clears the memory enable and the macro BIST enable in the same instant, breaking the datasheet's idle cycle around ``A_BIST_EN``. The BIST port's behaviour in reset was not specified.
+     - medium
+     - Enables clear at once, the macro BIST enables two cycles later. The interface gives the BIST port in and after a core reset.
+     - bench ``bist``
+   * - C5
+     - A zoom bin of -2048-2048j has a power of ``2**23``, which wraps to 0 in the 23-bit field.
+     - low
+     - Power saturates to ``2**23 - 1``.
+     - model self-check, bench ``satellite``

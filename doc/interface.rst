@@ -301,13 +301,17 @@ A write gets ``apb_pslverr`` and changes nothing when:
 * it writes ``COMMAND`` while ``busy`` or ``core_reset`` is set, or with an unknown opcode;
 * it writes ``COMMAND`` with a pass opcode while ``record_valid`` or ``replica_valid`` is clear;
 * it writes any configuration register while ``busy`` is set;
-* it writes ``BLOCK_INTERVAL`` below 128 or ``CODE_PERIOD`` below 256;
+* it writes ``BLOCK_INTERVAL`` with bits [16:0] below 128, or ``CODE_PERIOD`` with bits [16:0] below 256;
 * it writes a read-only or unmapped address.
 
 Commands
 ========
 
-A command written to ``COMMAND`` sets ``busy`` at once. The core copies every configuration
+A command written to ``COMMAND`` sets ``busy`` at once. An idle core accepts it within 10
+``clk`` cycles of the APB access phase. A capture counts strobes from the first one after
+that, so a source that must place sample 0 exactly holds ``sample_valid`` low for those
+cycles. After an aborted command the core accepts the next one only once the aborted frames
+have left the pipeline, up to 800 cycles later. The core copies every configuration
 register when it accepts the command, so registers written later apply to the next one.
 When the command completes, ``STATUS`` shows its result and ``busy`` clears. A command
 can still be refused by the core if a memory test started after the APB check (result 2
@@ -409,14 +413,23 @@ Both resets must be held low for at least 160 ns.
 ``presetn`` alone
    The registers return to their reset values, ``busy`` clears and the result reads 0. A
    running command is aborted, sends no candidate and reports no completion. The record and
-   replica stay valid. Words already in the queue still leave.
+   replica stay valid. Words already in the queue still leave. For the first four ``pclk``
+   cycles after the reset ends, while the APB side's synchronizers fill, ``STATUS`` reads
+   ``core_reset`` set and the other core flags clear, and a ``COMMAND`` write gets
+   ``apb_pslverr``.
 
 Both together
    Every register returns to its reset value.
 
 No port takes a transfer while the logic behind it is in reset: ``replica_ready`` and
-``cand_valid`` are low, ``apb_pslverr`` is set for a ``COMMAND`` write during a core reset,
-and strobes are ignored.
+``cand_valid`` are low, ``apb_pslverr`` is set for a ``COMMAND`` write from the moment
+``rst_n`` falls, strobes are ignored, and BIST requests are ignored.
+
+A core reset during a memory test clears every memory enable at once and drops the BIST
+enables of the macros two cycles later, so the datasheet's idle cycle around them holds.
+BIST reads in flight are lost and ``bist_rdata`` reads 0 during the reset. If ``bist_en`` is
+still high when the reset ends, the rising sequence runs again and requests may be
+presented from the eighth cycle after the reset ends.
 
 BIST
 ====
@@ -424,7 +437,8 @@ BIST
 While ``bist_en`` is high, the SRAMs belong to the memory test. When ``bist_en`` rises, every
 memory enable is held low for one cycle, then each macro's BIST enable is raised, and every
 enable is held low for one more cycle. The same happens in reverse when it falls. A BIST
-request may be presented from the fourth cycle after ``bist_en`` is seen high.
+request may be presented from the eighth cycle after the first cycle in which ``bist_en``
+is high, and the function resumes eight cycles after ``bist_en`` falls.
 
 ``bist_sel`` chooses the macro port: 0 ``u_rec0``, 1 ``u_rec1``, 2 ``u_fftd128``, 3 ``u_fftd64``,
 4 ``u_replica``, 5 ``u_product`` port A, 6 ``u_product`` port B, 7 ``u_zoom0``, 8 ``u_zoom1``. Other

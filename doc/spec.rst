@@ -39,9 +39,14 @@ The two clocks are asynchronous. ``rst_n`` resets the ``clk`` domain and ``prese
 two flip-flops in their own domain. ``test_mode`` bypasses the reset synchronizers so that
 scan controls every reset.
 
-Each domain sees the other's reset state through a ``sync_2ff`` and never takes a command
-or a completion across while the other side is in reset, or until its own synchronizers have
-filled after its own reset. The effect of each reset alone is given in ``interface.rst``.
+Each domain sees the other's reset through a ``reset_sync`` of its own clock, fed by the
+other side's reset pin. That view is asserted at once, in the same instant as the other
+side's toggle is cleared, and released two cycles after the other reset ends. A toggle
+passes two flip-flops of ``sync_2ff`` and then two more delay stages before its edge
+detector, so a toggle change made by a reset always arrives while the view of that reset is
+asserted. While the other side is in reset, and for four cycles after its own reset, each
+edge detector follows its toggle without reporting an edge. The effect of each reset alone
+is given in ``interface.rst``.
 Each reset must be held low for at least 160 ns (8 ``pclk`` cycles, 19 ``clk`` cycles), which
 covers the two-stage synchronizers and edge detectors of both directions.
 
@@ -118,6 +123,11 @@ A pass (search or zoom) runs the 64 blocks through the same chain with the confi
 copied when the command was accepted. It is refused unless both the record-valid and the
 replica-valid flags are set.
 
+A command is accepted at most 10 ``clk`` cycles after the APB access phase that wrote it,
+provided the core is idle. After an abort the core first waits until every frame in flight
+has left the pipeline (800 cycles), so a new capture, replica load or pass never meets the
+products, list offers or memory writes of an aborted one.
+
 Per-block parameters
 --------------------
 
@@ -131,7 +141,8 @@ stated::
    chirp(0) = 0                 chirp(b+1) = chirp(b) + cstep(b)
    cstep(0) = DECHIRP_STEP      cstep(b+1) = cstep(b) + DECHIRP_ACCEL
 
-Software derives these words from the carrier frequency, Doppler rate and block interval,
+Software derives these words from the carrier frequency, Doppler rate and block interval, keeps
+``|d(b)| < P`` over the pass and every ``ZOOM_PHASE`` below ``P``,
 so that ``phase(b)`` is the carrier phase at the block's time tag. The integer part
 ``d(b) = drift(b) >> 16`` (arithmetic) is the code drift in whole samples, and
 ``mu0(b) = drift(b) & 0xFFFF`` the Farrow start fraction.
@@ -244,8 +255,8 @@ at ``L = 40``.
 Search pass
 -----------
 
-Every valid lag of every block is offered to the peak sort with the power
-``pw = re**2 + im**2`` (23 bits), the key ``K`` (its code phase), the lag ``L`` and the block
+Every valid lag of every block is offered to the peak sort, in the transform's output order,
+with the power ``pw = min(re**2 + im**2, 2**23 - 1)``, the key ``K`` (its code phase), the lag ``L`` and the block
 ``b``.
 
 Zoom pass
@@ -266,8 +277,9 @@ order ``c = 0..7``, ``b = 0..63``. Each value ``v`` becomes::
    input b = rs(zr, 9, 12) + j*rs(zi, 9, 12)
 
 and the 64 inputs of candidate ``c`` form one forward 64-point frame. Output position ``p``
-is Doppler bin ``bitrev6(p)`` and is offered to the peak sort with its power, the key ``c``,
-the bin and the candidate.
+is Doppler bin ``bitrev6(p)`` and is offered to the peak sort, in output order, with its power
+(saturated to 23 bits as above), the key ``c``, the bin and the candidate. A zoom pass offers
+only these 512 values, no inverse outputs.
 
 Peak sort
 ---------
