@@ -152,7 +152,7 @@ plan alone.
    * - C2
      - An abort by ``presetn`` or ``bist_en`` leaves frames in the transform. A replica load started 20 cycles later stages samples on ``u_product`` port A while aborted products still write it, and a new pass's list takes aborted inverse outputs.
      - high
-     - After an abort the core accepts the next command only when the pipeline has drained (800 cycles).
+     - After an abort the core accepts the next command only when the pipeline has drained (1,024 cycles).
      - bench ``reset_apb``, ``bist`` (a load or pass right after the abort, results against the model)
    * - C3
      - For two ``pclk`` cycles after ``rst_n`` falls, a ``COMMAND`` write is still accepted. After ``presetn`` alone, the first access sees the reset values of the status synchronizers and a pass is refused although the record is valid.

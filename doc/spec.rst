@@ -39,13 +39,13 @@ The two clocks are asynchronous. ``rst_n`` resets the ``clk`` domain and ``prese
 two flip-flops in their own domain. ``test_mode`` bypasses the reset synchronizers so that
 scan controls every reset.
 
-Each domain sees the other's reset through a ``reset_sync`` of its own clock, fed by the
-other side's reset pin. That view is asserted at once, in the same instant as the other
-side's toggle is cleared, and released two cycles after the other reset ends. A toggle
-passes two flip-flops of ``sync_2ff`` and then two more delay stages before its edge
-detector, so a toggle change made by a reset always arrives while the view of that reset is
-asserted. While the other side is in reset, and for four cycles after its own reset, each
-edge detector follows its toggle without reporting an edge. The effect of each reset alone
+Each domain sees the other's reset in two ways: through a ``reset_sync`` of its own clock
+fed by the other side's reset pin, which is asserted in the same instant as the other side's
+toggle is cleared, and through an alive flag of the other side passed by a ``sync_2ff``. A
+toggle passes its ``sync_2ff`` and then two more delay stages before its edge detector, so a
+toggle change made by a reset always arrives while that reset is seen. While the other side
+is in reset, and for five cycles after its own reset, each edge detector follows its toggle
+without reporting an edge. The effect of each reset alone
 is given in ``interface.rst``.
 Each reset must be held low for at least 160 ns (8 ``pclk`` cycles, 19 ``clk`` cycles), which
 covers the two-stage synchronizers and edge detectors of both directions.
@@ -125,7 +125,7 @@ replica-valid flags are set.
 
 A command is accepted at most 10 ``clk`` cycles after the APB access phase that wrote it,
 provided the core is idle. After an abort the core first waits until every frame in flight
-has left the pipeline (800 cycles), so a new capture, replica load or pass never meets the
+has left the pipeline (1,024 cycles), so a new capture, replica load or pass never meets the
 products, list offers or memory writes of an aborted one.
 
 Per-block parameters
@@ -142,7 +142,7 @@ stated::
    cstep(0) = DECHIRP_STEP      cstep(b+1) = cstep(b) + DECHIRP_ACCEL
 
 Software derives these words from the carrier frequency, Doppler rate and block interval, keeps
-``|d(b)| < P`` over the pass and every ``ZOOM_PHASE`` below ``P``,
+``-P <= d(b) < P`` over the pass and every ``ZOOM_PHASE`` below ``P``,
 so that ``phase(b)`` is the carrier phase at the block's time tag. The integer part
 ``d(b) = drift(b) >> 16`` (arithmetic) is the code drift in whole samples, and
 ``mu0(b) = drift(b) & 0xFFFF`` the Farrow start fraction.
@@ -356,10 +356,12 @@ blocks in ``BLOCK_CYCLES``.
 
    * - section
      - cycles
-   * - record read, macro, read register, unpack
-     - 4
-   * - Farrow and rotator
-     - 12
+   * - record read, macro, read register, capture register
+     - 3
+   * - wait for the block's first output slot
+     - 5
+   * - taps and coefficients, three Horner steps, three rotator stages, output register
+     - 8
    * - transform feedback delays
      - 255
    * - transform registers (eight butterflies, three twiddle multipliers)
@@ -369,8 +371,12 @@ blocks in ``BLOCK_CYCLES``.
    * - total
      - 293 of 296
 
-After the inverse output of block 63 (ending at ``P65 + 272``) the zoom bank swaps. The zoom
-frames enter stage 3 at ``Z + 64*c``, ``c = 0..7``, with ``Z = P65 + 320``.
+After the inverse output of block 63 (ending at ``P65 + 272``) the zoom bank swaps at
+``P65 + 300``. The zoom frames enter stage 3 at ``Z + 64*c``, ``c = 0..7``, with
+``Z = P65 + 320``. They join the pipeline at the register after stage 2 and pass the first
+twiddle multiplier with twiddle 0, so output position 0 of zoom frame ``c`` leaves 78 cycles
+after its input 0. A zoom frame needs 451 cycles after the start of the last 256-point frame
+and 64 after the previous zoom frame.
 
 Peak sort and zoom-store timing
 -------------------------------
@@ -393,10 +399,10 @@ Memories
      - record, written by capture, read 16 words per block in a pass
    * - ``u_fftd128``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - stage 1 feedback delay, two 24-bit samples a word
+     - stage 1 feedback delay, two 24-bit samples a word, 62 words used
    * - ``u_fftd64``
      - RM_IHPSG13_1P_64x64_c2_bm_bist
-     - stage 2 feedback delay, 32 words used
+     - stage 2 feedback delay, 30 words used
    * - ``u_replica``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - conjugate replica spectrum in output position order
@@ -412,7 +418,8 @@ pin from ``clk``, and registers read data at the macro's pin edge. A read presen
 ``t`` gives its data at the wrapper output in cycle ``t + 2``.
 
 The delay macros are read and written alternately, one access per cycle, since each word
-carries two samples. The two-port product buffer is needed because writes of block ``b``
+carries two samples. Their rings are four samples shorter than the delay, which the pack,
+read and unpack registers make up. The two-port product buffer is needed because writes of block ``b``
 and reads of block ``b - 1`` overlap for about 230 cycles of every period.
 
 Unit boundaries
