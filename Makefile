@@ -1,0 +1,82 @@
+# e5_acq build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+DESIGN := e5_acq
+VARIANT ?= base
+THREADS ?= 8
+PYTHON_EXE ?= python3
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=build/flow \
+	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(THREADS)
+RESULTS = build/flow/results/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+REPORTS = build/flow/reports/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+LOGS = build/flow/logs/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+RTL = $(shell $(PYTHON_EXE) scripts/design_files.py design.json)
+SRAM_LIBS = $(foreach macro,$(shell $(PYTHON_EXE) scripts/design_files.py design.json macros),\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: all rtl-lint ci-flow-run synth floorplan place cts route final views signoff ci-flow outline clean-flow
+
+all: final
+
+# RTL
+rtl-lint:
+	mkdir -p build/lint
+	yosys -q -l build/lint/rtl-lint.log -p "read_liberty -lib $(CELL_LIB) $(SRAM_LIBS); \
+		read_slang --top $(DESIGN) $(RTL); hierarchy -check -top $(DESIGN)"
+
+# Physical flow, one saved database per stage
+synth:
+	$(ORFS) synth
+
+outline: synth
+	CHECK_ODB=$(RESULTS)/1_synth.odb openroad -exit -no_init -threads $(THREADS) \
+		scripts/derive_outline.tcl | tee build/flow/outline.log
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# Hand-off views
+views: final
+	mkdir -p build/views
+	cp $(RESULTS)/6_final.gds build/views/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v build/views/$(DESIGN).v
+	cp constraints/func.sdc constraints/shift.sdc build/views/
+
+# Sign-off
+signoff:
+	signoff run signoff/$(DESIGN).toml
+
+# CI: synthesis to global placement, constraint and layout checks, early sign-off
+ci-flow:
+	$(MAKE) --no-print-directory VARIANT=ci ci-flow-run
+
+ci-flow-run:
+	$(ORFS) 3_3_place_gp
+	for mode in func shift; do \
+		CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_MODE=$$mode openroad -exit -no_init \
+		-threads $(THREADS) scripts/check_constraints.tcl 2>&1 \
+		| tee $(REPORTS)/check_constraints_$$mode.log || exit 1; \
+	done
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb E5_FLOW_DIR=flow openroad -exit -no_init -threads $(THREADS) \
+		scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.log
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_3_place_gp.odb \
+		--out build/signoff/$(DESIGN).ci-early -j $(THREADS)
+
+clean-flow:
+	rm -rf build/flow/*/ihp-sg13g2/$(DESIGN)/$(VARIANT)

@@ -1,0 +1,31 @@
+CI flow check
+=============
+
+``make ci-flow`` builds the ``ci`` variant from synthesis to global placement (6 minutes at 8
+threads), checks constraints, macros and supplies in both modes
+(``scripts/check_constraints.tcl``), holds the placed design to the floorplan and scan targets
+(``scripts/check_floorplan.tcl``), and runs ``signoff run --early`` on ``3_3_place_gp.odb``.
+
+The first run failed on the supply check, because timing-driven placement had left its
+buffers unconnected, and on the halo check, because global placement overlaps the halos
+before legalization. Supplies are now connected after placement. Halo intrusion is counted
+only on legalized databases (``CHECK_LEGAL=1``), and ``3_place.odb`` has none.
+
+The first early sign-off failed ``sdc``, since the locked budgets give no entry for the scan
+ports in functional mode, the functional ports in shift, or the drivers of the clock, reset
+and test pins. ``signoff/e5_acq.toml`` now adds them, and the early run passes::
+
+   PASS  constrained  19 of 19 items passed, 39 s
+   PASS  exceptions   3 of 3 items passed, 39 s
+   PASS  sdc          21 of 21 items passed, 39 s
+
+The target check was seen to fail on a bad input, the floorplan database before macro and
+pin placement (``2_1_floorplan.odb``), with 442 failures, among them::
+
+   FAIL u_rec1 is R0, planned MX
+   FAIL channel between u_rec1 and u_rec0 is -191.3 um, not 150
+   FAIL u_rec0 has no halo blockage of 10 um on its pin edge and 40 um elsewhere
+   FAIL pin apb_paddr[0] is on the '' edge, planned 'bottom'
+
+On the placed database it passes at 52.4% utilization with 8 chains (seven of 1,108 or 1,109
+clk flops and one of 672 pclk flops).
