@@ -59,6 +59,8 @@
   "bench": {
     "top": "e5_acq_tb",
     "files": [
+      "tb/e5_acq_port_checks.sv",
+      "tb/e5_acq_bist_reference.sv",
       "tb/e5_acq_tb.sv"
     ],
     "inc": [],
@@ -67,7 +69,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=replica_offsets +seed=2",
+      "+test=satellite +seed=3",
+      "+test=queue +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_apb +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=bist +seed=8",
+      "+test=equal_lags +seed=9",
+      "+test=code_doppler +seed=10",
+      "+test=apb +seed=11",
+      "+test=two_phases +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

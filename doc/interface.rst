@@ -311,7 +311,7 @@ A command written to ``COMMAND`` sets ``busy`` at once. An idle core accepts it 
 ``clk`` cycles of the APB access phase. A capture counts strobes from the first one after
 that, so a source that must place sample 0 exactly holds ``sample_valid`` low for those
 cycles. After an aborted command the core accepts the next one only once the aborted frames
-have left the pipeline, up to 800 cycles later. The core copies every configuration
+have left the pipeline, 1,024 ``clk`` cycles after the abort. The core copies every configuration
 register when it accepts the command, so registers written later apply to the next one.
 When the command completes, ``STATUS`` shows its result and ``busy`` clears. A command
 can still be refused by the core if a memory test started after the APB check (result 2
@@ -378,7 +378,8 @@ Commands while busy or in reset
 Memory test against the function
    Raising ``bist_en`` aborts a running capture, replica load or pass, and clears
    ``record_valid`` and ``replica_valid``, since the test may overwrite any macro. The aborted
-   command completes with result 2 and sends no candidate. Words already in the queue still
+   command completes with result 2 once its frames have left the pipeline, about 1,050
+   cycles after ``bist_en`` rises, and sends no candidate. Words already in the queue still
    leave. A command accepted while ``bist_en`` is high completes at once with result 2. A
    pass needs a new capture and replica load after a memory test.
 
@@ -413,17 +414,22 @@ Both resets must be held low for at least 160 ns.
 ``presetn`` alone
    The registers return to their reset values, ``busy`` clears and the result reads 0. A
    running command is aborted, sends no candidate and reports no completion. The record and
-   replica stay valid. Words already in the queue still leave. For the first four ``pclk``
-   cycles after the reset ends, while the APB side's synchronizers fill, ``STATUS`` reads
+   replica stay valid. Words already in the queue still leave. A transfer whose setup phase
+   ends at one of the first two ``pclk`` edges after ``presetn`` rises, while the APB side's
+   reset synchronizer releases, gets ``apb_pslverr`` and does nothing, and a read returns 0.
+   At the next two edges its synchronizers are still filling: ``STATUS`` reads
    ``core_reset`` set and the other core flags clear, and a ``COMMAND`` write gets
    ``apb_pslverr``.
 
 Both together
-   Every register returns to its reset value.
+   Every register returns to its reset value, and the first four ``pclk`` edges after
+   ``presetn`` rises behave as for ``presetn`` alone.
 
 No port takes a transfer while the logic behind it is in reset: ``replica_ready`` and
-``cand_valid`` are low, ``apb_pslverr`` is set for a ``COMMAND`` write from the moment
-``rst_n`` falls, strobes are ignored, and BIST requests are ignored.
+``cand_valid`` are low, strobes are ignored, BIST requests are ignored, and a ``COMMAND``
+write whose setup phase ends after ``rst_n`` falls gets ``apb_pslverr``. The APB slave
+decides a transfer at the end of its setup phase, so a ``COMMAND`` write already in its
+access phase when ``rst_n`` falls is taken, and then dropped with result 6 as above.
 
 A core reset during a memory test clears every memory enable at once and drops the BIST
 enables of the macros two cycles later, so the datasheet's idle cycle around them holds.

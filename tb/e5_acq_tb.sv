@@ -1,0 +1,1709 @@
+// Self-checking top-level testbench of e5_acq
+`timescale 1ns/1ps
+
+module e5_acq_tb;
+
+    // Register map
+    localparam logic [11:0] ADDR_ID             = 12'h000;
+    localparam logic [11:0] ADDR_COMMAND        = 12'h004;
+    localparam logic [11:0] ADDR_STATUS         = 12'h008;
+    localparam logic [11:0] ADDR_BLOCK_INTERVAL = 12'h00C;
+    localparam logic [11:0] ADDR_CODE_PERIOD    = 12'h010;
+    localparam logic [11:0] ADDR_THRESHOLD      = 12'h014;
+    localparam logic [11:0] ADDR_BLOCK_CYCLES   = 12'h050;
+    localparam logic [11:0] ADDR_LATENCY        = 12'h054;
+    localparam logic [11:0] ADDR_ZOOM_PHASE0    = 12'h080;
+
+    localparam logic [31:0] ID_VALUE = 32'hE5AC0100;
+
+    // Commands and results
+    localparam int OP_CAPTURE = 1;
+    localparam int OP_REPLICA = 2;
+    localparam int OP_SEARCH  = 3;
+    localparam int OP_ZOOM    = 4;
+
+    localparam int RESULT_NONE       = 0;
+    localparam int RESULT_DONE       = 1;
+    localparam int RESULT_BIST       = 2;
+    localparam int RESULT_REFUSED    = 3;
+    localparam int RESULT_CORE_RESET = 6;
+
+    // Schedule figures from the specification
+    localparam int LATENCY_CYCLES = 293;
+    localparam int LATENCY_LIMIT  = 296;
+    localparam int BLOCK_PERIOD   = 512;
+
+    localparam logic [43:0] REGISTER_LIST_END = 44'hFFF00000000;
+    localparam logic [43:0] REGISTER_FILL     = 44'hEEEEEEEEEEE;
+    localparam logic [71:0] WORD_FILL         = 72'h7F0000000000000000;
+
+    localparam int RESET_CORE = 0;
+    localparam int RESET_APB  = 1;
+    localparam int RESET_BOTH = 2;
+
+    // Run settings
+    string test_name = "";
+    string case_name = "";
+    int seed = 1;
+    int max_errors = 1;
+    real clk_period_ns = 8.696;
+    real pclk_period_ns = 20.0;
+    real pclk_phase_ns = 3.1;
+    real watchdog_ns = 6.0e6;
+    logic settings_ready = 1'b0;
+    logic checks_armed = 1'b0;
+    logic finished = 1'b0;
+
+    // Ports
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        pclk = 1'b0;
+    logic        presetn = 1'b1;
+    logic        scan_en = 1'b0;
+    logic        test_mode = 1'b0;
+    logic [7:0]  scan_in = 8'h0;
+    wire  [7:0]  scan_out;
+    logic        sample_valid = 1'b0;
+    logic [3:0]  sample_i = 4'h0;
+    logic [3:0]  sample_q = 4'h0;
+    logic        replica_valid = 1'b0;
+    logic [3:0]  replica_i = 4'h0;
+    logic [3:0]  replica_q = 4'h0;
+    wire         replica_ready;
+    wire  [69:0] cand_data;
+    wire         cand_valid;
+    logic        cand_ready = 1'b0;
+    logic        apb_psel = 1'b0;
+    logic        apb_penable = 1'b0;
+    logic        apb_pwrite = 1'b0;
+    logic [11:0] apb_paddr = 12'h0;
+    logic [31:0] apb_pwdata = 32'h0;
+    wire  [31:0] apb_prdata;
+    wire         apb_pready;
+    wire         apb_pslverr;
+    logic        bist_en = 1'b0;
+    logic [3:0]  bist_sel = 4'h0;
+    logic [8:0]  bist_addr = 9'h0;
+    logic [63:0] bist_wdata = 64'h0;
+    logic [63:0] bist_mask = 64'h0;
+    logic        bist_men = 1'b0;
+    logic        bist_wen = 1'b0;
+    logic        bist_ren = 1'b0;
+    wire  [63:0] bist_rdata;
+
+    e5_acq dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .pclk          (pclk),
+        .presetn       (presetn),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out),
+        .sample_valid  (sample_valid),
+        .sample_i      (sample_i),
+        .sample_q      (sample_q),
+        .replica_valid (replica_valid),
+        .replica_i     (replica_i),
+        .replica_q     (replica_q),
+        .replica_ready (replica_ready),
+        .cand_data     (cand_data),
+        .cand_valid    (cand_valid),
+        .cand_ready    (cand_ready),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_pwrite    (apb_pwrite),
+        .apb_paddr     (apb_paddr),
+        .apb_pwdata    (apb_pwdata),
+        .apb_prdata    (apb_prdata),
+        .apb_pready    (apb_pready),
+        .apb_pslverr   (apb_pslverr),
+        .bist_en       (bist_en),
+        .bist_sel      (bist_sel),
+        .bist_addr     (bist_addr),
+        .bist_wdata    (bist_wdata),
+        .bist_mask     (bist_mask),
+        .bist_men      (bist_men),
+        .bist_wen      (bist_wen),
+        .bist_ren      (bist_ren),
+        .bist_rdata    (bist_rdata)
+    );
+
+    e5_acq_port_checks port_checks (
+        .armed         (checks_armed),
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .pclk          (pclk),
+        .presetn       (presetn),
+        .replica_valid (replica_valid),
+        .replica_ready (replica_ready),
+        .cand_data     (cand_data),
+        .cand_valid    (cand_valid),
+        .cand_ready    (cand_ready),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_prdata    (apb_prdata),
+        .apb_pready    (apb_pready),
+        .apb_pslverr   (apb_pslverr),
+        .bist_rdata    (bist_rdata)
+    );
+
+    logic bist_checking = 1'b0;
+
+    e5_acq_bist_reference bist_reference (
+        .armed      (bist_checking),
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .bist_sel   (bist_sel),
+        .bist_addr  (bist_addr),
+        .bist_wdata (bist_wdata),
+        .bist_mask  (bist_mask),
+        .bist_men   (bist_men),
+        .bist_wen   (bist_wen),
+        .bist_ren   (bist_ren),
+        .bist_rdata (bist_rdata)
+    );
+
+    // Random numbers, one stream per process
+    function automatic logic [31:0] next_random(input logic [31:0] state);
+        logic [31:0] x;
+        x = state;
+        x = x ^ (x << 13);
+        x = x ^ (x >> 17);
+        x = x ^ (x << 5);
+        return x;
+    endfunction
+
+    logic [31:0] main_state = 32'h1;
+
+    function automatic int random_below(input int limit);
+        main_state = next_random(main_state);
+        return int'(main_state % limit);
+    endfunction
+
+    function automatic real random_fraction();
+        return random_below(1000) / 1000.0;
+    endfunction
+
+    function automatic logic [31:0] random_word();
+        main_state = next_random(main_state);
+        return main_state;
+    endfunction
+
+    // Errors and end of run
+    int errors = 0;
+    longint cycle = 0;
+
+    function automatic int total_errors();
+        return errors + port_checks.error_count + bist_reference.error_count;
+    endfunction
+
+    task automatic fail(input string text);
+        errors++;
+        $display("ERROR %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
+    endtask
+
+    // Text choice without the padding that ?: gives string literals of unequal length
+    function automatic string pick(input logic condition, input string chosen, input string other);
+        if (condition)
+            return chosen;
+        return other;
+    endfunction
+
+    task automatic stop_with_failure();
+        if (!finished) begin
+            finished = 1'b1;
+            $display("BENCH FAIL (%0d errors in run %s)", total_errors(), test_name);
+            $finish;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        cycle++;
+        if (total_errors() >= max_errors)
+            stop_with_failure();
+    end
+
+    // Settings and clocks
+    initial begin
+        int phase_step;
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("max_errors=%d", max_errors));
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = "";
+        main_state = 32'h9E3779B9 ^ (32'(seed) * 32'h01000193);
+        if (main_state == 0)
+            main_state = 32'h1;
+        sample_state = next_random(main_state ^ 32'h5A5A0001);
+        replica_state = next_random(main_state ^ 32'h5A5A0002);
+        ready_state = next_random(main_state ^ 32'h5A5A0003);
+
+        // pclk phase is a non-integer number of ns and moves with the seed
+        phase_step = random_below(97);
+        pclk_phase_ns = 1.37 + 0.1873 * phase_step;
+        settings_ready = 1'b1;
+    end
+
+    initial begin
+        wait (settings_ready);
+        forever #(clk_period_ns / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        wait (settings_ready);
+        #(pclk_phase_ns);
+        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+    end
+
+    initial begin
+        wait (settings_ready);
+        #(watchdog_ns);
+        fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+        stop_with_failure();
+    end
+
+    task automatic wait_until(input real time_ns);
+        if (time_ns > $realtime)
+            #(time_ns - $realtime);
+    endtask
+
+    task automatic clk_cycles(input int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic pclk_cycles(input int count);
+        repeat (count) @(posedge pclk);
+    endtask
+
+    // A change of an asynchronous input lands inside a clk cycle, never on an edge
+    task automatic mid_clk_cycle();
+        @(posedge clk);
+        #(clk_period_ns * (0.2 + 0.6 * random_fraction()));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Case files
+    // ------------------------------------------------------------------
+
+    logic [43:0] registers_search [0:127];
+    logic [43:0] registers_zoom [0:127];
+    logic [8:0]  record_samples [0:8191];
+    logic [8:0]  replica_samples [0:255];
+    logic [71:0] words_search [0:15];
+    logic [71:0] words_zoom [0:15];
+    int search_count = 0;
+    int zoom_count = 0;
+    logic case_has_zoom = 1'b0;
+    int case_interval = 128;
+    string loaded_case = "";
+
+    function automatic logic file_exists(input string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0)
+            return 1'b0;
+        $fclose(handle);
+        return 1'b1;
+    endfunction
+
+    task automatic read_register_list(input string path, input logic zoom);
+        int count;
+        logic [43:0] entry;
+        for (int i = 0; i < 128; i++) begin
+            if (zoom)
+                registers_zoom[i] = REGISTER_FILL;
+            else
+                registers_search[i] = REGISTER_FILL;
+        end
+        if (zoom)
+            $readmemh(path, registers_zoom);
+        else
+            $readmemh(path, registers_search);
+        count = -1;
+        for (int i = 0; i < 128; i++) begin
+            entry = zoom ? registers_zoom[i] : registers_search[i];
+            if (entry == REGISTER_LIST_END)
+                count = i;
+            if (entry == REGISTER_LIST_END || entry == REGISTER_FILL)
+                break;
+        end
+        if (count < 0)
+            fail($sformatf("%s has no end line %h", path, REGISTER_LIST_END));
+    endtask
+
+    task automatic read_word_list(input string path, input logic zoom, output int count);
+        logic [71:0] entry;
+        for (int i = 0; i < 16; i++) begin
+            if (zoom)
+                words_zoom[i] = WORD_FILL;
+            else
+                words_search[i] = WORD_FILL;
+        end
+        if (zoom)
+            $readmemh(path, words_zoom);
+        else
+            $readmemh(path, words_search);
+        count = -1;
+        for (int i = 0; i < 16; i++) begin
+            entry = zoom ? words_zoom[i] : words_search[i];
+            if (entry[71])
+                count = i;
+            if (entry[71] || entry[70])
+                break;
+        end
+        if (count < 0) begin
+            fail($sformatf("%s has no end line", path));
+            count = 0;
+        end else if (count > 8) begin
+            fail($sformatf("%s lists %0d words, a list holds at most 8", path, count));
+        end
+    endtask
+
+    task automatic load_case(input string name);
+        string folder;
+        folder = {"tests/cases/", name, "/"};
+        for (int i = 0; i < 8192; i++)
+            record_samples[i] = 9'h100;
+        for (int i = 0; i < 256; i++)
+            replica_samples[i] = 9'h100;
+        zoom_count = 0;
+        search_count = 0;
+        case_has_zoom = 1'b0;
+
+        if (!file_exists({folder, "regs.hex"}) || !file_exists({folder, "samples.hex"}) ||
+            !file_exists({folder, "replica.hex"}) || !file_exists({folder, "search.hex"})) begin
+            fail($sformatf("case %s is incomplete: regs.hex, samples.hex, replica.hex and search.hex are needed", name));
+            stop_with_failure();
+            return;
+        end
+        read_register_list({folder, "regs.hex"}, 1'b0);
+        $readmemh({folder, "samples.hex"}, record_samples);
+        $readmemh({folder, "replica.hex"}, replica_samples);
+        read_word_list({folder, "search.hex"}, 1'b0, search_count);
+        if (file_exists({folder, "zoom.hex"}) && file_exists({folder, "zoom_regs.hex"})) begin
+            case_has_zoom = 1'b1;
+            read_register_list({folder, "zoom_regs.hex"}, 1'b1);
+            read_word_list({folder, "zoom.hex"}, 1'b1, zoom_count);
+        end
+        for (int i = 0; i < 8192; i++)
+            if (record_samples[i][8]) begin
+                fail($sformatf("case %s: samples.hex is short, sample %0d missing", name, i));
+                break;
+            end
+        for (int i = 0; i < 256; i++)
+            if (replica_samples[i][8]) begin
+                fail($sformatf("case %s: replica.hex is short, sample %0d missing", name, i));
+                break;
+            end
+
+        case_interval = 128;
+        for (int i = 0; i < 128 && registers_search[i] != REGISTER_LIST_END; i++)
+            if (registers_search[i][43:32] == ADDR_BLOCK_INTERVAL)
+                case_interval = int'(registers_search[i][16:0]);
+        if (case_interval < 128 || case_interval > 1024)
+            fail($sformatf("case %s: block interval %0d is outside 128 to 1024", name, case_interval));
+        loaded_case = name;
+        $display("case %s: interval %0d, %0d search words, %0d zoom words%s", name, case_interval,
+                 search_count, zoom_count, pick(case_has_zoom, "", ", no zoom pass"));
+    endtask
+
+    // ------------------------------------------------------------------
+    // APB master
+    // ------------------------------------------------------------------
+
+    real access_edge_ns = 0.0;
+
+    // With start_now the setup phase begins at once, in the middle of a pclk cycle
+    task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                input logic start_now, output logic [31:0] read_data, output logic error);
+        logic [31:0] filler;
+        filler = random_word();
+        if (start_now) begin
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = write;
+            apb_paddr = address;
+            apb_pwdata = write ? data : filler;
+        end else begin
+            @(posedge pclk);
+            apb_psel <= 1'b1;
+            apb_penable <= 1'b0;
+            apb_pwrite <= write;
+            apb_paddr <= address;
+            apb_pwdata <= write ? data : filler;
+        end
+        @(posedge pclk);
+        apb_penable <= 1'b1;
+        @(posedge pclk);
+        access_edge_ns = $realtime;
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_pwrite <= 1'b0;
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output logic error);
+        logic [31:0] ignored;
+        apb_transfer(1'b1, address, data, 1'b0, ignored, error);
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+        logic error;
+        apb_transfer(1'b0, address, 32'h0, 1'b0, data, error);
+        if (error)
+            fail($sformatf("read of 0x%03h got apb_pslverr", address));
+    endtask
+
+    task automatic write_expect(input logic [11:0] address, input logic [31:0] data,
+                                input logic refused, input string what);
+        logic error;
+        apb_write(address, data, error);
+        if (error !== refused)
+            fail($sformatf("%s: write of 0x%08h to 0x%03h %s", what, data, address,
+                           pick(refused, "was taken, apb_pslverr expected", "got apb_pslverr")));
+    endtask
+
+    task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        apb_read(address, data);
+        if (data !== expected)
+            fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+    endtask
+
+    // ------------------------------------------------------------------
+    // STATUS
+    // ------------------------------------------------------------------
+
+    function automatic string status_text(input logic [31:0] status);
+        return $sformatf("STATUS 0x%08h (busy %0d core_reset %0d record %0d replica %0d waiting %0d result %0d tag %0d count %0d)",
+                         status, status[0], status[1], status[2], status[3], status[4],
+                         status[11:8], status[15:12], status[19:16]);
+    endfunction
+
+    task automatic read_status(output logic [31:0] status);
+        apb_read(ADDR_STATUS, status);
+        if ((status & ~32'h000FFF1F) != 0)
+            fail($sformatf("unused STATUS bits set: %s", status_text(status)));
+    endtask
+
+    task automatic expect_status(input logic [31:0] status, input int busy, input int core_reset,
+                                 input int record, input int replica, input int result, input string what);
+        if ((busy >= 0 && status[0] != busy[0]) || (core_reset >= 0 && status[1] != core_reset[0]) ||
+            (record >= 0 && status[2] != record[0]) || (replica >= 0 && status[3] != replica[0]) ||
+            (result >= 0 && int'(status[11:8]) != result))
+            fail($sformatf("%s: %s, expected busy %0d core_reset %0d record %0d replica %0d result %0d (-1 is any)",
+                           what, status_text(status), busy, core_reset, record, replica, result));
+    endtask
+
+    task automatic wait_idle(input int max_cycles, input string what, output logic [31:0] status);
+        longint limit;
+        limit = cycle + max_cycles;
+        forever begin
+            read_status(status);
+            if (!status[0])
+                return;
+            if (cycle > limit) begin
+                fail($sformatf("%s did not complete within %0d cycles: %s", what, max_cycles, status_text(status)));
+                return;
+            end
+            pclk_cycles(8);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Sample port
+    // ------------------------------------------------------------------
+
+    typedef enum int {SAMPLES_OFF, SAMPLES_NOISE, SAMPLES_RECORD} sample_mode_t;
+
+    sample_mode_t sample_mode = SAMPLES_OFF;
+    int sample_gap_percent = 0;
+    int strobe_count = 0;
+    logic [31:0] sample_state = 32'h1;
+
+    // Strobes between blocks carry noise, which the capture must not store
+    function automatic logic [7:0] strobe_value(input int strobe, input logic [7:0] filler);
+        int block;
+        int offset;
+        block = strobe / case_interval;
+        offset = strobe % case_interval;
+        if (block < 64 && offset < 128)
+            return record_samples[128 * block + offset][7:0];
+        return filler;
+    endfunction
+
+    always @(posedge clk) begin
+        sample_state = next_random(sample_state);
+        case (sample_mode)
+            SAMPLES_NOISE: begin
+                sample_valid <= sample_state[0];
+                {sample_q, sample_i} <= sample_state[15:8];
+            end
+            SAMPLES_RECORD: begin
+                if (int'(sample_state[31:16] % 100) < sample_gap_percent) begin
+                    sample_valid <= 1'b0;
+                    {sample_q, sample_i} <= sample_state[15:8];
+                end else begin
+                    sample_valid <= 1'b1;
+                    {sample_q, sample_i} <= strobe_value(strobe_count, sample_state[15:8]);
+                    strobe_count++;
+                end
+            end
+            default: begin
+                sample_valid <= 1'b0;
+                {sample_q, sample_i} <= 8'h0;
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------
+    // Replica port
+    // ------------------------------------------------------------------
+
+    logic replica_offer = 1'b0;
+    logic replica_noise = 1'b0;
+    logic replica_allowed = 1'b0;
+    int replica_stall_percent = 0;
+    int replica_taken = 0;
+    logic [31:0] replica_state = 32'h1;
+
+    // A switch between offer and noise passes through a cycle with both off
+    always @(posedge clk) begin
+        replica_state = next_random(replica_state);
+        if (checks_armed && rst_n && replica_valid && replica_ready) begin
+            if (!replica_allowed)
+                fail("replica sample taken while no replica load runs");
+            else if (replica_taken >= 256)
+                fail("replica port took more than 256 samples");
+            replica_taken++;
+        end
+
+        if (replica_valid && !replica_ready && (replica_offer || replica_noise)) begin
+            // held until taken
+        end else if (replica_offer && replica_taken < 256) begin
+            if (int'(replica_state[31:16] % 100) < replica_stall_percent) begin
+                replica_valid <= 1'b0;
+                {replica_q, replica_i} <= replica_state[15:8];
+            end else begin
+                replica_valid <= 1'b1;
+                {replica_q, replica_i} <= replica_samples[replica_taken][7:0];
+            end
+        end else if (replica_offer || replica_noise) begin
+            replica_valid <= replica_state[0];
+            {replica_q, replica_i} <= replica_state[15:8];
+        end else begin
+            replica_valid <= 1'b0;
+        end
+    end
+
+    task automatic replica_stop();
+        replica_offer = 1'b0;
+        replica_noise = 1'b0;
+        clk_cycles(3);
+    endtask
+
+    task automatic replica_start_offer();
+        replica_stop();
+        replica_taken = 0;
+        replica_allowed = 1'b1;
+        replica_offer = 1'b1;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Candidate port
+    // ------------------------------------------------------------------
+
+    typedef enum int {READY_LOW, READY_HIGH, READY_RANDOM, READY_POP} ready_mode_t;
+
+    ready_mode_t ready_mode = READY_HIGH;
+    int ready_percent = 70;
+    logic [31:0] ready_state = 32'h1;
+
+    logic [69:0] expected_words [0:1023];
+    logic        expected_free_tag [0:1023];
+    int expected_head = 0;
+    int expected_tail = 0;
+    int words_received = 0;
+    int free_tag_seen = -1;
+    int pop_remaining = 0;
+    logic stray_reported = 1'b0;
+
+    task automatic take_candidate(input logic [69:0] word);
+        logic [69:0] expected;
+        logic [69:0] compare_mask;
+        expected = expected_words[expected_head % 1024];
+        compare_mask = {70{1'b1}};
+        if (expected_free_tag[expected_head % 1024]) begin
+            compare_mask[67:64] = 4'h0;
+            free_tag_seen = int'(word[67:64]);
+        end
+        if ((word & compare_mask) !== (expected & compare_mask))
+            fail($sformatf("candidate %0d: expected %h, seen %h (tag %0d, rank %0d, power %0d, K %0d, lag/bin %0d/%0d)",
+                           words_received, expected, word, word[67:64], word[6:4], word[63:41],
+                           word[40:24], word[23:16], word[15:10]));
+        expected_head++;
+        words_received++;
+        if (pop_remaining > 0)
+            pop_remaining--;
+    endtask
+
+    always @(posedge clk) begin
+        ready_state = next_random(ready_state);
+        if (checks_armed && rst_n) begin
+            if (cand_valid && expected_head == expected_tail) begin
+                if (!stray_reported)
+                    fail($sformatf("cand_valid with no candidate expected, cand_data %h", cand_data));
+                stray_reported = 1'b1;
+            end else if (cand_valid && cand_ready) begin
+                take_candidate(cand_data);
+            end
+            if (!cand_valid)
+                stray_reported = 1'b0;
+        end
+        case (ready_mode)
+            READY_LOW:    cand_ready <= 1'b0;
+            READY_RANDOM: cand_ready <= int'(ready_state[31:16] % 100) < ready_percent;
+            READY_POP:    cand_ready <= pop_remaining > 0;
+            default:      cand_ready <= 1'b1;
+        endcase
+    end
+
+    task automatic expect_words(input logic zoom, input int tag, input logic tag_free);
+        int count;
+        logic [69:0] word;
+        count = zoom ? zoom_count : search_count;
+        for (int i = 0; i < count; i++) begin
+            word = zoom ? words_zoom[i][69:0] : words_search[i][69:0];
+            word[67:64] = 4'(tag);
+            expected_words[expected_tail % 1024] = word;
+            expected_free_tag[expected_tail % 1024] = tag_free;
+            expected_tail++;
+        end
+    endtask
+
+    task automatic wait_drained(input int max_cycles, input string what);
+        longint limit;
+        limit = cycle + max_cycles;
+        while (expected_head != expected_tail && cycle < limit)
+            @(posedge clk);
+        if (expected_head != expected_tail)
+            fail($sformatf("%s: %0d candidate words did not arrive within %0d cycles",
+                           what, expected_tail - expected_head, max_cycles));
+    endtask
+
+    task automatic pop_words(input int count);
+        longint limit;
+        limit = cycle + 1000;
+        pop_remaining = count;
+        ready_mode = READY_POP;
+        while (pop_remaining > 0 && cycle < limit)
+            @(posedge clk);
+        if (pop_remaining > 0)
+            fail($sformatf("%0d of %0d words could not be taken", pop_remaining, count));
+        pop_remaining = 0;
+        ready_mode = READY_LOW;
+        clk_cycles(2);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------
+
+    int next_tag = 0;
+    logic tag_known = 1'b1;
+    longint abort_cycle = -100000;
+
+    task automatic assert_resets(input int kind);
+        if (kind != RESET_APB) begin
+            rst_n = 1'b0;
+            replica_allowed = 1'b0;
+            expected_head = expected_tail;
+            next_tag = 0;
+            tag_known = 1'b1;
+        end
+        if (kind != RESET_CORE)
+            presetn = 1'b0;
+        if (kind == RESET_APB)
+            abort_cycle = cycle;
+    endtask
+
+    task automatic release_resets(input int kind);
+        if (kind != RESET_APB)
+            rst_n = 1'b1;
+        if (kind != RESET_CORE)
+            presetn = 1'b1;
+        if (kind == RESET_APB)
+            replica_allowed = 1'b0;
+    endtask
+
+    task automatic reset_pulse(input int kind, input real length_ns);
+        mid_clk_cycle();
+        assert_resets(kind);
+        #(length_ns);
+        release_resets(kind);
+    endtask
+
+    // Both sides are given time to fill their synchronizers before the next command
+    task automatic settle();
+        pclk_cycles(40);
+    endtask
+
+    task automatic power_on();
+        #1;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        #100;
+        checks_armed = 1'b1;
+        #(150.0 + 10.0 * random_fraction());
+        rst_n = 1'b1;
+        #(3.7 * random_fraction());
+        presetn = 1'b1;
+        settle();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Commands
+    // ------------------------------------------------------------------
+
+    task automatic apply_registers(input logic zoom);
+        logic [43:0] entry;
+        for (int i = 0; i < 128; i++) begin
+            entry = zoom ? registers_zoom[i] : registers_search[i];
+            if (entry == REGISTER_LIST_END || entry == REGISTER_FILL)
+                break;
+            write_expect(entry[43:32], entry[31:0], 1'b0, $sformatf("case %s register", loaded_case));
+        end
+    endtask
+
+    // Strobes are numbered from the first one after the core takes the command, which is
+    // within 10 cycles of the write. After an abort the core first drains its pipeline for
+    // 1,024 cycles, so sample_valid then stays low for 1,060 cycles after the write, which
+    // covers the drain whether it runs from the abort or from the write.
+    task automatic capture_begin();
+        sample_mode = SAMPLES_NOISE;
+        clk_cycles(40);
+        sample_mode = SAMPLES_OFF;
+        clk_cycles(4);
+        write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, "capture command");
+        clk_cycles(cycle - abort_cycle < 4000 ? 1060 : 16);
+        strobe_count = 0;
+        sample_mode = SAMPLES_RECORD;
+    endtask
+
+    task automatic capture_end();
+        logic [31:0] status;
+        int needed;
+        needed = 63 * case_interval + 128;
+        wait_idle(needed * 100 / (100 - sample_gap_percent) + 4000, "capture", status);
+        sample_mode = SAMPLES_NOISE;
+        if (strobe_count < needed)
+            fail($sformatf("capture completed after %0d strobes, the record needs %0d", strobe_count, needed));
+        expect_status(status, 0, 0, 1, -1, RESULT_DONE, "capture end");
+        clk_cycles(16);
+        sample_mode = SAMPLES_OFF;
+    endtask
+
+    task automatic capture_record();
+        capture_begin();
+        capture_end();
+    endtask
+
+    task automatic replica_begin();
+        replica_stop();
+        replica_noise = 1'b1;
+        clk_cycles(24);
+        replica_start_offer();
+        write_expect(ADDR_COMMAND, OP_REPLICA, 1'b0, "replica command");
+    endtask
+
+    task automatic replica_end();
+        logic [31:0] status;
+        wait_idle(20000, "replica load", status);
+        if (replica_taken != 256)
+            fail($sformatf("replica load completed after %0d samples, 256 expected", replica_taken));
+        expect_status(status, 0, 0, -1, 1, RESULT_DONE, "replica load end");
+        replica_stop();
+        replica_allowed = 1'b0;
+    endtask
+
+    task automatic load_replica();
+        replica_begin();
+        replica_end();
+    endtask
+
+    // Pass bookkeeping
+    int pass_tag = 0;
+    logic pass_tag_free = 1'b0;
+    int pass_count = 0;
+    int passes_done = 0;
+    int latency_least = 1 << 30;
+    int latency_largest = -1;
+    int block_cycles_largest = -1;
+    real pass_start_ns = 0.0;
+    real pass_end_ns = 0.0;
+
+    task automatic start_pass(input int opcode);
+        logic zoom;
+        zoom = opcode == OP_ZOOM;
+        write_expect(ADDR_COMMAND, opcode, 1'b0, pick(zoom, "zoom command", "search command"));
+        pass_start_ns = $realtime;
+        pass_count = zoom ? zoom_count : search_count;
+        pass_tag = next_tag;
+        pass_tag_free = !tag_known;
+        free_tag_seen = -1;
+        expect_words(zoom, next_tag, !tag_known);
+        next_tag = (next_tag + 1) % 16;
+    endtask
+
+    // A pass that the bench lets run without expecting its words
+    task automatic start_pass_unchecked(input int opcode);
+        write_expect(ADDR_COMMAND, opcode, 1'b0, "pass command");
+        next_tag = (next_tag + 1) % 16;
+    endtask
+
+    task automatic check_schedule_registers();
+        logic [31:0] latency;
+        logic [31:0] block_cycles;
+        int least;
+        int largest;
+        apb_read(ADDR_LATENCY, latency);
+        apb_read(ADDR_BLOCK_CYCLES, block_cycles);
+        least = int'(latency[8:0]);
+        largest = int'(latency[24:16]);
+        if ((latency & ~32'h01FF01FF) != 0)
+            fail($sformatf("LATENCY 0x%08h has unused bits set", latency));
+        if (least != largest)
+            fail($sformatf("LATENCY varies between blocks: least %0d, largest %0d", least, largest));
+        if (largest > LATENCY_LIMIT || least != LATENCY_CYCLES)
+            fail($sformatf("LATENCY least %0d largest %0d, the schedule fixes %0d (limit %0d)",
+                           least, largest, LATENCY_CYCLES, LATENCY_LIMIT));
+        if ((block_cycles & ~32'h0000FFFF) != 0 || int'(block_cycles) != BLOCK_PERIOD)
+            fail($sformatf("BLOCK_CYCLES 0x%08h, %0d expected", block_cycles, BLOCK_PERIOD));
+        if (least < latency_least)
+            latency_least = least;
+        if (largest > latency_largest)
+            latency_largest = largest;
+        if (int'(block_cycles[15:0]) > block_cycles_largest)
+            block_cycles_largest = int'(block_cycles[15:0]);
+    endtask
+
+    task automatic check_pass_status(input logic [31:0] status);
+        expect_status(status, 0, 0, 1, 1, RESULT_DONE, "pass end");
+        if (status[4])
+            fail($sformatf("waiting still set at the end of a pass: %s", status_text(status)));
+        if (int'(status[19:16]) != pass_count)
+            fail($sformatf("STATUS count %0d, the list holds %0d", status[19:16], pass_count));
+        if (!pass_tag_free && int'(status[15:12]) != pass_tag)
+            fail($sformatf("STATUS pass tag %0d, expected %0d", status[15:12], pass_tag));
+        if (pass_tag_free) begin
+            pass_tag = int'(status[15:12]);
+            next_tag = (pass_tag + 1) % 16;
+            tag_known = 1'b1;
+        end
+        check_schedule_registers();
+        passes_done++;
+    endtask
+
+    task automatic finish_pass(input logic drain);
+        logic [31:0] status;
+        wait_idle(45000, "pass", status);
+        pass_end_ns = $realtime;
+        check_pass_status(status);
+        if (drain) begin
+            wait_drained(4000, "pass end");
+            if (pass_tag_free && free_tag_seen >= 0 && free_tag_seen != pass_tag)
+                fail($sformatf("words carry tag %0d, STATUS shows %0d", free_tag_seen, pass_tag));
+        end
+    endtask
+
+    task automatic run_case(input string name, input logic with_zoom);
+        load_case(name);
+        apply_registers(1'b0);
+        capture_record();
+        load_replica();
+        start_pass(OP_SEARCH);
+        finish_pass(1'b1);
+        if (with_zoom && case_has_zoom) begin
+            apply_registers(1'b1);
+            start_pass(OP_ZOOM);
+            finish_pass(1'b1);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // BIST
+    // ------------------------------------------------------------------
+
+    // The first request goes out in the eighth cycle after the first one with bist_en high
+    task automatic bist_raise();
+        @(posedge clk);
+        bist_en <= 1'b1;
+        bist_men <= 1'b0;
+        abort_cycle = cycle;
+        clk_cycles(7);
+        bist_checking = 1'b1;
+    endtask
+
+    task automatic bist_drop();
+        clk_cycles(8);
+        bist_checking = 1'b0;
+        @(posedge clk);
+        bist_en <= 1'b0;
+        bist_men <= 1'b0;
+        bist_wen <= 1'b0;
+        bist_ren <= 1'b0;
+        clk_cycles(10);
+    endtask
+
+    task automatic bist_request(input int select, input logic [8:0] address, input logic write,
+                                input logic [63:0] data, input logic [63:0] mask);
+        @(posedge clk);
+        bist_sel <= 4'(select);
+        bist_addr <= address;
+        bist_wdata <= data;
+        bist_mask <= mask;
+        bist_men <= 1'b1;
+        bist_wen <= write;
+        bist_ren <= !write;
+    endtask
+
+    task automatic bist_idle();
+        @(posedge clk);
+        bist_men <= 1'b0;
+        bist_wen <= 1'b0;
+        bist_ren <= 1'b0;
+        bist_wdata <= {random_word(), random_word()};
+    endtask
+
+    function automatic logic [8:0] unused_address_bits(input int select);
+        case (select)
+            2, 3:    return 9'h1C0;
+            4, 5, 6: return 9'h100;
+            default: return 9'h000;
+        endcase
+    endfunction
+
+    // Every port is written and read back, then random traffic follows
+    task automatic bist_session(input int random_requests);
+        logic [8:0] home [0:8];
+        int reads_before [0:8];
+        int select;
+        for (int s = 0; s < 9; s++) begin
+            home[s] = 9'(random_below(512));
+            reads_before[s] = bist_reference.checked_reads[s];
+        end
+        for (int s = 0; s < 9; s++)
+            bist_request(s, home[s], 1'b1, {random_word(), random_word()}, {64{1'b1}});
+        for (int s = 0; s < 9; s++)
+            bist_request(s, home[s] ^ unused_address_bits(s), 1'b0, 64'h0, 64'h0);
+        bist_request(5, home[6], 1'b0, 64'h0, 64'h0);
+        bist_request(6, home[5], 1'b0, 64'h0, 64'h0);
+        for (int s = 0; s < 9; s++)
+            bist_request(s, home[s], 1'b1, {random_word(), random_word()}, {random_word(), random_word()});
+        bist_request(9 + random_below(7), home[0], 1'b1, {random_word(), random_word()}, {64{1'b1}});
+        for (int s = 0; s < 9; s++)
+            bist_request(s, home[s], 1'b0, 64'h0, 64'h0);
+
+        for (int i = 0; i < random_requests; i++) begin
+            select = random_below(10);
+            if (select == 9)
+                select = 9 + random_below(7);
+            case (random_below(10))
+                0, 1, 2, 3:
+                    bist_request(select, home[select % 9] ^ 9'(random_below(4)), 1'b1,
+                                 {random_word(), random_word()},
+                                 random_below(3) == 0 ? {random_word(), random_word()} : {64{1'b1}});
+                4, 5, 6, 7, 8:
+                    bist_request(select, home[select % 9] ^ 9'(random_below(4)), 1'b0, 64'h0, 64'h0);
+                default:
+                    bist_idle();
+            endcase
+        end
+        bist_idle();
+        clk_cycles(8);
+        for (int s = 0; s < 9; s++)
+            if (bist_reference.checked_reads[s] == reads_before[s])
+                fail($sformatf("bist select %0d returned no checked read", s));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Reset sweeps across a command crossing
+    // ------------------------------------------------------------------
+
+    // The reset falls k clk cycles after the access edge of a replica COMMAND write, for
+    // k from -4 to 12, which covers the toggle crossing and the start of the load. After an
+    // APB reset the core may drain an aborted load for 1,024 cycles, so those steps wait longer.
+    task automatic sweep_resets(input int kind);
+        logic [31:0] status_before;
+        logic [31:0] status_after;
+        logic [31:0] ignored;
+        logic [31:0] first_status;
+        logic write_error;
+        logic read_error;
+        real fall_delay;
+        real fall_ns;
+        real write_edge_ns;
+        string what;
+        for (int step = -4; step <= 12; step++) begin
+            what = $sformatf("%s reset %0d clk cycles after a replica command",
+                             pick(kind == RESET_CORE, "core", pick(kind == RESET_APB, "APB", "double")), step);
+            if (kind == RESET_APB)
+                write_expect(ADDR_THRESHOLD, 32'h00000100 | 32'(random_below(256)), 1'b0, "THRESHOLD");
+            read_status(status_before);
+            replica_start_offer();
+            fall_delay = 60.0 + (step + 0.1 + 0.8 * random_fraction()) * clk_period_ns;
+            @(posedge pclk);
+            fork
+                begin
+                    apb_transfer(1'b1, ADDR_COMMAND, OP_REPLICA, 1'b0, ignored, write_error);
+                    write_edge_ns = access_edge_ns;
+                end
+                begin
+                    #(fall_delay);
+                    assert_resets(kind);
+                    fall_ns = $realtime;
+                    #(160.0);
+                    release_resets(kind);
+                    apb_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b1, first_status, read_error);
+                    if (read_error)
+                        fail($sformatf("%s: read in the first cycle after the reset got apb_pslverr", what));
+                end
+            join
+
+            // A COMMAND write is refused from the moment rst_n falls
+            if (kind == RESET_CORE && write_error != (fall_ns < write_edge_ns))
+                fail($sformatf("%s: COMMAND write with its access edge at %0.3f ns %s, rst_n fell at %0.3f ns",
+                               what, write_edge_ns, pick(write_error, "got apb_pslverr", "was taken"), fall_ns));
+            if (kind == RESET_APB && (first_status & 32'h0000001F) != 32'h2)
+                fail($sformatf("%s: first read after the reset shows %s, core_reset alone expected",
+                               what, status_text(first_status)));
+            clk_cycles(kind == RESET_APB ? 1100 : 300);
+            replica_allowed = 1'b0;
+            read_status(status_after);
+            case (kind)
+                RESET_CORE:
+                    expect_status(status_after, 0, 0, 0, 0, write_error ? int'(status_before[11:8]) : RESULT_CORE_RESET, what);
+                RESET_APB: begin
+                    expect_status(status_after, 0, 0, int'(status_before[2]), -1, RESULT_NONE, what);
+                    read_expect(ADDR_THRESHOLD, 32'h0, what);
+                end
+                default:
+                    if (status_after != 32'h0)
+                        fail($sformatf("%s: %s, all zero expected", what, status_text(status_after)));
+            endcase
+            replica_stop();
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Register table
+    // ------------------------------------------------------------------
+
+    typedef struct {
+        logic [11:0] address;
+        logic [31:0] mask;
+        logic [31:0] reset;
+    } register_t;
+
+    register_t writable [0:22];
+
+    initial begin
+        writable[0] = '{12'h00C, 32'h0001FFFF, 32'd128};
+        writable[1] = '{12'h010, 32'h0001FFFF, 32'd61380};
+        writable[2] = '{12'h014, 32'hFFFFFFFF, 32'h0};
+        writable[3] = '{12'h018, 32'hFFFFFFFF, 32'h0};
+        writable[4] = '{12'h01C, 32'hFFFFFFFF, 32'h0};
+        writable[5] = '{12'h020, 32'hFFFFFFFF, 32'h0};
+        writable[6] = '{12'h024, 32'hFFFFFFFF, 32'h0};
+        writable[7] = '{12'h028, 32'hFFFFFFFF, 32'h0};
+        writable[8] = '{12'h02C, 32'hFFFFFFFF, 32'h0};
+        writable[9] = '{12'h030, 32'hFFFFFFFF, 32'h0};
+        writable[10] = '{12'h034, 32'h000003FF, 32'h0};
+        writable[11] = '{12'h038, 32'hFFFFFFFF, 32'h0};
+        writable[12] = '{12'h03C, 32'hFFFFFFFF, 32'h0};
+        writable[13] = '{12'h040, 32'hFFFFFFFF, 32'h0};
+        writable[14] = '{12'h044, 32'hFFFFFFFF, 32'h0};
+        for (int c = 0; c < 8; c++)
+            writable[15 + c] = '{12'(12'h080 + 4 * c), 32'h0001FFFF, 32'h0};
+    end
+
+    localparam int WRITABLE_COUNT = 23;
+
+    // A value that every register takes: interval and period stay in range
+    function automatic logic [31:0] legal_value(input int index);
+        logic [31:0] value;
+        value = random_word();
+        if (index == 0 || index == 1)
+            value[16] = 1'b1;
+        return value;
+    endfunction
+
+    task automatic check_reset_values(input string what, input logic skip_threshold);
+        for (int i = 0; i < WRITABLE_COUNT; i++)
+            if (!(skip_threshold && writable[i].address == ADDR_THRESHOLD))
+                read_expect(writable[i].address, writable[i].reset, what);
+        read_expect(ADDR_ID, ID_VALUE, what);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Runs
+    // ------------------------------------------------------------------
+
+    function automatic string run_case_name(input string fallback);
+        return case_name != "" ? case_name : fallback;
+    endfunction
+
+    task automatic test_workload();
+        real search_start_ns;
+        real search_end_ns;
+        ready_mode = READY_RANDOM;
+        ready_percent = 75;
+        replica_stall_percent = 20;
+        power_on();
+        load_case(run_case_name("workload"));
+        apply_registers(1'b0);
+        capture_record();
+        load_replica();
+        start_pass(OP_SEARCH);
+        search_start_ns = pass_start_ns;
+        finish_pass(1'b1);
+        search_end_ns = pass_end_ns;
+        if (case_has_zoom) begin
+            apply_registers(1'b1);
+            start_pass(OP_ZOOM);
+            finish_pass(1'b1);
+        end
+        $display("FIGURE search_start_ns %0d", longint'(search_start_ns));
+        $display("FIGURE search_end_ns %0d", longint'(search_end_ns));
+    endtask
+
+    task automatic test_single_case(input string fallback, input int gap_percent, input int ready_chance);
+        sample_gap_percent = gap_percent;
+        ready_mode = ready_chance >= 100 ? READY_HIGH : READY_RANDOM;
+        ready_percent = ready_chance;
+        replica_stall_percent = random_below(40);
+        power_on();
+        run_case(run_case_name(fallback), 1'b1);
+    endtask
+
+    task automatic test_code_doppler();
+        ready_mode = READY_RANDOM;
+        ready_percent = 60;
+        replica_stall_percent = 10;
+        power_on();
+        run_case("code_doppler_max", 1'b1);
+        reset_pulse(RESET_BOTH, 160.0);
+        settle();
+        run_case("code_doppler_min", 1'b1);
+    endtask
+
+    // Two passes back to back with cand_ready low through the second
+    task automatic test_queue();
+        logic [31:0] status;
+        longint limit;
+        int first_words;
+        power_on();
+        load_case(run_case_name("code_doppler_max"));
+        if (!case_has_zoom || search_count < 4 || zoom_count < 1)
+            fail($sformatf("case %s needs a zoom pass and at least four search words for the queue run", loaded_case));
+        apply_registers(1'b0);
+        capture_record();
+        load_replica();
+
+        ready_mode = READY_LOW;
+        start_pass(OP_SEARCH);
+        finish_pass(1'b0);
+        first_words = search_count;
+        pop_words(3);
+
+        apply_registers(1'b1);
+        start_pass(OP_ZOOM);
+        limit = cycle + 45000;
+        do begin
+            pclk_cycles(16);
+            read_status(status);
+        end while (!status[4] && cycle < limit);
+        if (!status[4])
+            fail($sformatf("second pass never showed waiting: %s", status_text(status)));
+        expect_status(status, 1, 0, 1, 1, -1, "second pass waiting for the queue");
+        write_expect(ADDR_COMMAND, OP_SEARCH, 1'b1, "command while waiting");
+        write_expect(ADDR_THRESHOLD, 32'h1, 1'b1, "configuration while waiting");
+        clk_cycles(2000);
+        read_status(status);
+        if (!status[4] || !status[0])
+            fail($sformatf("waiting ended with the queue still full: %s", status_text(status)));
+        if (words_received != 3)
+            fail($sformatf("%0d words taken while cand_ready was low, 3 expected", words_received));
+
+        ready_mode = READY_RANDOM;
+        ready_percent = 50;
+        finish_pass(1'b1);
+        if (words_received != first_words + zoom_count)
+            fail($sformatf("%0d words received, %0d expected", words_received, first_words + zoom_count));
+    endtask
+
+    task automatic test_apb();
+        logic [31:0] status;
+        logic [31:0] values [0:22];
+        logic [11:0] unmapped [0:7];
+        power_on();
+
+        // Reset values
+        read_status(status);
+        if (status != 32'h0)
+            fail($sformatf("after reset %s, all zero expected", status_text(status)));
+        check_reset_values("reset value", 1'b0);
+        read_expect(ADDR_BLOCK_CYCLES, 32'h0, "reset value");
+        read_expect(ADDR_LATENCY, 32'h0, "reset value");
+        unmapped = '{12'h048, 12'h04C, 12'h058, 12'h07C, 12'h0A0, 12'h100, 12'h800, 12'hFFC};
+        foreach (unmapped[i])
+            read_expect(unmapped[i], 32'h0, "unmapped read");
+
+        // Read back, with the byte offset ignored
+        for (int i = 0; i < WRITABLE_COUNT; i++) begin
+            values[i] = legal_value(i);
+            write_expect(writable[i].address | 12'(random_below(4)), values[i], 1'b0, "register write");
+        end
+        for (int i = 0; i < WRITABLE_COUNT; i++)
+            read_expect(writable[i].address | 12'(random_below(4)), values[i] & writable[i].mask, "read back");
+
+        // Range limits
+        write_expect(ADDR_BLOCK_INTERVAL, 32'd128, 1'b0, "BLOCK_INTERVAL 128");
+        write_expect(ADDR_BLOCK_INTERVAL, 32'd127, 1'b1, "BLOCK_INTERVAL 127");
+        write_expect(ADDR_BLOCK_INTERVAL, 32'd0, 1'b1, "BLOCK_INTERVAL 0");
+        write_expect(ADDR_BLOCK_INTERVAL, 32'h00020000, 1'b1, "BLOCK_INTERVAL with only unused bits set");
+        read_expect(ADDR_BLOCK_INTERVAL, 32'd128, "BLOCK_INTERVAL after refused writes");
+        write_expect(ADDR_BLOCK_INTERVAL, 32'hFFFE0081, 1'b0, "BLOCK_INTERVAL 129 with unused bits set");
+        read_expect(ADDR_BLOCK_INTERVAL, 32'd129, "BLOCK_INTERVAL unused bits");
+        write_expect(ADDR_BLOCK_INTERVAL, 32'd131071, 1'b0, "BLOCK_INTERVAL 131071");
+        write_expect(ADDR_CODE_PERIOD, 32'd256, 1'b0, "CODE_PERIOD 256");
+        write_expect(ADDR_CODE_PERIOD, 32'd255, 1'b1, "CODE_PERIOD 255");
+        write_expect(ADDR_CODE_PERIOD, 32'h000200FF, 1'b1, "CODE_PERIOD 255 with unused bits set");
+        read_expect(ADDR_CODE_PERIOD, 32'd256, "CODE_PERIOD after refused writes");
+        write_expect(ADDR_CODE_PERIOD, 32'd131071, 1'b0, "CODE_PERIOD 131071");
+        read_expect(ADDR_CODE_PERIOD, 32'd131071, "CODE_PERIOD maximum");
+
+        // Read-only and unmapped writes
+        write_expect(ADDR_ID, 32'h0, 1'b1, "write to ID");
+        write_expect(ADDR_STATUS, 32'hFFFFFFFF, 1'b1, "write to STATUS");
+        write_expect(ADDR_BLOCK_CYCLES, 32'hFFFF, 1'b1, "write to BLOCK_CYCLES");
+        write_expect(ADDR_LATENCY, 32'h01FF01FF, 1'b1, "write to LATENCY");
+        foreach (unmapped[i])
+            write_expect(unmapped[i], random_word(), 1'b1, "unmapped write");
+        read_expect(ADDR_ID, ID_VALUE, "ID after a write");
+        read_expect(ADDR_BLOCK_CYCLES, 32'h0, "BLOCK_CYCLES after a write");
+        read_expect(ADDR_LATENCY, 32'h0, "LATENCY after a write");
+        foreach (unmapped[i])
+            read_expect(unmapped[i], 32'h0, "unmapped read after a write");
+
+        // Refused commands
+        write_expect(ADDR_COMMAND, 32'd0, 1'b1, "opcode 0");
+        write_expect(ADDR_COMMAND, 32'd5, 1'b1, "opcode 5");
+        write_expect(ADDR_COMMAND, 32'd6, 1'b1, "opcode 6");
+        write_expect(ADDR_COMMAND, 32'd7, 1'b1, "opcode 7");
+        write_expect(ADDR_COMMAND, OP_SEARCH, 1'b1, "search without record or replica");
+        write_expect(ADDR_COMMAND, OP_ZOOM, 1'b1, "zoom without record or replica");
+        read_status(status);
+        if (status != 32'h0)
+            fail($sformatf("refused commands changed %s", status_text(status)));
+
+        // Writes while a capture is busy
+        load_case(run_case_name("replica_offsets"));
+        for (int i = 0; i < WRITABLE_COUNT; i++)
+            write_expect(writable[i].address, writable[i].reset, 1'b0, "restore reset value");
+        apply_registers(1'b0);
+        for (int i = 0; i < WRITABLE_COUNT; i++)
+            apb_read(writable[i].address, values[i]);
+        capture_begin();
+        read_status(status);
+        expect_status(status, 1, 0, 0, 0, -1, "right after the capture command");
+        for (int i = 0; i < WRITABLE_COUNT; i++)
+            write_expect(writable[i].address, legal_value(i), 1'b1, "configuration while busy");
+        for (int op = 1; op <= 4; op++)
+            write_expect(ADDR_COMMAND, op, 1'b1, "command while busy");
+        for (int i = 0; i < WRITABLE_COUNT; i++)
+            read_expect(writable[i].address, values[i], "configuration after refused writes");
+        read_expect(12'h048, 32'h0, "unmapped read while busy");
+        capture_end();
+
+        // Record valid, replica not
+        write_expect(ADDR_COMMAND, OP_SEARCH, 1'b1, "search without replica");
+        write_expect(ADDR_COMMAND, OP_ZOOM, 1'b1, "zoom without replica");
+        read_status(status);
+        expect_status(status, 0, 0, 1, 0, RESULT_DONE, "after refused passes");
+
+        // Writes while a replica load is busy
+        replica_begin();
+        read_status(status);
+        expect_status(status, 1, 0, 1, 0, -1, "right after the replica command");
+        write_expect(ADDR_ZOOM_PHASE0 + 12'h1C, 32'h5, 1'b1, "ZOOM_PHASE7 while busy");
+        write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b1, "capture while busy");
+        replica_end();
+        read_expect(ADDR_ZOOM_PHASE0 + 12'h1C, values[22], "ZOOM_PHASE7 after a refused write");
+    endtask
+
+    // A reset of random length while the sample or replica port is busy
+    task automatic reset_in_traffic(input int kind, input int record, input int replica, input string what);
+        logic [31:0] status;
+        reset_pulse(kind, 160.0 + 240.0 * random_fraction());
+        settle();
+        read_status(status);
+        expect_status(status, 0, 0, record, replica, kind == RESET_CORE ? RESULT_CORE_RESET : RESULT_NONE, what);
+        sample_mode = SAMPLES_OFF;
+        replica_stop();
+        replica_allowed = 1'b0;
+    endtask
+
+    // Core reset in a capture, a replica load and a pass, in each cycle of a command
+    // crossing, and with words in the queue
+    task automatic test_reset_core();
+        logic [31:0] status;
+        logic [31:0] threshold;
+        logic [31:0] ignored;
+        logic error;
+        real fall_ns;
+        power_on();
+        load_case(run_case_name("replica_offsets"));
+        apply_registers(1'b0);
+        capture_begin();
+        clk_cycles(random_below(8000));
+        reset_in_traffic(RESET_CORE, 0, 0, "core reset in a capture");
+        capture_record();
+        replica_begin();
+        clk_cycles(random_below(400));
+        reset_in_traffic(RESET_CORE, 0, 0, "core reset in a replica load");
+        capture_record();
+        load_replica();
+
+        start_pass_unchecked(OP_SEARCH);
+        clk_cycles(200 + random_below(32000));
+        mid_clk_cycle();
+        sample_mode = SAMPLES_NOISE;
+        assert_resets(RESET_CORE);
+        fall_ns = $realtime;
+        #80;
+        read_status(status);
+        expect_status(status, -1, 1, -1, -1, -1, "during a core reset");
+        write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b1, "command during a core reset");
+        wait_until(fall_ns + 420.0);
+        read_status(status);
+        expect_status(status, 0, 1, 0, 0, RESULT_CORE_RESET, "late in a core reset");
+        apb_read(ADDR_THRESHOLD, threshold);
+        write_expect(ADDR_THRESHOLD, threshold, 1'b0, "configuration during a core reset");
+        wait_until(fall_ns + 800.0 + 5.0 * random_fraction());
+
+        // First cycle after the reset: replica samples offered, strobes, and a command
+        replica_start_offer();
+        ready_mode = READY_HIGH;
+        release_resets(RESET_CORE);
+        apb_transfer(1'b1, ADDR_COMMAND, OP_REPLICA, 1'b1, ignored, error);
+        $display("replica command in the first pclk cycle after rst_n: %s", pick(error, "refused", "taken"));
+        if (error) begin
+            clk_cycles(400);
+            if (replica_taken != 0)
+                fail($sformatf("%0d replica samples taken after a refused command", replica_taken));
+            read_status(status);
+            expect_status(status, 0, 0, 0, 0, RESULT_CORE_RESET, "after the core reset");
+            replica_stop();
+            replica_allowed = 1'b0;
+        end else begin
+            replica_end();
+        end
+        sample_mode = SAMPLES_OFF;
+
+        sweep_resets(RESET_CORE);
+
+        // Core reset with words in the queue
+        capture_record();
+        load_replica();
+        ready_mode = READY_LOW;
+        start_pass(OP_SEARCH);
+        finish_pass(1'b0);
+        pop_words(search_count > 2 ? 2 : 0);
+        clk_cycles(random_below(50));
+        reset_pulse(RESET_CORE, 160.0);
+        ready_mode = READY_HIGH;
+        clk_cycles(500);
+        read_status(status);
+        expect_status(status, 0, 0, 0, 0, RESULT_DONE, "core reset with a full queue");
+    endtask
+
+    // APB reset in a capture, a replica load and a pass, with words in the queue, and in
+    // each cycle of a command crossing
+    task automatic test_reset_apb();
+        logic [31:0] status;
+        logic [31:0] ignored;
+        logic error;
+        real fall_ns;
+        power_on();
+        load_case(run_case_name("replica_offsets"));
+        apply_registers(1'b0);
+        capture_begin();
+        clk_cycles(random_below(8000));
+        reset_in_traffic(RESET_APB, 0, 0, "APB reset in a capture");
+        apply_registers(1'b0);
+        capture_record();
+        replica_begin();
+        clk_cycles(random_below(400));
+        reset_in_traffic(RESET_APB, 1, 0, "APB reset in a replica load");
+        apply_registers(1'b0);
+        load_replica();
+
+        start_pass_unchecked(OP_SEARCH);
+        clk_cycles(200 + random_below(32000));
+        mid_clk_cycle();
+        assert_resets(RESET_APB);
+        fall_ns = $realtime;
+        #100;
+        apb_write(ADDR_COMMAND, OP_SEARCH, error);
+        wait_until(fall_ns + 500.0 + 5.0 * random_fraction());
+        release_resets(RESET_APB);
+        apb_transfer(1'b1, ADDR_COMMAND, OP_SEARCH, 1'b1, ignored, error);
+        if (!error)
+            fail("COMMAND write in the first pclk cycle after presetn was taken");
+        settle();
+        read_status(status);
+        expect_status(status, 0, 0, 1, 1, RESULT_NONE, "after an APB reset in a pass");
+        check_reset_values("after an APB reset", 1'b0);
+
+        // The next pass follows at once and takes tag 1, since the aborted one sends nothing
+        apply_registers(1'b0);
+        ready_mode = READY_LOW;
+        start_pass(OP_SEARCH);
+        finish_pass(1'b0);
+        pop_words(search_count > 1 ? 1 : 0);
+        reset_pulse(RESET_APB, 160.0);
+        settle();
+        ready_mode = READY_RANDOM;
+        ready_percent = 50;
+        wait_drained(2000, "words queued before an APB reset");
+        read_status(status);
+        expect_status(status, 0, 0, 1, 1, RESULT_NONE, "APB reset with a full queue");
+
+        sweep_resets(RESET_APB);
+        load_replica();
+    endtask
+
+    // Both resets at the minimum length from a random state, then a full sequence
+    task automatic test_reset_both();
+        logic [31:0] status;
+        int stage;
+        power_on();
+        load_case(run_case_name("replica_offsets"));
+        apply_registers(1'b0);
+        stage = random_below(4);
+        $display("double reset during %s", pick(stage == 0, "a capture", pick(stage == 1, "a replica load",
+                 pick(stage == 2, "a search pass", "a pass that waits for the queue"))));
+        if (stage == 0) begin
+            capture_begin();
+            clk_cycles(random_below(8000));
+        end else begin
+            capture_record();
+            if (stage == 1) begin
+                replica_begin();
+                clk_cycles(random_below(600));
+            end else begin
+                load_replica();
+                if (stage == 2) begin
+                    start_pass_unchecked(OP_SEARCH);
+                    clk_cycles(random_below(33000));
+                end else begin
+                    ready_mode = READY_LOW;
+                    start_pass(OP_SEARCH);
+                    finish_pass(1'b0);
+                    start_pass_unchecked(OP_SEARCH);
+                    clk_cycles(34000 + random_below(500));
+                end
+            end
+        end
+        reset_pulse(RESET_BOTH, 160.0);
+        sample_mode = SAMPLES_OFF;
+        replica_stop();
+        ready_mode = READY_HIGH;
+        settle();
+        read_status(status);
+        if (status != 32'h0)
+            fail($sformatf("after both resets %s, all zero expected", status_text(status)));
+        check_reset_values("after both resets", 1'b0);
+        read_expect(ADDR_BLOCK_CYCLES, 32'h0, "after both resets");
+        read_expect(ADDR_LATENCY, 32'h0, "after both resets");
+
+        sweep_resets(RESET_BOTH);
+
+        ready_mode = READY_RANDOM;
+        ready_percent = 70;
+        run_case(loaded_case, 1'b1);
+    endtask
+
+    // A core reset in a memory test loses the read in flight and ignores requests
+    task automatic bist_core_reset();
+        logic [8:0] address;
+        logic [63:0] data;
+        real fall_ns;
+        address = 9'(random_below(512));
+        data = {random_word(), random_word()};
+        bist_request(0, address, 1'b1, data, {64{1'b1}});
+        repeat (8)
+            bist_idle();
+        bist_request(0, address, 1'b0, 64'h0, 64'h0);
+        bist_idle();
+        #(clk_period_ns * 0.4);
+        assert_resets(RESET_CORE);
+        fall_ns = $realtime;
+        clk_cycles(2);
+        bist_request(0, address, 1'b1, ~data, {64{1'b1}});
+        bist_idle();
+        wait_until(fall_ns + 160.0);
+        release_resets(RESET_CORE);
+        clk_cycles(7);
+        bist_request(0, address, 1'b0, 64'h0, 64'h0);
+        bist_request(1, address, 1'b0, 64'h0, 64'h0);
+        bist_idle();
+        clk_cycles(8);
+    endtask
+
+    task automatic test_bist();
+        logic [31:0] status;
+        logic [31:0] ignored;
+        logic error;
+        longint limit;
+        int offset;
+        power_on();
+        load_case(run_case_name("replica_offsets"));
+        apply_registers(1'b0);
+        capture_record();
+        load_replica();
+
+        // Memory test at a random cycle of a pass, then a capture right after it
+        start_pass_unchecked(OP_SEARCH);
+        clk_cycles(100 + random_below(32000));
+        bist_raise();
+        limit = cycle + 2000;
+        do
+            read_status(status);
+        while ((status[0] || status[2] || status[3]) && cycle < limit);
+        $display("pass aborted by bist_en completed %0d cycles after the rise", cycle - abort_cycle);
+        expect_status(status, 0, 0, 0, 0, RESULT_BIST, "pass aborted by bist_en");
+        bist_session(300);
+        bist_drop();
+        write_expect(ADDR_COMMAND, OP_SEARCH, 1'b1, "search after a memory test");
+        write_expect(ADDR_COMMAND, OP_ZOOM, 1'b1, "zoom after a memory test");
+        capture_record();
+        load_replica();
+
+        // A full pass, then a memory test between passes with words queued
+        ready_mode = READY_LOW;
+        start_pass(OP_SEARCH);
+        finish_pass(1'b0);
+        bist_raise();
+        ready_mode = READY_RANDOM;
+        ready_percent = 60;
+        wait_drained(2000, "words queued before bist_en");
+        limit = cycle + 500;
+        do
+            read_status(status);
+        while ((status[2] || status[3]) && cycle < limit);
+        expect_status(status, 0, 0, 0, 0, RESULT_DONE, "memory test between passes");
+        write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, "capture while bist_en is high");
+        wait_idle(500, "capture while bist_en is high", status);
+        expect_status(status, 0, 0, 0, 0, RESULT_BIST, "capture while bist_en is high");
+        bist_session(100);
+        bist_core_reset();
+        bist_session(40);
+        bist_drop();
+
+        // bist_en in the first cycle after rst_n
+        mid_clk_cycle();
+        assert_resets(RESET_CORE);
+        #160;
+        release_resets(RESET_CORE);
+        bist_en = 1'b1;
+        clk_cycles(7);
+        bist_checking = 1'b1;
+        bist_session(60);
+        bist_drop();
+        settle();
+
+        // A pass command that meets the rise of bist_en
+        capture_record();
+        load_replica();
+        offset = random_below(15) - 6;
+        @(posedge pclk);
+        fork
+            apb_transfer(1'b1, ADDR_COMMAND, OP_SEARCH, 1'b0, ignored, error);
+            begin
+                #(60.0 + (offset + 0.5) * clk_period_ns);
+                @(posedge clk);
+                bist_en <= 1'b1;
+            end
+        join
+        clk_cycles(4);
+        limit = cycle + 2000;
+        do
+            read_status(status);
+        while (status[0] && cycle < limit);
+        $display("bist_en rose %0d clk cycles after the access edge of a search command: %s, %s", offset,
+                 pick(error, "refused", "taken"), status_text(status));
+        if (error)
+            expect_status(status, 0, 0, 0, 0, RESULT_DONE, "search refused as bist_en rose");
+        else if (status[0] || (int'(status[11:8]) != RESULT_BIST && int'(status[11:8]) != RESULT_REFUSED))
+            fail($sformatf("search taken as bist_en rose: %s, result 2 or 3 expected", status_text(status)));
+        bist_checking = 1'b1;
+        bist_session(20);
+        bist_drop();
+        clk_cycles(200);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Main
+    // ------------------------------------------------------------------
+
+    task automatic finish_run();
+        clk_cycles(50);
+        if (expected_head != expected_tail)
+            fail($sformatf("%0d expected candidate words never arrived", expected_tail - expected_head));
+        if (passes_done > 0) begin
+            $display("FIGURE block_cycles %0d", block_cycles_largest);
+            $display("FIGURE latency_cycles %0d", latency_largest);
+        end
+        $display("run %s: %0d passes checked, %0d candidate words, %0d cycles", test_name, passes_done,
+                 words_received, cycle);
+        if (total_errors() != 0) begin
+            stop_with_failure();
+        end else begin
+            finished = 1'b1;
+            $display("BENCH PASS");
+            $finish;
+        end
+    endtask
+
+    initial begin
+        wait (settings_ready);
+        $display("run %s, seed %0d, clk %0.3f ns, pclk %0.3f ns with phase %0.3f ns", test_name, seed,
+                 clk_period_ns, pclk_period_ns, pclk_phase_ns);
+        case (test_name)
+            "workload":        test_workload();
+            "replica_offsets": test_single_case("replica_offsets", 10, 60);
+            "satellite":       test_single_case("satellite", 0, 80);
+            "queue":           test_queue();
+            "reset_core":      test_reset_core();
+            "reset_apb":       test_reset_apb();
+            "reset_both":      test_reset_both();
+            "bist":            test_bist();
+            "equal_lags":      test_single_case("equal_lags", 0, 50);
+            "code_doppler":    test_code_doppler();
+            "apb":             test_apb();
+            "two_phases":      test_single_case("two_phases", 5, 100);
+            default: begin
+                fail($sformatf("unknown run '%s'", test_name));
+                stop_with_failure();
+            end
+        endcase
+        finish_run();
+    end
+
+endmodule
