@@ -465,3 +465,94 @@ connects through ``bist_mux``. ``bist_mux`` adds no register on a functional pat
    * - ``bist_mux``
      - BIST port, functional memory ports
      - wrapper ports, ``bist_active``, ``bist_rdata``
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline was sized from the first full synthesis with every flop counted as a scan flop
+(``make outline``, run ``first_layout``): 60,768 cells of 1,028,478 um2 beside 706,378 um2 of
+SRAM. At the starting utilization of 52% the core needs 3,336,262 um2, which at 1.6:1 gives
+382 rows of 3.78 um by 4,813 sites of 0.48 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - core
+     - 2310.24
+     - 1443.96
+     - 3.336
+   * - die (10 um on each side for pins)
+     - 2330.40
+     - 1466.64
+     - 3.418
+
+Macros and channels
+-------------------
+
+Every SRAM has its pins on one long edge (the bottom edge in R0), so each pair faces its pins
+across a channel of 150 um that holds the logic using them. Halos are 10 um on a pin edge and
+40 um on the other edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place
+     - orientation
+     - channel logic
+   * - ``u_rec0`` over ``u_rec1``
+     - north-west corner
+     - R0 at the north edge, MX below
+     - capture, record reader
+   * - ``u_fftd128`` over ``u_fftd64``
+     - south-west corner
+     - R0 above, MX at the south edge
+     - transform stages 1 and 2
+   * - ``u_product`` over ``u_replica``
+     - north-east corner
+     - R0 at the north edge, MX below
+     - code multiply
+   * - ``u_zoom0`` over ``u_zoom1``
+     - south-east corner
+     - R0 above, MX at the south edge
+     - zoom store and reader
+
+The resampler sits between the west groups, stages 3 to 8 across the center, and the peak
+sort on the east edge between the east groups. Sample and replica pins are on the west edge
+between the west groups, candidate pins on the east edge between the east groups, and the
+APB, BIST, scan, clock and reset pins on the south edge between the columns. The zoom
+channel is the fullest, with 46,519 um2 of its units' cells against 53,688 um2 of rows.
+
+Power
+-----
+
+Signals route on Metal2 to Metal5 and TopMetal2 is left to the chip. The Metal1 rails of the
+core are joined to vertical TopMetal1 straps, which are the block's supply pins. Each SRAM
+has a macro grid of its own, with Metal5 straps placed from the instance's origin and
+orientation so that one crosses every ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pin shape (the
+``VDDARRAY!`` band of the 64x64 macros is 19 um tall). The plan's horizontal Metal5 straps
+over the cells are left out, because pdngen could then not drop a via stack from TopMetal1
+to the rails under them (PDN-0179). The static drop must stay within 3% of the supply on
+each rail.
+
+Clocks and scan
+---------------
+
+The ``clk`` tree is built from the south edge with clusters of at most eight sinks, the kit's
+fanout limit. Clock gates per unit (capture, replica intake, resampler, zoom, transform and
+code multiply, configuration copies) sit ahead of their registers. The SRAM macros stay on
+the ungated clock. Their clock pins are moved onto tree nets that arrive about 0.6 ns before
+the registers that drive their inputs, which covers the macros' input hold of about 1 ns at
+the slow corner and lengthens their read window by the same amount.
+
+Every flop is a scan flop. The ``clk`` domain has seven chains (``scan_in[6:0]`` to
+``scan_out[6:0]``) and the ``pclk`` domain one (``scan_in[7]`` to ``scan_out[7]``). They are
+stitched by placement and never end on a synchronizer's first stage. ``test_mode`` bypasses
+the reset synchronizers, and every clock gate's test enable is ``scan_en``.
