@@ -80,3 +80,17 @@ ci-flow-run:
 
 clean-flow:
 	rm -rf build/flow/*/ihp-sg13g2/$(DESIGN)/$(VARIANT)
+
+# Project checks
+include scripts/checks.mk
+
+# CI: model self-check, bench with coverage and mutants, four-state reset check, flow to global placement
+.PHONY: ci model-check
+model-check:
+	python3 model/test_model.py
+
+ci: model-check
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/$(DESIGN).ci -j $(THREADS)
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory ci-flow

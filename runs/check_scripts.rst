@@ -140,5 +140,7 @@ Not run yet
 ===========
 
 The stage slack of the routed database with its SPEF, and the scan shift of the final
-netlist, wait for the first routed run. The typical and fast corners of the stage slack
-script have not been used.
+netlist, wait for the first routed run. Only the SPEF reading has been tried, with the
+placement estimate of ``4_cts.odb`` written out as SPEF (``estimate_parasitics -spef_file``).
+It read without a warning and gave the same figures as the clock tree column. The typical
+and fast corners of the stage slack script have not been used.
