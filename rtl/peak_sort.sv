@@ -2,7 +2,7 @@
 // Inverse outputs of valid lags (search) or zoom outputs (zoom) get their power and key in
 // two pipeline steps and are then offered to a sorted list of eight, one value per cycle.
 // At the end of a pass the list is copied whole into the candidate queue, but only once the
-// queue has drained, and the queue feeds the candidate port through one output register.
+// queue has drained, and the queue feeds the candidate port through two output registers.
 
 module peak_sort (
   input  logic         clk,
@@ -295,47 +295,87 @@ module peak_sort (
     end
   end
 
-  // output register
-  // cand_ready arrives late in the cycle, so it only enables the output register and the
-  // read pointer. Everything it selects between is prepared from registers.
-  logic        output_load;
+  // output registers
+  // cand_ready comes in late, so it only reaches the valid flags and the show_b copies. The
+  // port shows word A or word B through a mux, and a register is refilled from the queue in
+  // the cycle after its word was taken, which keeps back-to-back transfers at full rate.
   logic [2:0]  read_index;
-  logic [69:0] next_word;
+  logic [60:0] next_word;
+  logic [60:0] word_a;
+  logic [60:0] word_b;
+  logic [60:0] word_shown;
+  logic        word_a_valid;
+  logic        word_b_valid;
+  logic [3:0]  show_b;
+  logic        taken;
+  logic        load_a;
+  logic        load_b;
 
-  assign output_load = cand_ready || !cand_valid;
   assign read_index = read_pointer[2:0];
 
   assign next_word = {
     (read_pointer + 4'd1 == queue_count),
-    queue_mode,
-    queue_tag,
     queue_power[read_index],
     queue_phase[read_index],
     queue_lag[read_index],
     queue_block[read_index],
     queue_cand[read_index],
-    read_index,
-    queue_count
+    read_index
   };
+
+  // The hidden register holds a word only behind a valid word at the port, so cand_valid
+  // is the OR of the flags and does not wait for the mux select. Mode, tag and count are
+  // the same for every word of a list and are taken from the queue registers, which only
+  // change on a copy, while both output registers are empty.
+  assign cand_valid = word_a_valid || word_b_valid;
+
+  // The four show_b flops always hold the same value. Each one selects only 16 bits, so the
+  // select needs no buffer tree and cand_data stays well inside its 2.8 ns output budget.
+  always_comb begin
+    for (int k = 0; k < 61; k++) begin
+      word_shown[k] = show_b[k / 16] ? word_b[k] : word_a[k];
+    end
+  end
+
+  assign cand_data = {word_shown[60], queue_mode, queue_tag, word_shown[59:0], queue_count};
+  assign taken = cand_valid && cand_ready;
+
+  // refill the shown register when both are empty, else the hidden one
+  assign load_a = queue_more && !word_a_valid && (!show_b[0] || word_b_valid);
+  assign load_b = queue_more && !word_b_valid && (show_b[0] || word_a_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (copy) begin
       read_pointer <= '0;
-    end else if (output_load && queue_more) begin
+    end else if (load_a || load_b) begin
       read_pointer <= read_pointer + 4'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cand_valid <= 1'b0;
-      cand_data <= '0;
-    end else if (output_load) begin
-      cand_valid <= queue_more;
-      if (queue_more) begin
-        cand_data <= next_word;
+      show_b <= '0;
+      word_a_valid <= 1'b0;
+      word_b_valid <= 1'b0;
+    end else begin
+      show_b <= show_b ^ {4{taken}};
+      word_a_valid <= load_a || (word_a_valid && !(taken && !show_b[0]));
+      word_b_valid <= load_b || (word_b_valid && !(taken && show_b[0]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_a <= '0;
+      word_b <= '0;
+    end else begin
+      if (load_a) begin
+        word_a <= next_word;
+      end
+      if (load_b) begin
+        word_b <= next_word;
       end
     end
   end
