@@ -33,6 +33,11 @@ module e5_acq_tb;
     localparam int LATENCY_LIMIT  = 296;
     localparam int BLOCK_PERIOD   = 512;
 
+    // Abort timing from the interface
+    localparam int DRAIN_CYCLES         = 1024;
+    localparam int BIST_ABORT_CYCLES    = 1050;
+    localparam int BIST_ABORT_TOLERANCE = 50;
+
     localparam logic [43:0] REGISTER_LIST_END = 44'hFFF00000000;
     localparam logic [43:0] REGISTER_FILL     = 44'hEEEEEEEEEEE;
     localparam logic [71:0] WORD_FILL         = 72'h7F0000000000000000;
@@ -414,6 +419,7 @@ module e5_acq_tb;
     // APB master
     // ------------------------------------------------------------------
 
+    real setup_edge_ns = 0.0;
     real access_edge_ns = 0.0;
 
     // With start_now the setup phase begins at once, in the middle of a pclk cycle
@@ -436,6 +442,7 @@ module e5_acq_tb;
             apb_pwdata <= write ? data : filler;
         end
         @(posedge pclk);
+        setup_edge_ns = $realtime;
         apb_penable <= 1'b1;
         @(posedge pclk);
         access_edge_ns = $realtime;
@@ -715,6 +722,9 @@ module e5_acq_tb;
 
     int next_tag = 0;
     logic tag_known = 1'b1;
+    longint reset_fall_cycle = 0;
+
+    // Set where the bench aborts a running command with presetn or bist_en
     longint abort_cycle = -100000;
 
     task automatic assert_resets(input int kind);
@@ -727,8 +737,7 @@ module e5_acq_tb;
         end
         if (kind != RESET_CORE)
             presetn = 1'b0;
-        if (kind == RESET_APB)
-            abort_cycle = cycle;
+        reset_fall_cycle = cycle;
     endtask
 
     task automatic release_resets(input int kind);
@@ -780,16 +789,28 @@ module e5_acq_tb;
     endtask
 
     // Strobes are numbered from the first one after the core takes the command, which is
-    // within 10 cycles of the write. After an abort the core first drains its pipeline for
-    // 1,024 cycles, so sample_valid then stays low for 1,060 cycles after the write, which
-    // covers the drain whether it runs from the abort or from the write.
+    // within 10 cycles of the write. A command written during the drain after an abort is
+    // taken 1,024 cycles after the abort instead. We then keep noise strobes going until four
+    // cycles before that and start the record 16 cycles after it, so a command taken early or
+    // late shifts the record.
     task automatic capture_begin();
+        longint drain_end;
+        drain_end = abort_cycle + DRAIN_CYCLES;
         sample_mode = SAMPLES_NOISE;
         clk_cycles(40);
-        sample_mode = SAMPLES_OFF;
-        clk_cycles(4);
-        write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, "capture command");
-        clk_cycles(cycle - abort_cycle < 4000 ? 1060 : 16);
+        if (cycle + 40 < drain_end) begin
+            write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, "capture command after an abort");
+            while (cycle < drain_end - 4)
+                @(posedge clk);
+            sample_mode = SAMPLES_OFF;
+        end else begin
+            sample_mode = SAMPLES_OFF;
+            clk_cycles(4);
+            write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, "capture command");
+            clk_cycles(16);
+        end
+        while (cycle < drain_end + 16)
+            @(posedge clk);
         strobe_count = 0;
         sample_mode = SAMPLES_RECORD;
     endtask
@@ -812,12 +833,23 @@ module e5_acq_tb;
         capture_end();
     endtask
 
+    // During the drain after an abort the port carries noise until shortly before the core
+    // may take the command, so a load that starts early takes a sample nobody offered.
     task automatic replica_begin();
+        longint drain_end;
+        drain_end = abort_cycle + DRAIN_CYCLES;
         replica_stop();
         replica_noise = 1'b1;
         clk_cycles(24);
-        replica_start_offer();
-        write_expect(ADDR_COMMAND, OP_REPLICA, 1'b0, "replica command");
+        if (cycle + 40 < drain_end) begin
+            write_expect(ADDR_COMMAND, OP_REPLICA, 1'b0, "replica command after an abort");
+            while (cycle < drain_end - 7)
+                @(posedge clk);
+            replica_start_offer();
+        end else begin
+            replica_start_offer();
+            write_expect(ADDR_COMMAND, OP_REPLICA, 1'b0, "replica command");
+        end
     endtask
 
     task automatic replica_end();
@@ -938,12 +970,14 @@ module e5_acq_tb;
     // BIST
     // ------------------------------------------------------------------
 
+    longint bist_rise_cycle = 0;
+
     // The first request goes out in the eighth cycle after the first one with bist_en high
     task automatic bist_raise();
         @(posedge clk);
         bist_en <= 1'b1;
         bist_men <= 1'b0;
-        abort_cycle = cycle;
+        bist_rise_cycle = cycle;
         clk_cycles(7);
         bist_checking = 1'b1;
     endtask
@@ -1035,8 +1069,9 @@ module e5_acq_tb;
     // ------------------------------------------------------------------
 
     // The reset falls k clk cycles after the access edge of a replica COMMAND write, for
-    // k from -4 to 12, which covers the toggle crossing and the start of the load. After an
-    // APB reset the core may drain an aborted load for 1,024 cycles, so those steps wait longer.
+    // k from -6 to 12. That runs from before the setup phase through the toggle crossing to
+    // the start of the load. After an APB reset the core drains an aborted load for 1,024
+    // cycles, so those steps wait longer.
     task automatic sweep_resets(input int kind);
         logic [31:0] status_before;
         logic [31:0] status_after;
@@ -1046,9 +1081,9 @@ module e5_acq_tb;
         logic read_error;
         real fall_delay;
         real fall_ns;
-        real write_edge_ns;
+        real write_setup_ns;
         string what;
-        for (int step = -4; step <= 12; step++) begin
+        for (int step = -6; step <= 12; step++) begin
             what = $sformatf("%s reset %0d clk cycles after a replica command",
                              pick(kind == RESET_CORE, "core", pick(kind == RESET_APB, "APB", "double")), step);
             if (kind == RESET_APB)
@@ -1060,7 +1095,7 @@ module e5_acq_tb;
             fork
                 begin
                     apb_transfer(1'b1, ADDR_COMMAND, OP_REPLICA, 1'b0, ignored, write_error);
-                    write_edge_ns = access_edge_ns;
+                    write_setup_ns = setup_edge_ns;
                 end
                 begin
                     #(fall_delay);
@@ -1069,18 +1104,20 @@ module e5_acq_tb;
                     #(160.0);
                     release_resets(kind);
                     apb_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b1, first_status, read_error);
-                    if (read_error)
-                        fail($sformatf("%s: read in the first cycle after the reset got apb_pslverr", what));
                 end
             join
 
-            // A COMMAND write is refused from the moment rst_n falls
-            if (kind == RESET_CORE && write_error != (fall_ns < write_edge_ns))
-                fail($sformatf("%s: COMMAND write with its access edge at %0.3f ns %s, rst_n fell at %0.3f ns",
-                               what, write_edge_ns, pick(write_error, "got apb_pslverr", "was taken"), fall_ns));
-            if (kind == RESET_APB && (first_status & 32'h0000001F) != 32'h2)
-                fail($sformatf("%s: first read after the reset shows %s, core_reset alone expected",
-                               what, status_text(first_status)));
+            // The slave decides a COMMAND write at the end of its setup phase
+            if (kind == RESET_CORE && write_error != (fall_ns < write_setup_ns))
+                fail($sformatf("%s: COMMAND write with its setup phase ending at %0.3f ns %s, rst_n fell at %0.3f ns",
+                               what, write_setup_ns, pick(write_error, "got apb_pslverr", "was taken"), fall_ns));
+
+            // First pclk edge after the release
+            if (kind == RESET_CORE && read_error)
+                fail($sformatf("%s: read in the first cycle after the reset got apb_pslverr", what));
+            if (kind != RESET_CORE && (read_error !== 1'b1 || first_status !== 32'h0))
+                fail($sformatf("%s: read in the first cycle after presetn %s and returned 0x%08h, apb_pslverr and 0 expected",
+                               what, pick(read_error, "got apb_pslverr", "was taken"), first_status));
             clk_cycles(kind == RESET_APB ? 1100 : 300);
             replica_allowed = 1'b0;
             read_status(status_after);
@@ -1096,6 +1133,75 @@ module e5_acq_tb;
                         fail($sformatf("%s: %s, all zero expected", what, status_text(status_after)));
             endcase
             replica_stop();
+        end
+    endtask
+
+    // A STATUS read, a THRESHOLD write and a COMMAND write, each with its setup phase ending
+    // at one pclk edge after presetn rises. At edges 1 and 2 every transfer gets apb_pslverr
+    // and does nothing. At edges 3 and 4 STATUS shows core_reset alone and a COMMAND write is
+    // refused. Edge 5 is checked after presetn alone only, since after both resets the core's
+    // own release decides what it shows.
+    task automatic sweep_release(input int kind);
+        logic [31:0] status_before;
+        logic [31:0] status;
+        logic [31:0] data;
+        logic [31:0] threshold;
+        logic error;
+        logic refused;
+        int last_edge;
+        string what;
+        last_edge = kind == RESET_APB ? 5 : 4;
+        for (int edge_index = 1; edge_index <= last_edge; edge_index++) begin
+            for (int probe = 0; probe < 3; probe++) begin
+                what = $sformatf("%s at pclk edge %0d after %s",
+                                 pick(probe == 0, "STATUS read", pick(probe == 1, "THRESHOLD write", "COMMAND write")),
+                                 edge_index, pick(kind == RESET_APB, "presetn", "both resets"));
+                read_status(status_before);
+                threshold = 32'h00000100 | 32'(random_below(256));
+                refused = edge_index <= 2 || (probe == 2 && edge_index <= 4);
+                if (probe == 2) begin
+                    replica_stop();
+                    replica_noise = refused;
+                end
+
+                reset_pulse(kind, 160.0);
+
+                // A load that may start is offered samples from the release on
+                if (probe == 2 && !refused) begin
+                    replica_taken = 0;
+                    replica_allowed = 1'b1;
+                    replica_offer = 1'b1;
+                end
+                if (edge_index > 1)
+                    pclk_cycles(edge_index - 2);
+                case (probe)
+                    0:       apb_transfer(1'b0, ADDR_STATUS, 32'h0, edge_index == 1, data, error);
+                    1:       apb_transfer(1'b1, ADDR_THRESHOLD, threshold, edge_index == 1, data, error);
+                    default: apb_transfer(1'b1, ADDR_COMMAND, OP_REPLICA, edge_index == 1, data, error);
+                endcase
+
+                if (error !== refused)
+                    fail($sformatf("%s: %s", what, pick(refused, "taken, apb_pslverr expected", "got apb_pslverr")));
+                if (probe == 0 && edge_index <= 2 && data !== 32'h0)
+                    fail($sformatf("%s: returned 0x%08h, 0 expected", what, data));
+                if (probe == 0 && edge_index > 2 && edge_index <= 4 && (data & 32'h00000F1F) !== 32'h2)
+                    fail($sformatf("%s: %s, core_reset alone expected", what, status_text(data)));
+                if (probe == 0 && edge_index > 4)
+                    expect_status(data, 0, 0, int'(status_before[2]), int'(status_before[3]), RESULT_NONE, what);
+
+                // What the transfer left behind
+                settle();
+                if (probe == 1)
+                    read_expect(ADDR_THRESHOLD, refused ? 32'h0 : threshold, what);
+                if (probe == 2 && refused) begin
+                    read_status(status);
+                    expect_status(status, 0, 0, kind == RESET_APB ? int'(status_before[2]) : 0,
+                                  kind == RESET_APB ? int'(status_before[3]) : 0, RESULT_NONE, what);
+                    replica_stop();
+                end else if (probe == 2) begin
+                    replica_end();
+                end
+            end
         end
     endtask
 
@@ -1346,10 +1452,12 @@ module e5_acq_tb;
         read_expect(ADDR_ZOOM_PHASE0 + 12'h1C, values[22], "ZOOM_PHASE7 after a refused write");
     endtask
 
-    // A reset of random length while the sample or replica port is busy
+    // A reset of random length while a capture or replica load runs
     task automatic reset_in_traffic(input int kind, input int record, input int replica, input string what);
         logic [31:0] status;
         reset_pulse(kind, 160.0 + 240.0 * random_fraction());
+        if (kind == RESET_APB)
+            abort_cycle = reset_fall_cycle;
         settle();
         read_status(status);
         expect_status(status, 0, 0, record, replica, kind == RESET_CORE ? RESULT_CORE_RESET : RESULT_NONE, what);
@@ -1447,8 +1555,9 @@ module e5_acq_tb;
         reset_in_traffic(RESET_APB, 0, 0, "APB reset in a capture");
         apply_registers(1'b0);
         capture_record();
+        // The load must be running, so the reset falls after the core has taken the command
         replica_begin();
-        clk_cycles(random_below(400));
+        clk_cycles(16 + random_below(400));
         reset_in_traffic(RESET_APB, 1, 0, "APB reset in a replica load");
         apply_registers(1'b0);
         load_replica();
@@ -1457,6 +1566,7 @@ module e5_acq_tb;
         clk_cycles(200 + random_below(32000));
         mid_clk_cycle();
         assert_resets(RESET_APB);
+        abort_cycle = reset_fall_cycle;
         fall_ns = $realtime;
         #100;
         apb_write(ADDR_COMMAND, OP_SEARCH, error);
@@ -1485,6 +1595,7 @@ module e5_acq_tb;
         expect_status(status, 0, 0, 1, 1, RESULT_NONE, "APB reset with a full queue");
 
         sweep_resets(RESET_APB);
+        sweep_release(RESET_APB);
         load_replica();
     endtask
 
@@ -1533,6 +1644,7 @@ module e5_acq_tb;
         read_expect(ADDR_LATENCY, 32'h0, "after both resets");
 
         sweep_resets(RESET_BOTH);
+        sweep_release(RESET_BOTH);
 
         ready_mode = READY_RANDOM;
         ready_percent = 70;
@@ -1582,12 +1694,18 @@ module e5_acq_tb;
         start_pass_unchecked(OP_SEARCH);
         clk_cycles(100 + random_below(32000));
         bist_raise();
+        abort_cycle = bist_rise_cycle;
         limit = cycle + 2000;
         do
             read_status(status);
         while ((status[0] || status[2] || status[3]) && cycle < limit);
-        $display("pass aborted by bist_en completed %0d cycles after the rise", cycle - abort_cycle);
+        $display("pass aborted by bist_en completed %0d cycles after the rise", cycle - bist_rise_cycle);
         expect_status(status, 0, 0, 0, 0, RESULT_BIST, "pass aborted by bist_en");
+
+        // We read "about 1,050 cycles" as not before the drain ends and at most 50 cycles late
+        if (cycle - bist_rise_cycle < DRAIN_CYCLES || cycle - bist_rise_cycle > BIST_ABORT_CYCLES + BIST_ABORT_TOLERANCE)
+            fail($sformatf("pass aborted by bist_en completed %0d cycles after the rise, %0d to %0d expected",
+                           cycle - bist_rise_cycle, DRAIN_CYCLES, BIST_ABORT_CYCLES + BIST_ABORT_TOLERANCE));
         bist_session(300);
         bist_drop();
         write_expect(ADDR_COMMAND, OP_SEARCH, 1'b1, "search after a memory test");
@@ -1639,10 +1757,11 @@ module e5_acq_tb;
                 #(60.0 + (offset + 0.5) * clk_period_ns);
                 @(posedge clk);
                 bist_en <= 1'b1;
+                bist_rise_cycle = cycle;
             end
         join
         clk_cycles(4);
-        limit = cycle + 2000;
+        limit = bist_rise_cycle + BIST_ABORT_CYCLES + BIST_ABORT_TOLERANCE;
         do
             read_status(status);
         while (status[0] && cycle < limit);
