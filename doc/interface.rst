@@ -389,7 +389,7 @@ Equal zoom phases
 
 Product buffer
    Port B reads of block ``b`` lead the port A writes of block ``b + 1`` to the same address
-   by about 25 cycles. The two ports never access one address in the same cycle.
+   by about 26 cycles. The two ports never access one address in the same cycle.
 
 Replica macro at the start of a pass
    A replica load completes only after its last ``u_replica`` write, and a pass is accepted

@@ -224,7 +224,9 @@ The second stage of each pair halves, so a 256-point frame is scaled by 1/16 and
 frame by 1/8. A twiddle of index 0 is passed unchanged.
 
 An inverse frame is computed as ``conj(T(conj(x)))``, where ``T`` is the procedure above and
-both conjugations saturate. It is the inverse DFT times ``N``, scaled as above.
+both conjugations saturate. It is the inverse DFT times ``N``, scaled as above. The input
+conjugation is made on the product buffer's read path in ``code_mult``, and the output
+conjugation inside the last butterfly stage, so neither costs a stage of its own.
 
 Code multiply
 -------------
@@ -240,7 +242,7 @@ of a pass is even or odd by ``b mod 2``. An even block writes position ``p`` at 
 position ``p`` at address ``p`` and its inverse frame reads address ``bitrev8(n)`` as input
 ``n``. Either way input ``n`` of the inverse frame is bin ``n`` of the product. The order
 alternates so that block ``b+1`` writes its ``t``-th product to the address that block ``b``
-read ``t``-th, about 25 cycles after that read.
+read ``t``-th, about 26 cycles after that read.
 
 Correlation and lags
 --------------------
@@ -338,14 +340,14 @@ cycle in which it does not overlap the previous one in any stage.
    * - forward output position 0 leaves the transform
      - ``Pb + 273``
    * - product of position 0 presented to ``u_product`` port A
-     - ``Pb + 277``
+     - ``Pb + 278``
    * - inverse input ``n`` presented at the transform input
      - ``Pb+1 + 256 + n``
    * - inverse output position 0 leaves the transform
      - ``Pb+2 + 17``
 
 The latency from the record read of a block's first word to the product-buffer write of its
-first product is therefore fixed at 293 cycles, within the limit of 296. It does not depend
+first product is therefore fixed at 294 cycles, within the limit of 296. It does not depend
 on the block, the code Doppler or the data. The sequencer measures it for every block from
 the two events themselves and reports the smallest and largest value of the last pass in
 ``LATENCY``, and the largest interval between the first product writes of consecutive
@@ -366,10 +368,10 @@ blocks in ``BLOCK_CYCLES``.
      - 255
    * - transform registers (eight butterflies, three twiddle multipliers)
      - 18
-   * - replica read, code multiply, rescale
-     - 4
+   * - replica read, code multiply (three stages), rescale
+     - 5
    * - total
-     - 293 of 296
+     - 294 of 296
 
 After the inverse output of block 63 (ending at ``P65 + 272``) the zoom bank swaps at
 ``P65 + 300``. The zoom frames enter stage 3 at ``Z + 64*c``, ``c = 0..7``, with

@@ -2,7 +2,8 @@
 // For the first DELAY samples of every 2*DELAY the input goes into the feedback delay and
 // the delay's content (the differences of the previous group) leaves. For the next DELAY
 // samples the delayed sample meets its partner: the sum leaves and the difference goes back
-// into the delay. The counter restarts on the frame's start marker.
+// into the delay. The counter restarts on the frame's start marker. The last stage also
+// conjugates the results of the frames for which conjugate is set.
 
 module fft_butterfly #(
   parameter int DELAY = 1,
@@ -14,6 +15,7 @@ module fft_butterfly #(
   input  logic               rst_n,
 
   input  logic               mark_next,
+  input  logic               conjugate,
   input  logic signed [11:0] in_re,
   input  logic signed [11:0] in_im,
 
@@ -29,23 +31,30 @@ module fft_butterfly #(
 
   localparam int COUNT_WIDTH = $clog2(2 * DELAY);
 
-  function automatic logic signed [11:0] saturate(input logic signed [13:0] value);
+  // Saturation to 12 bits. A conjugated result is held within +-2047, as after a saturating
+  // negation.
+  function automatic logic signed [11:0] saturate(input logic signed [13:0] value,
+                                                  input logic flip);
     if (value > 14'sd2047) begin
       return 12'sd2047;
+    end else if (flip && value < -14'sd2047) begin
+      return -12'sd2047;
     end else if (value < -14'sd2048) begin
       return -12'sd2048;
     end
     return value[11:0];
   endfunction
 
-  // rne by one bit: the carry-in rounds an odd sum up when its upper part is odd
-  function automatic logic signed [13:0] scale(input logic signed [12:0] value);
-    logic signed [13:0] rounded;
-    rounded = 14'(value) + 14'(value[0] && value[1]);
+  // rne by one bit: the carry-in rounds an odd sum up when its upper part is odd. With flip
+  // the value is the complement of the sum and the result is its negation, because rne is
+  // odd: ~v >>> 1 gets the one unless both low bits of v were set.
+  function automatic logic signed [13:0] scale(input logic signed [12:0] value, input logic flip);
+    logic up;
     if (HALVE) begin
-      return rounded >>> 1;
+      up = flip ? (value[0] || value[1]) : (value[0] && value[1]);
+      return 14'(value >>> 1) + 14'(up);
     end
-    return 14'(value);
+    return 14'(value) + 14'(flip);
   endfunction
 
   // frame control
@@ -68,8 +77,11 @@ module fft_butterfly #(
   end
 
   // butterfly
+  // For a conjugated frame both imaginary inputs are complemented, which gives the complement
+  // of their sum and difference.
   logic               combine;
   logic               turn;
+  logic signed [11:0] flip_im;
   logic signed [12:0] sum_re;
   logic signed [12:0] sum_im;
   logic signed [12:0] diff_re;
@@ -79,10 +91,11 @@ module fft_butterfly #(
   logic signed [11:0] store_im;
 
   assign combine = count[COUNT_WIDTH-1];
+  assign flip_im = {12{conjugate}};
   assign sum_re = 13'(back_re) + 13'(in_re);
-  assign sum_im = 13'(back_im) + 13'(in_im);
+  assign sum_im = 13'(back_im ^ flip_im) + 13'(in_im ^ flip_im) + 13'(conjugate);
   assign diff_re = 13'(back_re) - 13'(in_re);
-  assign diff_im = 13'(back_im) - 13'(in_im);
+  assign diff_im = 13'(back_im ^ flip_im) - 13'(in_im ^ flip_im) - 13'(conjugate);
   assign reverse_re = 13'(in_re) - 13'(back_re);
 
   // The differences of the last quarter are stored already multiplied by -j. Turning them
@@ -93,9 +106,9 @@ module fft_butterfly #(
     assign turn = 1'b0;
   end
 
-  assign store_re = turn ? saturate(14'(diff_im)) : saturate(scale(diff_re));
-  assign store_im = turn ? ((reverse_re < -13'sd2047) ? -12'sd2047 : saturate(14'(reverse_re)))
-                         : saturate(scale(diff_im));
+  assign store_re = turn ? saturate(14'(diff_im), 1'b0) : saturate(scale(diff_re, 1'b0), 1'b0);
+  assign store_im = turn ? saturate(14'(reverse_re), 1'b1)
+                         : saturate(scale(diff_im, conjugate), conjugate);
   assign feed_re = combine ? store_re : in_re;
   assign feed_im = combine ? store_im : in_im;
 
@@ -104,8 +117,8 @@ module fft_butterfly #(
       out_re <= '0;
       out_im <= '0;
     end else if (combine) begin
-      out_re <= saturate(scale(sum_re));
-      out_im <= saturate(scale(sum_im));
+      out_re <= saturate(scale(sum_re, 1'b0), 1'b0);
+      out_im <= saturate(scale(sum_im, conjugate), conjugate);
     end else begin
       out_re <= back_re;
       out_im <= back_im;

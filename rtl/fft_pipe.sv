@@ -3,7 +3,8 @@
 // after each of the first three stage pairs, and the stage 1 and 2 delays sit in the two
 // delay macros. A 64-point zoom frame joins after stage 2 and passes the first twiddle
 // multiplier unchanged. Every frame's start marker runs with its data and restarts the
-// counter of each stage, so frames of any kind may follow each other closely.
+// counter of each stage, so frames of any kind may follow each other closely. Inverse frames
+// arrive already conjugated from the product buffer, and the last stage conjugates them back.
 
 module fft_pipe (
   input  logic        clk,
@@ -52,13 +53,6 @@ module fft_pipe (
   localparam logic [1:0] KIND_INVERSE = 2'd1;
   localparam logic [1:0] KIND_ZOOM = 2'd3;
 
-  function automatic logic signed [11:0] negate(input logic signed [11:0] value);
-    if (value == -12'sd2048) begin
-      return 12'sd2047;
-    end
-    return -value;
-  endfunction
-
   // Frame kind and number travel in one register per stage pair. A pair holds one frame at
   // a time, so its register is read by the next pair before it is overwritten.
   typedef struct packed {
@@ -66,28 +60,10 @@ module fft_pipe (
     logic [5:0] frame;
   } frame_info_t;
 
-  // input select and conjugation
-  logic               inverse_input;
-  logic signed [11:0] select_re;
-  logic signed [11:0] select_im;
+  // input select
   logic signed [11:0] input_re;
   logic signed [11:0] input_im;
   frame_info_t        info_first;
-
-  assign inverse_input = (in_sof ? in_kind : info_first.kind) == KIND_INVERSE;
-
-  always_comb begin
-    if (fwd_valid) begin
-      select_re = fwd_i;
-      select_im = fwd_q;
-    end else if (buf_valid) begin
-      select_re = buf_i;
-      select_im = buf_q;
-    end else begin
-      select_re = '0;
-      select_im = '0;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,8 +71,16 @@ module fft_pipe (
       input_im <= '0;
       info_first <= '0;
     end else begin
-      input_re <= select_re;
-      input_im <= inverse_input ? negate(select_im) : select_im;
+      if (fwd_valid) begin
+        input_re <= fwd_i;
+        input_im <= fwd_q;
+      end else if (buf_valid) begin
+        input_re <= buf_i;
+        input_im <= buf_q;
+      end else begin
+        input_re <= '0;
+        input_im <= '0;
+      end
       if (in_sof) begin
         info_first <= {in_kind, in_frame};
       end
@@ -116,6 +100,7 @@ module fft_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
     .mark_next      (in_sof),
+    .conjugate      (1'b0),
     .in_re          (input_re),
     .in_im          (input_im),
     .feed_re        (s1_feed_re),
@@ -157,6 +142,7 @@ module fft_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
     .mark_next      (s1_mark_next),
+    .conjugate      (1'b0),
     .in_re          (s1_re),
     .in_im          (s1_im),
     .feed_re        (s2_feed_re),
@@ -203,11 +189,13 @@ module fft_pipe (
   end
 
   // twiddle 1
+  // The three coefficient cycles are filled to a like depth. The large first table is
+  // folded to a quarter, and the second decodes its index restart in the table cycle.
   logic               t1_mark_next;
   logic signed [11:0] t1_re;
   logic signed [11:0] t1_im;
 
-  fft_twiddle_mult #(.BLOCK(256)) u_twiddle1 (
+  fft_twiddle_mult #(.BLOCK(256), .FOLD(1'b1), .SPLIT(8)) u_twiddle1 (
     .clk           (clk),
     .rst_n         (rst_n),
     .early         (s2_early),
@@ -246,6 +234,7 @@ module fft_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
     .mark_next      (t1_mark_next || zoom_mark[1]),
+    .conjugate      (1'b0),
     .in_re          (t1_re),
     .in_im          (t1_im),
     .feed_re        (s3_feed_re),
@@ -279,6 +268,7 @@ module fft_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
     .mark_next      (s3_mark_next_out),
+    .conjugate      (1'b0),
     .in_re          (s3_re),
     .in_im          (s3_im),
     .feed_re        (s4_feed_re),
@@ -305,7 +295,7 @@ module fft_pipe (
   logic signed [11:0] t2_im;
   frame_info_t        info_third;
 
-  fft_twiddle_mult #(.BLOCK(64)) u_twiddle2 (
+  fft_twiddle_mult #(.BLOCK(64), .RESTART_AHEAD(1'b0), .SPLIT(7)) u_twiddle2 (
     .clk           (clk),
     .rst_n         (rst_n),
     .early         (s4_early),
@@ -338,6 +328,7 @@ module fft_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
     .mark_next      (t2_mark_next),
+    .conjugate      (1'b0),
     .in_re          (t2_re),
     .in_im          (t2_im),
     .feed_re        (s5_feed_re),
@@ -371,6 +362,7 @@ module fft_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
     .mark_next      (s5_mark_next),
+    .conjugate      (1'b0),
     .in_re          (s5_re),
     .in_im          (s5_im),
     .feed_re        (s6_feed_re),
@@ -397,7 +389,7 @@ module fft_pipe (
   logic signed [11:0] t3_im;
   frame_info_t        info_fourth;
 
-  fft_twiddle_mult #(.BLOCK(16)) u_twiddle3 (
+  fft_twiddle_mult #(.BLOCK(16), .SPLIT(8)) u_twiddle3 (
     .clk           (clk),
     .rst_n         (rst_n),
     .early         (s6_early),
@@ -430,6 +422,7 @@ module fft_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
     .mark_next      (t3_mark_next),
+    .conjugate      (1'b0),
     .in_re          (t3_re),
     .in_im          (t3_im),
     .feed_re        (s7_feed_re),
@@ -450,6 +443,18 @@ module fft_pipe (
     .back_im (s7_back_im)
   );
 
+  // The last stage conjugates inverse frames. The flag changes with the first sample of the
+  // next frame, after the last sum of the frame before.
+  logic conjugate_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      conjugate_last <= 1'b0;
+    end else if (s7_mark_next) begin
+      conjugate_last <= (info_fourth.kind == KIND_INVERSE);
+    end
+  end
+
   // stage 8, delay 1
   logic               s8_mark_next;
   logic signed [11:0] s8_re;
@@ -463,6 +468,7 @@ module fft_pipe (
     .clk            (clk),
     .rst_n          (rst_n),
     .mark_next      (s7_mark_next),
+    .conjugate      (conjugate_last),
     .in_re          (s7_re),
     .in_im          (s7_im),
     .feed_re        (s8_feed_re),
@@ -483,7 +489,7 @@ module fft_pipe (
     .back_im (s8_back_im)
   );
 
-  // output conjugation and position
+  // output position and transport
   frame_info_t        info_out;
   logic               final_mark;
   logic               result_valid;
@@ -527,11 +533,12 @@ module fft_pipe (
       result_kind <= info_out.kind;
       result_frame <= info_out.frame;
       result_re <= s8_re;
-      result_im <= (info_out.kind == KIND_INVERSE) ? negate(s8_im) : s8_im;
+      result_im <= s8_im;
     end
   end
 
-  // transport to the consumers, which also brings the latency to 273 cycles
+  // transport to the consumers, which with the result registers brings the latency to 273
+  // cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;

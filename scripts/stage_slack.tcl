@@ -13,7 +13,6 @@ set stages {
     rotator_products      arith  {u_resampler.u_rotator.k2_1*/D u_resampler.u_rotator.k3_1*/D u_resampler.u_rotator.y_sum*/D}
     rotator_k1            arith  {u_resampler.u_rotator.k1_2*/D}
     rotator_round         arith  {u_resampler.u_rotator.x_*/D}
-    transform_input       arith  {u_fft.input_re*/D u_fft.input_im*/D}
     butterfly_1           arith  {u_fft.u_stage1.out_*/D u_fft.u_delay1.hold*/D u_fft.u_delay1.pack*/D}
     butterfly_2           arith  {u_fft.u_stage2.out_*/D u_fft.u_delay2.hold*/D u_fft.u_delay2.pack*/D}
     twiddle_1_coefficient arith  {u_fft.u_twiddle1.coef_*/D}
@@ -31,8 +30,8 @@ set stages {
     twiddle_3_add         arith  {u_fft.u_twiddle3.out_*/D}
     butterfly_7           arith  {u_fft.u_stage7.out_*/D u_fft.u_delay7.line_*/D}
     butterfly_8           arith  {u_fft.u_stage8.out_*/D u_fft.u_delay8.back_*/D}
-    output_conjugate      arith  {u_fft.result_re*/D u_fft.result_im*/D}
-    code_multiply         arith  {u_code_mult.mult_rr*/D u_code_mult.mult_ii*/D u_code_mult.mult_ri*/D u_code_mult.mult_ir*/D}
+    code_multiply         arith  {u_code_mult.mult_re*/D u_code_mult.mult_im*/D}
+    code_low_add          arith  {u_code_mult.low_re*/D u_code_mult.low_im*/D u_code_mult.high_re*/D u_code_mult.high_im*/D}
     code_rescale          arith  {u_code_mult.product_word*/D}
     product_write         memory {u_product.u_mem/A_DIN*}
 }

@@ -29,7 +29,7 @@ module e5_acq_tb;
     localparam int RESULT_CORE_RESET = 6;
 
     // Schedule figures from the specification
-    localparam int LATENCY_CYCLES = 293;
+    localparam int LATENCY_CYCLES = 294;
     localparam int LATENCY_LIMIT  = 296;
     localparam int BLOCK_PERIOD   = 512;
 
@@ -283,6 +283,16 @@ module e5_acq_tb;
         repeat (count) @(posedge pclk);
     endtask
 
+    // Tasks change synchronous inputs 1 ns after the clock edge, never at it. Verilator
+    // turns a nonblocking assignment in a resumed task into a plain write, so an input
+    // written at the edge can reach some flops at that edge and others one edge later.
+    localparam real DRIVE_DELAY_NS = 1.0;
+
+    task automatic after_clk_edge();
+        @(posedge clk);
+        #(DRIVE_DELAY_NS);
+    endtask
+
     // A change of an asynchronous input lands inside a clk cycle, never on an edge
     task automatic mid_clk_cycle();
         @(posedge clk);
@@ -435,6 +445,7 @@ module e5_acq_tb;
             apb_pwdata = write ? data : filler;
         end else begin
             @(posedge pclk);
+            #(DRIVE_DELAY_NS);
             apb_psel <= 1'b1;
             apb_penable <= 1'b0;
             apb_pwrite <= write;
@@ -443,11 +454,13 @@ module e5_acq_tb;
         end
         @(posedge pclk);
         setup_edge_ns = $realtime;
+        #(DRIVE_DELAY_NS);
         apb_penable <= 1'b1;
         @(posedge pclk);
         access_edge_ns = $realtime;
         read_data = apb_prdata;
         error = apb_pslverr;
+        #(DRIVE_DELAY_NS);
         apb_psel <= 1'b0;
         apb_penable <= 1'b0;
         apb_pwrite <= 1'b0;
@@ -974,7 +987,7 @@ module e5_acq_tb;
 
     // The first request goes out in the eighth cycle after the first one with bist_en high
     task automatic bist_raise();
-        @(posedge clk);
+        after_clk_edge();
         bist_en <= 1'b1;
         bist_men <= 1'b0;
         bist_rise_cycle = cycle;
@@ -985,7 +998,7 @@ module e5_acq_tb;
     task automatic bist_drop();
         clk_cycles(8);
         bist_checking = 1'b0;
-        @(posedge clk);
+        after_clk_edge();
         bist_en <= 1'b0;
         bist_men <= 1'b0;
         bist_wen <= 1'b0;
@@ -995,7 +1008,7 @@ module e5_acq_tb;
 
     task automatic bist_request(input int select, input logic [8:0] address, input logic write,
                                 input logic [63:0] data, input logic [63:0] mask);
-        @(posedge clk);
+        after_clk_edge();
         bist_sel <= 4'(select);
         bist_addr <= address;
         bist_wdata <= data;
@@ -1006,7 +1019,7 @@ module e5_acq_tb;
     endtask
 
     task automatic bist_idle();
-        @(posedge clk);
+        after_clk_edge();
         bist_men <= 1'b0;
         bist_wen <= 1'b0;
         bist_ren <= 1'b0;
@@ -1755,7 +1768,7 @@ module e5_acq_tb;
             apb_transfer(1'b1, ADDR_COMMAND, OP_SEARCH, 1'b0, ignored, error);
             begin
                 #(60.0 + (offset + 0.5) * clk_period_ns);
-                @(posedge clk);
+                after_clk_edge();
                 bist_en <= 1'b1;
                 bist_rise_cycle = cycle;
             end

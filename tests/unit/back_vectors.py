@@ -133,9 +133,9 @@ def gen_code_mult(rng, folder):
             fft_out(stim, period + 273 + p, KIND_FORWARD, b, p, forward_bins[p])
             address = model.product_write_address(b, p)
             word = word32(products[p])
-            expect.append(("pa", period + 277 + p, address, word))
-            product_writes.append((period + 277 + p, address, word))
-        expect.append(("fw", period + 277, b))
+            expect.append(("pa", period + 278 + p, address, word))
+            product_writes.append((period + 278 + p, address, word))
+        expect.append(("fw", period + 278, b))
         read_start = period + 512 + 252
         stim.set(read_start, rd_start=1, rd_kind=KIND_INVERSE, rd_parity=b & 1)
         for n in range(256):
@@ -157,7 +157,7 @@ def gen_code_mult(rng, folder):
         if source == "replica":
             value = (128 * model.signed(word, 4), 128 * model.signed(word >> 4, 4))
         else:
-            value = (model.signed(word, 12), model.signed(word >> 16, 12))
+            value = model.conj((model.signed(word, 12), model.signed(word >> 16, 12)))
         expect.append(("buf", cycle + 3, value[0] & 0xFFF, value[1] & 0xFFF))
 
     stim.write(os.path.join(folder, "stim.txt"))

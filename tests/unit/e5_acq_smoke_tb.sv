@@ -239,7 +239,7 @@ module e5_acq_smoke_tb;
       if (dut.out_valid && dut.out_pos == 8'd0 && dut.out_kind == 2'd1 && offset != 512 * (dut.out_frame + 2) + 17) begin
         schedule_error("inverse output");
       end
-      if (dut.first_write && offset % 512 != 277) begin
+      if (dut.first_write && offset % 512 != 278) begin
         schedule_error("first product write");
       end
       if (dut.inv_base != last_inv_base && offset % 512 != 300) begin
@@ -327,7 +327,7 @@ module e5_acq_smoke_tb;
     schedule_events = 0;
     apb_read(12'h054, value);
     $display("FIGURE latency_cycles %0d (least %0d)", value[24:16], value[8:0]);
-    if (value[24:16] != 9'd293 || value[8:0] != 9'd293) begin
+    if (value[24:16] != 9'd294 || value[8:0] != 9'd294) begin
       $display("ERROR latency %h", value);
       errors++;
     end

@@ -157,7 +157,10 @@ def generate(folder, seed):
                 elif kind == KIND_FORWARD:
                     row.update(fwd_valid=1, fwd_i=re, fwd_q=im)
                 else:
-                    # the forward source wins, so it must be idle here
+                    # the forward source wins, so it must be idle here, and the product
+                    # buffer's reader has conjugated the samples of an inverse frame
+                    if kind == KIND_INVERSE:
+                        re, im = model.conj((re, im))
                     row.update(fwd_valid=0, buf_valid=1, buf_i=re, buf_q=im)
             if kind == KIND_INVERSE:
                 result = model.inverse(values)
