@@ -361,9 +361,15 @@ blocks in ``BLOCK_CYCLES``.
    * - record read, macro, read register, capture register
      - 3
    * - wait for the block's first output slot
-     - 5
-   * - taps and coefficients, three Horner steps, three rotator stages, output register
-     - 8
+     - 2
+   * - tap select
+     - 1
+   * - three Horner steps of two stages each (partial products, then add and round)
+     - 6
+   * - rotator (carry-save products, lower add, upper add with rounding and saturation)
+     - 3
+   * - output register
+     - 1
    * - transform feedback delays
      - 255
    * - transform registers (eight butterflies, three twiddle multipliers)

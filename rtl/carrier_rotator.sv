@@ -1,7 +1,7 @@
 // Carrier removal: multiplies the interpolated sample by cos - j*sin and rescales to 12 bits.
-// We use three multipliers instead of four: k1 = cos*(yr + yi), k2 = yi*(cos - sin) and
-// k3 = yr*(cos + sin) give zr = k1 - k2 and zi = k1 - k3 exactly. The angle comes one
-// cycle ahead of y, and x leaves three cycles after y.
+// The angle is looked up one cycle ahead of y. Each output sums the rows of its two products
+// in carry-save form over two cycles and adds the lower bits at the end of the second. The
+// third cycle adds the upper bits, rounds and clamps, so x leaves three cycles after y.
 module carrier_rotator (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,12 +12,45 @@ module carrier_rotator (
   output logic signed [11:0] x_q
 );
 
-  // table lookup and coefficient sums
-  logic signed [9:0]  cos_rom;
-  logic signed [9:0]  sin_rom;
-  logic signed [9:0]  cos_0;
-  logic signed [10:0] cos_plus_sin;
-  logic signed [10:0] cos_minus_sin;
+  typedef logic [23:0][23:0] rows_t;
+
+  // Three rows to two at every level, until no more than target rows remain
+  function automatic rows_t reduce(input rows_t rows, input int count, input int target);
+    rows_t level;
+    logic [23:0] a;
+    logic [23:0] b;
+    logic [23:0] c;
+    int remaining;
+    int next;
+    level = rows;
+    remaining = count;
+    while (remaining > target) begin
+      next = 0;
+      for (int g = 0; g + 2 < remaining; g += 3) begin
+        a = level[g];
+        b = level[g+1];
+        c = level[g+2];
+        level[next]   = a ^ b ^ c;
+        level[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        next += 2;
+      end
+      for (int g = remaining - remaining % 3; g < remaining; g++) begin
+        level[next] = level[g];
+        next++;
+      end
+      remaining = next;
+    end
+    for (int g = remaining; g < 24; g++) begin
+      level[g] = '0;
+    end
+    return level;
+  endfunction
+
+  // table lookup
+  logic signed [9:0] cos_rom;
+  logic signed [9:0] sin_rom;
+  logic signed [9:0] cos_0;
+  logic signed [9:0] sin_0;
 
   sincos_rom u_sincos (
     .t     (angle),
@@ -27,63 +60,116 @@ module carrier_rotator (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cos_0         <= '0;
-      cos_plus_sin  <= '0;
-      cos_minus_sin <= '0;
+      cos_0 <= '0;
+      sin_0 <= '0;
     end else begin
-      cos_0         <= cos_rom;
-      cos_plus_sin  <= 11'(cos_rom) + 11'(sin_rom);
-      cos_minus_sin <= 11'(cos_rom) - 11'(sin_rom);
+      cos_0 <= cos_rom;
+      sin_0 <= sin_rom;
     end
   end
 
-  // k2, k3 and the sum for k1
-  logic signed [13:0] y_sum;
-  logic signed [9:0]  cos_1;
-  logic signed [23:0] k2_1;
-  logic signed [23:0] k3_1;
+  // product rows, one per bit of cos and sin
+  // A row of negative weight enters as ~y shifted, and the ones that complete its negation
+  // go with the rounding half of rne by 10 into a constant row added in the next cycle.
+  rows_t            real_rows;
+  rows_t            imag_rows;
+  rows_t            real_part;
+  rows_t            imag_part;
+  logic [4:0][23:0] real_1;
+  logic [4:0][23:0] imag_1;
+
+  always_comb begin
+    real_rows = '0;
+    imag_rows = '0;
+    for (int i = 0; i < 9; i++) begin
+      real_rows[i]    = cos_0[i] ? 24'(y_i) << i : '0;
+      real_rows[i+10] = sin_0[i] ? 24'(y_q) << i : '0;
+      imag_rows[i]    = cos_0[i] ? 24'(y_q) << i : '0;
+      imag_rows[i+10] = ~(sin_0[i] ? 24'(y_i) : '0) << i;
+    end
+    real_rows[9]  = ~(cos_0[9] ? 24'(y_i) : '0) << 9;
+    real_rows[19] = ~(sin_0[9] ? 24'(y_q) : '0) << 9;
+    imag_rows[9]  = ~(cos_0[9] ? 24'(y_q) : '0) << 9;
+    imag_rows[19] = sin_0[9] ? 24'(y_i) << 9 : '0;
+    real_part = reduce(real_rows, 20, 5);
+    imag_part = reduce(imag_rows, 20, 5);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      y_sum <= '0;
-      cos_1 <= '0;
-      k2_1  <= '0;
-      k3_1  <= '0;
+      real_1 <= '0;
+      imag_1 <= '0;
     end else begin
-      y_sum <= 14'(y_i) + 14'(y_q);
-      cos_1 <= cos_0;
-      k2_1  <= y_q * cos_minus_sin;
-      k3_1  <= y_i * cos_plus_sin;
+      real_1 <= real_part[4:0];
+      imag_1 <= imag_part[4:0];
     end
   end
 
-  // k1, with the rounding half of rne by 10
-  logic signed [23:0] k1_2;
-  logic signed [23:0] k2_2;
-  logic signed [23:0] k3_2;
+  // carry-save pair, with the lower 15 bits added
+  // Of the ten fraction bits, only whether they are all zero goes on.
+  rows_t       real_rest;
+  rows_t       imag_rest;
+  logic [15:0] real_lower;
+  logic [15:0] imag_lower;
+  logic [8:0]  real_sum_2;
+  logic [8:0]  real_carry_2;
+  logic [5:0]  real_lower_2;
+  logic        real_sticky_2;
+  logic [8:0]  imag_sum_2;
+  logic [8:0]  imag_carry_2;
+  logic [5:0]  imag_lower_2;
+  logic        imag_sticky_2;
+
+  always_comb begin
+    real_rest = '0;
+    imag_rest = '0;
+    for (int r = 0; r < 5; r++) begin
+      real_rest[r] = real_1[r];
+      imag_rest[r] = imag_1[r];
+    end
+    // zr takes 512 for the rounding and 512 for each of its two negated sign rows. zi negates
+    // its nine low sin rows instead of the sin sign row, which takes 511 in place of 512.
+    real_rest[5] = 24'd1536;
+    imag_rest[5] = 24'd1535;
+    real_rest  = reduce(real_rest, 6, 2);
+    imag_rest  = reduce(imag_rest, 6, 2);
+    real_lower = 16'(real_rest[0][14:0]) + 16'(real_rest[1][14:0]);
+    imag_lower = 16'(imag_rest[0][14:0]) + 16'(imag_rest[1][14:0]);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      k1_2 <= '0;
-      k2_2 <= '0;
-      k3_2 <= '0;
+      real_sum_2    <= '0;
+      real_carry_2  <= '0;
+      real_lower_2  <= '0;
+      real_sticky_2 <= 1'b0;
+      imag_sum_2    <= '0;
+      imag_carry_2  <= '0;
+      imag_lower_2  <= '0;
+      imag_sticky_2 <= 1'b0;
     end else begin
-      k1_2 <= cos_1 * y_sum + 24'sd512;
-      k2_2 <= k2_1;
-      k3_2 <= k3_1;
+      real_sum_2    <= real_rest[0][23:15];
+      real_carry_2  <= real_rest[1][23:15];
+      real_lower_2  <= real_lower[15:10];
+      real_sticky_2 <= real_lower[9:0] != 10'd0;
+      imag_sum_2    <= imag_rest[0][23:15];
+      imag_carry_2  <= imag_rest[1][23:15];
+      imag_lower_2  <= imag_lower[15:10];
+      imag_sticky_2 <= imag_lower[9:0] != 10'd0;
     end
   end
 
-  // zr, zi, rne by 10 and saturation to 12 bits
-  logic signed [23:0] sum_i;
-  logic signed [23:0] sum_q;
+  // zr and zi above the fraction bits, rne by 10 and saturation to 12 bits
+  // lower_2 holds bits 14 to 10 and the carry into bit 15.
+  logic signed [13:0] total_i;
+  logic signed [13:0] total_q;
   logic signed [13:0] round_i;
   logic signed [13:0] round_q;
 
-  assign sum_i   = k1_2 - k2_2;
-  assign sum_q   = k1_2 - k3_2;
-  assign round_i = {sum_i[23:11], sum_i[10] & (sum_i[9:0] != 10'd0)};
-  assign round_q = {sum_q[23:11], sum_q[10] & (sum_q[9:0] != 10'd0)};
+  assign total_i = {real_sum_2 + real_carry_2 + 9'(real_lower_2[5]), real_lower_2[4:0]};
+  assign total_q = {imag_sum_2 + imag_carry_2 + 9'(imag_lower_2[5]), imag_lower_2[4:0]};
+  assign round_i = {total_i[13:1], total_i[0] & real_sticky_2};
+  assign round_q = {total_q[13:1], total_q[0] & imag_sticky_2};
 
   function automatic logic signed [11:0] saturate(input logic signed [13:0] value);
     if (value > 14'sd2047) begin

@@ -31,9 +31,8 @@ module resampler (
 );
 
   // block schedule
-  // count is the index of the sample entering the window. It starts at -5 with the read
-  // of word 0 at Pb-16, so word 0 waits five cycles in word_data and sample n leaves at
-  // Pb+n. The arithmetic needs only seven of the sixteen cycles that the schedule fixes.
+  // count is the cycle from the read of word 0 at Pb-16, so count = t + 16 at cycle Pb+t.
+  // The taps of output n are loaded at count n+5 and sample n leaves at count n+16.
   logic       active;
   logic [7:0] count;
 
@@ -45,19 +44,18 @@ module resampler (
       active <= 1'b0;
     end else if (blk_start) begin
       active <= 1'b1;
-      count  <= 8'hFB;
+      count  <= '0;
     end else if (active) begin
       count  <= count + 8'd1;
-      active <= count != 8'd132;
+      active <= count != 8'd139;
     end
   end
 
   // record reads
-  // Word 0 is read at Pb-16 and word w at count 8w-3, so that it reaches word_data
-  // just before s(8w) enters the window.
+  // Word 0 is read at count 0 and word w at count 8w-1, three cycles before s(8w) enters.
   logic next_read;
 
-  assign next_read = active && count[2:0] == 3'd4 && count <= 8'd116;
+  assign next_read = active && count[2:0] == 3'd6 && count <= 8'd118;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,49 +94,96 @@ module resampler (
     end
   end
 
-  // sample window
-  // Slot j holds s(n-2+j) for output n. Samples 0 to 127 enter at counts 3 to 130, the
-  // first four at once, and taps beyond the block enter as zero.
-  logic        window_load;
-  logic [7:0]  entering;
-  logic [47:0] window;
-  logic [47:0] window_next;
-  logic        window_valid;
-
-  assign window_load = active && count >= 8'd3 && count <= 8'd130;
-  assign entering    = count[7] ? 8'd0 : word_data[8*count[2:0] +: 8];
-
-  assign window_next = !window_load   ? window :
-                       count == 8'd3 ? {entering, word_data[23:0], 16'd0} :
-                                       {entering, window[47:8]};
+  // load controls, one cycle ahead of the load
+  // Samples 0 to 3 enter together at count 5, then sample m at count m+2. Taps beyond
+  // the block enter as zero.
+  logic       load;
+  logic       load_first;
+  logic       load_zero;
+  logic [7:0] load_byte;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window       <= '0;
-      window_valid <= 1'b0;
+      load       <= 1'b0;
+      load_first <= 1'b0;
+      load_zero  <= 1'b0;
+      load_byte  <= '0;
     end else begin
-      window       <= window_next;
-      window_valid <= window_load && !abort;
+      load       <= active && count >= 8'd4 && count <= 8'd131 && !abort;
+      load_first <= count == 8'd4;
+      load_zero  <= count >= 8'd129;
+      load_byte  <= 8'd1 << (count[2:0] + 3'd7);
     end
   end
 
-  // code position d(n) = mu0 + n*CODE_RATE, as sample n+3 enters
+  // code position d(n) = mu0 + n*CODE_RATE while the taps of output n are loaded
+  // offset marks the window slot of the first tap s(k-1), which is d(n)/65536 + 1.
   logic signed [17:0] position;
-  logic        [1:0]  offset;
+  logic signed [17:0] position_next;
+  logic        [1:0]  slot_next;
+  logic        [2:0]  offset;
+
+  assign position_next = position + 18'(code_rate);
+  assign slot_next     = position_next[17:16] + 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
+      offset   <= '0;
     end else if (blk_start) begin
       position <= {2'b00, blk_mu0};
-    end else if (window_load) begin
-      position <= position + 18'(code_rate);
+      offset   <= 3'b010;
+    end else if (load) begin
+      position <= position_next;
+      offset   <= 3'(1 << slot_next);
     end
   end
 
-  assign offset = position[17:16] + 2'd1;
+  // sample window and taps
+  // Slot j of window_next holds s(n-2+j) while the taps of output n are loaded. Slot 0 is
+  // shifted out at once, so the window keeps slots 1 to 5.
+  logic [7:0]  entering;
+  logic [47:8] window;
+  logic [47:0] window_next;
+  logic [31:0] taps_next;
+  logic [31:0] taps;
+  logic        taps_valid;
 
-  // carrier phase phi(n) = phase + n*freq, three cycles after position d(n)
+  always_comb begin
+    entering = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (load_byte[j] && !load_zero) begin
+        entering = entering | word_data[8*j +: 8];
+      end
+    end
+    if (load_first) begin
+      window_next = {entering, word_data[23:0], 16'd0};
+    end else begin
+      window_next = {entering, window[47:8]};
+    end
+    taps_next = '0;
+    for (int j = 0; j < 3; j++) begin
+      if (offset[j]) begin
+        taps_next = taps_next | window_next[8*j +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window     <= '0;
+      taps       <= '0;
+      taps_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        window <= window_next[47:8];
+        taps   <= taps_next;
+      end
+      taps_valid <= load && !abort;
+    end
+  end
+
+  // carrier phase phi(n) = phase + n*freq, one cycle ahead of y for output n
   logic [31:0] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,7 +191,7 @@ module resampler (
       phase <= '0;
     end else if (blk_start) begin
       phase <= blk_phase;
-    end else if (active && count >= 8'd6 && count <= 8'd132) begin
+    end else if (active && count >= 8'd11 && count <= 8'd137) begin
       phase <= phase + blk_freq;
     end
   end
@@ -160,8 +205,7 @@ module resampler (
   farrow u_farrow (
     .clk    (clk),
     .rst_n  (rst_n),
-    .window (window_next),
-    .offset (offset),
+    .taps   (taps),
     .mu     (position[15:6]),
     .y_i    (y_i),
     .y_q    (y_q)
@@ -177,8 +221,8 @@ module resampler (
     .x_q   (x_q)
   );
 
-  // sample valid alongside the six arithmetic stages
-  logic [5:0] valid_pipe;
+  // sample valid alongside the nine arithmetic stages
+  logic [8:0] valid_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -186,7 +230,7 @@ module resampler (
     end else if (abort) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[4:0], window_valid};
+      valid_pipe <= {valid_pipe[7:0], taps_valid};
     end
   end
 
@@ -198,7 +242,7 @@ module resampler (
       fwd_i     <= '0;
       fwd_q     <= '0;
     end else begin
-      fwd_valid <= valid_pipe[5] && !abort;
+      fwd_valid <= valid_pipe[8] && !abort;
       fwd_i     <= x_i;
       fwd_q     <= x_q;
     end

@@ -5,13 +5,15 @@
 # are SRAM access paths and are printed for reference.
 set stages {
     record_read           memory {u_rec0.dout*/D u_rec1.dout*/D}
-    farrow_coefficients   arith  {u_resampler.u_farrow.g_lane*.c?_0*/D}
-    farrow_horner_v2      arith  {u_resampler.u_farrow.g_lane*.v2_1*/D}
-    farrow_horner_v1      arith  {u_resampler.u_farrow.g_lane*.v1_2*/D}
-    farrow_horner_y       arith  {u_resampler.u_farrow.*y_*/D}
-    rotator_table         arith  {u_resampler.u_rotator.cos_0*/D u_resampler.u_rotator.cos_*_sin*/D}
-    rotator_products      arith  {u_resampler.u_rotator.k2_1*/D u_resampler.u_rotator.k3_1*/D u_resampler.u_rotator.y_sum*/D}
-    rotator_k1            arith  {u_resampler.u_rotator.k1_2*/D}
+    farrow_v2_rows        arith  {u_resampler.u_farrow.g_lane*.v2_sum_1*/D u_resampler.u_farrow.g_lane*.v2_carry_1*/D u_resampler.u_farrow.g_lane*.c1_1*/D u_resampler.u_farrow.g_lane*.base_1*/D}
+    farrow_v2_add         arith  {u_resampler.u_farrow.g_lane*.v2_2*/D}
+    farrow_v1_rows        arith  {u_resampler.u_farrow.g_lane*.v1_sum_3*/D u_resampler.u_farrow.g_lane*.v1_carry_3*/D}
+    farrow_v1_add         arith  {u_resampler.u_farrow.g_lane*.v1_4*/D}
+    farrow_y_rows         arith  {u_resampler.u_farrow.g_lane*.y_sum_5*/D u_resampler.u_farrow.g_lane*.y_carry_5*/D}
+    farrow_y_add          arith  {u_resampler.u_farrow.y_i*/D u_resampler.u_farrow.y_q*/D}
+    rotator_table         arith  {u_resampler.u_rotator.cos_0*/D u_resampler.u_rotator.sin_0*/D}
+    rotator_rows          arith  {u_resampler.u_rotator.real_1*/D u_resampler.u_rotator.imag_1*/D}
+    rotator_lower         arith  {u_resampler.u_rotator.real_*_2*/D u_resampler.u_rotator.imag_*_2*/D}
     rotator_round         arith  {u_resampler.u_rotator.x_*/D}
     butterfly_1           arith  {u_fft.u_stage1.out_*/D u_fft.u_delay1.hold*/D u_fft.u_delay1.pack*/D}
     butterfly_2           arith  {u_fft.u_stage2.out_*/D u_fft.u_delay2.hold*/D u_fft.u_delay2.pack*/D}

@@ -288,8 +288,8 @@ module front_tb;
       first_read_cycle = start_cycle + 1;
       expected_read[start_cycle + 1] = int'({blk_index, 4'd0});
       for (int w = 1; w < 16; w++) begin
-        if (abort_after == 0 || 8 * w + 3 <= abort_after) begin
-          expected_read[start_cycle + 8 * w + 3] = int'({blk_index, 4'(w)});
+        if (abort_after == 0 || 8 * w <= abort_after) begin
+          expected_read[start_cycle + 8 * w] = int'({blk_index, 4'(w)});
         end
       end
       for (int n = 0; n < 128; n++) begin

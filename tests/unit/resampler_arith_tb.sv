@@ -49,17 +49,19 @@ module resampler_arith_tb;
   endfunction
 
   // interpolator
-  logic        [47:0] window = '0;
-  logic        [1:0]  offset = '0;
+  // mu leads its taps by one cycle.
+  logic        [31:0] taps = '0;
   logic        [9:0]  mu = '0;
+  logic        [31:0] pending_taps = '0;
+  longint             pending_reference [2];
+  bit                 pending = 1'b0;
   logic signed [12:0] y_i;
   logic signed [12:0] y_q;
 
   farrow u_farrow (
     .clk    (clk),
     .rst_n  (rst_n),
-    .window (window),
-    .offset (offset),
+    .taps   (taps),
     .mu     (mu),
     .y_i    (y_i),
     .y_q    (y_q)
@@ -147,15 +149,18 @@ module resampler_arith_tb;
           taps_i[j] = 4'(combo >> (4 * j));
           taps_q[j] = 4'(q_combo >> (4 * j));
         end
-        offset = 2'($urandom_range(0, 2));
         mu = (m == 15) ? 10'($urandom) : 10'(mu_list[m]);
-        window = {$urandom, $urandom};
+        taps = pending_taps;
+        if (pending) begin
+          farrow_due[cycle + 6] = pending_reference;
+        end
         for (int j = 0; j < 4; j++) begin
-          window[8 * (offset + j) +: 8] = {taps_q[j], taps_i[j]};
+          pending_taps[8 * j +: 8] = {taps_q[j], taps_i[j]};
         end
         reference[0] = farrow_ref(taps_i[0], taps_i[1], taps_i[2], taps_i[3], mu);
         reference[1] = farrow_ref(taps_q[0], taps_q[1], taps_q[2], taps_q[3], mu);
-        farrow_due[cycle + 4] = reference;
+        pending_reference = reference;
+        pending = 1'b1;
         if (reference[0] < extreme_low) extreme_low = reference[0];
         if (reference[0] > extreme_high) extreme_high = reference[0];
 
@@ -172,7 +177,9 @@ module resampler_arith_tb;
       end
     end
     sweeping = 1'b0;
-    repeat (8) @(negedge clk);
+    taps = pending_taps;
+    farrow_due[cycle + 6] = pending_reference;
+    repeat (10) @(negedge clk);
 
     $display("resampler_arith_tb: %0d interpolator and %0d rotator checks, %0d errors, y from %0d to %0d",
              farrow_checks, rotator_checks, errors, extreme_low, extreme_high);
