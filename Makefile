@@ -52,15 +52,27 @@ final:
 	$(ORFS) finish
 
 # Hand-off views
+# Each Liberty view is written in a session with only its own corner loaded, since with both
+# loaded the fast view takes the slow corner's clock-to-output.
+VIEWS = build/views
 views: final
-	mkdir -p build/views
-	cp $(RESULTS)/6_final.gds build/views/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v build/views/$(DESIGN).v
-	cp constraints/func.sdc constraints/shift.sdc build/views/
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+		cp $(RESULTS)/$(DESIGN)_$$corner.lib $(VIEWS)/$(DESIGN)_$$corner.lib; \
+	done
+	cp $(RESULTS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
 # Sign-off
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# The project's own checks run even when the command fails, and either failure fails the target.
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS); status=$$?; \
+	$(MAKE) --no-print-directory -k xcheck stage-slack scan-shift || status=1; \
+	exit $$status
 
 # CI: synthesis to global placement, constraint and layout checks, early sign-off
 ci-flow:

@@ -71,6 +71,10 @@ export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
+# Setup and hold are repaired again on global-route parasitics, with both corners loaded.
+# The tree reaches the delay channel round the east end of u_fftd128, which placement
+# parasitics do not see, and its registers were clocked up to 0.97 ns late there.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(E5_FLOW_DIR)/route.tcl

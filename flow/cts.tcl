@@ -7,6 +7,9 @@ estimate_parasitics -placement
 
 source $::env(E5_FLOW_DIR)/sram_clock.tcl
 
+# Slew and load limits were last repaired before the tree and the SRAM clock taps, and the
+# SRAM inputs allow only 0.6 ns of slew, so they are repaired again first.
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

@@ -102,6 +102,24 @@ foreach inst [list $rec0 $rec1 $fftd128 $fftd64 $product $replica $zoom0 $zoom1]
     puts [format "floorplan: %-44s %-3s at (%8.2f %8.2f) to (%8.2f %8.2f)" [$inst getName] [$inst getOrient] $x0 $y0 $x1 $y1]
 }
 
+# West channel density
+# The west macros run from the core's edge and block Metal1 to Metal4, so a net between a
+# channel and the logic beyond its macro must go round the column's east end, which global
+# placement does not see. Left free, the placer filled the west channels with unrelated logic
+# and 394 nets crossed u_fftd128 or u_rec1, of which global routing pushed 40 through the
+# macro. A partial blockage of 25% keeps mainly the cells on the macro pins there. The
+# crossings fell to 265, and global routing then finds a way round for all of them.
+# place.tcl removes the blockage after global placement.
+foreach {lower upper} [list $fftd64 $fftd128 $rec1 $rec0] {
+    set x0 [lindex [bounds $lower] 0]
+    set y0 [expr {[lindex [bounds $lower] 3] + $halo_pins}]
+    set x1 [lindex [bounds $lower] 2]
+    set y1 [expr {[lindex [bounds $upper] 1] - $halo_pins}]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setMaxDensity 25
+}
+
 # Channel report
 # Each channel is the span shared by its pair, less the two 10 um pin halos. The units listed
 # for it are the ones whose registers sit at its macros' pins.

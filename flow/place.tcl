@@ -1,4 +1,12 @@
 # After global placement
+
+# The west channel density limits served global placement only.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 source $::env(E5_FLOW_DIR)/scan_stitch.tcl
 
 # Buffers kept by timing-driven placement and the scan port buffers join the supplies here.

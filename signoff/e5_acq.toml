@@ -2,10 +2,13 @@ include = "signoff/e5_acq.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/e5_acq/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/e5_acq/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/e5_acq/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/e5_acq/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/e5_acq/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/e5_acq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -128,3 +131,13 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside pins, asserted asynchronously and released through reset_sync in their own domain"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "every APB transfer completes in its access cycle, so pready is tied high (interface, APB port)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide at byte addresses, and address bits 1 and 0 are ignored (interface, APB port)"

@@ -1,11 +1,25 @@
 # Runs
 
-Slack at slow_1p08V_125C in ns. Placement figures use placement parasitics and ideal clocks.
-Overflow is the global placer's routability estimate, as no global route has run yet.
+Slack at slow_1p08V_125C in ns, from a session of that corner alone unless marked "flow".
+Placement figures use placement parasitics, tree figures placement parasitics with propagated
+clocks, global-route figures global-route parasitics. Overflow is the global placer's estimate
+before any global route ran, and the global router's total overflow after. Area is the cells
+without fill plus 706,378 um2 of SRAM, with the utilization of the core in brackets.
 
-| run | stage reached | WNS | TNS | hold WNS | overflow | DRC | utilization |
+| run | stage reached | WNS | TNS | hold WNS | overflow | DRC | area |
 |---|---|---|---|---|---|---|---|
 | [first_layout](first_layout.rst), place | 3_place | +0.252 | 0.000 | -0.674 (ideal clock) | 14.1% of tiles | not run | 52.4% (53.8% with placement buffers) |
 | [first_layout](first_layout.rst), tree without SRAM taps | 4_cts | +0.030 (flow) | -18.5 start TNS (flow) | +0.030, 2,016 hold buffers | | not run | |
-| [first_layout](first_layout.rst), tree with SRAM taps | 4_cts | -0.136 (alone), +0.010 (flow) | -1.465 | +0.030, 809 hold buffers | | not run | |
+| [first_layout](first_layout.rst), tree with SRAM taps | 4_cts | -0.136 (alone), +0.010 (flow) | -1.465 | +0.030, 809 hold buffers | | not run | 1,897,996 um2 (56.9%) |
 | [ci_flow](ci_flow.rst), CI variant | 3_3_place_gp | | | | 14.1% of tiles | | 53.4% (52% start) |
+| [route_full](route_full.rst), global route of the first tree (`pre`) | 5_1_grt, failed | | | | 431 (326 on Metal4) | not run | as above |
+| [route_full](route_full.rst), record fence, no timing-driven placement | 5_1_grt, stopped at iteration 22 | -0.122 (tree) | -0.165 (tree) | +0.021 (tree) | 3,154 at iteration 10 | not run | |
+| [route_full](route_full.rst), `base`, west channels at 25%, tree | 4_cts | +0.197 | 0.000 | +0.034, 831 hold cells | | not run | 1,923,383 um2 (57.7%) |
+| [route_full](route_full.rst), `base`, global route, Metal3 at 0.5 | 5_1_grt, failed | | | | 32 | not run | |
+| [route_full](route_full.rst), `base`, global route, Metal3 at 0.4 | 5_1_grt, failed | | | | 1 | not run | |
+| [route_full](route_full.rst), `base`, global route, Metal3 at 0.3, no repair | 5_1_grt | -0.131 | -0.305 | -0.461 | 0 | not run | |
+| [route_full](route_full.rst), `base`, global route with repair | 5_1_grt | +0.015 | 0.000 | +0.015, 944 hold cells | 0 | not run | 1,932,720 um2 (57.9%) |
+| [route_signoff](route_signoff.rst), `base` routed (RTL before the register cuts) | 6_final, GDS | -1.292 (sign-off) | -4.934 | -0.221 slow, -0.178 fast (415 endpoints) | 0 | 0 router markers, kit DRC and LVS clean | 1,933,101 um2 (57.9%) |
+| [route_signoff](route_signoff.rst), `eco1` repair round on extracted wires | stopped in detailed route | -0.415 (repair) | -20.5 start TNS | +0.030, 508 more hold cells | | | |
+| [route_signoff](route_signoff.rst), `r2` from the present RTL, tree | 4_cts | +0.28 (flow) | 0.000 (flow) | +0.03 (flow), 748 hold buffers | | not run | 53.0% at the floorplan |
+| [route_signoff](route_signoff.rst), `r2`, global route with repair | 5_1_grt | +0.006 (flow) | 0.000 (flow) | +0.023 (flow) | 0 | not run | |
