@@ -169,3 +169,47 @@ plan alone.
      - low
      - Power saturates to ``2**23 - 1``.
      - model self-check, bench ``satellite``
+
+Results
+=======
+
+Bench runs at commit ``81a4bfb`` (``signoff run --only design,bench``, all twelve runs pass);
+flow and sign-off figures from the layout ``base`` and its sign-off run (``runs/route_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - outcome
+   * - P0, R14
+     - ``workload`` passes: LATENCY 294 in every block, BLOCK_CYCLES 512, words equal to the model
+   * - R1
+     - ``replica_offsets`` passes: lags 0, 40 and 128 found
+   * - R2, R13, S1
+     - ``satellite`` passes: code phase in the search, one Doppler peak in the zoom, words equal to the model
+   * - R3
+     - ``queue`` passes
+   * - R4, S2, C1, C3
+     - ``reset_core``, ``reset_apb`` and ``reset_both`` pass, with every cycle of a toggle crossing and the release edges swept
+   * - R5
+     - global routing converges with no overflow after a partial placement blockage over the west channels; the channel report is printed by the floorplan step
+   * - R6
+     - open: spread 2.27 ns at the clock tree after the first cut by delay (6.0 ns before), against 1.3 ns after routing
+   * - R7, S4, C4
+     - ``bist`` passes
+   * - R8
+     - ``equal_lags`` passes
+   * - R9
+     - ``code_doppler`` passes
+   * - R10
+     - SRAM clock pins moved 0.6 ns ahead; hold cells fell from 2,016 to 809; hold is still -0.22 ns after routing on scan and BIST paths into the delay channel (open, ``signoff/pending``)
+   * - R11
+     - outline sized from synthesis with scan flops, 52.0% at the floorplan
+   * - R12
+     - every SRAM supply pin is crossed by a strap of its net; ``grid`` passes
+   * - S3
+     - ``two_phases`` passes
+   * - C2
+     - ``reset_apb`` and ``bist`` pass with a command right after the abort
+   * - C5
+     - the model self-check covers the saturation; the bench's zoom runs pass
