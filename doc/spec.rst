@@ -547,7 +547,11 @@ has a macro grid of its own, with Metal5 straps placed from the instance's origi
 orientation so that one crosses every ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pin shape (the
 ``VDDARRAY!`` band of the 64x64 macros is 19 um tall). The plan's horizontal Metal5 straps
 over the cells are left out, because pdngen could then not drop a via stack from TopMetal1
-to the rails under them (PDN-0179). The static drop must stay within 3% of the supply on
+to the rails under them (PDN-0179). They run parallel to the rails, so they could reach them
+only through the same stacks and would add no path of their own. The measured static drop is
+0.17% on VDD (``scripts/ir_drop.tcl``, run ``base``). During global placement the two west
+channels carry a partial blockage of 25%, which keeps the logic of the other units out of
+them. The static drop must stay within 3% of the supply on
 each rail.
 
 Clocks and scan

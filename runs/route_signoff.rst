@@ -137,3 +137,24 @@ Hand-off views
 Liberty view for each of the slow and fast corners, each from a session with only its own
 corner loaded (``cand_valid`` clock-to-output 3.94 ns slow and 1.74 ns fast at the smallest
 load). The views in ``build/views`` are those of ``base`` and are older than the RTL.
+
+Rebuild from the present RTL
+----------------------------
+
+Variant ``r2`` ran the same flow from synthesis of the present RTL: 53.0% at the floorplan,
++0.28 ns and +0.03 ns after the tree, no overflow at global route (5.96 m), +0.006 ns and
++0.023 ns after repair there, 27 min 59 s of detailed routing to no marker, and 76,552 cells
+of 1,262,343 um2 (59.0% with the SRAMs). Hold cells by group are record 9, delay 49, product
+20, zoom 0 and 833 elsewhere (911). Its sign-off (``-D variant=r2``, out folder
+``build/signoff/e5_acq.r2``) passed structure, equiv, placement, antenna, grid, crossings,
+parasitics, corners, constrained, exceptions and sdc in its first six minutes, and failed
+the same three layout checks as ``base``::
+
+   fail setup/func/slow_1p08V_125C: -1.5611 ns (at least 0), u_fft.u_delay2.leaving[1]$_DFF_PN0_/Q to u_fft.u_delay2.hold[10]$_DFFE_PN0N_/D; 27 of 19486 endpoints miss, by 13.99 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.28535 ns (at least 0), u_fft.u_delay2.hold[0]$_DFFE_PN0N_/Q to u_fftd64.dout[1]$_DFFE_PN0P_/SCD; 431 of 19037 endpoints miss, by 25.93 ns in all
+   fail slew/func/slow_1p08V_125C: 132 pins over; worst _238502_/A2 5.341 ns (at most 2.507)
+   fail slew/func/typ_1p20V_25C: 384.1 ps (at most 150), u_capture.partial[0]$_DFFE_PN0P_/CLK; 53 of 9052 pins over
+
+Its drc, lvs, gatesim, rtl, power and ir were still running when this record was written.
+The next step is placement, not repair: the logic that feeds the delay and record channels
+has to sit in them, or the tree and those nets have to be buffered from the channel mouth.

@@ -13,30 +13,40 @@ the products and the zoom values.
 
 ## Targets and results
 
-The design is **not signed off**: the last whole sign-off run ended in SIGNOFF FAIL, and
-every miss stands in `signoff/pending`. The layout figures come from the layout `base`,
-built from the RTL of commit `2ab6591` with the flow of commit `81a4bfb`, and its sign-off
-run; the RTL has since been cut again by delay for the stage slack spread (commit
-`9647195`), so that layout is older than the RTL. Bench figures are from commit `81a4bfb`.
-Slack is at `slow_1p08V_125C` with extracted parasitics and 5% OCV.
+The design is **not signed off**: the whole sign-off run on the first routed layout ended in
+SIGNOFF FAIL, and every miss stands in `signoff/pending`. Two layouts were routed. `base` was
+built from the RTL of commit `2ab6591` and went through the whole sign-off
+(`runs/route_signoff.rst`). `r2` was built from the present RTL (commit `9647195`, frozen)
+with the flow of commit `81a4bfb`; its sign-off timing and layout checks ran, its DRC, LVS,
+gate runs and power did not finish. Slack is at `slow_1p08V_125C` with extracted parasitics
+and 5% OCV. Bench figures are from commit `81a4bfb`.
 
-| target | required | measured | state |
-|---|---|---|---|
-| core clock | 8.696 ns, setup uncertainty 0.261 ns | setup slack -1.29 ns (6 endpoints, nets round `u_fftd128`) | open |
-| hold, slow and fast | uncertainty 0.05 ns | -0.22 ns slow, -0.18 ns fast | open |
-| APB clock | 20 ns, asynchronous | met in both modes | closed |
-| scan shift | 25 MHz | setup +21.9 ns, hold as above | open (hold) |
-| port budgets | locked limits | `sdc`, `constrained`, `exceptions` pass | closed |
-| outline | 1.6:1, 52% at start | core 2310.24 x 1443.96 um, 52.0% at the floorplan, 57.9% routed | closed |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; `routing` passes | closed |
-| static IR drop | 3% per rail | 0.17% VDD, 0.09% VSS by `scripts/ir_drop.tcl` (estimate at a fifth toggle rate); sign-off `ir` did not run | open |
-| throughput | 512 cycles per block | 512 (`FIGURE block_cycles`) | closed |
-| latency, record read to product write | constant, at most 296 | 294 in every block of every run | closed |
-| stage slack spread after routing | 1.3 ns | 2.27 ns at the clock tree of the present RTL, not measured after routing | open |
-| macro area | at least 706,000 um2 | 706,378 um2 | closed |
-| cells | 64,000 planned | 61,334 logic cells (127,926 with synthesis buffers), 74,029 placed | closed |
-| DRC, LVS | no marker | `drc` and `lvs` pass on `base` | closed |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 91.9%, branches 88.7%; mutants 24 of 30 and 17 of 20 | open |
+| target | required | measured | run | state |
+|---|---|---|---|---|
+| core clock | 8.696 ns, setup uncertainty 0.261 ns | setup slack -1.56 ns (27 endpoints, nets round `u_fftd128`); +0.28 ns after the tree | `r2` | open |
+| hold, slow and fast | uncertainty 0.05 ns | -0.39 ns slow, -0.29 ns fast (scan and BIST paths into the delay channel) | `r2` | open |
+| APB clock | 20 ns, asynchronous | met | `base` | closed |
+| scan shift | 25 MHz | setup +21.9 ns, hold as above | `base` | open (hold) |
+| port budgets | locked limits | `sdc`, `constrained`, `exceptions` pass | `r2` | closed |
+| outline | 1.6:1, 52% at start | core 2310.24 x 1443.96 um, 52.0% at the floorplan, 59.0% routed | `r2` | closed |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; `routing` passes | `base` | closed |
+| static IR drop | 3% per rail | 0.17% VDD, 0.09% VSS (`scripts/ir_drop.tcl`, estimate at a fifth toggle rate); sign-off `ir` not judged | `base` | open |
+| throughput | 512 cycles per block | 512 | bench | closed |
+| latency, record read to product write | constant, at most 296 | 294 in every block of every run | bench | closed |
+| stage slack spread after routing | 1.3 ns | 5.22 ns (butterfly 2 at -1.78 ns through the detour round `u_fftd128`); 2.27 ns after the tree | `r2` | open |
+| macro area | at least 706,000 um2 | 706,378 um2 | `base` | closed |
+| cells | 64,000 planned | 61,334 logic cells (127,926 with synthesis buffers), 74,029 placed | `base` | closed |
+| DRC, LVS | no marker | `drc` and `lvs` pass | `base` | closed on `base` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 91.9%, branches 88.7%; mutants 24 of 30 and 17 of 20 | bench | open |
+
+The timing misses and the spread share one cause. The west macros start at the core's west
+edge and block Metal1 to Metal4, so nets and clock branches between the logic north of
+`u_fftd128` and the delay channel run about 1.3 mm round the column's east end, which
+placement and repair estimate as the straight line through the macro. The next layout turns
+the delay group's pins toward the logic or keeps that logic inside the channel.
+
+The RTL is frozen at commit `9647195`. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Layout of the repository
 

@@ -23,3 +23,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [route_signoff](route_signoff.rst), `eco1` repair round on extracted wires | stopped in detailed route | -0.415 (repair) | -20.5 start TNS | +0.030, 508 more hold cells | | | |
 | [route_signoff](route_signoff.rst), `r2` from the present RTL, tree | 4_cts | +0.28 (flow) | 0.000 (flow) | +0.03 (flow), 748 hold buffers | | not run | 53.0% at the floorplan |
 | [route_signoff](route_signoff.rst), `r2`, global route with repair | 5_1_grt | +0.006 (flow) | 0.000 (flow) | +0.023 (flow) | 0 | not run | |
+| [route_signoff](route_signoff.rst), `r2` routed | 6_final, GDS | -1.561 (sign-off) | -13.99 | -0.389 slow, -0.285 fast (431 endpoints), 911 hold cells | 0 | 0 router markers, kit DRC and LVS running | 1,968,721 um2 (59.0%) |
