@@ -191,6 +191,22 @@ def margin_text(engine, candidate):
             f"{10 * math.log10(second):.1f} dB over the next bin")
 
 
+def hidden_dechirp_bits(engine, zoom_list):
+    """Dechirp word bits below the table index that can be inverted without changing the list."""
+    hidden = []
+    for name in ("DECHIRP_STEP", "DECHIRP_ACCEL"):
+        for bit in range(22):
+            probe = model.Engine()
+            probe.registers = dict(engine.registers)
+            probe.record = engine.record
+            probe.stored_replica = engine.stored_replica
+            probe.write_name(name, engine.registers[name] ^ (1 << bit))
+            probe.zoom()
+            if probe.last_list == zoom_list:
+                hidden.append(f"{name}[{bit}]")
+    return hidden
+
+
 # Each case checks its own physics, so a signal that stops showing what the case is for
 # stops the generator instead of writing a meaningless expected result.
 def require(condition, message):
@@ -249,7 +265,8 @@ def satellite_setup(seed, code_phase, doppler_hz, bin_offset, rate_turns, noise,
 
 
 def case_satellite(seed=201, noise_seed=202, threshold=None, nco_rate_share=0.0,
-                   code_phase=77.3, doppler_hz=36000.0, bin_offset=11, carrier_phase=0.3):
+                   code_phase=77.3, doppler_hz=36000.0, bin_offset=11, carrier_phase=0.3,
+                   dechirp_low=None):
     # 2.5 turns of quadratic phase over the 65,536 strobes of the capture
     rate = 5.0 / (model.BLOCKS * 1024) ** 2
     setup = satellite_setup(seed, code_phase, doppler_hz, bin_offset, rate, noise=1.5,
@@ -261,7 +278,13 @@ def case_satellite(seed=201, noise_seed=202, threshold=None, nco_rate_share=0.0,
     others = [phase + 2, phase - 2, phase + 5, 20, 110, 127, 700]
     zoom = [(f"ZOOM_PHASE{c}", value % interval) for c, value in enumerate([phase] + others)]
     zoom += sign_registers(E5B_SECONDARY)
-    zoom += dechirp_registers(interval, setup["residual_rate"])
+    dechirp = dechirp_registers(interval, setup["residual_rate"])
+    if dechirp_low is not None:
+        # The low halves set the fraction below the table index so that any stuck bit of
+        # either word below the index carries into the index of some block. They move the
+        # chirp by less than 0.04 turn over the pass.
+        dechirp = [(name, (value & ~0xFFFF) | low) for (name, value), low in zip(dechirp, dechirp_low)]
+    zoom += dechirp
     if threshold is not None:
         zoom.append(("THRESHOLD", threshold))
     notes = [f"code phase K {phase} (K0 {code_phase} at strobe 0, CODE_START "
@@ -275,6 +298,9 @@ def case_satellite(seed=201, noise_seed=202, threshold=None, nco_rate_share=0.0,
                 f"bin {zoom_list[0]['bin']}")
         peak_bin, _, ratio, _ = spectrum_margin(engine, 0)
         require(peak_bin == bin_offset and ratio > 100, f"zoom margin {ratio:.1f}")
+        if dechirp_low is not None:
+            hidden = hidden_dechirp_bits(engine, zoom_list)
+            require(not hidden, f"zoom list unchanged with a stuck bit in {', '.join(hidden)}")
 
     def extra(engine):
         lines = ["  zoom spectrum with the sign word: " + margin_text(engine, 0)]
@@ -379,6 +405,46 @@ def case_code_doppler(rate_word, start, lag_start, bin_offset, seed):
                 notes=notes, check=check)
 
 
+def case_code_base():
+    """Whole drift from near -P to near +P and time tags near P, so that the code-phase base
+    takes no, one and two additions of P."""
+    interval = 248
+    period = 1000
+    code = AltBocCode(1024, seed=801)
+    replica = code.replica()
+    # eight blocks hold the replica at the lags given, the others at a lag of their own and
+    # half amplitude (exact, since every part is -2, 0 or 2)
+    full = {4: 128, 8: 0, 14: 40, 23: 96, 37: 7, 46: 128, 60: 64, 63: 0}
+    samples = []
+    for b in range(model.BLOCKS):
+        lag = full.get(b, (17 * b) % 129)
+        block = replica[lag:lag + model.BLOCK_SAMPLES]
+        if b not in full:
+            block = [(i_part // 2, q_part // 2) for i_part, q_part in block]
+        samples.extend(block)
+    start = -999
+    step = 31
+    settings = [("BLOCK_INTERVAL", interval), ("CODE_PERIOD", period),
+                ("CODE_START", q16_word(start)), ("CODE_STEP", q16_word(step))]
+    zoom = [(f"ZOOM_PHASE{c}", value) for c, value in enumerate([0, 3, 45, 133, 500, 700, 979, 999])]
+    notes = [f"I {interval}, P {period}, whole drift from {start} in steps of {step}, "
+             f"full blocks {sorted(full)} at lags {[full[b] for b in sorted(full)]}"]
+
+    def check(search, zoom_list, engine):
+        blocks = model.block_parameters(engine.config())
+        steps = set()
+        for b in full:
+            x = blocks[b]["d"] - blocks[b]["tagmod"]
+            steps.add(0 if x >= 0 else (1 if x >= -period else 2))
+        require(steps == {0, 1, 2}, f"full blocks take base steps {sorted(steps)}")
+        found = {(entry["block"], entry["lag"]) for entry in search}
+        require(found == set(full.items()), f"search list {sorted(found)}")
+        require(len(zoom_list) == 8, "zoom list is not full")
+
+    return dict(settings=settings, record=samples, replica=replica, zoom=zoom, notes=notes,
+                check=check)
+
+
 def case_workload():
     # other noise and code, part of the Doppler rate in the NCO and the rest in the dechirp
     return case_satellite(seed=701, noise_seed=702, nco_rate_share=0.5, code_phase=31.65,
@@ -387,12 +453,13 @@ def case_workload():
 
 CASES = {
     "replica_offsets": case_replica_offsets,
-    "satellite": lambda: case_satellite(threshold=200000),
+    "satellite": lambda: case_satellite(threshold=200000, dechirp_low=(0x32C2, 0x658E)),
     "two_phases": case_two_phases,
     "equal_lags": case_equal_lags,
     "code_doppler_max": lambda: case_code_doppler(511, 0.6, 127, 3, seed=501),
     "code_doppler_min": lambda: case_code_doppler(-512, -1.35, 0, 61, seed=601),
     "workload": case_workload,
+    "code_base": case_code_base,
 }
 
 

@@ -20,11 +20,15 @@ module e5_acq_bist_reference (
     int checked_reads [0:8];
     int writes_seen [0:8];
 
+    // Macros whose words outlast the next session start, set by the bench where no
+    // function command may have written them in between
+    logic [7:0] retained = 8'h0;
+
     // Known words of the eight macros, 512 entries each
     logic [63:0] word_data [0:4095];
     logic [63:0] word_known [0:4095];
     int word_generation [0:4095];
-    int generation = 1;
+    int generation [0:7];
     logic was_armed = 1'b0;
 
     // Reads in flight
@@ -53,6 +57,8 @@ module e5_acq_bist_reference (
             checked_reads[i] = 0;
             writes_seen[i] = 0;
         end
+        for (int m = 0; m < 8; m++)
+            generation[m] = 1;
     end
 
     // Port B of u_product (select 6) shares the array of port A
@@ -84,9 +90,11 @@ module e5_acq_bist_reference (
         logic [63:0] width;
         logic [63:0] known;
 
-        // Forget every word when a session starts, since the function may have written them
+        // Forget the words when a session starts, since the function may have written them
         if (armed && !was_armed)
-            generation++;
+            for (int m = 0; m < 8; m++)
+                if (!retained[m])
+                    generation[m]++;
         was_armed = armed;
 
         // Data due in this cycle
@@ -123,9 +131,9 @@ module e5_acq_bist_reference (
         if (armed && rst_n && bist_men && macro >= 0) begin
             index = macro * 512 + int'(bist_addr) % depth_of(macro);
             width = width_mask_of(macro);
-            if (word_generation[index] != generation) begin
+            if (word_generation[index] != generation[macro]) begin
                 word_known[index] = '0;
-                word_generation[index] = generation;
+                word_generation[index] = generation[macro];
             end
             if (bist_wen && !bist_ren) begin
                 word_data[index] = (word_data[index] & ~(bist_mask & width)) | (bist_wdata & bist_mask & width);

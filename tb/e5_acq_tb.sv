@@ -1034,38 +1034,61 @@ module e5_acq_tb;
         endcase
     endfunction
 
+    // Addresses that the last session used on each port
+    logic [8:0] bist_home [0:8];
+
     // Every port is written and read back, then random traffic follows
     task automatic bist_session(input int random_requests);
-        logic [8:0] home [0:8];
         int reads_before [0:8];
         int select;
+        int previous;
         for (int s = 0; s < 9; s++) begin
-            home[s] = 9'(random_below(512));
+            bist_home[s] = 9'(random_below(512));
             reads_before[s] = bist_reference.checked_reads[s];
         end
         for (int s = 0; s < 9; s++)
-            bist_request(s, home[s], 1'b1, {random_word(), random_word()}, {64{1'b1}});
+            bist_request(s, bist_home[s], 1'b1, {random_word(), random_word()}, {64{1'b1}});
         for (int s = 0; s < 9; s++)
-            bist_request(s, home[s] ^ unused_address_bits(s), 1'b0, 64'h0, 64'h0);
-        bist_request(5, home[6], 1'b0, 64'h0, 64'h0);
-        bist_request(6, home[5], 1'b0, 64'h0, 64'h0);
+            bist_request(s, bist_home[s] ^ unused_address_bits(s), 1'b0, 64'h0, 64'h0);
+        bist_request(5, bist_home[6], 1'b0, 64'h0, 64'h0);
+        bist_request(6, bist_home[5], 1'b0, 64'h0, 64'h0);
         for (int s = 0; s < 9; s++)
-            bist_request(s, home[s], 1'b1, {random_word(), random_word()}, {random_word(), random_word()});
-        bist_request(9 + random_below(7), home[0], 1'b1, {random_word(), random_word()}, {64{1'b1}});
+            bist_request(s, bist_home[s], 1'b1, {random_word(), random_word()}, {random_word(), random_word()});
+        bist_request(9 + random_below(7), bist_home[0], 1'b1, {random_word(), random_word()}, {64{1'b1}});
         for (int s = 0; s < 9; s++)
-            bist_request(s, home[s], 1'b0, 64'h0, 64'h0);
+            bist_request(s, bist_home[s], 1'b0, 64'h0, 64'h0);
 
+        // Reads and writes of one port back to back, and reads followed by idle cycles
+        for (int s = 0; s < 9; s++) begin
+            bist_request(s, bist_home[s] ^ 9'h1, 1'b1, {random_word(), random_word()}, {64{1'b1}});
+            bist_request(s, bist_home[s], 1'b0, 64'h0, 64'h0);
+            bist_request(s, bist_home[s], 1'b1, {random_word(), random_word()}, {64{1'b1}});
+            bist_request(s, bist_home[s] ^ 9'h1, 1'b0, 64'h0, 64'h0);
+            bist_request(s, bist_home[s] ^ 9'h1, 1'b1, {random_word(), random_word()}, {64{1'b1}});
+            bist_request(s, bist_home[s], 1'b0, 64'h0, 64'h0);
+            bist_request(s, bist_home[s] ^ 9'h1, 1'b0, 64'h0, 64'h0);
+            bist_idle();
+            bist_request(s, bist_home[s], 1'b0, 64'h0, 64'h0);
+            repeat (1 + random_below(7))
+                bist_idle();
+        end
+
+        // Half of the random requests go to the port of the previous one
+        previous = 0;
         for (int i = 0; i < random_requests; i++) begin
             select = random_below(10);
             if (select == 9)
                 select = 9 + random_below(7);
+            if (random_below(2) == 0)
+                select = previous;
+            previous = select;
             case (random_below(10))
                 0, 1, 2, 3:
-                    bist_request(select, home[select % 9] ^ 9'(random_below(4)), 1'b1,
+                    bist_request(select, bist_home[select % 9] ^ 9'(random_below(4)), 1'b1,
                                  {random_word(), random_word()},
                                  random_below(3) == 0 ? {random_word(), random_word()} : {64{1'b1}});
                 4, 5, 6, 7, 8:
-                    bist_request(select, home[select % 9] ^ 9'(random_below(4)), 1'b0, 64'h0, 64'h0);
+                    bist_request(select, bist_home[select % 9] ^ 9'(random_below(4)), 1'b0, 64'h0, 64'h0);
                 default:
                     bist_idle();
             endcase
@@ -1307,6 +1330,17 @@ module e5_acq_tb;
         replica_stall_percent = random_below(40);
         power_on();
         run_case(run_case_name(fallback), 1'b1);
+    endtask
+
+    // The second case follows without a reset, so its zoom pass writes and reads the other bank
+    task automatic test_satellite();
+        sample_gap_percent = 0;
+        ready_mode = READY_RANDOM;
+        ready_percent = 80;
+        replica_stall_percent = random_below(40);
+        power_on();
+        run_case(run_case_name("satellite"), 1'b1);
+        run_case("code_base", 1'b1);
     endtask
 
     task automatic test_code_doppler();
@@ -1692,6 +1726,7 @@ module e5_acq_tb;
     endtask
 
     task automatic test_bist();
+        int retained_selects [0:3] = '{0, 1, 4, 5};
         logic [31:0] status;
         logic [31:0] ignored;
         logic error;
@@ -1739,10 +1774,40 @@ module e5_acq_tb;
             read_status(status);
         while ((status[2] || status[3]) && cycle < limit);
         expect_status(status, 0, 0, 0, 0, RESULT_DONE, "memory test between passes");
+
+        // Commands taken while bist_en is high complete at once. They must leave the ports
+        // alone and write no macro, even once bist_en has fallen and a whole record of strobes
+        // has passed. No function command runs until the next session, so the words that this
+        // session leaves in the record, replica and product macros must still be there.
         write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, "capture while bist_en is high");
         wait_idle(500, "capture while bist_en is high", status);
         expect_status(status, 0, 0, 0, 0, RESULT_BIST, "capture while bist_en is high");
+        replica_stop();
+        replica_noise = 1'b1;
+        write_expect(ADDR_COMMAND, OP_REPLICA, 1'b0, "replica load while bist_en is high");
+        wait_idle(500, "replica load while bist_en is high", status);
+        expect_status(status, 0, 0, 0, 0, RESULT_BIST, "replica load while bist_en is high");
         bist_session(100);
+        bist_drop();
+        strobe_count = 0;
+        sample_mode = SAMPLES_RECORD;
+        while (strobe_count < 64 * case_interval + 200)
+            @(posedge clk);
+        sample_mode = SAMPLES_OFF;
+        replica_stop();
+        read_status(status);
+        expect_status(status, 0, 0, 0, 0, RESULT_BIST, "a record of strobes after refused commands");
+        write_expect(ADDR_COMMAND, OP_SEARCH, 1'b1, "search after commands refused in a memory test");
+
+        // Read back the words of u_rec0, u_rec1, u_replica and u_product
+        bist_reference.retained = 8'h33;
+        bist_raise();
+        foreach (retained_selects[i])
+            for (int k = 0; k < 4; k++)
+                bist_request(retained_selects[i], bist_home[retained_selects[i]] ^ 9'(k), 1'b0, 64'h0, 64'h0);
+        bist_idle();
+        clk_cycles(8);
+        bist_reference.retained = 8'h00;
         bist_core_reset();
         bist_session(40);
         bist_drop();
@@ -1820,7 +1885,7 @@ module e5_acq_tb;
         case (test_name)
             "workload":        test_workload();
             "replica_offsets": test_single_case("replica_offsets", 10, 60);
-            "satellite":       test_single_case("satellite", 0, 80);
+            "satellite":       test_satellite();
             "queue":           test_queue();
             "reset_core":      test_reset_core();
             "reset_apb":       test_reset_apb();
