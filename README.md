@@ -19,7 +19,7 @@ built from the RTL of commit `2ab6591` and went through the whole sign-off
 (`runs/route_signoff.rst`). `r2` was built from the present RTL (commit `9647195`, frozen)
 with the flow of commit `81a4bfb`; its sign-off timing and layout checks ran, its DRC, LVS,
 gate runs and power did not finish. Slack is at `slow_1p08V_125C` with extracted parasitics
-and 5% OCV. Bench figures are from commit `81a4bfb`.
+and 5% OCV. Bench, coverage and mutant figures are from the last commit that changed `tb/`.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
@@ -37,7 +37,8 @@ and 5% OCV. Bench figures are from commit `81a4bfb`.
 | macro area | at least 706,000 um2 | 706,378 um2 | `base` | closed |
 | cells | 64,000 planned | 61,334 logic cells (127,926 with synthesis buffers), 74,029 placed | `base` | closed |
 | DRC, LVS | no marker | `drc` and `lvs` pass | `base` | closed on `base` |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 91.9%, branches 88.7%; mutants 24 of 30 and 17 of 20 | bench | open |
+| coverage | 90% of lines and branches | lines 91.9%, branches 88.7% | bench | open |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 and 17 of 20 | bench | closed |
 
 The timing misses and the spread share one cause. The west macros start at the core's west
 edge and block Metal1 to Metal4, so nets and clock branches between the logic north of
