@@ -33,6 +33,12 @@ export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire parasitics
+# The platform's layer values underestimate Metal5 by half against the sign-off extraction,
+# so a 1.3 mm net round a macro read 112 fF in the flow and 324 fF in sign-off. These are
+# fitted to the sign-off extraction of a routed layout of this block (scripts/fit_parasitics.py).
+export LAYER_PARASITICS_FILE = $(E5_FLOW_DIR)/parasitics.tcl
+
 # Synthesis
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
@@ -67,8 +73,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(E5_FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
 # Setup and hold are repaired again on global-route parasitics, with both corners loaded.
