@@ -170,6 +170,39 @@ plan alone.
      - Power saturates to ``2**23 - 1``.
      - model self-check, bench ``satellite``
 
+Review of the west corridor
+===========================
+
+The west column was moved 40 um off the core's west edge after the first routed layouts,
+because nets between a west channel and the logic beyond its macro could pass only the
+macro's east end. The changed floorplan was reviewed from the requirements and the changed
+plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Beside ``u_rec1`` the corridor has 83 vertical tracks on each of Metal2 and Metal4, about 99 after the router's reserves, while about 133 of the 265 nets across the macro are shorter round the west end. The rest overflow or take the east end, up to 1.6 mm.
+     - medium
+     - None in the floorplan. Global routing sends the nets that do not fit round the east end, and repair at global route buffers them with the fitted wire capacitance. The specification states the track count.
+     - global route of layout ``rc3``: no overflow
+   * - W2
+     - The stated gain was wrong by a factor of two. A net from the middle of a channel runs about 820 um further either way; the corridor cuts the worst case from about 1,600 um to 820 um and the typical case from 550 to 280 um.
+     - low
+     - Figures corrected in the specification. Repair at global route sees the detours with the fitted wire capacitance.
+     - ``make stage-slack`` on the routed layout
+   * - W3
+     - Moving ``u_rec0`` and ``u_fftd64`` gains nothing, since no logic lies beyond them. Their share of the row loss is 11,028 um2 (0.33% of the core).
+     - low
+     - None. The column moves as one, so that each pair's pin edges stay in line. The 0.33% is accepted.
+     - utilization at the floorplan (``scripts/check_floorplan.tcl``)
+
 Results
 =======
 

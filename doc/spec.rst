@@ -508,6 +508,19 @@ Every SRAM has its pins on one long edge (the bottom edge in R0), so each pair f
 across a channel of 150 um that holds the logic using them. Halos are 10 um on a pin edge and
 40 um on the other edges.
 
+An SRAM blocks Metal1 to Metal4 over its whole area (Metal4 keeps gaps of 0.25 um between its
+supply straps, too narrow for a wire). The west macros are 784 um long, so a net between a
+west channel and the logic beyond its macro must pass one end of the macro. The west column
+therefore stands 40 um off the core's west edge. The corridor beside it carries such nets
+round the west end, while the channel mouth takes them round the east end. A net then runs
+at most about 820 um further than the straight line instead of about 1,600 um (a net at the
+west end of a channel), and typically about 280 um instead of 550 um. The corridor has about
+99 vertical tracks after the router's reserves, fewer than the roughly 130 nets that are
+shorter round the west end, so the router sends the rest round the east end. The
+macros' halos cover the corridor beside them, and their east halos move 40 um
+into the core, which costs about 25,000 um2 of rows (0.75% of the core). The east macros are
+417 and 703 um long and stay on the core's east edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -537,6 +550,8 @@ sort on the east edge between the east groups. Sample and replica pins are on th
 between the west groups, candidate pins on the east edge between the east groups, and the
 APB, BIST, scan, clock and reset pins on the south edge between the columns. The zoom
 channel is the fullest, with 46,519 um2 of its units' cells against 53,688 um2 of rows.
+During global placement the two west channels carry a partial blockage of 25%, which keeps
+the logic of the other units out of them.
 
 Power
 -----
@@ -549,10 +564,8 @@ orientation so that one crosses every ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pin s
 over the cells are left out, because pdngen could then not drop a via stack from TopMetal1
 to the rails under them (PDN-0179). They run parallel to the rails, so they could reach them
 only through the same stacks and would add no path of their own. The measured static drop is
-0.17% on VDD (``scripts/ir_drop.tcl``, run ``base``). During global placement the two west
-channels carry a partial blockage of 25%, which keeps the logic of the other units out of
-them. The static drop must stay within 3% of the supply on
-each rail.
+0.17% on VDD (``scripts/ir_drop.tcl``, run ``base``). The static drop must stay within 3% of
+the supply on each rail.
 
 Clocks and scan
 ---------------

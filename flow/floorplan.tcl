@@ -18,6 +18,10 @@ set ::row_height 3.78
 set channel 150.0
 set halo_pins 10.0
 set halo_other 40.0
+# The west column stands off the core's west edge, so that nets between a west channel and
+# the logic beyond its macro can pass the macro's west end as well as its east end.
+set corridor 40.0
+set west_x [expr {$core_x0 + $corridor}]
 
 # Each SRAM is found by its wrapper's instance name; the macro is the only block master below it.
 proc find_sram {name} {
@@ -63,16 +67,16 @@ proc bounds {inst} {
 
 # North-west: record banks, pins facing across their channel
 lassign [sram_size u_rec0] width height
-set rec0 [place_sram u_rec0 R0 $core_x0 [expr {$core_y1 - $height}]]
+set rec0 [place_sram u_rec0 R0 $west_x [expr {$core_y1 - $height}]]
 set rec0_y0 [lindex [bounds $rec0] 1]
 lassign [sram_size u_rec1] width height
-set rec1 [place_sram u_rec1 MX $core_x0 [expr {$rec0_y0 - $channel - $height}]]
+set rec1 [place_sram u_rec1 MX $west_x [expr {$rec0_y0 - $channel - $height}]]
 
 # South-west: transform delay lines
 lassign [sram_size u_fftd64] width height
-set fftd64 [place_sram u_fftd64 MX $core_x0 $core_y0]
+set fftd64 [place_sram u_fftd64 MX $west_x $core_y0]
 set fftd64_y1 [lindex [bounds $fftd64] 3]
-set fftd128 [place_sram u_fftd128 R0 $core_x0 [expr {$fftd64_y1 + $channel}]]
+set fftd128 [place_sram u_fftd128 R0 $west_x [expr {$fftd64_y1 + $channel}]]
 
 # North-east: product buffer over replica spectrum
 lassign [sram_size u_product] width height

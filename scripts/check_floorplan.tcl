@@ -74,7 +74,7 @@ foreach {name orient column edge partner} $plan {
     if {[$inst getOrient] ne $orient} {
         lappend failures "$name is [$inst getOrient], planned $orient"
     }
-    if {$column eq "west" && [$box xMin] != [$core xMin]} { lappend failures "$name is not on the west core edge" }
+    if {$column eq "west" && abs([$box xMin] - [$core xMin] - 40.0 * $dbu) > 0.48 * $dbu} { lappend failures "$name does not stand 40 um off the west core edge" }
     if {$column eq "east" && abs([$box xMax] - [$core xMax]) > 0.48 * $dbu} { lappend failures "$name is not on the east core edge" }
     if {$edge eq "north" && abs([$box yMax] - [$core yMax]) > 3.78 * $dbu} { lappend failures "$name is not on the north core edge" }
     if {$edge eq "south" && [$box yMin] != [$core yMin]} { lappend failures "$name is not on the south core edge" }
