@@ -105,20 +105,22 @@ module carrier_rotator (
     end
   end
 
-  // carry-save pair, with the lower 15 bits added
+  // carry-save pair, with the lower 17 bits added
   // Of the ten fraction bits, only whether they are all zero goes on.
-  rows_t       real_rest;
-  rows_t       imag_rest;
-  logic [15:0] real_lower;
-  logic [15:0] imag_lower;
-  logic [8:0]  real_sum_2;
-  logic [8:0]  real_carry_2;
-  logic [5:0]  real_lower_2;
-  logic        real_sticky_2;
-  logic [8:0]  imag_sum_2;
-  logic [8:0]  imag_carry_2;
-  logic [5:0]  imag_lower_2;
-  logic        imag_sticky_2;
+  localparam int LOWER = 17;
+
+  rows_t           real_rest;
+  rows_t           imag_rest;
+  logic [LOWER:0]  real_lower;
+  logic [LOWER:0]  imag_lower;
+  logic [23:LOWER] real_sum_2;
+  logic [23:LOWER] real_carry_2;
+  logic [LOWER:10] real_lower_2;
+  logic            real_sticky_2;
+  logic [23:LOWER] imag_sum_2;
+  logic [23:LOWER] imag_carry_2;
+  logic [LOWER:10] imag_lower_2;
+  logic            imag_sticky_2;
 
   always_comb begin
     real_rest = '0;
@@ -133,8 +135,8 @@ module carrier_rotator (
     imag_rest[5] = 24'd1535;
     real_rest  = reduce(real_rest, 6, 2);
     imag_rest  = reduce(imag_rest, 6, 2);
-    real_lower = 16'(real_rest[0][14:0]) + 16'(real_rest[1][14:0]);
-    imag_lower = 16'(imag_rest[0][14:0]) + 16'(imag_rest[1][14:0]);
+    real_lower = (LOWER + 1)'(real_rest[0][LOWER-1:0]) + (LOWER + 1)'(real_rest[1][LOWER-1:0]);
+    imag_lower = (LOWER + 1)'(imag_rest[0][LOWER-1:0]) + (LOWER + 1)'(imag_rest[1][LOWER-1:0]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,26 +150,26 @@ module carrier_rotator (
       imag_lower_2  <= '0;
       imag_sticky_2 <= 1'b0;
     end else begin
-      real_sum_2    <= real_rest[0][23:15];
-      real_carry_2  <= real_rest[1][23:15];
-      real_lower_2  <= real_lower[15:10];
+      real_sum_2    <= real_rest[0][23:LOWER];
+      real_carry_2  <= real_rest[1][23:LOWER];
+      real_lower_2  <= real_lower[LOWER:10];
       real_sticky_2 <= real_lower[9:0] != 10'd0;
-      imag_sum_2    <= imag_rest[0][23:15];
-      imag_carry_2  <= imag_rest[1][23:15];
-      imag_lower_2  <= imag_lower[15:10];
+      imag_sum_2    <= imag_rest[0][23:LOWER];
+      imag_carry_2  <= imag_rest[1][23:LOWER];
+      imag_lower_2  <= imag_lower[LOWER:10];
       imag_sticky_2 <= imag_lower[9:0] != 10'd0;
     end
   end
 
   // zr and zi above the fraction bits, rne by 10 and saturation to 12 bits
-  // lower_2 holds bits 14 to 10 and the carry into bit 15.
+  // lower_2 holds bits 16 to 10 and the carry into bit 17.
   logic signed [13:0] total_i;
   logic signed [13:0] total_q;
   logic signed [13:0] round_i;
   logic signed [13:0] round_q;
 
-  assign total_i = {real_sum_2 + real_carry_2 + 9'(real_lower_2[5]), real_lower_2[4:0]};
-  assign total_q = {imag_sum_2 + imag_carry_2 + 9'(imag_lower_2[5]), imag_lower_2[4:0]};
+  assign total_i = {real_sum_2 + real_carry_2 + real_lower_2[LOWER], real_lower_2[LOWER-1:10]};
+  assign total_q = {imag_sum_2 + imag_carry_2 + imag_lower_2[LOWER], imag_lower_2[LOWER-1:10]};
   assign round_i = {total_i[13:1], total_i[0] & real_sticky_2};
   assign round_q = {total_q[13:1], total_q[0] & imag_sticky_2};
 

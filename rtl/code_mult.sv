@@ -151,27 +151,27 @@ module code_mult (
     return {carry << 1, a ^ b ^ c};
   endfunction
 
-  // thirteen rows to four in three carry-save levels
-  function automatic logic [3:0][WIDTH-1:0] reduce(input logic [12:0][WIDTH-1:0] rows);
-    logic [8:0][WIDTH-1:0] level1;
-    logic [5:0][WIDTH-1:0] level2;
-    level1[1:0] = compress(rows[0], rows[1], rows[2]);
-    level1[3:2] = compress(rows[3], rows[4], rows[5]);
-    level1[5:4] = compress(rows[6], rows[7], rows[8]);
-    level1[7:6] = compress(rows[9], rows[10], rows[11]);
-    level1[8] = rows[12];
-    level2[1:0] = compress(level1[0], level1[1], level1[2]);
-    level2[3:2] = compress(level1[3], level1[4], level1[5]);
-    level2[5:4] = compress(level1[6], level1[7], level1[8]);
-    return {compress(level2[0], level2[1], level2[2]), compress(level2[3], level2[4], level2[5])};
+  // thirteen rows to six in two carry-save levels
+  function automatic logic [5:0][WIDTH-1:0] reduce(input logic [12:0][WIDTH-1:0] rows);
+    logic [8:0][WIDTH-1:0] level;
+    level[1:0] = compress(rows[0], rows[1], rows[2]);
+    level[3:2] = compress(rows[3], rows[4], rows[5]);
+    level[5:4] = compress(rows[6], rows[7], rows[8]);
+    level[7:6] = compress(rows[9], rows[10], rows[11]);
+    level[8] = rows[12];
+    return {compress(level[0], level[1], level[2]), compress(level[3], level[4], level[5]),
+            compress(level[6], level[7], level[8])};
   endfunction
 
-  // four rows to two in two carry-save levels
-  function automatic logic [1:0][WIDTH-1:0] reduce_last(input logic [3:0][WIDTH-1:0] rows);
-    logic [2:0][WIDTH-1:0] level;
-    level[1:0] = compress(rows[0], rows[1], rows[2]);
-    level[2] = rows[3];
-    return compress(level[0], level[1], level[2]);
+  // six rows to two in three carry-save levels
+  function automatic logic [1:0][WIDTH-1:0] reduce_last(input logic [5:0][WIDTH-1:0] rows);
+    logic [3:0][WIDTH-1:0] level1;
+    logic [2:0][WIDTH-1:0] level2;
+    level1[1:0] = compress(rows[0], rows[1], rows[2]);
+    level1[3:2] = compress(rows[3], rows[4], rows[5]);
+    level2[1:0] = compress(level1[0], level1[1], level1[2]);
+    level2[2] = level1[3];
+    return compress(level2[0], level2[1], level2[2]);
   endfunction
 
   // Kogge-Stone add of the high part with the low carry
@@ -305,8 +305,8 @@ module code_mult (
   logic                  mult_valid;
   logic [5:0]            mult_frame;
   logic [7:0]            mult_pos;
-  logic [3:0][WIDTH-1:0] mult_re;
-  logic [3:0][WIDTH-1:0] mult_im;
+  logic [5:0][WIDTH-1:0] mult_re;
+  logic [5:0][WIDTH-1:0] mult_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

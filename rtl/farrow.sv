@@ -1,8 +1,8 @@
 // Cubic Lagrange interpolator for the I and Q parts of one resampled sample.
 // The first Horner step is linear in the taps, so we form it as a weighted sum of the taps
 // with weights that depend on mu only. Every step reduces its rows to a carry-save pair in
-// one cycle and adds and rounds the pair in the next. mu leads the taps by one cycle, and y
-// follows them by six.
+// one cycle and adds and rounds the pair in the next. The last step already adds its ten
+// fraction bits in the row cycle. mu leads the taps by one cycle, and y follows them by six.
 module farrow (
   input  logic               clk,
   input  logic               rst_n,
@@ -222,10 +222,15 @@ module farrow (
     end
 
     // y rows: mu*v1, then 384*t0 above the ten fraction bits with the rounding half below
-    rows_t       y_rows;
-    rows_t       y_pair;
-    logic [22:0] y_sum_5;
-    logic [22:0] y_carry_5;
+    // The fraction bits of the pair are added here and only their carry and whether they are
+    // all zero go on, so the carry chain of the next cycle starts at bit 10.
+    rows_t        y_rows;
+    rows_t        y_pair;
+    logic [10:0]  y_fraction;
+    logic [22:10] y_sum_5;
+    logic [22:10] y_carry_5;
+    logic         y_fraction_carry_5;
+    logic         y_fraction_sticky_5;
 
     always_comb begin
       y_rows = '0;
@@ -234,39 +239,44 @@ module farrow (
       end
       y_rows[10] = {base_4[12], base_4, 10'd512};
       y_pair = reduce(y_rows, 11, 2);
+      y_fraction = 11'(y_pair[0][9:0]) + 11'(y_pair[1][9:0]);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        y_sum_5   <= '0;
-        y_carry_5 <= '0;
+        y_sum_5             <= '0;
+        y_carry_5           <= '0;
+        y_fraction_carry_5  <= 1'b0;
+        y_fraction_sticky_5 <= 1'b0;
       end else begin
-        y_sum_5   <= y_pair[0][22:0];
-        y_carry_5 <= y_pair[1][22:0];
+        y_sum_5             <= y_pair[0][22:10];
+        y_carry_5           <= y_pair[1][22:10];
+        y_fraction_carry_5  <= y_fraction[10];
+        y_fraction_sticky_5 <= y_fraction[9:0] != 10'd0;
       end
     end
 
     // y = 384*t0 + rne(mu*v1, 10)
     // The spec clamps y to 14 bits, but with 4-bit taps y stays within -3792 .. 3408,
     // so the clamp is left out and y is carried in 13 bits. The top three bits are formed for
-    // both carries out of the lower 20 and then picked, which buys back the long wire from y
+    // both carries out of bits 10 to 19 and then picked, which buys back the long wire from y
     // to the rotator rows.
-    logic [20:0]        y_lower;
+    logic [10:0]        y_lower;
     logic [2:0]         y_upper;
     logic [2:0]         y_upper_carry;
-    logic [22:0]        y_total;
+    logic [22:10]       y_total;
     logic signed [12:0] y_6;
 
-    assign y_lower       = 21'(y_sum_5[19:0]) + 21'(y_carry_5[19:0]);
+    assign y_lower       = 11'(y_sum_5[19:10]) + 11'(y_carry_5[19:10]) + 11'(y_fraction_carry_5);
     assign y_upper       = y_sum_5[22:20] + y_carry_5[22:20];
     assign y_upper_carry = y_sum_5[22:20] + y_carry_5[22:20] + 3'd1;
-    assign y_total       = {y_lower[20] ? y_upper_carry : y_upper, y_lower[19:0]};
+    assign y_total       = {y_lower[10] ? y_upper_carry : y_upper, y_lower[9:0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         y_6 <= '0;
       end else begin
-        y_6 <= {y_total[22:11], y_total[10] & (y_total[9:0] != 10'd0)};
+        y_6 <= {y_total[22:11], y_total[10] & y_fraction_sticky_5};
       end
     end
 

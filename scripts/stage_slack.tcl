@@ -9,7 +9,7 @@ set stages {
     farrow_v2_add         arith  {u_resampler.u_farrow.g_lane*.v2_2*/D}
     farrow_v1_rows        arith  {u_resampler.u_farrow.g_lane*.v1_sum_3*/D u_resampler.u_farrow.g_lane*.v1_carry_3*/D}
     farrow_v1_add         arith  {u_resampler.u_farrow.g_lane*.v1_4*/D}
-    farrow_y_rows         arith  {u_resampler.u_farrow.g_lane*.y_sum_5*/D u_resampler.u_farrow.g_lane*.y_carry_5*/D}
+    farrow_y_rows         arith  {u_resampler.u_farrow.g_lane*.y_sum_5*/D u_resampler.u_farrow.g_lane*.y_carry_5*/D u_resampler.u_farrow.g_lane*.y_fraction_*_5*/D}
     farrow_y_add          arith  {u_resampler.u_farrow.y_i*/D u_resampler.u_farrow.y_q*/D}
     rotator_table         arith  {u_resampler.u_rotator.cos_0*/D u_resampler.u_rotator.sin_0*/D}
     rotator_rows          arith  {u_resampler.u_rotator.real_1*/D u_resampler.u_rotator.imag_1*/D}
