@@ -45,10 +45,17 @@ place:
 cts:
 	$(ORFS) cts
 
+# The repair round on extracted wires takes the filled database and becomes 5_route.odb.
 route:
 	$(ORFS) route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
-final:
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+final: route
 	$(ORFS) finish
 
 # Hand-off views
