@@ -45,15 +45,14 @@ place:
 cts:
 	$(ORFS) cts
 
-# The repair round on extracted wires takes the filled database and becomes 5_route.odb.
+# The routed database is reported on extracted wires (log 5_4_eco.log) and passed on unchanged.
 route:
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb
 
 final: route
 	$(ORFS) finish

@@ -1,6 +1,8 @@
-# Repair round on the routed database
-# Wires are extracted as sign-off extracts them, and slew, load, setup and hold are repaired
-# once more only where the extracted wires break them. Changed nets are routed again.
+# Extracted-wire report on the routed database
+# Wires are extracted as sign-off extracts them and slack, slew and load are reported. A repair
+# round in this new session could not be routed: detailed routing reads its own pin-access
+# jogs on port and macro pins back as non-orthogonal wires (DRT-1010), and with those nets
+# destroyed as well it started from 594,625 violations. So this step only reports.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -53,61 +55,5 @@ proc violations {} {
     return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $load > 0}]
 }
 
-extract_corners 5_4_eco_before
-
-if {[violations]} {
-    # Cells before the round, by place and master
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    }
-
-    remove_fillers
-    global_route -start_incremental
-    repair_design_helper
-    repair_timing_helper -setup
-    repair_timing_helper -hold
-    detailed_placement
-    check_placement -verbose
-
-    # Wires of every net on a new, moved or resized cell are routed again.
-    set changed [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] &&
-            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set changed [$net getName] $net
-        }
-    }
-    dict for {name net} $changed {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: [dict size $changed] nets to route again"
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-    detailed_route {*}$route_args
-    set rounds 0
-    while {[check_antennas] && $rounds < 3} {
-        repair_antennas
-        detailed_route {*}$route_args
-        incr rounds
-    }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-    if {![design_is_routed]} {
-        error "eco: the design has unrouted nets"
-    }
-
-    extract_corners 5_4_eco_after
-    violations
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+extract_corners 5_4_eco
+violations
