@@ -75,6 +75,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(E5_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
+# Routed wires broke the slew and load limits on 18 and 23 pins that repair at global route
+# had met (layout rc3), so repair_design keeps 20% below both limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 # Setup and hold are repaired again on global-route parasitics, with both corners loaded.

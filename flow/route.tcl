@@ -7,3 +7,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Hold margin of SRAM inputs and BIST port registers
+# After detailed routing, hold on the SRAM inputs and on the registers behind the BIST input
+# ports came out up to 0.18 ns below what repair at global route had left (layout rc3,
+# extracted as in sign-off). Their capture clock pins get 0.25 ns of hold uncertainty in this
+# session, 0.2 ns more than the SDC gives, so that repair leaves them that much margin.
+set_clock_uncertainty -hold 0.25 [get_pins -quiet {*u_mem/A_CLK *u_mem/B_CLK}]
+set_clock_uncertainty -hold 0.25 [get_pins -quiet {u_bist_mux.edge_*/CLK}]
+puts "route: extra hold margin on [llength [get_pins -quiet {*u_mem/A_CLK *u_mem/B_CLK}]] SRAM clock pins and [llength [get_pins -quiet {u_bist_mux.edge_*/CLK}]] BIST port registers"
