@@ -59,3 +59,29 @@ the macros' west end. Exclusive fences over the channels, tried again first, fai
 The corridor halved the long nets that repair had to buffer and left only 18 failing
 endpoints before repair, the worst of them on the product side (``u_code_mult.replica_im``).
 It became the floorplan, after its own review (``doc/design_review.rst``, W1 to W3).
+
+Routed
+------
+
+``rc3`` routed to no router marker. Extracted as sign-off extracts (the step after routing,
+``flow/eco.tcl``, whose extraction read ``r2`` at -1.561 and -0.389 ns, as sign-off did), it
+met setup and missed hold on 104 endpoints::
+
+   eco: setup 0.226 ns, hold -0.127 ns, 18 slew and 23 load violations
+
+The hold misses were SRAM inputs (``u_zoom_store.zw_din`` to ``u_zoom0`` and ``u_zoom1``,
+``u_capture.rec_din`` to the record banks) and the registers behind the BIST input ports,
+which repair at global route had left at +0.05 ns. A repair round on this database was
+tried in a new session. It repaired the design (7 buffers, 170 hold cells) but could not be
+routed: detailed routing read its own pin-access jogs on 54 port and macro nets back as
+non-orthogonal wires::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1014.24, 0.42) end=(1013.76, 0.84), layer Metal2 on net bist_rdata[43]
+
+With every net on a port or macro pin routed again as well (3,076 nets), the first iteration
+ended with 594,625 violations, and we stopped it. The step now only reports. Instead, the
+session of global routing gives the SRAM clock pins and the BIST port registers 0.25 ns of
+hold uncertainty, 0.2 ns more than the SDC, and repair_design keeps 20% below the slew and
+load limits. In ``rc4`` (from the tree of ``rc3``) that took 427 hold cells instead of 307,
+with no overflow. A plain hold margin of 0.2 ns had put 8,385 endpoints under repair, and we
+stopped that run.

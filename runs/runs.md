@@ -24,3 +24,8 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [route_signoff](route_signoff.rst), `r2` from the present RTL, tree | 4_cts | +0.28 (flow) | 0.000 (flow) | +0.03 (flow), 748 hold buffers | | not run | 53.0% at the floorplan |
 | [route_signoff](route_signoff.rst), `r2`, global route with repair | 5_1_grt | +0.006 (flow) | 0.000 (flow) | +0.023 (flow) | 0 | not run | |
 | [route_signoff](route_signoff.rst), `r2` routed | 6_final, GDS | -1.561 (sign-off) | -13.99 | -0.389 slow, -0.285 fast (431 endpoints), 911 hold cells | 0 | 0 router markers, kit DRC and LVS running | 1,968,721 um2 (59.0%) |
+| [make_signoff](make_signoff.rst), clean checkout of `153522b` (rebuilds `r2`) | 6_final, GDS, whole sign-off | -1.561 (sign-off) | -13.99 | -0.389 slow, -0.285 fast | 0 | kit DRC and LVS clean | 1,262,300 um2 of cells |
+| [corridor](corridor.rst), `rc1`, fitted parasitics, global route | 5_1_grt, failed | +0.017 (flow) | | stage failed after hold repair | congestion after repair | not run | |
+| [corridor](corridor.rst), `rc3`, west corridor, global route | 5_1_grt | +0.029 (flow) | 0.000 (flow) | +0.050 (flow), 307 hold cells | 0 | not run | |
+| [corridor](corridor.rst), `rc3` routed, extracted as in sign-off | 5_3_fillcell | +0.226 (step 5_4) | 0.000 | -0.127 (104 endpoints) | 0 | 0 router markers | |
+| [corridor](corridor.rst), `rc4`, extra hold margin on SRAM and BIST port pins, global route | 5_1_grt | +0.070 (flow) | 0.000 (flow) | +0.050 (flow), 427 hold cells | 0 | not run | |
