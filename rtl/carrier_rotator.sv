@@ -105,9 +105,9 @@ module carrier_rotator (
     end
   end
 
-  // carry-save pair, with the lower 17 bits added
+  // carry-save pair, with the lower 16 bits added
   // Of the ten fraction bits, only whether they are all zero goes on.
-  localparam int LOWER = 17;
+  localparam int LOWER = 16;
 
   rows_t           real_rest;
   rows_t           imag_rest;
@@ -162,7 +162,7 @@ module carrier_rotator (
   end
 
   // zr and zi above the fraction bits, rne by 10 and saturation to 12 bits
-  // lower_2 holds bits 16 to 10 and the carry into bit 17.
+  // lower_2 holds bits 15 to 10 and the carry into bit 16.
   logic signed [13:0] total_i;
   logic signed [13:0] total_q;
   logic signed [13:0] round_i;

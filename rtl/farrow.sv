@@ -1,8 +1,9 @@
 // Cubic Lagrange interpolator for the I and Q parts of one resampled sample.
 // The first Horner step is linear in the taps, so we form it as a weighted sum of the taps
 // with weights that depend on mu only. Every step reduces its rows to a carry-save pair in
-// one cycle and adds and rounds the pair in the next. The last step already adds its ten
-// fraction bits in the row cycle. mu leads the taps by one cycle, and y follows them by six.
+// one cycle and adds and rounds the pair in the next. The first step leaves three rows, and
+// its add cycle takes the last carry-save level. The last step already adds its ten fraction
+// bits in the row cycle. mu leads the taps by one cycle, and y follows them by six.
 module farrow (
   input  logic               clk,
   input  logic               rst_n,
@@ -126,9 +127,10 @@ module farrow (
     // Each tap is split into two radix-4 digits of -2 .. 2, which pick a row from the weight
     // and its negation.
     rows_t       v2_rows;
-    rows_t       v2_pair;
+    rows_t       v2_part;
     logic [17:0] v2_sum_1;
     logic [17:0] v2_carry_1;
+    logic [17:0] v2_third_1;
     logic signed [7:0]  c1_1;
     logic signed [12:0] base_1;
 
@@ -139,18 +141,20 @@ module farrow (
         v2_rows[2*j+1] = digit_row(tap[j][3:1], weight[j], negated[j]) << 2;
       end
       v2_rows[8] = 24'd8;
-      v2_pair = reduce(v2_rows, 9, 2);
+      v2_part = reduce(v2_rows, 9, 3);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         v2_sum_1   <= '0;
         v2_carry_1 <= '0;
+        v2_third_1 <= '0;
         c1_1       <= '0;
         base_1     <= '0;
       end else begin
-        v2_sum_1   <= v2_pair[0][17:0];
-        v2_carry_1 <= v2_pair[1][17:0];
+        v2_sum_1   <= v2_part[0][17:0];
+        v2_carry_1 <= v2_part[1][17:0];
+        v2_third_1 <= v2_part[2][17:0];
         c1_1       <= 8'sd6 * 8'(tap[2]) - 8'(tap[3]) - 8'sd3 * 8'(tap[1]) - 8'sd2 * 8'(tap[0]);
         base_1     <= 13'sd384 * 13'(tap[1]);
       end
@@ -162,7 +166,7 @@ module farrow (
     logic signed [7:0]  c1_2;
     logic signed [12:0] base_2;
 
-    assign v2_total = v2_sum_1 + v2_carry_1;
+    assign v2_total = v2_sum_1 + v2_carry_1 + v2_third_1;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -45,16 +45,20 @@ module fft_butterfly #(
     return value[11:0];
   endfunction
 
-  // rne by one bit: the carry-in rounds an odd sum up when its upper part is odd. With flip
-  // the value is the complement of the sum and the result is its negation, because rne is
-  // odd: ~v >>> 1 gets the one unless both low bits of v were set.
-  function automatic logic signed [13:0] scale(input logic signed [12:0] value, input logic flip);
-    logic up;
-    if (HALVE) begin
-      up = flip ? (value[0] || value[1]) : (value[0] && value[1]);
-      return 14'(value >>> 1) + 14'(up);
-    end
-    return 14'(value) + 14'(flip);
+  // rne by one bit of first + second + low, in a single add
+  // (v + v[1]) >>> 1 rounds v / 2 half to even, and bit 1 of the total follows from the two
+  // low bits of the operands, so the rounding one joins the add as a low term instead of
+  // incrementing its result.
+  function automatic logic signed [13:0] halve(input logic signed [12:0] first,
+                                               input logic signed [12:0] second,
+                                               input logic [1:0] low);
+    logic [1:0]  bottom;
+    logic [1:0]  extra;
+    logic [14:0] total;
+    bottom = first[1:0] + second[1:0] + low;
+    extra = low + 2'(bottom[1]);
+    total = 15'(first) + 15'(second) + 15'(extra);
+    return total[14:1];
   endfunction
 
   // frame control
@@ -77,26 +81,40 @@ module fft_butterfly #(
   end
 
   // butterfly
-  // For a conjugated frame both imaginary inputs are complemented, which gives the complement
-  // of their sum and difference.
+  // For a conjugated frame both imaginary inputs are complemented. Their difference is then
+  // already negated, and their sum is negated by adding two.
   logic               combine;
   logic               turn;
   logic signed [11:0] flip_im;
-  logic signed [12:0] sum_re;
-  logic signed [12:0] sum_im;
-  logic signed [12:0] diff_re;
+  logic signed [11:0] back_flip_im;
+  logic signed [11:0] in_flip_im;
   logic signed [12:0] diff_im;
   logic signed [12:0] reverse_re;
+  logic signed [13:0] sum_scaled_re;
+  logic signed [13:0] sum_scaled_im;
+  logic signed [13:0] diff_scaled_re;
+  logic signed [13:0] diff_scaled_im;
   logic signed [11:0] store_re;
   logic signed [11:0] store_im;
 
   assign combine = count[COUNT_WIDTH-1];
   assign flip_im = {12{conjugate}};
-  assign sum_re = 13'(back_re) + 13'(in_re);
-  assign sum_im = 13'(back_im ^ flip_im) + 13'(in_im ^ flip_im) + 13'(conjugate);
-  assign diff_re = 13'(back_re) - 13'(in_re);
-  assign diff_im = 13'(back_im ^ flip_im) - 13'(in_im ^ flip_im) - 13'(conjugate);
+  assign back_flip_im = back_im ^ flip_im;
+  assign in_flip_im = in_im ^ flip_im;
+  assign diff_im = 13'(back_flip_im) - 13'(in_flip_im) - 13'(conjugate);
   assign reverse_re = 13'(in_re) - 13'(back_re);
+
+  if (HALVE) begin : g_halve
+    assign sum_scaled_re = halve(13'(back_re), 13'(in_re), 2'd0);
+    assign sum_scaled_im = halve(13'(back_flip_im), 13'(in_flip_im), {conjugate, 1'b0});
+    assign diff_scaled_re = halve(13'(back_re), 13'(~in_re), 2'd1);
+    assign diff_scaled_im = halve(13'(back_flip_im), 13'(~in_flip_im), 2'd1);
+  end else begin : g_full
+    assign sum_scaled_re = 14'(back_re) + 14'(in_re);
+    assign sum_scaled_im = 14'(back_flip_im) + 14'(in_flip_im) + 14'({conjugate, 1'b0});
+    assign diff_scaled_re = 14'(back_re) - 14'(in_re);
+    assign diff_scaled_im = 14'(back_flip_im) - 14'(in_flip_im);
+  end
 
   // The differences of the last quarter are stored already multiplied by -j. Turning them
   // on the way out would go wrong when the next frame restarts the counter during the drain.
@@ -106,9 +124,8 @@ module fft_butterfly #(
     assign turn = 1'b0;
   end
 
-  assign store_re = turn ? saturate(14'(diff_im), 1'b0) : saturate(scale(diff_re, 1'b0), 1'b0);
-  assign store_im = turn ? saturate(14'(reverse_re), 1'b1)
-                         : saturate(scale(diff_im, conjugate), conjugate);
+  assign store_re = turn ? saturate(14'(diff_im), 1'b0) : saturate(diff_scaled_re, 1'b0);
+  assign store_im = turn ? saturate(14'(reverse_re), 1'b1) : saturate(diff_scaled_im, conjugate);
   assign feed_re = combine ? store_re : in_re;
   assign feed_im = combine ? store_im : in_im;
 
@@ -117,8 +134,8 @@ module fft_butterfly #(
       out_re <= '0;
       out_im <= '0;
     end else if (combine) begin
-      out_re <= saturate(scale(sum_re, 1'b0), 1'b0);
-      out_im <= saturate(scale(sum_im, conjugate), conjugate);
+      out_re <= saturate(sum_scaled_re, 1'b0);
+      out_im <= saturate(sum_scaled_im, conjugate);
     end else begin
       out_re <= back_re;
       out_im <= back_im;

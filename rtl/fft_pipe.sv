@@ -295,7 +295,7 @@ module fft_pipe (
   logic signed [11:0] t2_im;
   frame_info_t        info_third;
 
-  fft_twiddle_mult #(.BLOCK(64), .RESTART_AHEAD(1'b0), .SPLIT(7)) u_twiddle2 (
+  fft_twiddle_mult #(.BLOCK(64), .RESTART_AHEAD(1'b0), .SPLIT(8)) u_twiddle2 (
     .clk           (clk),
     .rst_n         (rst_n),
     .early         (s4_early),

@@ -2,17 +2,15 @@
 // Position r of a block is multiplied by W(m), m = n3 * {0, 2, 1, 3}[r / q] * 256 / BLOCK with
 // q = BLOCK / 4 and n3 = r mod q. The next index is formed, looked up and Booth coded into
 // one-hot digits in the cycle before its sample arrives. The sample's cycle selects the
-// partial product rows, reduces them to carry-save form and adds the low SPLIT bits (one
-// fewer with CARRY_LATE), and the last cycle adds the rest, rounds by 9 bits and saturates.
-// For blocks of 16 the restart decode moves into the table cycle and one low bit into the
-// last cycle by default, which evens out the slack of the three cycles.
+// partial product rows, reduces them to carry-save form and adds the low SPLIT bits, and the
+// last cycle adds the rest, rounds by 9 bits and saturates. For blocks of 16 the restart
+// decode moves into the table cycle, which evens out the slack of the three cycles.
 
 module fft_twiddle_mult #(
   parameter int BLOCK = 256,
   parameter bit FOLD = 1'b0,
   parameter bit RESTART_AHEAD = (BLOCK > 16),
-  parameter int SPLIT = 8,
-  parameter bit CARRY_LATE = (BLOCK == 16)
+  parameter int SPLIT = 8
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -30,7 +28,6 @@ module fft_twiddle_mult #(
   localparam int POSITION_WIDTH = $clog2(BLOCK);
   localparam int STRIDE = 256 / BLOCK;
   localparam int DIGITS = 5;
-  localparam int LOW = SPLIT - int'(CARRY_LATE);
 
   // 22 bits hold every sum, since |x| * |W| <= 2048 * sqrt(2) * 512 < 2**21.
   localparam int WIDTH = 22;
@@ -147,27 +144,27 @@ module fft_twiddle_mult #(
   endfunction
 
   // Kogge-Stone add of the high part with the low carry
-  function automatic logic [WIDTH-1:LOW] add_high(input logic [WIDTH-1:LOW] a,
-                                                 input logic [WIDTH-1:LOW] b,
-                                                 input logic carry_in);
-    logic [WIDTH-1:LOW] generate_bits;
-    logic [WIDTH-1:LOW] propagate_bits;
-    logic [WIDTH-1:LOW] next_generate;
-    logic [WIDTH-1:LOW] next_propagate;
+  function automatic logic [WIDTH-1:SPLIT] add_high(input logic [WIDTH-1:SPLIT] a,
+                                                   input logic [WIDTH-1:SPLIT] b,
+                                                   input logic carry_in);
+    logic [WIDTH-1:SPLIT] generate_bits;
+    logic [WIDTH-1:SPLIT] propagate_bits;
+    logic [WIDTH-1:SPLIT] next_generate;
+    logic [WIDTH-1:SPLIT] next_propagate;
     generate_bits = a & b;
     propagate_bits = a ^ b;
-    generate_bits[LOW] = generate_bits[LOW] | (propagate_bits[LOW] & carry_in);
-    for (int span = 1; span < WIDTH - LOW; span = span * 2) begin
+    generate_bits[SPLIT] = generate_bits[SPLIT] | (propagate_bits[SPLIT] & carry_in);
+    for (int span = 1; span < WIDTH - SPLIT; span = span * 2) begin
       next_generate = generate_bits;
       next_propagate = propagate_bits;
-      for (int i = LOW + span; i < WIDTH; i++) begin
+      for (int i = SPLIT + span; i < WIDTH; i++) begin
         next_generate[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
         next_propagate[i] = propagate_bits[i] & propagate_bits[i-span];
       end
       generate_bits = next_generate;
       propagate_bits = next_propagate;
     end
-    return (a ^ b) ^ {generate_bits[WIDTH-2:LOW], carry_in};
+    return (a ^ b) ^ {generate_bits[WIDTH-2:SPLIT], carry_in};
   endfunction
 
   // rne by 9 and saturation to 12 bits of a sum that already holds the rounding half.
@@ -317,18 +314,18 @@ module fft_twiddle_mult #(
   // carry-save form, with the low bits already added
   logic [1:0][WIDTH-1:0] reduced_re;
   logic [1:0][WIDTH-1:0] reduced_im;
-  logic [LOW:0]          low_re;
-  logic [LOW:0]          low_im;
+  logic [SPLIT:0]        low_re;
+  logic [SPLIT:0]        low_im;
 
   assign reduced_re = reduce(rows_re);
   assign reduced_im = reduce(rows_im);
-  assign low_re = (LOW + 1)'(reduced_re[0][LOW-1:0]) + (LOW + 1)'(reduced_re[1][LOW-1:0]);
-  assign low_im = (LOW + 1)'(reduced_im[0][LOW-1:0]) + (LOW + 1)'(reduced_im[1][LOW-1:0]);
+  assign low_re = (SPLIT + 1)'(reduced_re[0][SPLIT-1:0]) + (SPLIT + 1)'(reduced_re[1][SPLIT-1:0]);
+  assign low_im = (SPLIT + 1)'(reduced_im[0][SPLIT-1:0]) + (SPLIT + 1)'(reduced_im[1][SPLIT-1:0]);
 
-  logic [1:0][WIDTH-1:LOW] sum_re;
-  logic [1:0][WIDTH-1:LOW] sum_im;
-  logic [LOW:0]            sum_low_re;
-  logic [LOW:0]            sum_low_im;
+  logic [1:0][WIDTH-1:SPLIT] sum_re;
+  logic [1:0][WIDTH-1:SPLIT] sum_im;
+  logic [SPLIT:0]            sum_low_re;
+  logic [SPLIT:0]            sum_low_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -337,27 +334,27 @@ module fft_twiddle_mult #(
       sum_low_re <= '0;
       sum_low_im <= '0;
     end else begin
-      sum_re <= {reduced_re[1][WIDTH-1:LOW], reduced_re[0][WIDTH-1:LOW]};
-      sum_im <= {reduced_im[1][WIDTH-1:LOW], reduced_im[0][WIDTH-1:LOW]};
+      sum_re <= {reduced_re[1][WIDTH-1:SPLIT], reduced_re[0][WIDTH-1:SPLIT]};
+      sum_im <= {reduced_im[1][WIDTH-1:SPLIT], reduced_im[0][WIDTH-1:SPLIT]};
       sum_low_re <= low_re;
       sum_low_im <= low_im;
     end
   end
 
   // high part of the add with the low carry, round and saturate
-  logic [WIDTH-1:LOW] high_re;
-  logic [WIDTH-1:LOW] high_im;
+  logic [WIDTH-1:SPLIT] high_re;
+  logic [WIDTH-1:SPLIT] high_im;
 
-  assign high_re = add_high(sum_re[0], sum_re[1], sum_low_re[LOW]);
-  assign high_im = add_high(sum_im[0], sum_im[1], sum_low_im[LOW]);
+  assign high_re = add_high(sum_re[0], sum_re[1], sum_low_re[SPLIT]);
+  assign high_im = add_high(sum_im[0], sum_im[1], sum_low_im[SPLIT]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_re <= '0;
       out_im <= '0;
     end else begin
-      out_re <= rescale({high_re, sum_low_re[LOW-1:0]});
-      out_im <= rescale({high_im, sum_low_im[LOW-1:0]});
+      out_re <= rescale({high_re, sum_low_re[SPLIT-1:0]});
+      out_im <= rescale({high_im, sum_low_im[SPLIT-1:0]});
     end
   end
 
