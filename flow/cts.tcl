@@ -7,6 +7,17 @@ estimate_parasitics -placement
 
 source $::env(E5_FLOW_DIR)/sram_clock.tcl
 
+# Setup target of the arithmetic stages
+# The worst slack of the arithmetic stages on the latency path may spread by at most 1.3 ns
+# after routing, but repair leaves every path above its margin alone, so the slowest stages
+# keep their operand fanout on the smallest buffers. In the flow only, their capture registers
+# get the SDC's 0.261 ns of setup uncertainty plus the stage target, which makes repair
+# bring every stage to about 2.5 ns of slack. flow/eco.tcl takes the extra uncertainty off.
+source $::env(E5_FLOW_DIR)/stages.tcl
+set stage_target 2.5
+set_clock_uncertainty -setup [expr {0.261 + $stage_target - $::env(SETUP_SLACK_MARGIN)}] [stage_clock_pins]
+puts "cts: setup target $stage_target ns on [llength [stage_clock_pins]] stage registers"
+
 # Slew and load limits were last repaired before the tree and the SRAM clock taps, and the
 # SRAM inputs allow only 0.6 ns of slew, so they are repaired again first.
 repair_design_helper
