@@ -45,14 +45,16 @@ place:
 cts:
 	$(ORFS) cts
 
-# The routed database is reported on extracted wires (log 5_4_eco.log) and passed on unchanged.
+# Slew, load and hold are repaired once more on the routed database with extracted wires
+# (log 5_4_eco.log), and the result replaces the flow's 5_route database and SDC.
 route:
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/stages.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
 final: route
 	$(ORFS) finish

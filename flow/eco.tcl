@@ -1,18 +1,25 @@
-# Extracted-wire report on the routed database
-# Wires are extracted as sign-off extracts them and slack, slew and load are reported. A repair
-# round in this new session could not be routed: detailed routing reads its own pin-access
-# jogs on port and macro pins back as non-orthogonal wires (DRT-1010), and with those nets
-# destroyed as well it started from 594,625 violations. So this step only reports.
+# Repair round on the routed database
+# Wires are extracted as sign-off extracts them, slew, load and hold are repaired on those
+# parasitics, and only the nets of new or resized cells are routed again. Every other cell
+# stays where it is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Flow-only margins off
+# 5_1_grt.sdc keeps the stage registers' setup target (flow/cts.tcl) and the extra hold
+# uncertainty of the SRAM and BIST port capture pins (flow/route.tcl). The parasitics are
+# extracted here, so every pin goes back to the SDC's clock uncertainty.
+source $::env(E5_FLOW_DIR)/stages.tcl
+unset_clock_uncertainty -setup [stage_clock_pins]
+unset_clock_uncertainty -hold [get_pins -quiet {*u_mem/A_CLK *u_mem/B_CLK}]
+unset_clock_uncertainty -hold [get_pins -quiet {u_bist_mux.edge_*/CLK}]
+
 # Extraction
-# The kit's OpenRCX rules with sign-off's cut resistances (ohm per cut). Sign-off scales wire
-# capacitance by 1.12 at the slow corner and 0.88 at the fast one, so the SPEF is read twice
-# with those units. The technology's own cut values are put back afterwards.
+# OpenRCX with the kit's rules, the cut resistances of sign-off's extraction, and the
+# capacitance scaled per corner as sign-off scales it (C_UNIT 1.12 slow, 0.88 fast).
 proc extract_corners {name} {
     set tech [ord::get_db_tech]
     set saved [dict create]
@@ -42,7 +49,7 @@ proc extract_corners {name} {
     }
 }
 
-proc violations {} {
+proc violations {label} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
     report_tns -digits 3
@@ -51,9 +58,118 @@ proc violations {} {
     set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
     set slew [sta::max_slew_violation_count]
     set load [sta::max_capacitance_violation_count]
-    puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d load violations" $setup $hold $slew $load]
-    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $load > 0}]
+    puts [format "eco %s: setup %.3f ns, hold %.3f ns, %d slew and %d load violations" \
+        $label $setup $hold $slew $load]
 }
 
+extract_corners 5_4_eco_before
+violations before
+
+# Cells before the repair, by place and master
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Slew, load and hold repair
+# The few slew and load misses left after routing sit within a few percent of their limits,
+# so a margin of 10% is enough here.
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells may move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net on a new, moved or resized cell are routed again.
+proc destroy_wires {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+set added 0
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        dict set changed [$net getName] $net
+    }
+}
+destroy_wires [dict values $changed]
+puts "eco: $added cells added, [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed route
+# A new session reads some of the router's own pin-access jogs at SRAM and port pins back as
+# one diagonal segment and stops with DRT-1010 before routing. Those nets are listed in its
+# messages, so their wires are destroyed too and global and detailed routing run again.
+set_thread_count $::env(NUM_CORES)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+    set diagonal {}
+    foreach {line name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $route_log] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: net $name of a DRT-1010 message not found"
+        }
+        lappend diagonal $net
+    }
+    if {![llength $diagonal]} {
+        error "eco: detailed route failed: $message"
+    }
+    puts "eco: [llength $diagonal] nets with diagonal pin-access jogs are routed again"
+    global_route -start_incremental
+    destroy_wires $diagonal
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    detailed_route {*}$route_args
+}
+set iteration 0
+while {[check_antennas] && $iteration < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr iteration
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# Extracted again, as sign-off will
 extract_corners 5_4_eco
-violations
+violations after
