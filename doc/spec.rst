@@ -581,3 +581,29 @@ Every flop is a scan flop. The ``clk`` domain has seven chains (``scan_in[6:0]``
 ``scan_out[6:0]``) and the ``pclk`` domain one (``scan_in[7]`` to ``scan_out[7]``). They are
 stitched by placement and never end on a synchronizer's first stage. ``test_mode`` bypasses
 the reset synchronizers, and every clock gate's test enable is ``scan_en``.
+
+Timing closure
+--------------
+
+Sign-off times the layout with the SDC of ``constraints/``. The flow adds two margins of its
+own, which never reach sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - where
+     - reason
+   * - setup target of 2.5 ns on the capture registers of every arithmetic stage
+     - repair after the tree and at global route
+     - The worst slack of the arithmetic stages on the latency path may spread by at most
+       1.3 ns after routing. Repair otherwise leaves every path above 0.05 ns alone.
+   * - 0.2 ns more hold uncertainty on the SRAM clock pins and the BIST port registers
+     - repair at global route
+     - Their hold came out up to 0.18 ns worse after detailed routing than global routing
+       had estimated.
+
+After detailed routing we extract the wires as sign-off does and repair slew, load and hold
+once more on that extraction (``flow/eco.tcl``). Only the new cells move, and the margins
+above are taken off first. Some capture clocks cross a macro the long way round, which the
+estimates before routing do not show, so hold on scan hops and SRAM inputs is settled there.

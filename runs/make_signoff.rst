@@ -62,3 +62,61 @@ flow's typical SPEF).
      - 43 min
    * - project checks
      - about 3 min
+
+Commit 244de31 (layout ``clean4``: RTL of 1c5fa30, west corridor, fitted parasitics)
+-------------------------------------------------------------------------------------
+
+The same command in a fresh clone of 244de31 rebuilt the layout with the west corridor, the
+second cut by delay, the fitted wire parasitics and the extra hold margin of SRAM inputs and
+BIST port registers. It ran from 06:10 to 08:08 and ended in the expected make error::
+
+   SIGNOFF FAIL e5_acq (not signed off): 25 passed; failed: record; open: slack, clocks,
+   electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup now passes at every corner and in both modes, with 0.308 ns to spare at the slow corner.
+The misses left are small, in the tool's words::
+
+   slack fail hold/func/slow_1p08V_125C: -0.22524 ns (at least 0), u_fft.u_delay2.spare[7]$_DFFE_PN0P_/Q to u_bist_mux.fftd_return[25]$_DFFE_PN0P_/SCD; 34 of 19081 endpoints miss, by 2.143 ns in all
+   slack fail hold/func/fast_1p32V_m40C: -0.15381 ns (at least 0), u_fft.u_delay1.pack[15]$_DFFE_PN0P_/Q to u_fftd128.dout[8]$_DFFE_PN0P_/SCD; 86 of 19081 endpoints miss, by 2.287 ns in all
+   clocks fail slew/func/typ_1p20V_25C: 227.61 ps (at most 150), u_rec1.dout[9]$_DFFE_PN0P_/CLK; 12 of 9074 pins over
+   electrical fail slew/func/slow_1p08V_125C: 1 pins over; worst u_fftd128.u_mem/A_BIST_BM[4] 0.5983 ns (at most 0.5952)
+   electrical fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bist_mux.rec_bist_din[36]$_DFFE_PN0P_/Q 320.9 fF (at most 300)
+   record fail setup_slack_ns: 0.30783, recorded as -1.2918 (within 0.174)
+
+The shift mode reads the same figures. ``record`` failed because ``runs/signoff.csv`` still
+held the figures of ``base``. ``lock`` was not applicable in the clone, which has no locked
+limits beside it. The project checks gave ``XCHECK PASS``, ``SCAN PASS`` (eight chains, 256
+of 256 bits in place in each) and a stage slack spread of 2.486 ns (butterfly_2 0.948 to
+rotator_round 3.433 ns), which fails.
+
+The hold misses are scan hops and SRAM inputs whose capture clock crosses a macro the long
+way round. For example ``clknet_4_1_0_clk_regs`` joins buffers at y = 212 and y = 365 um,
+below and above ``u_fftd128``, but is routed 1.4 mm round the macro's east end (0.32 pF,
+0.43 ns). The estimates before detailed routing did not show it, so the capture registers
+behind it see up to 0.86 ns of skew that hold repair at global route had not covered. The
+clock slew miss has the same cause (``clknet_7_32_0_clk_regs``, from below ``u_rec1`` to the
+channel above it).
+
+.. list-table:: Time per step
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synthesis
+     - 1 min 19 s
+   * - floorplan, macros, power grid
+     - 31 s
+   * - global placement, pins, repair, detailed placement
+     - 4 min 44 s
+   * - clock tree and repair
+     - 1 min 54 s
+   * - global route and repair
+     - 11 min 17 s
+   * - detailed route and antenna repair
+     - 43 min 1 s
+   * - extraction report, fill, merge, final report
+     - about 5 min
+   * - sign-off (DRC alone 2,348 s)
+     - 41 min
+   * - project checks
+     - about 6 min
