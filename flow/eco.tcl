@@ -1,7 +1,6 @@
-# Repair round on the routed database
-# Wires are extracted as sign-off extracts them, slew, load and hold are repaired on those
-# parasitics, and only the nets of new or resized cells are routed again. Every other cell
-# stays where it is.
+# Hold repair on the routed database
+# Wires are extracted as sign-off extracts them and hold is repaired on those parasitics.
+# Only the new cells are placed, and the router starts again from the updated guides.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -71,14 +70,17 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Slew, load and hold repair
-# The few slew and load misses left after routing sit within a few percent of their limits,
-# so a margin of 10% is enough here.
+# Hold repair
+# The new cells' nets are estimated here and routed only afterwards. In a trial on the layout
+# of 244de31, an SRAM input repaired to +0.05 ns ended at -0.12 ns once routed, so the SRAM
+# clock pins keep the extra 0.2 ns of hold uncertainty of global route during the repair.
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+set sram_clocks [get_pins -quiet {*u_mem/A_CLK *u_mem/B_CLK}]
+set_clock_uncertainty -hold 0.25 $sram_clocks
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_clock_uncertainty -hold $sram_clocks
 
 # Only new and resized cells may move in legalization.
 set locked {}
