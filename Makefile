@@ -45,8 +45,8 @@ place:
 cts:
 	$(ORFS) cts
 
-# Slew, load and hold are repaired once more on the routed database with extracted wires
-# (log 5_4_eco.log), and the result replaces the flow's 5_route database and SDC.
+# Hold is repaired once more on the routed database with extracted wires (log 5_4_eco.log),
+# and the result replaces the flow's 5_route database and SDC.
 route:
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb

@@ -603,8 +603,8 @@ own, which never reach sign-off:
      - Their hold came out up to 0.18 ns worse after detailed routing than global routing
        had estimated.
 
-After detailed routing we extract the wires as sign-off does and repair slew, load and hold
-once more on that extraction (``flow/eco.tcl``). Only the new cells are placed, and the router starts again
+After detailed routing we extract the wires as sign-off does and repair hold once more on
+that extraction (``flow/eco.tcl``). Only the new cells are placed, and the router starts again
 from the updated guides. The stage target is taken off first, while the SRAM clock pins keep
 their extra hold margin during the repair, because the new cells' wires are only estimated
 until they are routed. Some capture clocks cross a macro the long way round, which the

@@ -1,6 +1,5 @@
-# Repair round on the routed database
-# Wires are extracted as sign-off extracts them, and slew, load and hold are repaired on those
-# parasitics.
+# Hold repair on the routed database
+# Wires are extracted as sign-off extracts them and hold is repaired on those parasitics.
 # Only the new cells are placed, and the router starts again from the updated guides.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -71,20 +70,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Incremental session
-source $::env(FASTROUTE_TCL)
-remove_fillers
-global_route -start_incremental
-
-# Slew and load
-# A few long nets still break their slew or load limit once routed (u_fftd128 A_BIST_MEN at
-# 0.83 ns against 0.6 in the layout of 14a3b08), so they are buffered on the extraction first.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-
 # Hold repair
 # The new cells' nets are estimated here and routed only afterwards. In a trial on the layout
 # of 244de31, an SRAM input repaired to +0.05 ns ended at -0.12 ns once routed, so the SRAM
 # clock pins keep the extra 0.2 ns of hold uncertainty of global route during the repair.
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
 set sram_clocks [get_pins -quiet {*u_mem/A_CLK *u_mem/B_CLK}]
 set_clock_uncertainty -hold 0.25 $sram_clocks
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -64,6 +64,23 @@ load misses are within 0.02 pF of their limits::
    u_bist_mux.rec_bist_din[36]$_DFFE_PN0P_/Q    0.30    0.32   -0.02 (VIOLATED)
    u_fftd128.u_mem/A_DOUT[34]              0.06    0.07   -0.00 (VIOLATED)
 
-The step now also runs ``repair_design`` with 10% margin ahead of the hold repair, for the
-slew and load misses that routing leaves (commit 16e4819). That part was not tried on this
-layout. Neither trial was taken through sign-off.
+Slew and load repair in the round
+---------------------------------
+
+The routed layout of 14a3b08 (``clean5`` in ``make_signoff.rst``) left two SRAM slew misses
+and one load miss, which a hold repair does not touch. Commit 16e4819 ran ``repair_design``
+with 10% margin ahead of the hold repair, and we rebuilt the round from the same
+``5_3_fillcell.odb`` (``clean6``). It made matters worse. The resizer had no parasitics for
+the nets it created and fell back on wire load models::
+
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0035] Found 9 fanout violations.
+   [INFO RSZ-0036] Found 5 capacitance violations.
+   [INFO RSZ-0038] Inserted 13 buffers in 16 nets.
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   eco after: setup 0.526 ns, hold 0.039 ns, 2 slew and 5 load violations
+
+The new fanout buffers broke the load limit themselves (``fanout24600/X`` 0.40 pF against
+0.30), and the two ``A_BIST_MEN`` slews stayed. We stopped that run's sign-off in DRC and
+reverted the change, so the round repairs hold only. Neither trial on ``clean4`` was taken
+through sign-off.

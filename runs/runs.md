@@ -32,3 +32,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [make_signoff](make_signoff.rst), clean checkout of `244de31` (`clean4`) | 6_final, GDS, whole sign-off | +0.308 (sign-off) | 0.000 | -0.225 slow, -0.154 fast (34 and 86 endpoints) | 0 | kit DRC and LVS clean | 1,266,200 um2 of cells |
 | [eco](eco.rst), trial 1 of the repair round on `clean4` | 5_4_eco | +0.282 (step 5_4) | 0.000 | -0.043, 45 hold cells | 0 | 0 router markers | |
 | [eco](eco.rst), trial 2, SRAM clock pins with 0.25 ns hold uncertainty | 5_4_eco | +0.306 (step 5_4) | 0.000 | +0.040, 63 hold cells | 0 | 0 router markers | |
+| [eco](eco.rst), `clean6`, slew and load repair added to the round (reverted) | 5_4_eco, sign-off stopped | +0.526 (step 5_4) | 0.000 | +0.039 | 0 | 0 router markers | |
