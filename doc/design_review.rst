@@ -206,8 +206,9 @@ plan alone.
 Results
 =======
 
-Bench runs at commit ``81a4bfb`` (``signoff run --only design,bench``, all twelve runs pass);
-flow and sign-off figures from the layout ``base`` and its sign-off run (``runs/route_signoff.rst``).
+Bench runs from the sign-off run of layout ``clean5`` (RTL of 181a76e, all twelve runs pass);
+flow and sign-off figures from the same run (``runs/make_signoff.rst``) unless a row names
+another.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +226,9 @@ flow and sign-off figures from the layout ``base`` and its sign-off run (``runs/
    * - R4, S2, C1, C3
      - ``reset_core``, ``reset_apb`` and ``reset_both`` pass, with every cycle of a toggle crossing and the release edges swept
    * - R5
-     - global routing converges with no overflow after a partial placement blockage over the west channels; the channel report is printed by the floorplan step
+     - global routing converges with no overflow in ``clean5`` (partial placement blockage over the west channels, west corridor); the channel report is printed by the floorplan step
    * - R6
-     - open: spread 2.27 ns at the clock tree after the first cut by delay (6.0 ns before), against 1.3 ns after routing
+     - ``make stage-slack`` on the routed ``clean5``: spread 1.037 ns (farrow_v2_add 2.680 to butterfly_6 3.717), passes; 2.486 ns on ``clean4`` before the third cut and the stage target (``runs/stage_slack.rst``)
    * - R7, S4, C4
      - ``bist`` passes
    * - R8
@@ -235,7 +236,7 @@ flow and sign-off figures from the layout ``base`` and its sign-off run (``runs/
    * - R9
      - ``code_doppler`` passes
    * - R10
-     - SRAM clock pins moved 0.6 ns ahead; hold cells fell from 2,016 to 809; hold is still -0.22 ns after routing on scan and BIST paths into the delay channel (open, ``signoff/pending``)
+     - SRAM clock pins moved 0.6 ns ahead; sign-off ``slack`` on ``clean5``: hold +0.052 ns at every corner in both modes after the repair round on the extracted layout; 1,659 hold cells, of which 47 record, 151 delay, 16 product and 3 zoom (``scripts/hold_cells.tcl``)
    * - R11
      - outline sized from synthesis with scan flops, 52.0% at the floorplan
    * - R12
@@ -246,3 +247,9 @@ flow and sign-off figures from the layout ``base`` and its sign-off run (``runs/
      - ``reset_apb`` and ``bist`` pass with a command right after the abort
    * - C5
      - the model self-check covers the saturation; the bench's zoom runs pass
+   * - W1
+     - global route of ``rc3`` and of ``clean5``: no overflow
+   * - W2
+     - ``make stage-slack`` on the routed ``clean4`` and ``clean5``: butterfly_2 0.948 and 2.747 ns, against -1.78 ns on ``r2`` before the corridor
+   * - W3
+     - ``scripts/check_floorplan.tcl`` in CI: core 2310.24 x 1443.96 um, 52.9% at global placement, passes

@@ -20,3 +20,10 @@ The RTL is frozen at commit ``9647195`` (resampler cut by delay), after the regi
 that the stage slack runs called for and the candidate-port fix that the first tree's timing
 called for. The frozen outline is the die of 2330.40 x 1466.64 um (3.418 mm2) and the core of
 2310.24 x 1443.96 um (3.336 mm2).
+
+Two later RTL changes had reasons from reports. Commit 1c5fa30 (second cut by delay) answered
+the routed stage slack spread of 5.22 ns on ``r2``, and commit 181a76e (one carry chain in the
+halving butterflies, bits moved between the rotator's and twiddle 3's cycles, the Farrow v2
+level moved) answered the spread of 1.605 ns at the tree of 244de31. Neither changed a port,
+a memory, the latency or the outline. The RTL is now frozen at 181a76e, with the same outline.
+A later RTL change needs a reason from a report, a review or a failing test.

@@ -120,3 +120,92 @@ channel above it).
      - 41 min
    * - project checks
      - about 6 min
+
+Commit 14a3b08 (layout ``clean5``: RTL of 181a76e, stage target, repair round after routing)
+---------------------------------------------------------------------------------------------
+
+``make signoff THREADS=8`` started at 07:43 in a fresh clone of 44b6e3e. Before its step
+after routing began, the clone was fast-forwarded to 14a3b08, which changed only the repair
+round (``flow/eco.tcl``) and documents, so every earlier stage ran from the same inputs as
+in a clone of 14a3b08. The run ended at 10:07::
+
+   SIGNOFF FAIL e5_acq (not signed off): 25 passed; failed: slack, record; open: clocks,
+   electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup and hold pass in both modes at every corner (setup +0.478 ns at slow, hold +0.052 ns).
+``slack`` failed only because its pending row had become stale::
+
+   slack fail pending/*: nothing fails under the pending row e5_acq:slack: remove the row
+
+``record`` failed on the figures of the older layouts, for example
+``setup_slack_ns: 0.47829, recorded as -1.2918``. The open checks, in the tool's words::
+
+   electrical fail slew/func/slow_1p08V_125C: 2 pins over; worst u_fftd128.u_mem/A_BIST_MEN 0.8078 ns (at most 0.5952), u_fftd64.u_mem/A_BIST_MEN 0.6755 ns (at most 0.5952)
+   electrical fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place19433/X 327 fF (at most 300)
+   clocks fail slew/func/typ_1p20V_25C: 293.17 ps (at most 150), u_resampler.word_data[7]$_DFFE_PN0P_/CLK; 21 of 9102 pins over
+
+The shift mode reads the same. The project checks gave ``XCHECK PASS``, ``SCAN PASS`` (eight
+chains, 256 of 256 bits in place in each) and ``PASS stage slack`` with a spread of 1.037 ns
+(farrow_v2_add 2.680 to butterfly_6 3.717 ns). The clock slew miss comes from tree nets that
+join a buffer below ``u_rec1`` to sinks in the record channel above it, such as
+``clknet_5_10_0_pass_clk``, which the router takes round the macro's end.
+
+Hold cells per macro group (``scripts/hold_cells.tcl`` on ``6_final.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - area (um2)
+   * - record (``u_rec0``, ``u_rec1``)
+     - 47
+     - 767
+   * - delay (``u_fftd128``, ``u_fftd64``)
+     - 151
+     - 2,462
+   * - product (``u_product``, ``u_replica``)
+     - 16
+     - 261
+   * - zoom (``u_zoom0``, ``u_zoom1``)
+     - 3
+     - 49
+   * - other logic, mostly scan hops
+     - 1,442
+     - 23,547
+
+.. list-table:: Time per step
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synthesis
+     - 1 min 11 s
+   * - floorplan, macros, power grid
+     - 26 s
+   * - global placement, pins, repair, detailed placement
+     - 7 min 29 s
+   * - clock tree and repair
+     - 1 min 53 s
+   * - global route and repair
+     - 13 min 22 s
+   * - detailed route and antenna repair
+     - 28 min 41 s
+   * - repair round after routing (extraction, 74 hold cells, routing again)
+     - 36 min
+   * - fill, merge, final report
+     - about 4 min
+   * - sign-off (DRC alone 2,505 s)
+     - 44 min
+   * - project checks
+     - about 3 min
+
+``lock`` was not applicable in the clone. In the working tree at a48c8a1, where the locked
+limits lie beside the project, ``signoff lock`` gave ``LOCK PASS`` (0 of 1 locked files
+missing or changed).
+
+``runs/signoff.csv`` was then written from this layout with ``signoff run signoff/e5_acq.toml
+--only bench,size,structure,slack,sdc,constrained,exceptions,routing,power --record`` and
+``--only placement --record`` in the same clone. All nine checks of the first passed, now
+that ``slack`` has no pending row. ``make views`` wrote the hand-off views of this layout
+(Liberty at slow and fast, LEF, GDS, netlist, SPEF, SDC) in ``build/views``.

@@ -42,8 +42,37 @@ form, using three of the five cycles the first word used to wait.
      - butterfly_2 -1.78
      - rotator_lower 3.44
 
+   * - ``clean4`` (second cut by delay, west corridor)
+     - routed, flow SPEF
+     - 2.49
+     - butterfly_2 0.95
+     - rotator_round 3.43
+   * - ``clean5`` (third cut, stage target of 2.5 ns)
+     - routed, flow SPEF
+     - 1.04
+     - farrow_v2_add 2.68
+     - butterfly_6 3.72
+
 After routing, butterflies 1 and 2 lose 1.4 and 3.7 ns, since their nets between the logic
 north of ``u_fftd128`` and the delay channel run round the west column's east end. Without
 those two the routed stages span 1.27 to 3.44 ns. The cut by delay was the first attempt; the
 next is the floorplan of the delay channel, then ``farrow_y_add``, ``twiddle_3_reduce`` and
 ``rotator_lower``.
+
+Third cut and stage target
+--------------------------
+
+On the tree of 244de31 the spread was 1.605 ns, and after routing (``clean4``) 2.486 ns, with
+butterfly_1 and butterfly_2 lowest. Their paths are two carry chains in series (the
+difference, then the rounding increment of the halving stages) and, after routing, an
+``o21ai_1`` driving 71 fF into the delay channel with 1.08 ns of slew. Repair never touched
+them, since they had positive slack.
+
+Commit 181a76e folds the rounding into the difference (one carry chain), takes one bit from
+each of the rotator's and twiddle 3's last cycles, and moves the Farrow v2 rows' last
+carry-save level into the add cycle. At the tree that raised butterfly_2 by 1.07 ns,
+farrow_v2_rows by 1.26 and twiddle_3_add by 0.57, but stages we had not touched moved by up to
+0.5 ns between layouts, and the spread read 1.749 ns. Commit 5a9bbae then gives the
+arithmetic stage registers a setup target of 2.5 ns in the flow's repair (``doc/spec.rst``,
+Timing closure), which took the spread at the tree to 1.392 ns with a target of 2.4 ns, and
+to 1.037 ns after routing in ``clean5``. That passes the limit of 1.3 ns.

@@ -13,41 +13,46 @@ the products and the zoom values.
 
 ## Targets and results
 
-The design is **not signed off**: the whole sign-off run on the first routed layout ended in
-SIGNOFF FAIL, and every miss stands in `signoff/pending`. Two layouts were routed. `base` was
-built from the RTL of commit `2ab6591` and went through the whole sign-off
-(`runs/route_signoff.rst`). `r2` was built from the present RTL (commit `9647195`, frozen)
-with the flow of commit `81a4bfb`; its sign-off timing and layout checks ran, its DRC, LVS,
-gate runs and power did not finish. Slack is at `slow_1p08V_125C` with extracted parasitics
-and 5% OCV. Bench, coverage and mutant figures are from the last commit that changed `tb/`.
+The design is **not signed off**. The last whole run, `make signoff THREADS=8` from a clean
+checkout (layout `clean5`, flow and RTL of commit `14a3b08`, which `a48c8a1` builds
+unchanged), ended in SIGNOFF FAIL with two checks open: `electrical` (three pins) and `clocks`
+(clock pin slew on 21 pins). Its other two failures were bookkeeping: the `slack` row in
+`signoff/pending` had become stale and is now removed, and `runs/signoff.csv` held older
+figures and has been recorded again from this layout. The record is in
+`runs/make_signoff.rst`. Slack is at `slow_1p08V_125C` with extracted parasitics and 5% OCV.
 
-| target | required | measured | run | state |
-|---|---|---|---|---|
-| core clock | 8.696 ns, setup uncertainty 0.261 ns | setup slack -1.56 ns (27 endpoints, nets round `u_fftd128`); +0.28 ns after the tree | `r2` | open |
-| hold, slow and fast | uncertainty 0.05 ns | -0.39 ns slow, -0.29 ns fast (scan and BIST paths into the delay channel) | `r2` | open |
-| APB clock | 20 ns, asynchronous | met | `base` | closed |
-| scan shift | 25 MHz | setup +21.9 ns, hold as above | `base` | open (hold) |
-| port budgets | locked limits | `sdc`, `constrained`, `exceptions` pass | `r2` | closed |
-| outline | 1.6:1, 52% at start | core 2310.24 x 1443.96 um, 52.0% at the floorplan, 59.0% routed | `r2` | closed |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; `routing` passes | `base` | closed |
-| static IR drop | 3% per rail | 0.17% VDD, 0.09% VSS (`scripts/ir_drop.tcl`, estimate at a fifth toggle rate); sign-off `ir` not judged | `base` | open |
-| throughput | 512 cycles per block | 512 | bench | closed |
-| latency, record read to product write | constant, at most 296 | 294 in every block of every run | bench | closed |
-| stage slack spread after routing | 1.3 ns | 5.22 ns (butterfly 2 at -1.78 ns through the detour round `u_fftd128`); 2.27 ns after the tree | `r2` | open |
-| macro area | at least 706,000 um2 | 706,378 um2 | `base` | closed |
-| cells | 64,000 planned | 61,334 logic cells (127,926 with synthesis buffers), 74,029 placed | `base` | closed |
-| DRC, LVS | no marker | `drc` and `lvs` pass | `base` | closed on `base` |
-| coverage | 90% of lines and branches | lines 91.9%, branches 88.7% | bench | open |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 26 of 30 and 17 of 20 | bench | closed |
+| target | required | measured on `clean5` | state |
+|---|---|---|---|
+| core clock | 8.696 ns, setup uncertainty 0.261 ns | setup slack +0.478 ns, every corner and mode | closed |
+| hold, slow and fast | uncertainty 0.05 ns | +0.052 ns, every corner and mode | closed |
+| APB clock | 20 ns, asynchronous | met; port skew 0.148 ns against 0.6 | closed |
+| scan shift | 25 MHz | setup and hold met in mode `shift`; `make scan-shift` passes all 8 chains | closed |
+| port budgets and skew | locked limits | `sdc`, `constrained`, `exceptions` pass; `clk` port skew 0.225 ns against 0.5 | closed |
+| clock pin slew | 150 ps at typical | 293 ps on 21 of 9,102 pins (record channel) | open |
+| slew and load | Liberty limits | 2 SRAM BIST enables at 0.81 and 0.68 ns against 0.595, one net at 327 fF against 300 | open |
+| outline | 1.6:1, 52% at start | core 2310.24 x 1443.96 um, 52.9% after global placement | closed |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; `routing`, `grid` pass | closed |
+| static IR drop | 3% per rail | 0.166% VDD, 0.109% VSS (`ir` passes) | closed |
+| power | recorded | 78.88 mW on the workload run at typical | recorded |
+| throughput | 512 cycles per block | 512 | closed |
+| latency, record read to product write | constant, at most 296 | 294 in every block of every run | closed |
+| stage slack spread after routing | 1.3 ns | 1.037 ns (`make stage-slack`) | closed |
+| DRC, LVS | no marker | `drc`, `lvs`, `antenna` pass | closed |
+| coverage | 90% of lines and branches | 99.6% and 99.6% | closed |
+| mutants | 85% over all modules, 70% in control logic | 86.7% (26 of 30) and 85% (17 of 20) | closed |
+| four-state reset check | no unknown control output after reset | `XCHECK PASS` | closed |
 
-The timing misses and the spread share one cause. The west macros start at the core's west
-edge and block Metal1 to Metal4, so nets and clock branches between the logic north of
-`u_fftd128` and the delay channel run about 1.3 mm round the column's east end, which
-placement and repair estimate as the straight line through the macro. The next layout turns
-the delay group's pins toward the logic or keeps that logic inside the channel.
+Both open items share a cause with the earlier timing misses. A net whose ends lie on either
+side of an SRAM must pass one end of the macro, since the macro blocks Metal1 to Metal4, and
+the estimates before detailed routing do not see the detour. Hold, which missed for that
+reason in the layout before, is now repaired once more on the extracted layout
+(`flow/eco.tcl`). A slew and load repair in that round was tried and made things worse
+(`runs/eco.rst`). The clock tree builder still joins buffers below `u_rec1` to sinks above
+it. Buffering those few nets by hand in the repair round is the next step.
 
-The RTL is frozen at commit `9647195`. A later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
+the core of 2310.24 x 1443.96 um (3.336 mm2). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Layout of the repository
 

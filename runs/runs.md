@@ -33,3 +33,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [eco](eco.rst), trial 1 of the repair round on `clean4` | 5_4_eco | +0.282 (step 5_4) | 0.000 | -0.043, 45 hold cells | 0 | 0 router markers | |
 | [eco](eco.rst), trial 2, SRAM clock pins with 0.25 ns hold uncertainty | 5_4_eco | +0.306 (step 5_4) | 0.000 | +0.040, 63 hold cells | 0 | 0 router markers | |
 | [eco](eco.rst), `clean6`, slew and load repair added to the round (reverted) | 5_4_eco, sign-off stopped | +0.526 (step 5_4) | 0.000 | +0.039 | 0 | 0 router markers | |
+| [make_signoff](make_signoff.rst), clean checkout of `44b6e3e`, round after routing of `14a3b08` (`clean5`) | 6_final, GDS, whole sign-off | +0.478 (sign-off) | 0.000 | +0.052, 1,659 hold cells | 0 | kit DRC and LVS clean | 1,269,700 um2 of cells |
