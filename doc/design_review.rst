@@ -252,4 +252,4 @@ another.
    * - W2
      - ``make stage-slack`` on the routed ``clean4`` and ``clean5``: butterfly_2 0.948 and 2.747 ns, against -1.78 ns on ``r2`` before the corridor
    * - W3
-     - ``scripts/check_floorplan.tcl`` in CI: core 2310.24 x 1443.96 um, 52.9% at global placement, passes
+     - ``scripts/check_floorplan.tcl`` in CI at a48c8a1: core 2310.24 x 1443.96 um, 53.0% at global placement, passes

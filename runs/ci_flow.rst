@@ -29,3 +29,10 @@ pin placement (``2_1_floorplan.odb``), with 442 failures, among them::
 
 On the placed database it passes at 52.4% utilization with 8 chains (seven of 1,108 or 1,109
 clk flops and one of 672 pclk flops).
+
+At a48c8a1 (RTL of 181a76e) ``.ci/run`` passed in a fresh clone with an empty ``HOME``, four
+threads and a bare environment (``env -i`` with only ``PATH``, ``PDK_ROOT``, ``PDK``,
+``FLOW_HOME`` and ``PYTHON_EXE``): the model self-check, ``design``, ``bench``, ``coverage``
+and ``mutants``, ``XCHECK PASS``, the constraint and floorplan checks (53.0% utilization,
+chains of 1,204 or 1,205 clk flops and one of 672 pclk flops) and ``signoff run --early``
+(``constrained``, ``exceptions``, ``sdc`` pass). ``lock`` is not applicable in such a clone.

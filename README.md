@@ -30,7 +30,7 @@ figures and has been recorded again from this layout. The record is in
 | port budgets and skew | locked limits | `sdc`, `constrained`, `exceptions` pass; `clk` port skew 0.225 ns against 0.5 | closed |
 | clock pin slew | 150 ps at typical | 293 ps on 21 of 9,102 pins (record channel) | open |
 | slew and load | Liberty limits | 2 SRAM BIST enables at 0.81 and 0.68 ns against 0.595, one net at 327 fF against 300 | open |
-| outline | 1.6:1, 52% at start | core 2310.24 x 1443.96 um, 52.9% after global placement | closed |
+| outline | 1.6:1, 52% at start | core 2310.24 x 1443.96 um, 53.0% after global placement (CI) | closed |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required; `routing`, `grid` pass | closed |
 | static IR drop | 3% per rail | 0.166% VDD, 0.109% VSS (`ir` passes) | closed |
 | power | recorded | 78.88 mW on the workload run at typical | recorded |
