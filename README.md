@@ -15,7 +15,8 @@ the products and the zoom values.
 
 The design is **not signed off**. The last whole run, `make signoff THREADS=8` from a clean
 checkout (layout `clean5`, flow and RTL of commit `14a3b08`, which `a48c8a1` builds
-unchanged), ended in SIGNOFF FAIL with two checks open: `electrical` (three pins) and `clocks`
+unchanged; the clone started at `44b6e3e` and was brought to `14a3b08`, which changed only the
+step after routing, before that step ran), ended in SIGNOFF FAIL with two checks open: `electrical` (three pins) and `clocks`
 (clock pin slew on 21 pins). Its other two failures were bookkeeping: the `slack` row in
 `signoff/pending` had become stale and is now removed, and `runs/signoff.csv` held older
 figures and has been recorded again from this layout. The record is in
@@ -42,13 +43,15 @@ figures and has been recorded again from this layout. The record is in
 | mutants | 85% over all modules, 70% in control logic | 86.7% (26 of 30) and 85% (17 of 20) | closed |
 | four-state reset check | no unknown control output after reset | `XCHECK PASS` | closed |
 
-Both open items share a cause with the earlier timing misses. A net whose ends lie on either
-side of an SRAM must pass one end of the macro, since the macro blocks Metal1 to Metal4, and
-the estimates before detailed routing do not see the detour. Hold, which missed for that
-reason in the layout before, is now repaired once more on the extracted layout
-(`flow/eco.tcl`). A slew and load repair in that round was tried and made things worse
-(`runs/eco.rst`). The clock tree builder still joins buffers below `u_rec1` to sinks above
-it. Buffering those few nets by hand in the repair round is the next step.
+The clock slew miss shares its cause with the earlier timing misses. A net whose ends lie
+on either side of an SRAM must pass one end of the macro, since the macro blocks Metal1 to
+Metal4, and the estimates before detailed routing do not see the detour. The tree builder
+joins buffers below `u_rec1` to sinks in the channel above it, and those nets run round the
+macro's end. Hold, which missed for the same reason in the layout before, is now repaired
+once more on the extracted layout (`flow/eco.tcl`). The three electrical pins are long nets
+that repair at global route saw within its margin. A slew and load repair in the round after
+routing was tried and made things worse (`runs/eco.rst`). Buffering those few nets by hand in
+that round is the next step.
 
 The RTL is frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
 the core of 2310.24 x 1443.96 um (3.336 mm2). A later RTL change needs a reason from a
