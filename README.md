@@ -48,10 +48,11 @@ on either side of an SRAM must pass one end of the macro, since the macro blocks
 Metal4, and the estimates before detailed routing do not see the detour. The tree builder
 joins buffers below `u_rec1` to sinks in the channel above it, and those nets run round the
 macro's end. Hold, which missed for the same reason in the layout before, is now repaired
-once more on the extracted layout (`flow/eco.tcl`). The three electrical pins are long nets
-that repair at global route saw within its margin. A slew and load repair in the round after
-routing was tried and made things worse (`runs/eco.rst`). Buffering those few nets by hand in
-that round is the next step.
+once more on the extracted layout (`flow/eco.tcl`). The three electrical pins sit on long
+nets with single-strength drivers (`sg13g2_inv_1` into the BIST enables of `u_fftd128` and
+`u_fftd64`, `sg13g2_buf_1` over 850 um), which repair at global route saw within its margin. A slew and load repair in the round after
+routing was tried and made things worse (`runs/eco.rst`). Sizing those three drivers up and
+buffering the few clock nets by hand in that round are the next steps.
 
 The RTL is frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
 the core of 2310.24 x 1443.96 um (3.336 mm2). A later RTL change needs a reason from a
