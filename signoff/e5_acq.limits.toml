@@ -97,3 +97,8 @@ max = 0
 [[goal]]
 figure = "macro_area_um2"
 min = 706000
+
+# Outline frozen with the RTL: die 2330.40 x 1466.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 3417860
