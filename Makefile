@@ -79,7 +79,7 @@ views: final
 # The project's own checks run even when the command fails, and either failure fails the target.
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS); status=$$?; \
-	$(MAKE) --no-print-directory -k xcheck stage-slack scan-shift || status=1; \
+	$(MAKE) --no-print-directory -k xcheck stage-slack scan-shift clock-channels control-fanout || status=1; \
 	exit $$status
 
 # CI: synthesis to global placement, constraint and layout checks, early sign-off

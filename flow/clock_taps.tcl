@@ -1,12 +1,20 @@
-# SRAM clock taps
+# Clock taps of the SRAMs and the channel roots
 # SRAM inputs need about 1 ns of hold at the slow corner, and every one is launched from a
 # register on the same tree. Each macro clock pin therefore moves up the tree to a net that
 # arrives about 0.6 ns before the mean register arrival, which also lengthens the read window.
-# A net is taken only while it drives fewer than eight pins, the kit's fanout limit.
+# The tree builder hangs the channel roots (flow/clock_roots.tcl) on its macro tree, which
+# clocked the zoom channel 0.5 ns after the other registers, so each root also moves to a tap
+# that makes its registers' mean arrival the block's. A net is taken only while it drives
+# fewer than eight pins, the kit's fanout limit, and never from beyond a macro.
+# The tree buffers that a move leaves without loads stay in place, because destroying them
+# made the repair_design that follows crash (signal 11 in RepairDesign::repairDriver).
 
+source $::env(E5_FLOW_DIR)/channels.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::boxes [macro_boxes]
+set mean [mean_clock_arrival clk slow]
 set lead 0.6
-set target [expr {[mean_clock_arrival clk slow] - $lead}]
 
 # Mean of early and late rise arrival at the slow corner; a pin that clk does not reach reads as never.
 proc pin_arrival {pin} {
@@ -17,66 +25,179 @@ proc pin_arrival {pin} {
     return [sta::time_sta_ui [dict get $times clk slow]]
 }
 
-# Tree nets below the clk port, through buffers, with their arrival and root location
-set tree {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {sg13g2_buf_} [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm X]
-        set child [$output getNet]
-        if {$child eq "NULL"} continue
-        lappend pending $child
-        lassign [$inst getLocation] x y
-        lappend tree [list $child [pin_arrival [$inst getName]/X] $x $y]
-    }
+proc is_tree_buffer {inst} {
+    return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] macro_x macro_y
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![string match "*CLK" $pin] || [$iterm getNet] eq "NULL"} continue
-        set before [pin_arrival [$inst getName]/$pin]
-        if {$before <= $target} continue
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
 
-        # Latest tap at or before the target, nearest first among those within 0.2 ns of it
-        set best ""
-        set best_score ""
+# Nets below a net through tree buffers, with the arrival and place of their driver
+proc tree_below {root} {
+    set tree {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [driver_of $net]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            lappend tree [list $net [pin_arrival [$inst getName]/[[$driver getMTerm] getName]] {*}[iterm_xy $driver]]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_tree_buffer $inst] || [string match clkroot_* [$inst getName]]} continue
+            set child [[$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+            if {$child ne "NULL"} {
+                lappend pending $child
+            }
+        }
+    }
+    return $tree
+}
+
+# Latest tap at or before the target, nearest first among those within the window
+proc retap {iterm tree target window} {
+    lassign [iterm_xy $iterm] pin_x pin_y
+    set best ""
+    set best_score ""
+    foreach entry $tree {
+        lassign $entry net arrival x y
+        if {$arrival > $target || [llength [$net getITerms]] > 8} continue
+        if {[macro_between $::boxes $x $y $pin_x $pin_y] ne ""} continue
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+        set score [expr {($target - $arrival > $window ? 10000.0 * ($target - $arrival) : 0.0) + $distance}]
+        if {$best eq "" || $score < $best_score} {
+            set best $net
+            set best_score $score
+        }
+    }
+    # A tree that reaches nothing before the target gives its earliest net.
+    if {$best eq ""} {
         foreach entry $tree {
             lassign $entry net arrival x y
-            if {$arrival > $target || [llength [$net getITerms]] > 8} continue
-            set distance [expr {(abs($x - $macro_x) + abs($y - $macro_y)) / 1000.0}]
-            set score [expr {($target - $arrival > 0.2 ? 10000.0 * ($target - $arrival) : 0.0) + $distance}]
-            if {$best eq "" || $score < $best_score} {
+            if {[llength [$net getITerms]] > 8} continue
+            if {[macro_between $::boxes $x $y $pin_x $pin_y] ne ""} continue
+            if {$best eq "" || $arrival < $best_score} {
                 set best $net
-                set best_score $score
+                set best_score $arrival
             }
         }
-        if {$best eq ""} {
-            puts "sram clock: no tap before [format %.3f $target] ns for [$inst getName]/$pin"
-            continue
-        }
-        set old [$iterm getNet]
-        set old_name [$old getName]
-        $iterm disconnect
-        $iterm connect $best
-        set leftover 0
-        foreach other [$old getITerms] { if {[$other isInputSignal]} { incr leftover } }
-        if {$leftover == 0} {
-            foreach other [$old getITerms] {
-                if {[$other isOutputSignal]} { odb::dbInst_destroy [$other getInst] ; break }
-            }
-            odb::dbNet_destroy $old
-        }
-        puts [format "sram clock: %s/%s from %s to %s, arrival %.3f ns, target %.3f ns" \
-            [$inst getName] $pin $old_name [$best getName] $before $target]
     }
+    if {$best eq "" || $best eq [$iterm getNet]} {
+        return ""
+    }
+    $iterm disconnect
+    $iterm connect $best
+    return [$best getName]
+}
+
+# SRAM clock pins
+# Each macro gets a clock buffer in front of its clock pins, so that the early tap, which sits
+# high in the tree and far away, drives one buffer input and not the macro pins.
+set buffer_delay 0.1
+set target [expr {$mean - $lead - $buffer_delay}]
+set clk_tree [tree_below [[$block findBTerm clk] getNet]]
+set macro_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    set before 0.0
+    foreach iterm [$inst getITerms] {
+        if {[string match "*CLK" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend pins $iterm
+            set before [expr {max($before, [pin_arrival [$inst getName]/[[$iterm getMTerm] getName]])}]
+        }
+    }
+    if {![llength $pins] || $before <= $target + $buffer_delay} continue
+
+    # Buffer 12 um out from the pin edge, at the pins' centre
+    set box [$inst getBBox]
+    set macro_y0 [expr {[$box yMin] / double($dbu)}]
+    set macro_y1 [expr {[$box yMax] / double($dbu)}]
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+        lassign [iterm_xy $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $pins]}]
+        set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    set y [expr {abs($y - $macro_y0) < abs($y - $macro_y1) ? $macro_y0 - 12.0 : $macro_y1 + 12.0}]
+    regexp {^([^./]+)} [$inst getName] -> unit
+    set buffer [odb::dbInst_create $block $macro_master clkmacro_$unit]
+    set macro_net [odb::dbNet_create $block clkmacro_$unit]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $macro_net
+    }
+    [$buffer findITerm X] connect $macro_net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+
+    set old_name [[[$buffer findITerm A] getNet] getName]
+    set tap [retap [$buffer findITerm A] $clk_tree $target 0.2]
+    if {$tap eq ""} {
+        puts "clock taps: no tap before [format %.3f $target] ns for [$inst getName]"
+        continue
+    }
+    puts [format "clock taps: %s from %s to %s, arrival %.3f ns, target %.3f ns" \
+        [$inst getName] $old_name $tap $before $target]
+}
+global_connect
+
+# Channel roots
+foreach inst [$block getInsts] {
+    if {![string match clkroot_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set arrival [pin_arrival [$inst getName]/A]
+
+    # Mean arrival of the root's registers
+    set sum 0.0
+    set count 0
+    set pending [list [[$inst findITerm X] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[is_tree_buffer $load]} {
+                set child [[$load findITerm [expr {[string match *inv* [[$load getMaster] getName]] ? "Y" : "X"}]] getNet]
+                if {$child ne "NULL"} { lappend pending $child }
+            } elseif {[[$load getMaster] isSequential]} {
+                set sum [expr {$sum + [pin_arrival [$load getName]/[[$iterm getMTerm] getName]]}]
+                incr count
+            }
+        }
+    }
+    if {$count == 0} continue
+    set latency [expr {$sum / $count - $arrival}]
+
+    # The root's own clock, up the tree to the port or the clock gate
+    set root [$input getNet]
+    while {1} {
+        set driver [driver_of $root]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
+        set root [[[$driver getInst] findITerm A] getNet]
+    }
+    set target [expr {$mean - $latency}]
+    set old_name [[$input getNet] getName]
+    set tap [retap $input [tree_below $root] $target 0.1]
+    if {$tap eq ""} {
+        puts "clock taps: no tap before [format %.3f $target] ns for [$inst getName]"
+        continue
+    }
+    puts [format "clock taps: %s from %s to %s, registers at %.3f ns, target %.3f ns" \
+        [$inst getName] $old_name $tap [expr {$sum / $count}] $target]
 }
 estimate_parasitics -placement
 report_worst_slack -min
@@ -86,8 +207,8 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {[string match "*CLK" $pin] && [$iterm getNet] ne "NULL"} {
-            puts [format "sram clock: %s/%s arrives at %.3f ns, registers at %.3f ns" \
-                [$inst getName] $pin [pin_arrival [$inst getName]/$pin] [expr {$target + $lead}]]
+            puts [format "clock taps: %s/%s arrives at %.3f ns, registers at %.3f ns" \
+                [$inst getName] $pin [pin_arrival [$inst getName]/$pin] $mean]
         }
     }
 }

@@ -5,7 +5,8 @@ set ::clock_tree_built 1
 source $::env(E5_SDC)
 estimate_parasitics -placement
 
-source $::env(E5_FLOW_DIR)/sram_clock.tcl
+source $::env(E5_FLOW_DIR)/clock_channels.tcl
+source $::env(E5_FLOW_DIR)/clock_taps.tcl
 
 # Setup target of the arithmetic stages
 # The worst slack of the arithmetic stages on the latency path may spread by at most 1.3 ns

@@ -70,6 +70,63 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Drivers of nets over their slew or load limit
+# Repair at global route keeps 20% of margin, and a few long nets still came out over the
+# limit once extracted. Their drivers are sized up here, which adds no net, so the extracted
+# wires stay valid for the repair below.
+proc limit_violations {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)} $line -> pin] && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set resized 0
+foreach pin [limit_violations] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} {
+        error "eco: no net on violating pin $pin"
+    }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set driver [get_cells -of_objects $candidate]
+    }
+    if {$driver eq ""} {
+        puts "eco: $pin is driven from a port, not sized"
+        continue
+    }
+    set inst [$block findInst [get_full_name $driver]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
+        puts "eco: $pin, driver [$inst getName] ($master) has no stronger version"
+        continue
+    }
+    set stronger ""
+    foreach size {2 4 8 16} {
+        if {$size >= 4 * $strength || ($size > $strength && $stronger eq "")} {
+            set candidate [[ord::get_db] findMaster ${family}_$size]
+            if {$candidate ne "NULL"} {
+                set stronger $candidate
+                if {$size >= 4 * $strength} break
+            }
+        }
+    }
+    if {$stronger eq "" || [$inst isDoNotTouch]} {
+        puts "eco: $pin, driver [$inst getName] ($master) not sized"
+        continue
+    }
+    $inst swapMaster $stronger
+    incr resized
+    puts "eco: $pin, driver [$inst getName] from $master to [$stronger getName]"
+}
+puts "eco: $resized drivers sized up"
+
 # Hold repair
 # The new cells' nets are estimated here and routed only afterwards. In a trial on the layout
 # of 244de31, an SRAM input repaired to +0.05 ns ended at -0.12 ns once routed, so the SRAM
@@ -86,7 +143,8 @@ unset_clock_uncertainty -hold $sram_clocks
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

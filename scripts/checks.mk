@@ -3,7 +3,7 @@
 CHECK_RESULTS ?= $(or $(RESULTS),build/flow/results/ihp-sg13g2/e5_acq/base)
 CHECK_THREADS ?= $(or $(THREADS),4)
 
-.PHONY: xcheck stage-slack scan-shift
+.PHONY: xcheck stage-slack scan-shift clock-channels
 
 # Four-state reset check of the RTL
 xcheck:
@@ -21,3 +21,18 @@ stage-slack:
 NETLIST ?= $(CHECK_RESULTS)/6_final.v
 scan-shift:
 	NETLIST=$(NETLIST) scripts/scan_shift
+
+# Fan-out trees of the control registers, at placement and after the clock tree
+# Each database is read with the SDC that the flow wrote beside it.
+CONTROL_DBS ?= $(CHECK_RESULTS)/3_place.odb $(CHECK_RESULTS)/4_cts.odb
+.PHONY: control-fanout
+control-fanout:
+	for db in $(CONTROL_DBS); do \
+		env -u SPEF -u SDC -u REGISTERS DB=$$db \
+			openroad -exit -no_init -threads $(CHECK_THREADS) scripts/control_fanout.tcl || exit 1; \
+	done
+
+# Clock pin slew per macro channel and tree nets across a macro, at typical on the flow's SPEF
+clock-channels:
+	DB=$(DB) $(if $(SPEF),SPEF=$(SPEF)) CORNER=$(or $(CORNER),typ) \
+		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_channels.tcl
