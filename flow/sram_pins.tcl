@@ -4,7 +4,8 @@
 # 0.81 and 0.68 ns behind single-strength drivers 570 um away, and a data output 70 fF
 # (layouts clean5 and clean6). Every SRAM input whose driver lies farther than 200 um, and
 # every output whose load lies farther than 120 um, gets a buffer in front of its pin, so that
-# the long leg runs between standard cells. The buffers are kept from later removal.
+# the long leg runs between standard cells. The buffers stay free for repair, since a
+# dont_touch buffer stops repair_design from buffering the long leg (RSZ-3006).
 
 source $::env(E5_FLOW_DIR)/channels.tcl
 set block [ord::get_db_block]
@@ -82,8 +83,5 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
-foreach buffer $buffers {
-    $buffer setDoNotTouch 1
-}
 set added [llength $buffers]
 puts "sram pins: $added pin buffers"
