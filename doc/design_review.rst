@@ -203,6 +203,57 @@ plan alone.
      - None. The column moves as one, so that each pair's pin edges stay in line. The 0.33% is accepted.
      - utilization at the floorplan (``scripts/check_floorplan.tcl``)
 
+Review of the channel clock trees
+=================================
+
+The clock section of the specification changed after layout ``clean5``: per-channel
+sub-trees, a clock buffer in front of each SRAM and buffers in front of far SRAM pins. The
+change was reviewed against the requirements alone, with hand arithmetic from the kit's
+Liberty figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A channel root of a gated clock must stay behind its unit's clock gate, but no tap
+       behind the gate arrives early enough for a sub-tree of about 1.1 ns. The capture
+       registers in the record channel would then be clocked about 0.85 ns after the mean
+       at slow, which costs hold on every path into the channel and setup on every path out.
+     - high
+     - Open. The roots are retapped only inside their own gated tree, and a root that finds
+       no early tap takes the earliest net of that tree. A copy of the clock gate at each
+       channel mouth, or the sub-tree's delay given to the tree builder as sink insertion
+       delay, would fix it; neither is in the flow yet.
+     - ``clock taps`` lines of the tree step log; arrivals per channel in ``runs/clock_tree.rst``
+   * - K2
+     - The SRAM clock lead is taken at the tap, so the buffer behind it (about 0.2 ns with the
+       tap wire) leaves about 0.4 ns at the pin. Hold at ``A_DIN`` of ``u_rec0`` reads -0.33 ns
+       at slow before repair.
+     - medium
+     - The tap target allows 0.1 ns for the buffer. The rest is left to hold repair, which
+       delays the SRAM inputs, and the hold cells are counted per channel. A tap chosen by the
+       arrival at the pin would save those cells.
+     - sign-off ``slack`` (hold at every corner and mode); ``scripts/hold_cells.tcl``
+   * - K3
+     - A scan hop between a register just outside a channel and one inside shares the clock
+       only down to the root's tap. At fast in shift it reads -0.04 ns with adverse skew.
+     - low
+     - The flow leaves ``scan_en`` free, so hold repair sees the shift paths in every
+       session.
+     - sign-off ``slack`` in mode ``shift``; ``make scan-shift``
+   * - K4
+     - ``make clock-channels`` only reported, with no failing condition.
+     - low
+     - It now fails on any tree net across a macro or any clock pin over 150 ps, and failed
+       on the routed ``clean5`` (49 nets, 28 pins).
+     - ``make clock-channels`` in ``make signoff``
+
 Results
 =======
 

@@ -477,6 +477,24 @@ connects through ``bist_mux``. ``bist_mux`` adds no register on a functional pat
 Floorplan and clocking
 ======================
 
+Size
+----
+
+The requirements estimate about 32,000 placed standard cells. We plan the block at its
+measured size instead. The sign-off of layout ``clean5`` (RTL of 181a76e) counts 62,409
+logic cells at 256 points, buffers and ties aside, and 76,695 placed cells, counting the
+clock tree, buffers and hold cells. Layout ``base``, before the register cuts, counted
+61,334 logic cells (``runs/cell_count.rst``). The sign-off size check plans 64,000 logic
+cells.
+
+The transform length does not move the count enough to reach the estimate. The logic is
+spread over the whole chain, and ``fft_pipe`` held about 14,100 of the cells in the generic
+synthesis of each unit. A 128-point transform would remove one butterfly pair and one
+twiddle multiplier, roughly 3,000 to 4,000 cells, which leaves more than 58,000, and a longer
+one only adds. Neither length was synthesized, and no length from 128 to 512 comes near
+32,000. The transform stays at 256 points, and no logic is added or removed to reach a
+figure.
+
 Outline
 -------
 
@@ -575,7 +593,25 @@ fanout limit. Clock gates per unit (capture, replica intake, resampler, zoom, tr
 code multiply, configuration copies) sit ahead of their registers. The SRAM macros stay on
 the ungated clock. Their clock pins are moved onto tree nets that arrive about 0.6 ns before
 the registers that drive their inputs, which covers the macros' input hold of about 1 ns at
-the slow corner and lengthens their read window by the same amount.
+the slow corner and lengthens their read window by the same amount. Each macro has one
+clock buffer in front of its clock pins, fed from that early tap, because the early taps sit
+high in the tree and far from the macro.
+
+A macro blocks Metal1 to Metal4, and Metal5 runs east-west, so no clock wire crosses a macro
+north to south. A tree net whose driver and load lie on either side of a macro is routed
+round the macro's end, and the tree builder does not see it. The registers of each channel
+therefore have their own sub-tree. Before the tree is built, each clock's registers in a
+channel move behind a root buffer near the channel's open end (east for the west column,
+west for the east column). After the tree is built, each root is moved to a tap whose arrival,
+plus the sub-tree's own delay, gives the channel's registers the block's mean arrival. Any
+tree net that still has a load beyond a macro gets a buffer at the channel mouth for that
+load. ``make clock-channels`` counts the tree nets across a macro, which should be none, and
+gives the worst clock pin slew of each channel.
+
+SRAM pins allow 0.595 ns of input slew and 64 fF of output load. An SRAM input whose driver
+is more than 200 um away, and an output whose load is more than 120 um away, gets a buffer in
+front of the pin at placement, so that the long wire runs between standard cells. Read data
+is still registered after that buffer, in the same cycle.
 
 Every flop is a scan flop. The ``clk`` domain has seven chains (``scan_in[6:0]`` to
 ``scan_out[6:0]``) and the ``pclk`` domain one (``scan_in[7]`` to ``scan_out[7]``). They are

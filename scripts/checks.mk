@@ -36,3 +36,13 @@ control-fanout:
 clock-channels:
 	DB=$(DB) $(if $(SPEF),SPEF=$(SPEF)) CORNER=$(or $(CORNER),typ) \
 		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_channels.tcl
+
+# Clock tree flylines over the west macro column, or over REGION (x0 y0 x1 y1 in um)
+PNG ?= build/clock_west.png
+CLOCK_SHAPES = build/$(notdir $(PNG:.png=.shapes))
+.PHONY: clock-picture
+clock-picture:
+	mkdir -p build $(dir $(PNG))
+	DB=$(DB) OUT=$(CLOCK_SHAPES) TITLE="$(or $(TITLE),$(DB))" $(if $(REGION),REGION="$(REGION)") \
+		openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/clock_shapes.tcl
+	klayout -zz -r scripts/draw_clock.py -rd shapes=$(CLOCK_SHAPES) -rd png_file=$(PNG)

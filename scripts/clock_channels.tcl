@@ -161,3 +161,12 @@ foreach name [concat [dict keys $channels] other] {
     puts [format "%-8s %7d %9.3f %6d  %s" $name [dict get $count $name] $slew [dict get $over $name] $pin]
 }
 puts "clock channels: $separated tree nets have loads that a macro separates from the driver"
+set over_total 0
+dict for {name count} $over {
+    incr over_total $count
+}
+if {$separated || $over_total} {
+    puts "FAIL clock channels: $separated nets across a macro, $over_total clock pins over [format %.3f $limit] ns"
+    exit 1
+}
+puts "PASS clock channels"

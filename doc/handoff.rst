@@ -1,0 +1,157 @@
+======================
+e5_acq hand-off note
+======================
+
+This note goes with the views of ``e5_acq`` handed to chip integration. It gives the fixed
+latency from the sample-record read to the product-buffer write, the control registers that
+placed timing could have called to be cloned, and the netlist that the equivalence checks
+cover. Placement,
+supplies, clocks, resets, test and power are in ``integration.rst``.
+
+The views are those of layout ``clean5``, the last whole ``make signoff`` run (a clean
+checkout with the flow of commit 14a3b08 and the RTL of 181a76e, recorded in
+``runs/make_signoff.rst``). That run ended in ``SIGNOFF FAIL`` with the clock pin slew and
+the electrical checks open, so the block is not signed off. The views are replaced by those
+of the final run.
+
+Views
+=====
+
+``make views`` writes the views of the routed layout into ``build/views``.
+
+.. list-table:: Hand-off views (layout clean5)
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``e5_acq.gds``
+     - layout, SRAM macros merged in
+   * - ``e5_acq.lef``
+     - abstract with pins, supply straps and obstructions
+   * - ``e5_acq.v``
+     - netlist of the final database, without physical-only cells
+   * - ``e5_acq_slow.lib``, ``e5_acq_fast.lib``
+     - timing models at slow_1p08V_125C and fast_1p32V_m40C
+   * - ``e5_acq.spef``
+     - wire parasitics of the final database from the flow's extraction
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of the functional and scan shift modes
+
+Fixed latency
+=============
+
+The latency from the record read of a block's first word to the product-buffer write of
+its first product is 294 ``clk`` cycles, against the limit of 296. It includes the
+transform's 255 cycles of feedback delay. The sequencer's block time tags fix it, so it does
+not depend on the block, the code Doppler or the data. The event times and the register
+budget behind it are in ``spec.rst`` (Schedules and latency).
+
+The sequencer measures the latency of every block from the two events themselves and keeps
+the least and the largest value of the last pass in ``LATENCY``. After every pass the
+testbench reads ``LATENCY`` and ``BLOCK_CYCLES`` and fails unless the least and the largest
+value are both 294 and the block interval is 512 cycles. The ``workload`` run prints the
+result as ``FIGURE latency_cycles 294`` and ``FIGURE block_cycles 512``.
+
+.. list-table:: Latency in the testbench (layout clean5, sign-off ``bench`` and ``gatesim``)
+   :header-rows: 1
+
+   * - runs
+     - design
+     - passes checked
+     - ``LATENCY`` least and largest
+     - ``BLOCK_CYCLES``
+   * - ``workload`` (seed 1)
+     - RTL
+     - 2 (search and zoom)
+     - 294 and 294
+     - 512
+   * - the eleven runs with a pass (all but ``apb``)
+     - RTL
+     - 21
+     - 294 and 294 in each pass
+     - 512
+   * - every run, from three random starts and from all ones
+     - synthesized and final netlists
+     - as on the RTL
+     - 294 and 294 in each pass
+     - 512
+
+To run it again from the project's root::
+
+   signoff run signoff/e5_acq.toml --only bench
+
+This runs all twelve runs on the RTL (146 s on ``clean5``). The figures are in
+``build/signoff/e5_acq/report.json`` (``bench_latency_cycles``, ``bench_min_latency_cycles``
+and ``bench_max_latency_cycles``), and the log of the workload run is
+``build/signoff/e5_acq/bench/run.test=workload,seed=1.log``. ``--only gatesim`` repeats the
+runs on the synthesized and the final netlist of ``build/flow``.
+
+After routing, the worst setup slack of the arithmetic stages on this path spreads over
+1.037 ns, from farrow_v2_add at 2.680 ns to butterfly_6 at 3.717 ns (``make stage-slack`` on
+``clean5``), within the limit of 1.3 ns.
+
+Cloned registers
+================
+
+No register is cloned. The transform keeps its controls local: each butterfly stage has its
+own position counter, the two delay stages have their own write/read phase, the frame kind
+travels with the data, and each NCO has one phase register. ``make control-fanout`` reads
+the fan-out tree of each of these registers on the placed database and after the clock tree
+(``scripts/control_fanout.tcl``), with its worst setup slack, its repeater delay and, for the
+two BIST registers that reach all eight macros, the spread of their arrivals at the macros.
+A clone is called for only where a large tree sits on a path within 0.5 ns of the design's
+worst slack, or where the macro arrivals spread near it. On ``clean5`` no line of the report
+calls for one:
+
+.. list-table:: Control registers nearest to a clone (layout clean5, slow corner)
+   :header-rows: 1
+
+   * - register
+     - sinks
+     - slack after the tree, ns
+     - repeater share of the path
+     - reason for no clone
+   * - ``u_fft.u_twiddle1.position``
+     - 5
+     - 0.122 (flow SDC), 2.572 (``func.sdc``)
+     - 0%
+     - the path is the table lookup, no tree
+   * - ``u_fft.conjugate_last``
+     - 28
+     - -0.027 (flow SDC), 2.423 (``func.sdc``)
+     - 17%
+     - the path is the stage 8 halving add
+   * - ``u_fft.u_delay2.phase``
+     - 201
+     - 1.614 (flow SDC), 4.064 (``func.sdc``)
+     - 84%
+     - large tree, but 1.6 ns of slack
+   * - ``u_bist_mux.mode``
+     - 19
+     - 2.709, 2.833 at the macro pins
+     - 34%
+     - macro arrivals spread 1.6 ns with 2.8 ns of slack
+
+The flow SDC adds 2.7 ns of setup uncertainty on the arithmetic stage registers during
+repair, so the first two slacks read low there. The full table is in
+``runs/control_fanout.rst``. The closing run repeats the report (``make signoff`` runs
+``make control-fanout``).
+
+Equivalence
+===========
+
+Equivalence must pass on the netlist that this note describes. For ``clean5`` that is the
+netlist of ``6_final.odb`` of the ``make signoff`` run of 14a3b08, from which ``e5_acq.v`` was
+written. Sign-off's ``equiv`` check proved it equal to the synthesized netlist (170 of 170
+outputs, the next state, clock, edge, reset and set of 9,102 of 9,102 registers, and 1,898 of
+1,898 macro inputs), and its ``rtl`` check proved it equal to the RTL (170 outputs, 9,473
+register next states and 1,898 macro inputs). Both compare with ``scan_en`` and ``test_mode``
+at 0 and leave the scan outputs out.
+
+Sign-off compared its own export of that database, which also lists the antenna diodes that
+``e5_acq.v`` leaves out. Both come from the same ``6_final.odb``.
+
+A netlist changed after ``clean5``, by a clone or an ECO, needs both checks again
+before it is handed over::
+
+   signoff run signoff/e5_acq.toml --only equiv,rtl

@@ -1,0 +1,517 @@
+===========================
+e5_acq integration notes
+===========================
+
+``e5_acq`` is one flat hard macro in IHP SG13G2 that takes E5 samples on its west edge,
+hands its eight best candidates to the tracking allocator on its east edge, and is
+configured over APB and tested on its south edge. It has one supply, one ground, two
+asynchronous clocks and two resets. These notes give the chip team what it needs to place,
+feed, clock and test the block. Ports, registers and ordering rules are in
+``interface.rst``, and the views handed over are listed in ``handoff.rst``.
+
+The block is not signed off. The layout figures below come from layout ``clean5``, the last
+whole ``make signoff`` run (a clean checkout with the flow of commit 14a3b08 and the RTL of
+181a76e, recorded in ``runs/make_signoff.rst``), and from ``make views`` on that layout.
+Each table that holds layout figures names ``clean5`` in its title, so that it can be
+replaced with the figures of the final run. The outline, pin edges, layers and budgets are
+fixed and do not change with the run.
+
+Outline
+=======
+
+The outline was frozen with the RTL. The core sits 10.08 um in from the west and east edges
+of the die and 11.34 um in from the south and north edges. The LEF view obstructs Metal1 to
+TopMetal1 over the whole block, so the chip can route over it on TopMetal2 only.
+
+.. list-table:: Outline and area (layout clean5)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2330.40 x 1466.64 um (3.418 mm2)
+   * - core
+     - 2310.24 x 1443.96 um (3.336 mm2), from (10.08, 11.34) to (2320.32, 1455.30) um
+   * - SRAM macros
+     - eight, 706,378 um2
+   * - standard cells
+     - 76,695 placed, 1,269,744 um2
+   * - utilization of the core
+     - 59.2%
+
+Pins
+====
+
+Signal pins sit on three edges, none on the north edge. ``flow/pins.tcl`` fixes the edge and
+the span between the macro groups, and the placer chooses the positions inside it. A pin is
+a 0.20 x 0.72 um rectangle on Metal2 at the south edge and a 0.72 x 0.20 um rectangle on
+Metal3 at the west and east edges, touching the die boundary.
+
+.. list-table:: Signal pins by edge (positions of layout clean5)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - span allowed (um)
+     - pins placed at (um)
+   * - west
+     - Metal3
+     - ``sample_valid``, ``sample_i[3:0]``, ``sample_q[3:0]``, ``replica_valid``,
+       ``replica_i[3:0]``, ``replica_q[3:0]``, ``replica_ready``
+     - 19
+     - y 331.2 to 882.3
+     - y 866.46 to 881.58
+   * - east
+     - Metal3
+     - ``cand_data[69:0]``, ``cand_valid``, ``cand_ready``
+     - 72
+     - y 582.9 to 1007.1
+     - y 664.86 to 1006.74 (``cand_ready`` at 923.58)
+   * - south
+     - Metal2
+     - APB: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - 81
+     - x 874.4 to 1863.7
+     - x 1010.40 to 1480.80
+   * - south
+     - Metal2
+     - BIST: ``bist_en``, ``bist_sel[3:0]``, ``bist_addr[8:0]``, ``bist_wdata[63:0]``,
+       ``bist_mask[63:0]``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_rdata[63:0]``
+     - 209
+     - as above
+     - x 875.04 to 1862.88
+   * - south
+     - Metal2
+     - scan: ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - as above
+     - x 891.36 to 1223.52
+   * - south
+     - Metal2
+     - ``clk``, ``pclk``, ``presetn``, ``rst_n``
+     - 4
+     - as above
+     - x 1012.32, 1067.04, 1068.00 and 1110.24
+
+Supplies
+========
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Inside the block the SRAM pins
+``VDD!`` and ``VDDARRAY!`` are tied to ``VDD`` and ``VSS!`` to ``VSS``. The supply pins are
+the vertical TopMetal1 straps of the core grid. TopMetal2 is left to the chip, whose grid
+must cross the straps and drop vias onto each of them along its length.
+
+.. list-table:: Supply pins on TopMetal1 (layout clean5)
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - pitch
+     - first strap (x)
+     - extent (y)
+   * - ``VSS``
+     - 31
+     - 2.2 um
+     - 75.6 um
+     - 22.58 um
+     - 11.12 to 1455.52 um
+   * - ``VDD``
+     - 30, and four short pieces at x = 14.22 um beside the west macros
+     - 2.2 um
+     - 75.6 um
+     - 60.38 um
+     - 11.12 to 1455.52 um
+
+``VDD`` and ``VSS`` straps alternate every 37.8 um. The requirement of 3% static IR drop per
+rail covers the path from the chip's supply to the cells, so it is shared between the chip's
+grid and the block. Sign-off computed the block's part with the cell power of the workload
+run at 1.2 V and every TopMetal1 pin shape held at its ideal voltage. The chip's grid can
+therefore use the rest of the 3% down to the straps, provided it feeds each of them.
+
+.. list-table:: Static IR drop (layout clean5, sign-off ``ir``)
+   :header-rows: 1
+
+   * - rail
+     - drop in the block
+     - worst point
+     - left for the chip's grid
+   * - ``VDD``
+     - 0.166% (1.99 mV)
+     - ``clkbuf_6_16_0_clk_regs`` at (494.16, 877.47) um
+     - 2.834% (34.0 mV)
+   * - ``VSS``
+     - 0.109% (1.31 mV)
+     - ``delaybuf_74_clk`` at (1335.12, 737.49) um
+     - 2.891% (34.7 mV)
+
+Clocks
+======
+
+``clk`` runs the core at 115 MHz (8.696 ns) and ``pclk`` the APB slave at 50 MHz (20 ns).
+They are asynchronous to each other, and every path between them goes through ``acq_cdc``.
+In scan shift both run at 25 MHz (40 ns) on the same trees. The SRAM clock pins are taken
+from the tree about 0.6 ns ahead of the registers that drive their inputs, and they are not
+counted in the register figures below.
+
+The port budgets of the block's constraints are measured from the mean clock arrival at the
+block's registers, not from the clock pin. A chip path to or from a port therefore has its
+full external budget when the chip's clock reaches the register at the far end at the same
+time as the block's mean arrival (3.204 ns after the ``clk`` pin at the slow corner). The
+Liberty views carry the insertion delay in their port timing, so a chip timing run with them
+sees this directly.
+
+.. list-table:: Clock insertion delay and skew at the registers (layout clean5, sign-off timing, mode func)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - mean
+     - earliest
+     - latest
+     - skew (latest - earliest)
+     - skew at port registers
+   * - ``clk``
+     - slow_1p08V_125C
+     - 8,430
+     - 3.204 ns
+     - 2.930 ns
+     - 3.685 ns
+     - 0.755 ns
+     - 0.225 ns (377 registers)
+   * - ``clk``
+     - typ_1p20V_25C
+     - 8,430
+     - 2.031 ns
+     - 1.866 ns
+     - 2.379 ns
+     - 0.513 ns
+     - 0.144 ns
+   * - ``clk``
+     - fast_1p32V_m40C
+     - 8,430
+     - 1.383 ns
+     - 1.272 ns
+     - 1.654 ns
+     - 0.382 ns
+     - 0.114 ns
+   * - ``pclk``
+     - slow_1p08V_125C
+     - 672
+     - 1.190 ns
+     - 1.042 ns
+     - 1.232 ns
+     - 0.190 ns
+     - 0.148 ns (650 registers)
+   * - ``pclk``
+     - typ_1p20V_25C
+     - 672
+     - 0.748 ns
+     - 0.653 ns
+     - 0.776 ns
+     - 0.122 ns
+     - 0.094 ns
+   * - ``pclk``
+     - fast_1p32V_m40C
+     - 672
+     - 0.500 ns
+     - 0.435 ns
+     - 0.524 ns
+     - 0.088 ns
+     - 0.064 ns
+
+The shift mode reads the same figures. The Liberty views give the clock tree path of each
+pin, SRAM clock pins included:
+
+.. list-table:: Clock tree path in the Liberty views (layout clean5, make views, rising edge)
+   :header-rows: 1
+
+   * - clock
+     - slow, min and max
+     - fast, min and max
+   * - ``clk``
+     - 2.461 and 3.588 ns
+     - 1.116 and 1.705 ns
+   * - ``pclk``
+     - 1.007 and 1.191 ns
+     - 0.449 and 0.540 ns
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both are active low,
+may be asserted at any time, and are released inside the block through a two-flop
+``reset_sync`` of their own clock. The chip needs no synchronizer of its own for them. The
+constraints only bound the wire from each reset pin to its synchronizers (one period of its
+clock). Each domain also watches the other's reset pin through a ``reset_sync`` of its own
+clock, which asserts at once, so a reset of one side is seen by the other before any toggle
+that the reset clears.
+
+Each reset must be held low for at least 160 ns (8 ``pclk`` periods). This covers the
+two-stage synchronizers and the toggle edge detectors of ``acq_cdc`` in both directions. The
+testbench applies both resets at that length, alone and together, in mid-traffic and over
+every cycle of a command crossing.
+
+.. list-table:: Effect of a reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - what the block does
+   * - ``rst_n`` alone
+     - The core returns to idle. A running capture, replica load or pass stops, the candidate
+       queue empties, ``cand_valid`` and ``replica_ready`` fall, the record and replica are
+       no longer valid and the pass tag restarts at 0. The APB side keeps its registers,
+       shows ``STATUS.core_reset`` for the whole reset, refuses ``COMMAND`` writes with
+       ``apb_pslverr`` and reports an outstanding command as dropped (result 6). After the
+       reset no command starts until a new one is written. BIST requests are ignored during
+       the reset, and if ``bist_en`` is still high they may be presented again from the
+       eighth cycle after it ends.
+   * - ``presetn`` alone
+     - The registers return to their reset values, ``busy`` clears and the result reads 0. A
+       running command is aborted, sends no candidate and reports no completion. The core
+       drains its pipeline for 1,024 cycles before it takes the next command. The record and
+       replica stay valid, and words already in the candidate queue still leave. For the
+       first four ``pclk`` edges after the release a ``COMMAND`` write is refused.
+
+``test_mode`` bypasses all four reset synchronizers. It must be 0 in function.
+
+Port budgets
+============
+
+Every input timed against ``clk`` is registered next to its pin, except ``cand_ready``, and
+every output comes from a register, ``cand_data`` and ``cand_valid`` through one gate. The
+budgets are the external delays of ``constraints/func.sdc``. What is left inside the block
+for a ``clk`` port is the period less the budget and the setup uncertainty of 0.261 ns.
+
+.. list-table:: Port budgets, mode func (slack of layout clean5, sign-off timing)
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - ports
+     - external delay
+     - worst setup slack, slow
+     - worst hold slack, fast
+   * - sample
+     - west
+     - ``sample_*`` in
+     - 3.9 ns on ``clk``
+     - +2.314 ns
+     - +0.082 ns
+   * - replica
+     - west
+     - ``replica_valid``, ``replica_i``, ``replica_q`` in
+     - 3.5 ns on ``clk``
+     - +3.197 ns
+     - +0.134 ns
+   * - replica
+     - west
+     - ``replica_ready`` out
+     - 3.5 ns on ``clk``
+     - +4.137 ns
+     - +0.250 ns
+   * - candidate
+     - east
+     - ``cand_ready`` in
+     - 5.65 ns on ``clk``
+     - +0.618 ns
+     - +0.281 ns
+   * - candidate
+     - east
+     - ``cand_data`` out, ``cand_valid`` out
+     - 5.65 ns on ``clk``
+     - +0.880 ns, +1.804 ns
+     - +0.217 ns
+   * - APB
+     - south
+     - inputs
+     - 8 ns on ``pclk``
+     - +4.704 ns
+     - +0.117 ns
+   * - APB
+     - south
+     - outputs
+     - 8 ns on ``pclk``
+     - +10.356 ns
+     - +0.171 ns
+   * - SRAM BIST
+     - south
+     - requests in
+     - 4.35 ns on ``clk``
+     - +0.866 ns
+     - +0.161 ns
+   * - SRAM BIST
+     - south
+     - ``bist_rdata`` out
+     - 4.35 ns on ``clk``
+     - +2.515 ns
+     - +0.174 ns
+   * - scan, held in function
+     - south
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 4.35 ns on ``clk``
+     - +2.256 ns, +2.388 ns
+     - +0.120 ns
+
+``scan_in[7]`` and ``scan_out[7]`` take the APB budget in function. Every input, the clock pins
+included, is timed with a ``sg13g2_buf_2`` driver and every output with a load of 20 fF.
+
+Candidate port
+--------------
+
+The tracking allocator sits across the die, so the candidate port has the largest external
+budget, 5.65 ns on each side. That leaves 2.785 ns inside the block for each signal.
+``cand_data`` and ``cand_valid`` come from two output registers of the candidate queue (word
+A and word B). ``cand_valid`` is the OR of their two valid flags, and ``cand_data`` passes a
+2:1 select driven by four copies of one flop, each copy steering 16 bits, so no buffer tree
+lies on the output path.
+
+``cand_ready`` enters on Metal3 at y = 923.58 um and reaches only six flops in ``peak_sort``:
+the two valid flags and the four select copies. A transfer takes place in a cycle where
+``cand_valid`` and ``cand_ready`` are both high. The word that was taken is refilled from the
+queue in the next cycle from registered state, so the read pointer and the refill never wait
+on ``cand_ready``, and words can be taken back to back.
+
+.. list-table:: Candidate port in the Liberty views, against the ``clk`` pin (layout clean5, make views)
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+   * - ``cand_ready`` setup
+     - -1.393 ns
+     - -0.665 ns
+   * - ``cand_ready`` hold
+     - 1.995 ns
+     - 0.914 ns
+   * - ``cand_data`` clock to output at 23.4 fF
+     - 3.881 to 4.910 ns
+     - 1.696 to 2.128 ns
+   * - ``cand_valid`` clock to output at 23.4 fF
+     - 4.018 to 4.060 ns
+     - 1.753 to 1.767 ns
+
+Memory test
+===========
+
+The chip's memory test controller reaches the eight SRAMs through the BIST port on the south
+edge, on ``clk``. Requests are registered at the south edge and again near each macro group,
+and read data returns the same way. A test runs as follows:
+
+1. Raise ``bist_en``. The block holds every memory enable low for one cycle, raises each
+   macro's BIST enable and holds the enables low for one more cycle.
+2. From the eighth cycle after the first cycle with ``bist_en`` high, present requests with
+   ``bist_men`` high, ``bist_sel`` choosing the macro port, ``bist_addr`` and either
+   ``bist_wen`` with ``bist_wdata`` and ``bist_mask`` (1 writes the bit) or ``bist_ren``. One
+   request can be presented in every cycle.
+3. A read presented in cycle ``t`` returns its word on ``bist_rdata`` in cycle ``t + 6``,
+   with the bits above the macro's width at 0.
+4. Lower ``bist_en``. The same enable sequence runs in reverse, and the function resumes
+   eight cycles later.
+
+``bist_sel`` values 0 to 8 select ``u_rec0``, ``u_rec1``, ``u_fftd128``, ``u_fftd64``,
+``u_replica``, port A and port B of ``u_product``, ``u_zoom0`` and ``u_zoom1``. Other values
+select nothing. Address bits above a macro's depth and data and mask bits above its width are
+ignored.
+
+Raising ``bist_en`` aborts a running command with result 2 and no candidates, and clears the
+record and replica valid flags, because the test may overwrite any macro. Software must
+capture and load the replica again before the next pass. Words already in the candidate queue
+still leave. A ``rst_n`` during a test clears every memory enable at once and the macros'
+BIST enables two cycles later, and ``bist_rdata`` reads 0 during the reset.
+
+Scan
+====
+
+Every one of the 9,102 flip-flops is a scan flop, in eight chains kept per clock domain.
+Chains are stitched by placement and never end on a synchronizer's first stage.
+
+.. list-table:: Scan chains (layout clean5, make scan-shift)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - ``clk``
+     - 1,205
+   * - ``scan_in[1]``, ``[2]`` to ``scan_out[1]``, ``[2]``
+     - ``clk``
+     - 1,204 each
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - ``clk``
+     - 1,205
+   * - ``scan_in[4]``, ``[5]``, ``[6]`` to ``scan_out[4]``, ``[5]``, ``[6]``
+     - ``clk``
+     - 1,204 each
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``pclk``
+     - 672
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and both resets are held high. ``scan_en``
+opens every clock gate through its test enable and ``test_mode`` takes the resets straight
+from the pins. Both clocks shift at 25 MHz (40 ns), with 10 ns input and output delay on
+every port, so loading the longest chain takes 1,205 cycles (48.2 us). The chains never cross
+between the clocks, and the two clocks stay asynchronous in shift. In function ``scan_en``
+and ``test_mode`` must be 0.
+
+On ``clean5`` the shift mode met setup with +22.104 ns and hold with +0.052 ns, and
+``make scan-shift`` shifted 256 bits through each chain of the final netlist with every bit
+in place (``SCAN PASS``).
+
+Power
+=====
+
+Sign-off computed power on the workload run of the testbench (``test=workload,seed=1``),
+which captures a record, loads a replica and runs a search and a zoom pass. The activity
+covers the whole run, 134,073 ``clk`` cycles (1,165,903 ns), in mode func at the typical
+corner. It comes from a simulation without cell delays, so glitch power is left out.
+
+.. list-table:: Power on the workload run (layout clean5, typ_1p20V_25C, sign-off ``power``)
+   :header-rows: 1
+
+   * - part
+     - power
+   * - total
+     - 78.88 mW (65.7 mA from 1.2 V)
+   * - internal
+     - 60.84 mW
+   * - switching
+     - 18.02 mW
+   * - leakage
+     - 0.019 mW
+   * - clock network
+     - 36.63 mW
+   * - registers
+     - 31.98 mW
+   * - combinational logic
+     - 6.81 mW
+   * - SRAM macros
+     - 3.45 mW
+   * - energy of the run
+     - 91,963 nJ
+
+Open items
+==========
+
+The following were open or not checked on ``clean5``:
+
+* Clock pin slew is 293 ps at the typical corner on 21 of 9,102 pins in the record channel,
+  against 150 ps. Tree nets join a buffer below ``u_rec1`` to sinks in the channel above it,
+  and the router takes them round the macro's end.
+* The BIST enables of ``u_fftd128`` and ``u_fftd64`` have a slew of 0.81 and 0.68 ns at the
+  slow corner against 0.595 ns, and one net carries 327 fF against 300 fF. Each has a
+  single-strength driver on a long net.
+* The register list of the clones made from placed timing is not yet given (see
+  ``handoff.rst``). Any change of the netlist must pass the equivalence checks again.
+* Only scan shift is timed. No capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 was
+  timed, and no test patterns were made.
+* The IR drop was computed with ideal supplies at the TopMetal1 straps. How many vias the
+  chip's TopMetal2 grid needs on each strap was not studied.
+* Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the scan outputs were
+  not compared. DRC treats the SRAMs as black boxes and did not check density.
+* The Liberty views cover the slow and fast corners only. No typical view was written.

@@ -1,0 +1,118 @@
+Clock tree per macro channel
+============================
+
+On layout ``clean5`` the clock pin slew at typical was 293 ps against 150 on 21 of 9,102
+register clock pins, all in or beside the record channel. The tree builder places its branch
+buffers on a grid that does not see the macros. A branch below ``u_rec1`` (y 922 to 1114)
+drove leaf clusters in the record channel above it, and the router took those nets round the
+macro's east end, 600 um or more of extra wire. The same happened in the delay channel, where
+branches in the channel drove leaves north of ``u_fftd128``::
+
+   clock channels: net clknet_7_34_0_clk_regs, driver at (511.7 826.0), loads beyond u_rec1
+   clock channels: net clknet_7_14_0_clk_regs, driver at (737.3 213.6), loads beyond u_fftd128
+   record       166     0.298     22  u_resampler.word_data\[7\]$_DFFE_PN0P_/CLK
+   clock channels: 49 tree nets have loads that a macro separates from the driver
+
+(``make clock-channels`` on the routed ``clean5`` database with sign-off's typical SPEF.)
+
+``scripts/clock_channels.tcl`` counts a tree net as crossing a macro when, for some load, the
+macro spans the box of driver and load in one direction and lies between them in the other,
+so that every route bends round the macro. It also gives the worst clock pin slew in each
+channel and outside them.
+
+Trials
+------
+
+Each trial ran the flow's clock tree step (``do-cts``, 4 threads) on ``3_place.odb`` of
+``clean5`` with a changed ``flow/``. Slews are at typical and arrivals at slow, both with the
+platform's placement wire estimate, so they rank the trees but are not sign-off figures.
+
+``tree1``
+   Before the tree, each clock net's registers in a channel move behind a buffer of their own
+   near the channel's open end (``flow/clock_roots.tcl``), and the tree builder grows a
+   sub-tree from it. The channel slews fell to 62 ps at most. The builder treats these roots
+   as macro sinks and balances them on its macro tree, which clocked the zoom channel 0.51 ns
+   and the record channel 0.27 ns after the other registers. Hold repair needed 1,231
+   buffers.
+``tree2``
+   No roots. After the tree, every load that a macro separates from its driver moves behind a
+   buffer at the channel mouth (``flow/clock_channels.tcl``), 49 buffers. One buffer per net
+   then drives leaves along up to 780 um of channel, so the record channel kept 342 ps and its
+   registers came 0.44 ns late.
+``tree3``
+   ``tree1`` with each root moved after the tree to a tap that makes its registers' mean
+   arrival the block's (``flow/clock_taps.tcl``), then the mouth buffers of ``tree2`` for the
+   six nets still crossing. No net crosses a macro and the channel means lie within 0.15 ns of
+   the rest, but the SRAM clock pins, tapped 0.6 ns early from the top of the tree, read up
+   to 841 ps. Removing the tree buffers left without loads made the following
+   ``repair_design`` crash (signal 11 in ``RepairDesign::repairDriver``), so they stay.
+``tree4``
+   ``tree3`` with one ``sg13g2_buf_8`` in front of each SRAM's clock pins, and the early tap on
+   its input. This is the flow of commit ``d276a7a``.
+
+.. list-table:: Clock tree trials on ``3_place.odb`` of ``clean5`` (placement estimate)
+   :header-rows: 1
+
+   * - tree
+     - nets across a macro
+     - worst slew record / delay / product / zoom, ps
+     - worst slew elsewhere, ps (pins over 150)
+     - mean arrival other / record / delay / product / zoom, ns
+     - arrival range outside channels, ns
+     - worst hold before repair, ns
+     - hold buffers
+   * - clean5
+     - 49
+     - 391 / 87 / 108 / 33
+     - 264 (15)
+     - 3.584 / 3.625 / 3.584 / 3.628 / 3.612
+     - 2.811 to 3.815
+     - -0.39
+     - 672
+   * - tree1
+     - 6
+     - 62 / 29 / 27 / 28
+     - 520 (33)
+     - 3.905 / 4.177 / 3.885 / 4.037 / 4.421
+     - 3.271 to 4.487
+     - -0.77
+     - 1,231
+   * - tree2
+     - 1
+     - 342 / 74 / 56 / 31
+     - 474 (18)
+     - 3.614 / 4.057 / 3.926 / 3.746 / 3.804
+     - 2.802 to 4.601
+     - -0.70
+     - 777
+   * - tree3
+     - 0
+     - 62 / 29 / 27 / 28
+     - 841 (33)
+     - 3.950 / 4.031 / 4.101 / 3.958 / 4.035
+     - 3.301 to 4.781
+     - -0.93
+     - 1,469
+   * - tree4
+     - 0
+     - 62 / 29 / 27 / 28
+     - 278 (15)
+     - 3.958 / 4.128 / 4.104 / 3.980 / 3.934
+     - 3.302 to 4.771
+     - -0.93
+     - 1,434
+
+The pins over 150 ps outside the channels in ``tree4`` are leaves of the ``capture_clk``,
+``pass_clk`` and ``u_zoom_gate`` trees near the sample pins and the BIST registers, whose
+nets are long but cross no macro. Whether they stay over once routed is not known before the
+closing run.
+
+What the trials leave open
+--------------------------
+
+``tree4`` removes every crossing and brings the channel pins well inside the limit, but it is
+a slower tree. The mean register arrival rose from 3.58 to 3.96 ns, the arrivals outside the
+channels spread over 1.47 ns instead of 1.00, and hold repair needed twice the buffers. The
+tree builder's own macro tree, which now carries the nine channel roots until they are
+tapped again, adds most of that, and its delay buffers stay in place as unloaded cells. The
+closing run (``make_signoff.rst``) shows what this costs after routing.
