@@ -60,19 +60,24 @@ final: route
 	$(ORFS) finish
 
 # Hand-off views
-# Each Liberty view is written in a session with only its own corner loaded, since with both
-# loaded the fast view takes the slow corner's clock-to-output.
+# flow/views.tcl writes each corner in a session of its own, since with both loaded the fast
+# Liberty takes the slow clock-to-output. Each SPEF is the final report's extraction with the
+# capacitance of that corner.
 VIEWS = build/views
+VIEW_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 views: final
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-		$(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-		cp $(RESULTS)/$(DESIGN)_$$corner.lib $(VIEWS)/$(DESIGN)_$$corner.lib; \
+		$(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+			RUN_LOG_NAME_STEM=6_views_$$corner || exit 1; \
 	done
-	cp $(RESULTS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(RESULTS)/$(DESIGN).lef $(RESULTS)/$(DESIGN).v $(VIEWS)/
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	for corner in $(VIEW_CORNERS); do \
+		cp $(RESULTS)/$(DESIGN)_$$corner.lib $(RESULTS)/$(DESIGN)_$$corner.spef $(VIEWS)/ || exit 1; \
+	done
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
 # Sign-off

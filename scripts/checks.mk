@@ -3,7 +3,7 @@
 CHECK_RESULTS ?= $(or $(RESULTS),build/flow/results/ihp-sg13g2/e5_acq/base)
 CHECK_THREADS ?= $(or $(THREADS),4)
 
-.PHONY: xcheck stage-slack scan-shift clock-channels
+.PHONY: xcheck stage-slack scan-shift clock-channels views-check
 
 # Four-state reset check of the RTL
 xcheck:
@@ -46,3 +46,22 @@ clock-picture:
 	DB=$(DB) OUT=$(CLOCK_SHAPES) TITLE="$(or $(TITLE),$(DB))" $(if $(REGION),REGION="$(REGION)") \
 		openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/clock_shapes.tcl
 	klayout -zz -r scripts/draw_clock.py -rd shapes=$(CLOCK_SHAPES) -rd png_file=$(PNG)
+
+# Hand-off views read back: the block in a small top, flat timing of each corner, and the
+# views against the GDS, the pin plan and the port budgets. Every step runs, and any
+# failure fails the target.
+VIEWS_DIR ?= build/views
+VIEWS_CHECK ?= build/views_check
+views-check:
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	status=0; \
+	VIEWS=$(VIEWS_DIR) CHECK_OUT=$(VIEWS_CHECK) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl \
+		RUN_LOG_NAME_STEM=views_check_top || status=1; \
+	for corner in slow fast; do \
+		VIEWS=$(VIEWS_DIR) CHECK_OUT=$(VIEWS_CHECK) CHECK_CORNER=$$corner $(ORFS) run \
+			RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=views_check_$$corner || status=1; \
+	done; \
+	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) $(VIEWS_CHECK) 2>&1 | tee $(VIEWS_CHECK)/check_views.log \
+		|| status=1; \
+	exit $$status

@@ -34,3 +34,7 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [eco](eco.rst), trial 2, SRAM clock pins with 0.25 ns hold uncertainty | 5_4_eco | +0.306 (step 5_4) | 0.000 | +0.040, 63 hold cells | 0 | 0 router markers | |
 | [eco](eco.rst), `clean6`, slew and load repair added to the round (reverted) | 5_4_eco, sign-off stopped | +0.526 (step 5_4) | 0.000 | +0.039 | 0 | 0 router markers | |
 | [make_signoff](make_signoff.rst), clean checkout of `44b6e3e`, round after routing of `14a3b08` (`clean5`) | 6_final, GDS, whole sign-off | +0.478 (sign-off) | 0.000 | +0.052, 1,659 hold cells | 0 | kit DRC and LVS clean | 1,269,700 um2 of cells |
+| [clock_tree](clock_tree.rst), `tree1`, channel roots before the tree, on `3_place` of `clean5` | 4_cts | -0.05 (flow) | not read | +0.04 (flow), 1,231 hold cells | not run | not run | |
+| [clock_tree](clock_tree.rst), `tree2`, mouth buffers after the tree | 4_cts | -0.04 (flow) | not read | -0.17 (flow), 777 hold cells | not run | not run | |
+| [clock_tree](clock_tree.rst), `tree3`, roots retapped, SRAM pins on far taps | 4_cts | -0.03 (flow) | not read | -0.08 (flow), 1,469 hold cells | not run | not run | |
+| [clock_tree](clock_tree.rst), `tree4`, SRAM clock buffers (flow of `d276a7a`) | 4_cts | -0.03 (flow) | not read | -0.08 (flow), 1,434 hold cells | not run | not run | |
