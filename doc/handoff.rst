@@ -27,15 +27,20 @@ Views
    * - ``e5_acq.gds``
      - layout, SRAM macros merged in
    * - ``e5_acq.lef``
-     - abstract with pins, supply straps and obstructions
+     - abstract with pins, TopMetal1 supply straps and obstructions on Metal1 to TopMetal1
    * - ``e5_acq.v``
-     - netlist of the final database, without physical-only cells
-   * - ``e5_acq_slow.lib``, ``e5_acq_fast.lib``
-     - timing models at slow_1p08V_125C and fast_1p32V_m40C
-   * - ``e5_acq.spef``
-     - wire parasitics of the final database from the flow's extraction
+     - netlist of the final database with the antenna diodes, without fill and tap cells
+   * - ``e5_acq_slow_1p08V_125C.lib``, ``e5_acq_fast_1p32V_m40C.lib``
+     - timing models, each written in a session with only its own corner loaded, from
+       ``func.sdc`` without the input driving cell
+   * - ``e5_acq.spef``, ``e5_acq_slow_1p08V_125C.spef``, ``e5_acq_fast_1p32V_m40C.spef``
+     - the final extraction (OpenRCX, nominal) and its copies with the capacitance of each
+       corner (1.12 and 0.88), as sign-off scales it
    * - ``func.sdc``, ``shift.sdc``
      - constraints of the functional and scan shift modes
+
+``make views-check`` reads the views back as chip integration would and fails on any miss
+(``runs/views.rst``).
 
 Fixed latency
 =============

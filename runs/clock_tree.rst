@@ -107,6 +107,97 @@ The pins over 150 ps outside the channels in ``tree4`` are leaves of the ``captu
 nets are long but cross no macro. Whether they stay over once routed is not known before the
 closing run.
 
+Trials after the closing run started
+------------------------------------
+
+Three more trials ran on ``3_place.odb`` of ``clean7`` (the flow of ``f592207``) while that
+run went on. They are not in ``clean7``.
+
+``tree5``
+   ``repair_clock_nets -max_wire_length 300`` after the taps. It added 4 buffers on 6 nets
+   and took every clock pin under 150 ps at the estimate (worst 114 ps), but the taps had
+   been balanced before it, so the channels came 0.2 to 0.4 ns late again.
+``tree6``
+   The same with the mouth pass moved after it. Three nets still cross a macro.
+``tree7``
+   ``repair_clock_nets`` first, then the taps, then the mouth pass. Every pin is under 150 ps,
+   the channel means lie within 0.23 ns of the rest, and hold repair needed 1,047 buffers.
+   The three nets still across a macro are ``wire22541``, ``max_length22485`` and one more:
+   buffers that the ``repair_design`` after the clock steps puts on long clock nets, on the
+   straight line between driver and loads. The mouth pass has to run after that repair too.
+``tree8``
+   ``tree7`` with a second mouth pass right after that ``repair_design``. It found nothing
+   to move, because the repair's buffers then still sat inside the macro's box, where a
+   macro does not lie between driver and load, and only the detailed placement at the end
+   of the step put them in the channel. The pass belongs after that placement, followed by
+   one more legalization.
+``tree9``
+   ``tree7`` with the mouth pass once more at the end of the step, after its last detailed
+   placement, followed by another legalization. It moved three loads, and no tree net
+   crosses a macro. One clock pin (``u_bist_mux.rec_bist_din[35]``) reads 282 ps at the
+   estimate, and hold came out at -0.15 ns after the step, which repair at global route
+   takes up. This is the flow to try next, not the one of ``clean7``.
+
+The change of ``tree9`` against ``flow/cts.tcl`` of ``f592207``::
+
+   -source $::env(E5_FLOW_DIR)/clock_channels.tcl
+   +repair_clock_nets -max_wire_length 300
+   +estimate_parasitics -placement
+    source $::env(E5_FLOW_DIR)/clock_taps.tcl
+   +source $::env(E5_FLOW_DIR)/clock_channels.tcl
+    ...
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+   +report_worst_slack -max
+   +report_worst_slack -min
+   +
+   +# Tree nets that the repairs took across a macro
+   +source $::env(E5_FLOW_DIR)/clock_channels.tcl
+   +detailed_placement
+   +check_placement -verbose
+   +estimate_parasitics -placement
+
+.. list-table:: Later clock tree trials on ``3_place.odb`` of ``clean7`` (placement estimate)
+   :header-rows: 1
+
+   * - tree
+     - nets across a macro
+     - worst slew record / delay / product / zoom, ps
+     - worst slew elsewhere, ps (pins over 150)
+     - mean arrival other / record / delay / product / zoom, ns
+     - hold buffers
+   * - clean7 (``f592207``)
+     - 0
+     - 62 / 29 / 27 / 28
+     - 277 (13)
+     - 3.954 / 4.128 / 4.106 / 3.979 / 4.004
+     - 1,362
+   * - tree5
+     - 6
+     - 48 / 29 / 27 / 26
+     - 114 (0)
+     - 4.064 / 4.275 / 4.286 / 4.171 / 4.426
+     - 966
+   * - tree6
+     - 3
+     - 48 / 29 / 27 / 26
+     - 114 (0)
+     - 4.058 / 4.221 / 4.368 / 4.174 / 4.445
+     - 831
+   * - tree7
+     - 3
+     - 48 / 29 / 27 / 26
+     - 114 (0)
+     - 4.010 / 4.236 / 4.075 / 4.072 / 4.170
+     - 1,047
+   * - tree9
+     - 0
+     - 48 / 29 / 27 / 26
+     - 282 (1)
+     - not read
+     - 1,047
+
 What the trials leave open
 --------------------------
 
