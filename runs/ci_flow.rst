@@ -36,3 +36,8 @@ threads and a bare environment (``env -i`` with only ``PATH``, ``PDK_ROOT``, ``P
 and ``mutants``, ``XCHECK PASS``, the constraint and floorplan checks (53.0% utilization,
 chains of 1,204 or 1,205 clk flops and one of 672 pclk flops) and ``signoff run --early``
 (``constrained``, ``exceptions``, ``sdc`` pass). ``lock`` is not applicable in such a clone.
+
+At f475f3b ``.ci/run`` passed again the same way (four threads, ``env -i`` with ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, an empty ``HOME``) in 17 min 8 s. Every step
+passed as before; the floorplan check read 53.3% utilization after global placement, up from
+53.0% with the 729 SRAM pin buffers.

@@ -209,3 +209,33 @@ missing or changed).
 ``--only placement --record`` in the same clone. All nine checks of the first passed, now
 that ``slack`` has no pending row. ``make views`` wrote the hand-off views of this layout
 (Liberty at slow and fast, LEF, GDS, netlist, SPEF, SDC) in ``build/views``.
+
+Commit f592207 (layout ``clean7``, clock sub-trees per channel and SRAM pin buffers)
+-----------------------------------------------------------------------------------
+
+A first clone of d276a7a stopped eight minutes in, at the repair after global placement,
+because the SRAM pin buffers were marked dont_touch::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'srampin_u_fftd64_u_mem_A_BIST_ADDR_1_/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net20550
+
+f592207 leaves them free. ``make signoff THREADS=10`` in a fresh clone of f592207 started at
+14:43 and stopped at 15:31 in the round after routing, after its hold repair::
+
+   eco before: setup 0.211 ns, hold -0.129 ns, 3 slew and 0 load violations
+   eco: u_fftd64.u_mem/A_BIST_MEN, driver _155986_ from sg13g2_inv_1 to sg13g2_inv_4
+   [INFO RSZ-0032] Inserted 62 hold buffers.
+   eco: 464 cells added, 925 nets to route again
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Up to that point the new tree behaved as the trials had shown. The placement step put 729
+buffers in front of SRAM pins, the tree step made 9 channel roots and 8 mouth buffers, and
+global routing ended without overflow (27.8% of the capacity used) after repair left setup
+at +0.012 ns and hold at -0.041 ns with the flow's margins. The tree step's report read no
+tree net across a macro on ``4_cts.odb`` (``make clock-channels``, placement estimate).
+
+f475f3b lets that incremental route end with congestion and leaves the overflowing gcells
+to the detailed router, whose own check decides. The clone was brought to f475f3b and
+``make signoff THREADS=10`` run again in it at 16:06, which started at the round after
+routing, the only step whose inputs had changed. So ``clean7`` is not one uninterrupted run
+from a clean checkout.
