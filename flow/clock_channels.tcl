@@ -83,7 +83,7 @@ foreach net [clock_tree_nets] {
         lassign [dict get $mouths $channel] x y
         set name [regsub -all {[^A-Za-z0-9]+} "clkmouth_${channel}_[$net getName]" _]
         set buffer [odb::dbInst_create $block $mouth_master $name]
-        set mouth_net [odb::dbNet_create $block $name]
+        set mouth_net [odb::dbNet_create $block ${name}_clk]
         $mouth_net setSigType CLOCK
         foreach iterm $loads {
             $iterm disconnect

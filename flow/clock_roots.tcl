@@ -45,7 +45,7 @@ foreach net $clock_nets {
         set name [regsub -all {[^A-Za-z0-9]+} "clkroot_${channel}_[$net getName]" _]
 
         set buffer [odb::dbInst_create $block $root_master $name]
-        set root_net [odb::dbNet_create $block $name]
+        set root_net [odb::dbNet_create $block ${name}_clk]
         $root_net setSigType CLOCK
         foreach iterm $sinks {
             $iterm disconnect

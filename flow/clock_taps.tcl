@@ -132,7 +132,7 @@ foreach inst [$block getInsts] {
     set y [expr {abs($y - $macro_y0) < abs($y - $macro_y1) ? $macro_y0 - 12.0 : $macro_y1 + 12.0}]
     regexp {^([^./]+)} [$inst getName] -> unit
     set buffer [odb::dbInst_create $block $macro_master clkmacro_$unit]
-    set macro_net [odb::dbNet_create $block clkmacro_$unit]
+    set macro_net [odb::dbNet_create $block clkmacro_${unit}_clk]
     $macro_net setSigType CLOCK
     [$buffer findITerm A] connect [[lindex $pins 0] getNet]
     foreach iterm $pins {

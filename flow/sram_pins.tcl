@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
         set y [expr {abs($y - $macro_y0) < abs($y - $macro_y1) ? $macro_y0 - 12.0 : $macro_y1 + 12.0}]
         set name [regsub -all {[^A-Za-z0-9]+} "srampin_[$inst getName]_$pin" _]
         set buffer [odb::dbInst_create $block $master $name]
-        set pin_net [odb::dbNet_create $block $name]
+        set pin_net [odb::dbNet_create $block ${name}_net]
         if {[$iterm isInputSignal]} {
             $iterm disconnect
             $iterm connect $pin_net
