@@ -304,3 +304,11 @@ another.
      - ``make stage-slack`` on the routed ``clean4`` and ``clean5``: butterfly_2 0.948 and 2.747 ns, against -1.78 ns on ``r2`` before the corridor
    * - W3
      - ``scripts/check_floorplan.tcl`` in CI at a48c8a1: core 2310.24 x 1443.96 um, 53.0% at global placement, passes
+   * - K1
+     - ``clean7``: ``clkroot_record_capture_clk`` found no tap early enough and took the earliest net of the capture tree (tree step log); sign-off ``slack`` still passes on the renamed copy, hold +0.001 ns
+   * - K2
+     - ``clean7``: SRAM clock pins 0.32 to 0.48 ns ahead of the mean register arrival after the tree step, against 0.6 planned; hold met at every corner on the renamed copy
+   * - K3
+     - ``clean7``: hold in mode ``shift`` +0.001 ns at fast on the renamed copy; ``make scan-shift`` on the renamed netlist in ``runs/make_signoff.rst``
+   * - K4
+     - ``make clock-channels`` failed on the routed ``clean5`` (49 nets across a macro, 28 pins over) and passed on ``clean7``

@@ -107,6 +107,47 @@ The pins over 150 ps outside the channels in ``tree4`` are leaves of the ``captu
 nets are long but cross no macro. Whether they stay over once routed is not known before the
 closing run.
 
+After routing
+-------------
+
+``make clock-channels`` on the routed ``6_final.odb`` of ``clean7`` (flow of ``f592207``),
+with sign-off's extraction of each corner:
+
+.. list-table:: Worst clock pin slew per channel after routing (ps, pins over 150)
+   :header-rows: 1
+
+   * - layout, corner
+     - record
+     - delay
+     - product
+     - zoom
+     - elsewhere
+     - nets across a macro
+   * - clean5, typical
+     - 298 (22)
+     - 154 (1)
+     - 84
+     - 32
+     - 284 (5)
+     - 49
+   * - clean7, typical
+     - 52
+     - 29
+     - 27
+     - 26
+     - 118
+     - 0
+   * - clean7, slow
+     - 82
+     - 45
+     - 42
+     - 40
+     - 169 (2)
+     - 0
+
+Sign-off's clock pin slew item passes on ``clean7``. Its ``clocks`` check fails on port skew
+instead (``make_signoff.rst``).
+
 Trials after the closing run started
 ------------------------------------
 

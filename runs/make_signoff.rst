@@ -239,3 +239,113 @@ to the detailed router, whose own check decides. The clone was brought to f475f3
 ``make signoff THREADS=10`` run again in it at 16:06, which started at the round after
 routing, the only step whose inputs had changed. So ``clean7`` is not one uninterrupted run
 from a clean checkout.
+
+The round after routing then ran through::
+
+   eco before: setup 0.211 ns, hold -0.129 ns, 3 slew and 0 load violations
+   eco: 57 nets with diagonal pin-access jogs are routed again
+   eco after: setup 0.177 ns, hold 0.043 ns, 0 slew and 0 load violations
+
+Sign-off of ``clean7``, in the tool's words where it failed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row e5_acq:electrical: remove the row
+   OPEN  clocks       15 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk: 0.70258 ns (at most 0.5), u_bist_mux.bist_rdata[6]$_DFFE_PN0P_/CLK at 4.3, mean 3.597; 243 of 377 port registers over
+   ERROR rtl          0 of 1 items passed
+           error run: yosys exited with 1: .../layout/final.v:305782: ERROR: Failed to detect width for identifier \srampin_u_fftd128_u_mem_A_BIST_ADDR_2_!
+   PASS  lvs          14 of 14 items passed
+
+``structure``, ``crossings``, ``equiv``, ``gatesim``, ``power`` and ``ir`` stopped on the same
+netlist line. Every buffer that ``flow/sram_pins.tcl``, ``clock_roots.tcl``,
+``clock_channels.tcl`` and ``clock_taps.tcl`` added drove a net of its own name, and Verilog
+has one name space for nets and instances in a module. 377a772 names those nets apart. To
+see what the checks say of this layout, 754 such nets were renamed in a copy of
+``6_final.odb`` (a ten-line OpenROAD script, ``$net rename``, with the same suffixes as
+377a772) and those checks were run on it alone, in a checkout of 377a772 with that copy in
+its results folder::
+
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  equiv        6 of 6 items passed, 65 s
+   PASS  crossings    6 of 6 items passed, 69 s
+   PASS  gatesim      24 of 24 items passed, 364 s
+   PASS  rtl          6 of 6 items passed, 372 s
+   PASS  power        4 of 4 items passed, 197 s
+   PASS  ir           2 of 2 items passed, 352 s
+
+The extraction of ``clean7`` also lost the parasitics of those nets, because a SPEF node
+name such as ``srampin_...:10`` then reads as a pin of the instance::
+
+   FAIL  parasitics   0 of 3 items passed
+           fail slow_1p08V_125C: 581 of 77537 loaded nets have no or partial parasitics (unrouted or open?): clkmacro_u_replica, clkmouth_delay_clknet_6_4_0_clk_regs, clkmouth_record_delaynet_82_clk, clkroot_record_capture_clk, clkroot_record_clk and 576 more
+
+So the timing figures of ``clean7`` itself miss the root and pin buffer nets. On the renamed
+copy, ``signoff run --only parasitics,slack,clocks,electrical`` gave::
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   OPEN  clocks       15 of 16 items passed
+           fail port_skew/func/slow_1p08V_125C/clk: 0.69653 ns (at most 0.5), u_bist_mux.bist_rdata[6]$_DFFE_PN0P_/CLK at 4.3, mean 3.603; 228 of 377 port registers over
+
+with setup +0.150 ns at slow, hold +0.001 ns at fast, clock slew 124 ps at typical and clock
+skew 1.78 ns. ``electrical`` failed only on its stale pending row, now removed. Of the project
+checks in the run, ``XCHECK PASS``, ``PASS clock channels`` and ``PASS control fanout`` (no
+clone called for); ``scan-shift`` stopped because Icarus did not compile the netlist (the same
+name clash), and ``stage-slack`` failed::
+
+   spread 1.590 ns (twiddle_2_coefficient 2.064 to butterfly_6 3.654), limit 1.30 ns
+   FAIL stage slack: spread 1.590 ns exceeds 1.30 ns
+
+On the renamed copy with sign-off's slow extraction the spread is 1.669 ns
+(twiddle_2_coefficient 1.867 to butterfly_6 3.536 ns).
+
+.. list-table:: clean5 against clean7
+   :header-rows: 1
+
+   * - figure
+     - clean5
+     - clean7
+   * - setup slack, every corner and mode
+     - +0.478 ns
+     - +0.150 ns (renamed copy)
+   * - hold slack, every corner and mode
+     - +0.052 ns
+     - +0.001 ns (renamed copy)
+   * - stage slack spread
+     - 1.037 ns
+     - 1.669 ns (renamed copy)
+   * - slew and load
+     - 3 pins over
+     - none over
+   * - clock pin slew at typical
+     - 293 ps, 21 pins over
+     - every pin under 150 ps (52 ps worst in the channels, ``make clock-channels``)
+   * - tree nets across a macro
+     - 49
+     - 0
+   * - ``clk`` port skew at slow
+     - 0.225 ns
+     - 0.697 ns, 228 of 377 port registers over (renamed copy)
+   * - ``clk`` register arrivals at slow, flow extraction
+     - 3.023 to 3.798 ns, mean 3.312
+     - 2.939 to 4.524 ns, mean 3.723
+   * - delay buffers in the tree
+     - 90
+     - 165
+   * - power on the workload run, typical
+     - 78.88 mW
+     - 78.04 mW (renamed copy)
+   * - static IR drop
+     - 0.166% VDD
+     - 0.135% (renamed copy)
+
+The new port skew miss comes from the tree. The tree builder hangs the channel roots, with
+their sub-trees' delay, on its macro tree, and the clock path of the port registers on the
+south edge now runs from ``clk`` through 18 delay buffers (``delaybuf_147_clk`` to
+``delaybuf_164_clk``) that it added ahead of its register tree. Those registers arrive about
+0.65 ns after the mean. The next tree builds without the roots' insertion delay and leaves
+their balance to ``flow/clock_taps.tcl``, with the mouth pass after the last placement
+(``runs/clock_tree.rst``, ``tree9``).

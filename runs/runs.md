@@ -38,3 +38,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [clock_tree](clock_tree.rst), `tree2`, mouth buffers after the tree | 4_cts | -0.04 (flow) | not read | -0.17 (flow), 777 hold cells | not run | not run | |
 | [clock_tree](clock_tree.rst), `tree3`, roots retapped, SRAM pins on far taps | 4_cts | -0.03 (flow) | not read | -0.08 (flow), 1,469 hold cells | not run | not run | |
 | [clock_tree](clock_tree.rst), `tree4`, SRAM clock buffers (flow of `d276a7a`) | 4_cts | -0.03 (flow) | not read | -0.08 (flow), 1,434 hold cells | not run | not run | |
+| [make_signoff](make_signoff.rst), clean checkout of `f592207`, round after routing of `f475f3b` (`clean7`) | 6_final, GDS, whole sign-off | +0.150 (sign-off, renamed copy) | 0.000 | +0.001 (renamed copy) | 0 | kit DRC and LVS clean | 1,284,100 um2 of cells |
