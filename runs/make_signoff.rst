@@ -300,7 +300,9 @@ name clash), and ``stage-slack`` failed::
    FAIL stage slack: spread 1.590 ns exceeds 1.30 ns
 
 On the renamed copy with sign-off's slow extraction the spread is 1.669 ns
-(twiddle_2_coefficient 1.867 to butterfly_6 3.536 ns).
+(twiddle_2_coefficient 1.867 to butterfly_6 3.536 ns). ``make scan-shift`` on the netlist that
+sign-off wrote from the renamed copy gave ``SCAN PASS``, 256 of 256 bits in place in each of
+the eight chains (9,102 flops).
 
 .. list-table:: clean5 against clean7
    :header-rows: 1

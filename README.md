@@ -33,7 +33,7 @@ nets renamed, and pass there. The records are `runs/make_signoff.rst` and
 | core clock | 8.696 ns, setup uncertainty 0.261 ns | setup +0.478 ns, every corner and mode | setup +0.150 ns (renamed copy) | met on both |
 | hold, slow and fast | uncertainty 0.05 ns | +0.052 ns | +0.001 ns (renamed copy) | met on both |
 | APB clock | 20 ns, asynchronous | `pclk` port skew 0.148 ns against 0.6 | met | closed |
-| scan shift | 25 MHz | met in mode `shift`; `make scan-shift` passes all 8 chains | met in mode `shift`; `make scan-shift` could not compile the netlist | open on `clean7` |
+| scan shift | 25 MHz | met in mode `shift`; `make scan-shift` passes all 8 chains | met in mode `shift`; `make scan-shift` passes on the renamed copy, could not compile the netlist of the run | open on `clean7` |
 | port budgets | locked limits | `sdc`, `constrained`, `exceptions` pass | pass | closed |
 | `clk` port skew | 0.5 ns | 0.225 ns | 0.697 ns, 228 of 377 port registers over | open |
 | clock pin slew | 150 ps at typical | 293 ps on 21 of 9,102 pins | 124 ps worst, none over; no tree net across a macro | closed on `clean7` |
