@@ -41,3 +41,6 @@ At f475f3b ``.ci/run`` passed again the same way (four threads, ``env -i`` with 
 ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, an empty ``HOME``) in 17 min 8 s. Every step
 passed as before; the floorplan check read 53.3% utilization after global placement, up from
 53.0% with the 729 SRAM pin buffers.
+
+At ff04688, after the net names of the new buffers changed, ``.ci/run`` passed again the same
+way with eight threads in 12 min 33 s.
