@@ -82,8 +82,10 @@ views: final
 
 # Sign-off
 # The project's own checks run even when the command fails, and either failure fails the target.
+# SIGNOFF_FLAGS=--release holds the run to the release bars as well (nothing may be open).
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run signoff/$(DESIGN).toml -j $(THREADS); status=$$?; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(THREADS); status=$$?; \
 	$(MAKE) --no-print-directory -k xcheck stage-slack scan-shift clock-channels control-fanout || status=1; \
 	exit $$status
 

@@ -60,5 +60,71 @@ foreach net $clock_nets {
             $name [llength $sinks] [$net getName] $x $y]
     }
 }
+
+# Port roots
+# Sign-off holds the registers on port paths of clk within 0.5 ns of the mean register clock
+# arrival at every corner. On the tree of f592207 the BIST edge registers near the south
+# ports were clocked 0.70 ns after the mean at the slow corner (228 of 377 over, layout
+# clean7), and at the placement estimate the replica input registers were 0.86 ns late. The
+# port registers outside the channels are therefore put behind roots of their own as well,
+# one for each clock net and 400 um square of the core, and flow/clock_taps.tcl taps each root
+# so that its registers' mean arrival is the block's, as it does for the channel roots.
+# Ports that only test modes time (scan and test mode) are left out.
+set port_regs [dict create]
+set from_ports [get_ports -quiet {sample_* replica_valid replica_i* replica_q* cand_ready apb_* bist_* rst_n presetn}]
+set to_ports [get_ports -quiet {replica_ready cand_* apb_prdata* apb_pready apb_pslverr bist_rdata*}]
+foreach path [find_timing_paths -from $from_ports -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![catch {get_cells -of_objects [get_property $path endpoint]} cell] && $cell ne ""} {
+        dict set port_regs [[sta::sta_to_db_inst $cell] getName] 1
+    }
+}
+foreach path [find_timing_paths -to $to_ports -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+    if {![catch {get_cells -of_objects [get_property $path startpoint]} cell] && $cell ne ""} {
+        dict set port_regs [[sta::sta_to_db_inst $cell] getName] 1
+    }
+}
+puts "clock roots: [dict size $port_regs] registers on port paths"
+
+set port_roots 0
+set bin 400.0
+foreach net $clock_nets {
+    if {[$net getName] eq "pclk"} continue
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]
+            || [string match *lgcp* [$master getName]] || ![dict exists $port_regs [$inst getName]]} {
+            continue
+        }
+        lassign [iterm_xy $iterm] x y
+        dict lappend groups [expr {int($x / $bin)}]_[expr {int($y / $bin)}] $iterm
+    }
+    dict for {square sinks} $groups {
+        if {[llength $sinks] < 2} continue
+        set x 0.0
+        set y 0.0
+        foreach iterm $sinks {
+            lassign [iterm_xy $iterm] pin_x pin_y
+            set x [expr {$x + $pin_x / [llength $sinks]}]
+            set y [expr {$y + $pin_y / [llength $sinks]}]
+        }
+        set name [regsub -all {[^A-Za-z0-9]+} "clkroot_port${square}_[$net getName]" _]
+        set buffer [odb::dbInst_create $block $root_master $name]
+        set root_net [odb::dbNet_create $block ${name}_clk]
+        $root_net setSigType CLOCK
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $root_net
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        incr port_roots
+        puts [format "clock roots: %-40s %4d port registers of %s at (%.1f %.1f)" \
+            $name [llength $sinks] [$net getName] $x $y]
+    }
+}
 global_connect
-puts "clock roots: $roots channel roots"
+puts "clock roots: $roots channel roots, $port_roots port roots"

@@ -99,6 +99,93 @@ proc retap {iterm tree target window} {
     return [$best getName]
 }
 
+# Clock arrival of the registers below a net, through tree buffers and clock gates: the sum
+# and count of all of them, then of those behind a port root
+proc registers_below {net} {
+    set sum 0.0
+    set count 0
+    set port_sum 0.0
+    set port_count 0
+    set pending [list [list $net 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net port
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[is_tree_buffer $load]} {
+                set child [[$load findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                set below [expr {$port || [string match clkroot_port* [$load getName]]}]
+                if {$child ne "NULL"} { lappend pending [list $child $below] }
+            } elseif {[string match *lgcp* $master]} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    set child [[$load findITerm GCLK] getNet]
+                    if {$child ne "NULL"} { lappend pending [list $child $port] }
+                }
+            } elseif {[[$load getMaster] isSequential]} {
+                set arrival [pin_arrival [$load getName]/[[$iterm getMTerm] getName]]
+                set sum [expr {$sum + $arrival}]
+                incr count
+                if {$port} {
+                    set port_sum [expr {$port_sum + $arrival}]
+                    incr port_count
+                }
+            }
+        }
+    }
+    return [list $sum $count $port_sum $port_count]
+}
+
+# The clock of a tree net, up through tree buffers to the port or the clock gate
+proc tree_root {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Clock gates
+# A clock gate hangs at a leaf of its parent tree and its own tree adds a second insertion
+# delay, so its registers come late: the replica input registers, which sign-off holds within
+# 0.5 ns of the mean as port registers, were clocked 1.05 ns after it at the placement
+# estimate even behind a root of their own (trial tree10c), because no net of the gated tree
+# arrives early enough. Each gate whose registers' mean arrival lies more than 0.1 ns from the
+# block's therefore moves along its parent tree to a tap that brings that mean to the block's.
+# Where port roots hang below the gate, their registers set the target, because the roots
+# below a gate cannot tap earlier than its output (trial tree10d: the capture port registers
+# stayed 0.44 ns late), while the gate's other roots can still move later within its tree.
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm CLK]
+    if {[$input getNet] eq "NULL"} continue
+    lassign [registers_below [[$inst findITerm GCLK] getNet]] sum count port_sum port_count
+    if {$count == 0} continue
+    if {$port_count > 0} {
+        set sum $port_sum
+        set count $port_count
+    }
+    set arrival [pin_arrival [$inst getName]/CLK]
+    set registers [expr {$sum / $count}]
+    if {abs($registers - $mean) <= 0.1} continue
+    set target [expr {$mean - ($registers - $arrival)}]
+    set old_name [[$input getNet] getName]
+    set tap [retap $input [tree_below [tree_root [$input getNet]]] $target 0.1]
+    if {$tap eq ""} {
+        puts [format "clock taps: gate %s keeps %s, registers at %.3f ns, target %.3f ns" \
+            [$inst getName] $old_name $registers $target]
+        continue
+    }
+    puts [format "clock taps: gate %s from %s to %s, %d registers at %.3f ns, target %.3f ns" \
+        [$inst getName] $old_name $tap $count $registers $target]
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+puts [format "clock taps: mean register clock arrival %.3f ns after the gates" $mean]
+
 # SRAM clock pins
 # Each macro gets a clock buffer in front of its clock pins, so that the early tap, which sits
 # high in the tree and far away, drives one buffer input and not the macro pins.
@@ -183,12 +270,7 @@ foreach inst [$block getInsts] {
     set latency [expr {$sum / $count - $arrival}]
 
     # The root's own clock, up the tree to the port or the clock gate
-    set root [$input getNet]
-    while {1} {
-        set driver [driver_of $root]
-        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
-        set root [[[$driver getInst] findITerm A] getNet]
-    }
+    set root [tree_root [$input getNet]]
     set target [expr {$mean - $latency}]
     set old_name [[$input getNet] getName]
     set tap [retap $input [tree_below $root] $target 0.1]

@@ -5,8 +5,12 @@ set ::clock_tree_built 1
 source $::env(E5_SDC)
 estimate_parasitics -placement
 
-source $::env(E5_FLOW_DIR)/clock_channels.tcl
+# Long tree nets are buffered before the taps are chosen (trial tree7 in runs/clock_tree.rst):
+# buffering them after the taps made the channels 0.2 to 0.4 ns late again (tree5).
+repair_clock_nets -max_wire_length 300
+estimate_parasitics -placement
 source $::env(E5_FLOW_DIR)/clock_taps.tcl
+source $::env(E5_FLOW_DIR)/clock_channels.tcl
 
 # Setup target of the arithmetic stages
 # The worst slack of the arithmetic stages on the latency path may spread by at most 1.3 ns
@@ -24,6 +28,17 @@ puts "cts: setup target $stage_target ns on [llength [stage_clock_pins]] stage r
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Tree nets that the repairs took across a macro
+# repair_design puts its buffers on the straight line from driver to loads, and only the
+# detailed placement above moves them out of a macro's box into the far channel (tree8), so
+# the mouth pass runs once more here, followed by another legalization (tree9).
+source $::env(E5_FLOW_DIR)/clock_channels.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
