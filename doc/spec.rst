@@ -608,6 +608,18 @@ tree net that still has a load beyond a macro gets a buffer at the channel mouth
 load. ``make clock-channels`` counts the tree nets across a macro, which should be none, and
 gives the worst clock pin slew of each channel.
 
+The port budgets count from the mean register clock arrival, and the registers on port paths
+(the sample and replica intake, the candidate words, the BIST edge registers and the reset
+synchronizers) must be clocked within 0.5 ns of that mean at every corner. Before the tree is
+built, the port registers of each clock net outside the channels move behind a root of their
+own for each 400 um square of the core, and these roots are tapped like the channel roots.
+A clock gate sits at a leaf of its parent tree and adds a second insertion delay, so no net
+behind it may arrive early enough for its roots. After the tree is built, each gate whose
+registers' mean arrival lies more than 0.1 ns from the block's is therefore moved along its
+parent tree to a tap that brings that mean to the block's; where port roots hang below a gate,
+their registers set the target. The roots are tapped after the gates, and the SRAM clock
+buffers after the gates as well, from the mean that the gates leave.
+
 SRAM pins allow 0.595 ns of input slew and 64 fF of output load. An SRAM input whose driver
 is more than 200 um away, and an output whose load is more than 120 um away, gets a buffer in
 front of the pin at placement, so that the long wire runs between standard cells. Read data

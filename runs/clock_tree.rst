@@ -248,3 +248,82 @@ channels spread over 1.47 ns instead of 1.00, and hold repair needed twice the b
 tree builder's own macro tree, which now carries the nine channel roots until they are
 tapped again, adds most of that, and its delay buffers stay in place as unloaded cells. The
 closing run (``make_signoff.rst``) shows what this costs after routing.
+
+Port registers and clock gates
+------------------------------
+
+Sign-off's ``clocks`` check failed on ``clean7`` with clk port skew of 0.697 ns against 0.5
+at the slow corner::
+
+   port_skew/func/slow_1p08V_125C/clk  fail  0.69653 ns (at most 0.5),
+     u_bist_mux.bist_rdata[6]$_DFFE_PN0P_/CLK at 4.3, mean 3.603; 228 of 377 port registers over
+
+The window counts from the mean clock arrival of every ``clk`` register, gated ones included.
+A probe on the routed ``clean7`` with sign-off's slow extraction (the registers at the ends of
+paths from the functional inputs and to the functional outputs, 381 of them) put the BIST edge
+registers and ``bist_rdata`` at 4.30 to 4.55 ns against a mean of 3.82 ns. At the placement
+estimate after the tree step they were 0.2 ns closer to the mean, so the routed tree moved them
+a further 0.2 ns away. The trials below ran the tree step on ``3_place.odb`` of ``clean7`` with
+four threads; arrivals are at the slow corner on the placement estimate.
+
+``tree10a``
+   ``-no_insertion_delay`` added to the tree builder's flags (by ``CTS_ARGS``). It then builds
+   one tree for the registers and the channel roots together, without the delay buffers, but
+   the arrivals spread from 2.17 to 5.60 ns and setup ended at -1.16 ns. Rejected.
+``tree10b``
+   ``-delay_buffer_derate 0``. The tree builder still added its 165 delay buffers, and the
+   arrivals equal ``tree7``'s. No effect.
+``tree10c``
+   Port roots: before the tree is built, the port registers of each clock net outside the
+   channels move behind a root of their own per 400 um square, and the roots are tapped like
+   the channel roots. The BIST, candidate and reset registers came within 0.15 ns of the mean,
+   but the replica intake registers, behind the replica clock gate, stayed 1.05 ns late,
+   because no net behind the gate arrives early enough for their roots.
+``tree10d``
+   Clock gates moved along their parent tree so that their registers' mean arrival is the
+   block's (a gate is moved when it is more than 0.2 ns off). Replica intake came to the mean,
+   but the capture roots could not find an early tap behind the capture gate, which had been
+   placed for all its 165 registers, and the sample registers stayed 0.44 ns late.
+``tree10e``
+   Where port roots hang below a gate, their registers set the gate's target. Sample registers
+   at +0.33 ns; the capture gate itself was not moved, since its port registers were inside the
+   0.2 ns band when the gates were tapped and the mean rose later in the step.
+``tree10f``
+   The band narrowed to 0.1 ns. This is the flow of ``d590a86``.
+
+.. list-table:: Clock arrivals of clk registers at the placement estimate, slow corner (ns)
+   :header-rows: 1
+
+   * - tree
+     - all registers, min / mean / max
+     - port registers, offset from the mean
+     - hold buffers
+   * - clean7 after the tree step
+     - 3.202 / 3.963 / 5.001
+     - +0.23 to +0.50
+     - 1,362
+   * - tree10b
+     - 3.514 / 4.023 / 4.885
+     - -0.27 to +0.86
+     - not read
+   * - tree10c
+     - 3.250 / 4.000 / 5.309
+     - -0.62 to +1.05
+     - not read
+   * - tree10d
+     - 3.633 / 4.069 / 4.524
+     - -0.19 to +0.45
+     - 1,143
+   * - tree10e
+     - 3.414 / 4.068 / 4.524
+     - -0.19 to +0.45
+     - 1,187
+   * - tree10f
+     - 3.530 / 4.034 / 4.472
+     - -0.16 to +0.37
+     - 1,150
+
+The four ``u_fft.u_delay2`` registers that the probe counts beyond sign-off's 377 sit at the
+top of the ``tree10d`` and ``tree10e`` ranges (+0.45 ns). In ``tree10f`` the worst are the
+capture sample registers (+0.37 ns), whose roots still find no tap early enough behind the
+capture gate. How far routing moves them is read in the closing run.
