@@ -254,6 +254,68 @@ Liberty figures.
        on the routed ``clean5`` (49 nets, 28 pins).
      - ``make clock-channels`` in ``make signoff``
 
+Review of the port roots and clock gate taps
+============================================
+
+The clock section changed again after layout ``clean7``: port registers behind roots of their
+own, and clock gates moved along their parent tree to bring their registers to the mean
+arrival. The change was reviewed against the requirements alone, with read-only timing
+queries on the placement estimate of trial ``tree10f`` (the flow of ``d590a86``), the tap lines
+of its log and the kit's Liberty. No routed figure of this flow was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K5
+     - The capture sample registers arrive 0.34 to 0.37 ns after the mean of 4.034 ns at
+       slow. Both capture port roots found no early tap, and their clock runs from the gate
+       into the record channel through four delay buffers of the tree builder and a mouth
+       buffer added after the taps, about 1,800 um of clock wire to registers 400 to 570 um
+       from the gate. With the 0.2 ns that routing added on ``clean7``, this reaches about
+       0.55 ns against the 0.5 ns window.
+     - high
+     - Open. A copy of the capture gate at the port root, tapped from the ungated tree, or one
+       more tap round after the last mouth pass. The closing run shows the routed figure.
+     - sign-off ``clocks`` (``port_skew/func/slow_1p08V_125C/clk``); ``make port-registers``
+   * - K6
+     - Placing the capture gate for its nine port registers moves the rest of that unit 0.35
+       to 0.50 ns early, so the ``u_rec0`` clock leads the registers that drive its inputs by
+       about nothing instead of the 0.6 ns planned, and each data input needs about 1 ns of
+       hold cells at slow.
+     - medium
+     - The K5 fix, or an SRAM tap taken from the mean of its own input registers. Hold repair
+       covers it in the meantime at the cost of hold cells.
+     - sign-off ``slack`` (hold at fast, both modes); ``scripts/hold_cells.tcl``
+   * - K7
+     - The gates are tapped against the mean read before any gate moves (about 3.85 ns). The
+       gates carry 4,837 of the 8,430 clk registers, and the mean ends the step at 4.034 ns,
+       more than the 0.1 ns band. ``tree10e`` showed a gate skipped as inside the band that
+       ended late.
+     - medium
+     - Repeat the gate and root taps until the mean settles, or add a last tap round at the
+       end of the step.
+     - tree step log; sign-off ``clocks``
+   * - K8
+     - The functional mode times ``scan_out[6:0]``, so the last flop of each chain is a port
+       register too, and the flow puts it behind no root. It reads -0.16 to +0.03 ns from the
+       mean, so nothing fails.
+     - low
+     - Put the chain ends behind a port root and name them in the specification.
+     - sign-off ``clocks``
+
+Cases that were worked and did not fail: the clock gating setup and hold of the moved gates
+(at least 2.31 ns of setup at slow and 0.78 ns of hold at fast), the fanout of the early taps
+(three loads at most), the slew at the gate outputs (0.26 to 0.37 ns at slow), the window at
+typical and fast and in mode ``shift``, the ``pclk`` window, the other port groups (within
+0.11 ns of the mean), and the clock polarity at every tap (the inverters on tree nets are the
+tree builder's dummy loads, with no connected output).
+
 Results
 =======
 

@@ -37,6 +37,12 @@ clock-channels:
 	DB=$(DB) $(if $(SPEF),SPEF=$(SPEF)) CORNER=$(or $(CORNER),typ) \
 		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_channels.tcl
 
+# Clock arrival of the port registers against the mean (report, slow corner)
+.PHONY: port-registers
+port-registers:
+	DB=$(DB) $(if $(SPEF),SPEF=$(SPEF)) \
+		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/port_registers.tcl
+
 # Clock tree flylines over the west macro column, or over REGION (x0 y0 x1 y1 in um)
 PNG ?= build/clock_west.png
 CLOCK_SHAPES = build/$(notdir $(PNG:.png=.shapes))
