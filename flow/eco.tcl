@@ -101,7 +101,7 @@ foreach pin [limit_violations] {
         puts "eco: $pin is driven from a port, not sized"
         continue
     }
-    set inst [$block findInst [get_full_name $driver]]
+    set inst [sta::sta_to_db_inst $driver]
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
         puts "eco: $pin, driver [$inst getName] ($master) has no stronger version"
@@ -127,13 +127,21 @@ foreach pin [limit_violations] {
 }
 puts "eco: $resized drivers sized up"
 
+# Incremental routing
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# Setup repair
+# On the layout of 918e434 the BIST enable inputs missed setup by 0.485 ns once extracted,
+# where global route had read +0.05 ns. The port roots clock the BIST edge registers near
+# the mean arrival, and their enables fan out through a tree of single-strength buffers.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
 # Hold repair
 # The new cells' nets are estimated here and routed only afterwards. In a trial on the layout
 # of 244de31, an SRAM input repaired to +0.05 ns ended at -0.12 ns once routed, so the SRAM
 # clock pins keep the extra 0.2 ns of hold uncertainty of global route during the repair.
-source $::env(FASTROUTE_TCL)
-remove_fillers
-global_route -start_incremental
 set sram_clocks [get_pins -quiet {*u_mem/A_CLK *u_mem/B_CLK}]
 set_clock_uncertainty -hold 0.25 $sram_clocks
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -37,6 +37,14 @@ clock-channels:
 	DB=$(DB) $(if $(SPEF),SPEF=$(SPEF)) CORNER=$(or $(CORNER),typ) \
 		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/clock_channels.tcl
 
+# Picture of a database: outline, macros, cells and pins
+.PHONY: layout-picture
+layout-picture:
+	mkdir -p build $(dir $(PNG))
+	CHECK_ODB=$(DB) SHAPES=build/$(notdir $(PNG:.png=.layout)) \
+		openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/layout_shapes.tcl
+	klayout -zz -r scripts/draw_layout.py -rd shapes=build/$(notdir $(PNG:.png=.layout)) -rd png_file=$(PNG)
+
 # Clock arrival of the port registers against the mean (report, slow corner)
 .PHONY: port-registers
 port-registers:
