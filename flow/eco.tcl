@@ -132,6 +132,60 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
+# Clock nets over the fanout limit
+# The tree builder drove 16 leaf buffers from the first buffer below the peak sorter's port
+# root (clkbuf_0_clkroot_port5_2_clk_clk, layout of 7ee9fd5), against the kit's fanout limit of
+# 8, and repair_design leaves clock nets alone. The loads of such a net are split, in order of
+# x, into groups of at most eight, each behind a new buffer of the driver's master at the
+# group's centre, so every load sees one more buffer and the net drives the new buffers.
+source $::env(E5_FLOW_DIR)/channels.tcl
+set dbu [$block getDbUnitsPerMicron]
+set fanout_limit 8
+set splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[iterm_xy $iterm]]
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $fanout_limit} continue
+    set master [[$driver getInst] getMaster]
+    set loads [lsort -real -index 1 $loads]
+    set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x 0.0
+        set y 0.0
+        foreach load $group {
+            set x [expr {$x + [lindex $load 1] / [llength $group]}]
+            set y [expr {$y + [lindex $load 2] / [llength $group]}]
+        }
+        set name "clkfanout_$splits"
+        set buffer [odb::dbInst_create $block $master $name]
+        set group_net [odb::dbNet_create $block ${name}_clk]
+        $group_net setSigType CLOCK
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $group_net
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        incr splits
+    }
+    puts "eco: [$net getName] drove [llength $loads] loads, now $groups buffers"
+}
+global_connect
+puts "eco: $splits clock fanout buffers"
+
 # Setup repair
 # On the layout of 918e434 the BIST enable inputs missed setup by 0.485 ns once extracted,
 # where global route had read +0.05 ns. The port roots clock the BIST edge registers near
