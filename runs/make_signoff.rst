@@ -351,3 +351,66 @@ south edge now runs from ``clk`` through 18 delay buffers (``delaybuf_147_clk`` 
 0.65 ns after the mean. The next tree builds without the roots' insertion delay and leaves
 their balance to ``flow/clock_taps.tcl``, with the mouth pass after the last placement
 (``runs/clock_tree.rst``, ``tree9``).
+
+Commit 918e434 (layout ``clean8``, port roots and clock gate taps)
+------------------------------------------------------------------
+
+``make signoff THREADS=12 "SIGNOFF_FLAGS=--release --record"`` in a fresh clone of 918e434
+started at 19:06. A first clone of d590a86 had been stopped six minutes in, at global
+placement, because its flags lacked ``--record``, without which the record check compares
+the new layout with the figures of ``clean5``. Synthesis to detailed routing
+took 57 min (global placement 3 min 42 s, tree 3 min 19 s, global route and repair 17 min
+50 s, detailed route 26 min 1 s). Global routing ended without overflow (27.9% of the
+capacity), and detailed routing with no violation. The tree step built 9 channel roots and 9
+port roots and moved five clock gates::
+
+   clock taps: gate u_replica_gate.u_cell from net22549 to clknet_1_1_3_clk_regs, 10 registers at 4.537 ns, target 2.878 ns
+   clock taps: gate u_transform_gate.u_cell from net22552 to delaynet_161_clk, 3125 registers at 3.980 ns, target 1.615 ns
+   clock taps: mean register clock arrival 3.911 ns after the gates
+   clock taps: no tap before 3.578 ns for clkroot_port1_2_capture_clk
+
+The round after routing then stopped::
+
+   eco before: setup -0.485 ns, hold -0.029 ns, 1 slew and 1 load violations
+   eco: u_fftd64.u_mem/A_BIST_MEN, driver _155986_ from sg13g2_inv_1 to sg13g2_inv_4
+   Error: eco.tcl, 127 invalid command name "NULL"
+
+The driver of the load violator ``u_rec0.dout[18]`` was looked up by its timing name, whose
+brackets the database escapes. The same lines show a setup miss that the round did not
+repair: the BIST enable inputs (``bist_men`` into ``u_bist_mux.edge_mask[51]``) run through a
+0.59 ns hold cell and four single-strength buffers of 0.5 to 0.6 ns each, and once the port
+roots clocked the edge registers near the mean they no longer had the 0.7 ns of late clock
+that hid this on ``clean7``. 7ee9fd5 finds the driver by its database name and repairs setup
+before hold in that round. The clone was brought to 7ee9fd5 and ``make signoff`` run again,
+which started at the round after routing::
+
+   eco: u_rec0.dout[18]$_DFFE_PN0P_/Q, driver u_rec0.dout\[18\]$_DFFE_PN0P_ from sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+   [INFO RSZ-0094] Found 9 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   eco after: setup 0.163 ns, hold 0.039 ns, 0 slew and 0 load violations
+
+Every project check passed on that layout (``XCHECK PASS``, ``PASS stage slack`` with a
+spread of 1.104 ns, ``SCAN PASS`` with all eight chains, ``PASS clock channels``, ``PASS
+control fanout``), but the sign-off command refused its flags::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+So ``clean8`` is not one uninterrupted run either. ``signoff run signoff/e5_acq.toml --record
+-j 12`` in the same clone then gave (its own lines where it failed)::
+
+   FAIL  electrical   13 of 19 items passed, 219 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clkroot_port5_2_clk_clk/X 16 (at most 8)
+   PASS  slack        36 of 36 items passed, 231 s
+   PASS  clocks       16 of 16 items passed, 440 s
+   PASS  drc          3 of 3 items passed, 2596 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL e5_acq (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other check passed: slack (setup +0.137 ns, hold +0.045 ns over every corner and mode),
+``clocks`` (the ``clk`` port registers inside the window at every corner, clock pin slew under
+150 ps), DRC, LVS, antenna, IR drop, equivalence, gate-level bench, crossings and power
+(80.10 mW). ``runs/signoff.csv`` holds this run's figures. The one miss is a clock net: the
+tree builder drove 16 leaf buffers from the first buffer below the peak sorter's port root,
+which the kit's fanout limit of 8 forbids and which no repair touches on a clock net.
+6029563 splits such nets in the round after routing.
