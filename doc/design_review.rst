@@ -226,10 +226,11 @@ Liberty figures.
        registers in the record channel would then be clocked about 0.85 ns after the mean
        at slow, which costs hold on every path into the channel and setup on every path out.
      - high
-     - Open. The roots are retapped only inside their own gated tree, and a root that finds
-       no early tap takes the earliest net of that tree. A copy of the clock gate at each
-       channel mouth, or the sub-tree's delay given to the tree builder as sink insertion
-       delay, would fix it; neither is in the flow yet.
+     - The roots are retapped only inside their own gated tree, and a root that finds no
+       early tap takes the earliest net of that tree. Since d590a86 each clock gate is moved
+       along its parent tree first, so that its registers arrive at the mean, which gives the
+       record channel's capture registers their early taps. Roots that still find none are
+       the subject of K5.
      - ``clock taps`` lines of the tree step log; arrivals per channel in ``runs/clock_tree.rst``
    * - K2
      - The SRAM clock lead is taken at the tap, so the buffer behind it (about 0.2 ns with the
@@ -374,3 +375,11 @@ another.
      - ``clean7``: hold in mode ``shift`` +0.001 ns at fast on the renamed copy; ``make scan-shift`` on the renamed netlist in ``runs/make_signoff.rst``
    * - K4
      - ``make clock-channels`` failed on the routed ``clean5`` (49 nets across a macro, 28 pins over) and passed on ``clean7``
+   * - K5
+     - ``clean8`` (record run): ``clocks`` passes at every corner, ``clk`` port skew 0.274 ns at slow against 0.5; ``make port-registers`` on its extracted round-after-routing database put the capture sample registers 0.27 to 0.29 ns after the mean, the worst of the 369 port registers
+   * - K6
+     - ``clean8``: hold met at every corner and mode (+0.045 ns); the hold cells that the lost SRAM lead costs were not counted separately
+   * - K7
+     - ``clean8``: the mean arrival moved from 3.911 ns after the gate taps to 3.937 ns on the extracted database, and every port register stayed inside the window; the flow still taps once
+   * - K8
+     - ``clean8``: the chain ends stay outside the port roots, and ``clocks`` passes

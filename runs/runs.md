@@ -39,3 +39,6 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [clock_tree](clock_tree.rst), `tree3`, roots retapped, SRAM pins on far taps | 4_cts | -0.03 (flow) | not read | -0.08 (flow), 1,469 hold cells | not run | not run | |
 | [clock_tree](clock_tree.rst), `tree4`, SRAM clock buffers (flow of `d276a7a`) | 4_cts | -0.03 (flow) | not read | -0.08 (flow), 1,434 hold cells | not run | not run | |
 | [make_signoff](make_signoff.rst), clean checkout of `f592207`, round after routing of `f475f3b` (`clean7`) | 6_final, GDS, whole sign-off | +0.150 (sign-off, renamed copy) | 0.000 | +0.001 (renamed copy) | 0 | kit DRC and LVS clean | 1,284,100 um2 of cells |
+| [clock_tree](clock_tree.rst), `tree10a`, `-no_insertion_delay`, on `3_place` of `clean7` | 4_cts | -1.16 (flow) | not read | +0.04 (flow) | not run | not run | |
+| [clock_tree](clock_tree.rst), `tree10c` to `tree10f`, port roots and clock gate taps (flow of `d590a86`) | 4_cts | +0.04 (flow) | not read | -0.15 (flow), 1,150 hold cells | not run | not run | |
+| [make_signoff](make_signoff.rst), clean checkout of `918e434`, round after routing of `7ee9fd5` (`clean8`), sign-off with `--record` | 6_final, GDS, whole sign-off | +0.137 (sign-off) | 0.000 | +0.045 (sign-off) | 0 | kit DRC and LVS clean | 1,283,175 um2 of cells |
