@@ -8,18 +8,19 @@ placed timing could have called to be cloned, and the netlist that the equivalen
 cover. Placement,
 supplies, clocks, resets, test and power are in ``integration.rst``.
 
-The views are those of layout ``clean5``, the last whole ``make signoff`` run (a clean
-checkout with the flow of commit 14a3b08 and the RTL of 181a76e, recorded in
-``runs/make_signoff.rst``). That run ended in ``SIGNOFF FAIL`` with the clock pin slew and
-the electrical checks open, so the block is not signed off. The views are replaced by those
-of the final run.
+The views are those of layout ``clean9``, the release layout. It is the layout of
+``make signoff`` from a clean clone of commit 918e434, whose round after routing was run again
+at commits 7ee9fd5 and 6029563. Its sign-off, ``make signoff SIGNOFF_FLAGS=--release`` in a
+checkout of commit 5554966, ended in ``SIGNOFF PASS`` with no check failed, and the project's
+own checks after it passed too, so the block is signed off. ``make views`` wrote the views from
+the same database (``runs/views.rst``).
 
 Views
 =====
 
 ``make views`` writes the views of the routed layout into ``build/views``.
 
-.. list-table:: Hand-off views (layout clean5)
+.. list-table:: Hand-off views (layout clean9)
    :header-rows: 1
 
    * - file
@@ -39,8 +40,8 @@ Views
    * - ``func.sdc``, ``shift.sdc``
      - constraints of the functional and scan shift modes
 
-``make views-check`` reads the views back as chip integration would and fails on any miss
-(``runs/views.rst``).
+``make views-check`` reads the views back as chip integration would and fails on any miss.
+On ``clean9`` it ended with ``views-check PASS`` (``runs/views.rst``).
 
 Fixed latency
 =============
@@ -57,7 +58,7 @@ testbench reads ``LATENCY`` and ``BLOCK_CYCLES`` and fails unless the least and 
 value are both 294 and the block interval is 512 cycles. The ``workload`` run prints the
 result as ``FIGURE latency_cycles 294`` and ``FIGURE block_cycles 512``.
 
-.. list-table:: Latency in the testbench (layout clean5, sign-off ``bench`` and ``gatesim``)
+.. list-table:: Latency in the testbench (layout clean9, sign-off ``bench`` and ``gatesim``)
    :header-rows: 1
 
    * - runs
@@ -85,15 +86,15 @@ To run it again from the project's root::
 
    signoff run signoff/e5_acq.toml --only bench
 
-This runs all twelve runs on the RTL (146 s on ``clean5``). The figures are in
-``build/signoff/e5_acq/report.json`` (``bench_latency_cycles``, ``bench_min_latency_cycles``
-and ``bench_max_latency_cycles``), and the log of the workload run is
-``build/signoff/e5_acq/bench/run.test=workload,seed=1.log``. ``--only gatesim`` repeats the
+This runs all twelve runs on the RTL (88 s in the sign-off run of ``clean9``). The figures
+are in ``build/signoff/e5_acq/report.json`` (``bench_latency_cycles``,
+``bench_min_latency_cycles`` and ``bench_max_latency_cycles``), and the log of the workload
+run is ``build/signoff/e5_acq/bench/run.test=workload,seed=1.log``. ``--only gatesim`` repeats the
 runs on the synthesized and the final netlist of ``build/flow``.
 
 After routing, the worst setup slack of the arithmetic stages on this path spreads over
-1.037 ns, from farrow_v2_add at 2.680 ns to butterfly_6 at 3.717 ns (``make stage-slack`` on
-``clean5``), within the limit of 1.3 ns.
+0.985 ns, from twiddle_1_coefficient at 2.633 ns to butterfly_6 at 3.619 ns (``make
+stage-slack`` in the sign-off run of ``clean9``), within the limit of 1.3 ns.
 
 Cloned registers
 ================
@@ -105,10 +106,13 @@ the fan-out tree of each of these registers on the placed database and after the
 (``scripts/control_fanout.tcl``), with its worst setup slack, its repeater delay and, for the
 two BIST registers that reach all eight macros, the spread of their arrivals at the macros.
 A clone is called for only where a large tree sits on a path within 0.5 ns of the design's
-worst slack, or where the macro arrivals spread near it. On ``clean5`` no line of the report
-calls for one:
+worst slack, or where the macro arrivals spread near it. On ``clean9`` no line of the report
+calls for one (``25 other registers surveyed, 0 call for a clone`` and ``PASS control fanout``
+for both databases). Its placed and tree databases are the same files as those of ``clean8``,
+whose report reads the same. The registers nearest to a clone, after the tree, where the
+design's worst slack is -0.152 ns:
 
-.. list-table:: Control registers nearest to a clone (layout clean5, slow corner)
+.. list-table:: Control registers nearest to a clone (layout clean9, ``4_cts.odb``, slow corner)
    :header-rows: 1
 
    * - register
@@ -118,45 +122,58 @@ calls for one:
      - reason for no clone
    * - ``u_fft.u_twiddle1.position``
      - 5
-     - 0.122 (flow SDC), 2.572 (``func.sdc``)
+     - 0.067
+     - 0%
+     - the path is the table lookup, no tree
+   * - ``u_fft.u_twiddle2.position``
+     - 5
+     - 0.100
      - 0%
      - the path is the table lookup, no tree
    * - ``u_fft.conjugate_last``
      - 28
-     - -0.027 (flow SDC), 2.423 (``func.sdc``)
+     - -0.071
      - 17%
      - the path is the stage 8 halving add
+   * - ``u_resampler.phase``
+     - 133
+     - 0.326
+     - 7%
+     - the path is the sine table lookup, with 0.374 ns of tree
    * - ``u_fft.u_delay2.phase``
      - 201
-     - 1.614 (flow SDC), 4.064 (``func.sdc``)
+     - 1.708
      - 84%
-     - large tree, but 1.6 ns of slack
+     - large tree, but 1.7 ns of slack
    * - ``u_bist_mux.mode``
      - 19
-     - 2.709, 2.833 at the macro pins
-     - 34%
-     - macro arrivals spread 1.6 ns with 2.8 ns of slack
+     - 2.558, also at the macro pins
+     - 18%
+     - macro arrivals spread 2.1 ns with 2.6 ns of slack
 
-The flow SDC adds 2.7 ns of setup uncertainty on the arithmetic stage registers during
-repair, so the first two slacks read low there. The full table is in
-``runs/control_fanout.rst``. The closing run repeats the report (``make signoff`` runs
-``make control-fanout``).
+These slacks are read with the SDC that the flow wrote beside ``4_cts.odb``. It adds 2.7 ns of
+setup uncertainty on the arithmetic stage registers during repair, so the first four slacks
+read low there. The reading of the same database with ``constraints/func.sdc``, which
+``runs/control_fanout.rst`` gives for ``clean5``, was not repeated on ``clean9``. The full
+table is in ``runs/control_fanout.rst``, and ``make signoff`` repeats the report
+(``make control-fanout``).
 
 Equivalence
 ===========
 
-Equivalence must pass on the netlist that this note describes. For ``clean5`` that is the
-netlist of ``6_final.odb`` of the ``make signoff`` run of 14a3b08, from which ``e5_acq.v`` was
-written. Sign-off's ``equiv`` check proved it equal to the synthesized netlist (170 of 170
-outputs, the next state, clock, edge, reset and set of 9,102 of 9,102 registers, and 1,898 of
-1,898 macro inputs), and its ``rtl`` check proved it equal to the RTL (170 outputs, 9,473
-register next states and 1,898 macro inputs). Both compare with ``scan_en`` and ``test_mode``
-at 0 and leave the scan outputs out.
+Equivalence must pass on the netlist that this note describes. For ``clean9`` that is the
+netlist of ``6_final.odb`` of the sign-off run described above, from which ``e5_acq.v`` was
+written. Sign-off's ``equiv`` check passed and proved it equal to the synthesized netlist (170
+of 170 outputs, the next state, clock, edge, reset and set of 9,102 of 9,102 registers, and
+1,898 of 1,898 macro inputs). Its ``rtl`` check passed and proved it equal to the RTL (170
+outputs, 9,473 register next states, the clocks and resets of 9,206 registers, and 1,898
+macro inputs). Both compare with ``scan_en`` and ``test_mode`` at 0 and leave the scan
+outputs out.
 
-Sign-off compared its own export of that database, which also lists the antenna diodes that
-``e5_acq.v`` leaves out. Both come from the same ``6_final.odb``.
+Sign-off compared its own export of that database, and ``e5_acq.v`` was written from the same
+``6_final.odb``.
 
-A netlist changed after ``clean5``, by a clone or an ECO, needs both checks again
+A netlist changed after ``clean9``, by a clone or an ECO, needs both checks again
 before it is handed over::
 
    signoff run signoff/e5_acq.toml --only equiv,rtl

@@ -9,12 +9,21 @@ asynchronous clocks and two resets. These notes give the chip team what it needs
 feed, clock and test the block. Ports, registers and ordering rules are in
 ``interface.rst``, and the views handed over are listed in ``handoff.rst``.
 
-The block is not signed off. The layout figures below come from layout ``clean5``, the last
-whole ``make signoff`` run (a clean checkout with the flow of commit 14a3b08 and the RTL of
-181a76e, recorded in ``runs/make_signoff.rst``), and from ``make views`` on that layout.
-Each table that holds layout figures names ``clean5`` in its title, so that it can be
-replaced with the figures of the final run. The outline, pin edges, layers and budgets are
-fixed and do not change with the run.
+The block is signed off. The layout figures below come from layout ``clean9``, the release
+layout, and from ``make views`` on it (``runs/views.rst``). ``clean9`` is the layout of
+``make signoff`` from a clean clone of commit 918e434 (layout ``clean8``), whose round after
+routing (``flow/eco.tcl``, with setup repair and the split of one clock net over the fanout
+limit) was run again at commits 7ee9fd5 and 6029563. Its sign-off run is
+``make signoff SIGNOFF_FLAGS=--release`` in a checkout of commit 5554966 holding that build, in
+which make found the routed and repaired database up to date and only merged the GDS again.
+The sign-off command ended with::
+
+   SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+and the project's own checks that ``make signoff`` runs after it passed as well (``XCHECK
+PASS``, ``PASS stage slack``, ``SCAN PASS``, ``PASS clock channels`` and ``PASS control
+fanout``). Each table that holds layout figures names ``clean9`` in its title. The outline,
+pin edges, layers and budgets are fixed and do not change with the run.
 
 Outline
 =======
@@ -23,7 +32,7 @@ The outline was frozen with the RTL. The core sits 10.08 um in from the west and
 of the die and 11.34 um in from the south and north edges. The LEF view obstructs Metal1 to
 TopMetal1 over the whole block, so the chip can route over it on TopMetal2 only.
 
-.. list-table:: Outline and area (layout clean5)
+.. list-table:: Outline and area (layout clean9, sign-off ``placement``)
    :header-rows: 1
 
    * - item
@@ -35,9 +44,9 @@ TopMetal1 over the whole block, so the chip can route over it on TopMetal2 only.
    * - SRAM macros
      - eight, 706,378 um2
    * - standard cells
-     - 76,695 placed, 1,269,744 um2
+     - 77,361 placed, 1,283,314 um2
    * - utilization of the core
-     - 59.2%
+     - 59.6%
 
 Pins
 ====
@@ -47,7 +56,7 @@ the span between the macro groups, and the placer chooses the positions inside i
 a 0.20 x 0.72 um rectangle on Metal2 at the south edge and a 0.72 x 0.20 um rectangle on
 Metal3 at the west and east edges, touching the die boundary.
 
-.. list-table:: Signal pins by edge (positions of layout clean5)
+.. list-table:: Signal pins by edge (positions of layout clean9, ``e5_acq.lef``)
    :header-rows: 1
 
    * - edge
@@ -104,7 +113,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Inside the block the
 the vertical TopMetal1 straps of the core grid. TopMetal2 is left to the chip, whose grid
 must cross the straps and drop vias onto each of them along its length.
 
-.. list-table:: Supply pins on TopMetal1 (layout clean5)
+.. list-table:: Supply pins on TopMetal1 (layout clean9, ``e5_acq.lef``)
    :header-rows: 1
 
    * - net
@@ -118,7 +127,7 @@ must cross the straps and drop vias onto each of them along its length.
      - 2.2 um
      - 75.6 um
      - 22.58 um
-     - 11.12 to 1455.52 um
+     - 11.12 to 1455.52 um (15 straps start at 10.71 um, and 12 of them end at 1455.93 um)
    * - ``VDD``
      - 30, and four short pieces at x = 14.22 um beside the west macros
      - 2.2 um
@@ -132,7 +141,7 @@ grid and the block. Sign-off computed the block's part with the cell power of th
 run at 1.2 V and every TopMetal1 pin shape held at its ideal voltage. The chip's grid can
 therefore use the rest of the 3% down to the straps, provided it feeds each of them.
 
-.. list-table:: Static IR drop (layout clean5, sign-off ``ir``)
+.. list-table:: Static IR drop (layout clean9, sign-off ``ir``)
    :header-rows: 1
 
    * - rail
@@ -140,13 +149,13 @@ therefore use the rest of the 3% down to the straps, provided it feeds each of t
      - worst point
      - left for the chip's grid
    * - ``VDD``
-     - 0.166% (1.99 mV)
-     - ``clkbuf_6_16_0_clk_regs`` at (494.16, 877.47) um
-     - 2.834% (34.0 mV)
+     - 0.110% (1.32 mV)
+     - ``delaybuf_100_clk`` at (782.64, 877.47) um
+     - 2.890% (34.7 mV)
    * - ``VSS``
-     - 0.109% (1.31 mV)
-     - ``delaybuf_74_clk`` at (1335.12, 737.49) um
-     - 2.891% (34.7 mV)
+     - 0.105% (1.27 mV)
+     - ``delaybuf_154_clk`` at (1338.48, 692.13) um
+     - 2.895% (34.7 mV)
 
 Clocks
 ======
@@ -160,11 +169,12 @@ counted in the register figures below.
 The port budgets of the block's constraints are measured from the mean clock arrival at the
 block's registers, not from the clock pin. A chip path to or from a port therefore has its
 full external budget when the chip's clock reaches the register at the far end at the same
-time as the block's mean arrival (3.204 ns after the ``clk`` pin at the slow corner). The
-Liberty views carry the insertion delay in their port timing, so a chip timing run with them
-sees this directly.
+time as the block's mean arrival. At the slow corner that is 3.715 ns after the ``clk`` pin in
+sign-off, which drives the pin through the ``sg13g2_buf_2`` of the port limits, and 3.498 ns
+after an ideal edge at the pin, as the Liberty views count it. The Liberty views carry the
+insertion delay in their port timing, so a chip timing run with them sees this directly.
 
-.. list-table:: Clock insertion delay and skew at the registers (layout clean5, sign-off timing, mode func)
+.. list-table:: Clock insertion delay and skew at the registers (layout clean9, sign-off timing, mode func)
    :header-rows: 1
 
    * - clock
@@ -178,67 +188,67 @@ sees this directly.
    * - ``clk``
      - slow_1p08V_125C
      - 8,430
-     - 3.204 ns
-     - 2.930 ns
-     - 3.685 ns
-     - 0.755 ns
-     - 0.225 ns (377 registers)
+     - 3.715 ns
+     - 3.228 ns
+     - 4.280 ns
+     - 1.052 ns
+     - 0.264 ns (377 registers)
    * - ``clk``
      - typ_1p20V_25C
      - 8,430
-     - 2.031 ns
-     - 1.866 ns
-     - 2.379 ns
-     - 0.513 ns
-     - 0.144 ns
+     - 2.364 ns
+     - 2.048 ns
+     - 2.709 ns
+     - 0.662 ns
+     - 0.168 ns
    * - ``clk``
      - fast_1p32V_m40C
      - 8,430
-     - 1.383 ns
-     - 1.272 ns
-     - 1.654 ns
-     - 0.382 ns
-     - 0.114 ns
+     - 1.628 ns
+     - 1.398 ns
+     - 1.865 ns
+     - 0.468 ns
+     - 0.123 ns
    * - ``pclk``
      - slow_1p08V_125C
      - 672
-     - 1.190 ns
-     - 1.042 ns
-     - 1.232 ns
-     - 0.190 ns
-     - 0.148 ns (650 registers)
+     - 1.224 ns
+     - 1.095 ns
+     - 1.254 ns
+     - 0.158 ns
+     - 0.129 ns (650 registers)
    * - ``pclk``
      - typ_1p20V_25C
      - 672
-     - 0.748 ns
-     - 0.653 ns
-     - 0.776 ns
-     - 0.122 ns
-     - 0.094 ns
+     - 0.773 ns
+     - 0.691 ns
+     - 0.793 ns
+     - 0.102 ns
+     - 0.082 ns
    * - ``pclk``
      - fast_1p32V_m40C
      - 672
-     - 0.500 ns
-     - 0.435 ns
-     - 0.524 ns
-     - 0.088 ns
-     - 0.064 ns
+     - 0.526 ns
+     - 0.470 ns
+     - 0.543 ns
+     - 0.073 ns
+     - 0.055 ns
 
 The shift mode reads the same figures. The Liberty views give the clock tree path of each
 pin, SRAM clock pins included:
 
-.. list-table:: Clock tree path in the Liberty views (layout clean5, make views, rising edge)
+.. list-table:: Clock tree path in the Liberty views (layout clean9, make views, rising edge)
    :header-rows: 1
 
    * - clock
      - slow, min and max
      - fast, min and max
    * - ``clk``
-     - 2.461 and 3.588 ns
-     - 1.116 and 1.705 ns
+     - 2.962 and 4.061 ns
+     - 1.306 and 1.790 ns
    * - ``pclk``
-     - 1.007 and 1.191 ns
-     - 0.449 and 0.540 ns
+     - 0.974 and 1.132 ns
+     - 0.432 and 0.505 ns
 
 Resets
 ======
@@ -287,7 +297,7 @@ every output comes from a register, ``cand_data`` and ``cand_valid`` through one
 budgets are the external delays of ``constraints/func.sdc``. What is left inside the block
 for a ``clk`` port is the period less the budget and the setup uncertainty of 0.261 ns.
 
-.. list-table:: Port budgets, mode func (slack of layout clean5, sign-off timing)
+.. list-table:: Port budgets, mode func (slack of layout clean9, sign-off timing)
    :header-rows: 1
 
    * - interface
@@ -300,62 +310,62 @@ for a ``clk`` port is the period less the budget and the setup uncertainty of 0.
      - west
      - ``sample_*`` in
      - 3.9 ns on ``clk``
-     - +2.314 ns
-     - +0.082 ns
+     - +2.340 ns
+     - +0.158 ns
    * - replica
      - west
      - ``replica_valid``, ``replica_i``, ``replica_q`` in
      - 3.5 ns on ``clk``
-     - +3.197 ns
-     - +0.134 ns
+     - +1.734 ns
+     - +0.097 ns
    * - replica
      - west
      - ``replica_ready`` out
      - 3.5 ns on ``clk``
-     - +4.137 ns
-     - +0.250 ns
+     - +3.982 ns
+     - +0.314 ns
    * - candidate
      - east
      - ``cand_ready`` in
      - 5.65 ns on ``clk``
-     - +0.618 ns
-     - +0.281 ns
+     - +0.559 ns
+     - +0.225 ns
    * - candidate
      - east
      - ``cand_data`` out, ``cand_valid`` out
      - 5.65 ns on ``clk``
-     - +0.880 ns, +1.804 ns
-     - +0.217 ns
+     - +0.875 ns, +1.854 ns
+     - +0.248 ns
    * - APB
      - south
      - inputs
      - 8 ns on ``pclk``
-     - +4.704 ns
-     - +0.117 ns
+     - +4.605 ns
+     - +0.114 ns
    * - APB
      - south
      - outputs
      - 8 ns on ``pclk``
-     - +10.356 ns
-     - +0.171 ns
+     - +10.277 ns
+     - +0.172 ns
    * - SRAM BIST
      - south
      - requests in
      - 4.35 ns on ``clk``
-     - +0.866 ns
-     - +0.161 ns
+     - +0.068 ns
+     - +0.264 ns
    * - SRAM BIST
      - south
      - ``bist_rdata`` out
      - 4.35 ns on ``clk``
-     - +2.515 ns
-     - +0.174 ns
+     - +2.469 ns
+     - +0.198 ns
    * - scan, held in function
      - south
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - 4.35 ns on ``clk``
-     - +2.256 ns, +2.388 ns
-     - +0.120 ns
+     - +2.108 ns, +2.532 ns
+     - +0.081 ns
 
 ``scan_in[7]`` and ``scan_out[7]`` take the APB budget in function. Every input, the clock pins
 included, is timed with a ``sg13g2_buf_2`` driver and every output with a load of 20 fF.
@@ -376,24 +386,24 @@ the two valid flags and the four select copies. A transfer takes place in a cycl
 queue in the next cycle from registered state, so the read pointer and the refill never wait
 on ``cand_ready``, and words can be taken back to back.
 
-.. list-table:: Candidate port in the Liberty views, against the ``clk`` pin (layout clean5, make views)
+.. list-table:: Candidate port in the Liberty views, against the ``clk`` pin (layout clean9, make views)
    :header-rows: 1
 
    * - item
      - slow
      - fast
    * - ``cand_ready`` setup
-     - -1.393 ns
-     - -0.665 ns
+     - -1.742 ns
+     - -0.859 ns
    * - ``cand_ready`` hold
-     - 1.995 ns
-     - 0.914 ns
+     - 2.349 ns
+     - 1.102 ns
    * - ``cand_data`` clock to output at 23.4 fF
-     - 3.881 to 4.910 ns
-     - 1.696 to 2.128 ns
+     - 4.122 to 5.322 ns
+     - 1.832 to 2.287 ns
    * - ``cand_valid`` clock to output at 23.4 fF
-     - 4.018 to 4.060 ns
-     - 1.753 to 1.767 ns
+     - 4.340 to 4.384 ns
+     - 1.913 to 1.928 ns
 
 Memory test
 ===========
@@ -430,7 +440,7 @@ Scan
 Every one of the 9,102 flip-flops is a scan flop, in eight chains kept per clock domain.
 Chains are stitched by placement and never end on a synchronizer's first stage.
 
-.. list-table:: Scan chains (layout clean5, make scan-shift)
+.. list-table:: Scan chains (layout clean9, make scan-shift)
    :header-rows: 1
 
    * - chain
@@ -459,9 +469,9 @@ every port, so loading the longest chain takes 1,205 cycles (48.2 us). The chain
 between the clocks, and the two clocks stay asynchronous in shift. In function ``scan_en``
 and ``test_mode`` must be 0.
 
-On ``clean5`` the shift mode met setup with +22.104 ns and hold with +0.052 ns, and
-``make scan-shift`` shifted 256 bits through each chain of the final netlist with every bit
-in place (``SCAN PASS``).
+On ``clean9`` the shift mode met setup with +22.005 ns and hold with +0.041 ns in sign-off,
+and ``make scan-shift`` shifted 256 bits through each chain of the final netlist with every
+bit in place (``SCAN PASS``).
 
 Power
 =====
@@ -471,47 +481,42 @@ which captures a record, loads a replica and runs a search and a zoom pass. The 
 covers the whole run, 134,073 ``clk`` cycles (1,165,903 ns), in mode func at the typical
 corner. It comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power on the workload run (layout clean5, typ_1p20V_25C, sign-off ``power``)
+.. list-table:: Power on the workload run (layout clean9, typ_1p20V_25C, sign-off ``power``)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 78.88 mW (65.7 mA from 1.2 V)
+     - 80.15 mW (66.8 mA from 1.2 V)
    * - internal
-     - 60.84 mW
+     - 62.37 mW
    * - switching
-     - 18.02 mW
+     - 17.76 mW
    * - leakage
-     - 0.019 mW
+     - 0.020 mW
    * - clock network
-     - 36.63 mW
+     - 37.90 mW
    * - registers
      - 31.98 mW
    * - combinational logic
-     - 6.81 mW
+     - 6.84 mW
    * - SRAM macros
-     - 3.45 mW
+     - 3.43 mW
    * - energy of the run
-     - 91,963 nJ
+     - 93,445 nJ
 
 Open items
 ==========
 
-The following were open or not checked on ``clean5``:
+Sign-off of ``clean9`` passed every check that it ran. The following were not checked:
 
-* Clock pin slew is 293 ps at the typical corner on 21 of 9,102 pins in the record channel,
-  against 150 ps. Tree nets join a buffer below ``u_rec1`` to sinks in the channel above it,
-  and the router takes them round the macro's end.
-* The BIST enables of ``u_fftd128`` and ``u_fftd64`` have a slew of 0.81 and 0.68 ns at the
-  slow corner against 0.595 ns, and one net carries 327 fF against 300 fF. Each has a
-  single-strength driver on a long net.
-* The register list of the clones made from placed timing is not yet given (see
-  ``handoff.rst``). Any change of the netlist must pass the equivalence checks again.
 * Only scan shift is timed. No capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 was
   timed, and no test patterns were made.
 * The IR drop was computed with ideal supplies at the TopMetal1 straps. How many vias the
   chip's TopMetal2 grid needs on each strap was not studied.
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and the scan outputs were
-  not compared. DRC treats the SRAMs as black boxes and did not check density.
+  not compared.
+* DRC treats the SRAMs as black boxes and did not check density. In the release run the kit's
+  extra rules were not run either (``the kit's extra rules were not run: this is a release of
+  over 10,000 cells``), and the deck ran 590 rules.
 * The Liberty views cover the slow and fast corners only. No typical view was written.

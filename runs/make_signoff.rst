@@ -391,7 +391,7 @@ which started at the round after routing::
    eco after: setup 0.163 ns, hold 0.039 ns, 0 slew and 0 load violations
 
 Every project check passed on that layout (``XCHECK PASS``, ``PASS stage slack`` with a
-spread of 1.104 ns, ``SCAN PASS`` with all eight chains, ``PASS clock channels``, ``PASS
+spread of 0.960 ns, ``SCAN PASS`` with all eight chains, ``PASS clock channels``, ``PASS
 control fanout``), but the sign-off command refused its flags::
 
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
@@ -414,3 +414,67 @@ Every other check passed: slack (setup +0.137 ns, hold +0.045 ns over every corn
 tree builder drove 16 leaf buffers from the first buffer below the peak sorter's port root,
 which the kit's fanout limit of 8 forbids and which no repair touches on a clock net.
 6029563 splits such nets in the round after routing.
+
+Layout ``clean9`` (round after routing of 6029563 on ``clean8``)
+----------------------------------------------------------------
+
+6029563 splits each clock net over the fanout limit in the round after routing. The round
+was run again on ``clean8``'s database in a copy of its clone brought to that commit::
+
+   eco before: setup -0.485 ns, hold -0.029 ns, 1 slew and 1 load violations
+   eco: clknet_0_clkroot_port5_2_clk_clk drove 16 loads, now 2 buffers
+   [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 103 hold buffers.
+   eco after: setup 0.098 ns, hold 0.041 ns, 0 slew and 0 load violations
+
+The copy first sat one folder deeper than the flow's build, so the platform's ``klayout.lyt``,
+whose LEF paths count from the DEF's folder, missed the SRAM LEFs, and the merged GDS placed
+``u_fftd64`` and ``u_zoom1`` mirrored below the die (box from y = -180 um, found by
+``make views-check``). The build was moved to the flow's depth and the GDS merged again. The
+sign-off of ``clean9`` with the release bars passed (``release.rst``)::
+
+   SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+.. list-table:: clean7, clean8 and clean9
+   :header-rows: 1
+
+   * - figure
+     - clean7
+     - clean8
+     - clean9
+   * - setup slack, every corner and mode
+     - +0.150 ns (renamed copy)
+     - +0.137 ns
+     - +0.068 ns
+   * - hold slack, every corner and mode
+     - +0.001 ns (renamed copy)
+     - +0.045 ns
+     - +0.041 ns
+   * - ``clk`` port skew at slow
+     - 0.697 ns, 228 of 377 over
+     - 0.274 ns
+     - 0.264 ns, 0 of 377 over
+   * - clock pin slew at typical
+     - 124 ps
+     - 89 ps
+     - 88 ps
+   * - clock nets over the fanout limit
+     - none
+     - 1 (16 loads)
+     - none
+   * - stage slack spread
+     - 1.669 ns (renamed copy)
+     - 0.960 ns
+     - 0.985 ns
+   * - power on the workload run, typical
+     - 78.04 mW (renamed copy)
+     - 80.10 mW
+     - 80.15 mW
+   * - static IR drop
+     - 0.135% (renamed copy)
+     - 0.110%
+     - 0.110%
+   * - verdict
+     - SIGNOFF FAIL
+     - SIGNOFF FAIL (electrical)
+     - SIGNOFF PASS

@@ -1,18 +1,24 @@
-Hand-off views of layout clean5
+Hand-off views of layout clean9
 ===============================
 
-``make views`` and ``make views-check`` were run on the routed database of layout ``clean5``,
-the ``make signoff`` run of the flow at commit 14a3b08 (``make_signoff.rst``). This is not the
-final signed-off layout: its sign-off left ``electrical`` and ``clocks`` open, and both stand
-in ``signoff/pending``. The database was copied with its file times into a clone of d029dc7
-whose sources were given an earlier time, as after ``make signoff`` in one checkout. ``final``
-then rebuilt nothing but the GDS merge, which ORFS repeats on every ``finish`` because its rule
-depends on the phony ``check-klayout`` target (10 s). The new GDS differs from the old only in
-its time stamps.
+``make views`` and ``make views-check`` were run on the routed database of layout ``clean9``,
+the release layout. It is the layout of ``make signoff`` from a clean clone of 918e434 (layout
+``clean8``), whose round after routing (``flow/eco.tcl``, with setup repair and the split of
+one clock net over the fanout limit) was run again at 7ee9fd5 and 6029563. Its sign-off,
+``make signoff SIGNOFF_FLAGS=--release`` in a checkout of 5554966, ended in ``SIGNOFF PASS``.
+
+The views were made in a clone of 5554966. The ``clean9`` build was copied into it with its
+file times, and the clone's sources were given an earlier time, as after ``make signoff`` in
+one checkout. ``make final`` then rebuilt nothing but the GDS merge, which ORFS repeats on
+every ``finish`` because its rule depends on the phony ``check-klayout`` target (10 s). The new
+GDS differs from the one that sign-off read only in the time stamps of its library and
+structure headers, and ``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.spef`` are
+the same files as in the sign-off run. The views were then made with ``make views THREADS=3``
+and read back with ``make views-check THREADS=3``.
 
 Tools: OpenROAD 26Q2 (with its OpenSTA), KLayout 0.30.8 for the GDS merge and its 0.30.12
 Python module for the read-back, the ORFS platform ``ihp-sg13g2`` and the SRAM views named in
-``flow/config.mk``. Four threads.
+``flow/config.mk``. Three threads.
 
 Views
 -----
@@ -34,7 +40,7 @@ loaded, and ``make views`` copies its results into ``build/views``.
      - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``
    * - netlist
      - ``e5_acq.v``
-     - ``write_verilog`` of ``6_final.odb`` with the 293 antenna diodes, without fill and decap
+     - ``write_verilog`` of ``6_final.odb`` with the 254 antenna diodes, without fill and decap
    * - Liberty
      - ``e5_acq_slow_1p08V_125C.lib``, ``e5_acq_fast_1p32V_m40C.lib``
      - ``write_timing_model`` on ``6_final.odb``, ``constraints/func.sdc`` and that corner's SPEF
@@ -115,24 +121,39 @@ Read-back
 ---------
 
 ``make views-check`` runs ``scripts/check_views.tcl`` three times under the flow's make and
-then ``scripts/check_views.py``, and fails if any step fails.
+then ``scripts/check_views.py``, and fails if any step fails. On ``clean9`` every step passed
+and the target ended with ``views-check PASS`` and exit status 0.
 
 The first session reads the technology LEF, the block's LEF and both Liberty views under two
 corners, writes a top with every block pin on a port of its own, and places the block 33.6 um
-in from the top's edges. The router reached all 403 signal pins with no marker, and TopMetal2
-straps at 60 um pitch joined the block by 729 TopVia2 vias on ``VDD`` and 744 on ``VSS``. The
-stock abstract's OBS covers the Metal2 and Metal3 pin shapes and the TopMetal1 straps, which
-stopped neither the router nor pdngen. The north margin of 10.7 um carries no block shape and
-is left open.
+in from the top's edges::
+
+   views: top links 403 ports to the block
+   views: routes to 403 block pins, 0 unrouted, 0 router markers
+   [WARNING PDN-0110] No via inserted between TopMetal1 and TopMetal2 at (47.8200, 328.0000) - (50.0200, 329.0700) on VDD
+   views: VDD joins the block by 729 TopVia2 vias
+   views: VSS joins the block by 744 TopVia2 vias
+
+The warning is at the upper end of the short ``VDD`` piece at x = 14.22 um beside the west
+macros (block y 218.61 to 295.47 um). The stock abstract's OBS covers the Metal2 and Metal3
+pin shapes and the TopMetal1 straps, which stopped neither the router nor pdngen. The north
+margin of 10.7 um carries no block shape and is left open.
 
 The two flat sessions read the netlist view with the flow's own kit views, the corner's SPEF
-view and then ``func.sdc``. Every loaded net was annotated, and the slack matched sign-off's
-figures, setup +0.478 ns at slow and hold +0.052 ns at fast (setup +1.880 ns at fast and hold
-+0.141 ns at slow). They also measure the clock insertion delay with no driver, derate or
-uncertainty, as ``write_timing_model`` counts it, and the mean register arrival that the port
-budgets count from. The PDK's own copy of the cell Liberty (revision 0.1.4, against the platform's 0.1.3)
-moved the clk insertion by about 20 ps, so a chip that times the block flat must read the
-platform's copy.
+view and then ``func.sdc``::
+
+   views: slow_1p08V_125C SPEF leaves 0 loaded nets unannotated and 0 in part
+   views: slow_1p08V_125C func setup slack 0.068 ns, hold slack 0.160 ns
+   views: fast_1p32V_m40C SPEF leaves 0 loaded nets unannotated and 0 in part
+   views: fast_1p32V_m40C func setup slack 1.888 ns, hold slack 0.041 ns
+
+These match the worst slacks of the sign-off timing of ``clean9`` in mode func (setup 0.068 ns
+and hold 0.160 ns at slow, setup 1.888 ns and hold 0.041 ns at fast). The sessions also
+measure the clock insertion delay with no driver, derate or uncertainty, as
+``write_timing_model`` counts it, and the mean register arrival that the port budgets count
+from. On ``clean5`` the PDK's own copy of the cell Liberty (revision 0.1.4, against the
+platform's 0.1.3) moved the clk insertion by about 20 ps, so a chip that times the block flat
+must read the platform's copy.
 
 The Python part compares the views with each other and with the GDS::
 
@@ -159,7 +180,7 @@ to its clock, and each reset the setup arc of its bounded path. Three pins have 
 ``doc/interface.rst`` leads one to expect: ``apb_pready`` (always high) and ``apb_paddr[1:0]``
 (ignored). ``test_mode`` is held constant in every mode.
 
-.. list-table:: Clock insertion delay, rising edge at the pin (ns)
+.. list-table:: Clock insertion delay of clean9, rising edge at the pin (ns)
    :header-rows: 1
 
    * - clock
@@ -169,27 +190,29 @@ to its clock, and each reset the setup arc of its bounded path. Three pins have 
      - mean register arrival
    * - clk
      - slow_1p08V_125C
-     - 2.053 to 3.180
-     - 2.053 to 3.180
-     - 2.720
+     - 2.962 to 4.061
+     - 2.962 to 4.061
+     - 3.498
    * - clk
      - fast_1p32V_m40C
-     - 0.951 to 1.513
-     - 0.951 to 1.513
-     - 1.248
+     - 1.306 to 1.790
+     - 1.306 to 1.790
+     - 1.553
    * - pclk
      - slow_1p08V_125C
-     - 0.723 to 0.913
-     - 0.723 to 0.913
-     - 0.871
+     - 0.974 to 1.132
+     - 0.974 to 1.132
+     - 1.103
    * - pclk
      - fast_1p32V_m40C
-     - 0.337 to 0.425
-     - 0.337 to 0.425
-     - 0.401
+     - 0.432 to 0.505
+     - 0.432 to 0.505
+     - 0.487
 
-The chip's tree must bring its own registers on these ports to the mean register arrival
-after the block's pin.
+The falling edge reads 3.097 to 4.261 ns on clk and 1.020 to 1.178 ns on pclk at slow, and
+1.357 to 1.875 ns and 0.452 to 0.526 ns at fast, in the Liberty and on the netlist alike. The
+chip's tree must bring its own registers on these ports to the mean register arrival after
+the block's pin.
 
 The port budgets come from ``signoff/e5_acq.limits.toml`` and the derates and load from
 ``func.sdc``. With period T, uncertainty u (setup or hold, as the check), port delay d and
@@ -197,11 +220,10 @@ mean arrival L, an input's setup arc must stay within T - u - d - 1.05 L and its
 0.95 L - u (the minimum port delays are 0). A clock-to-output arc, read at 20 fF, must stay
 within T - u - d + 0.95 L, and the fastest output must change no earlier than 1.05 L + u.
 The budgets are at the pins. Sign-off's port slack also counts the limits' ``sg13g2_buf_2``
-input driver: a flat session of the views with ``func.sdc`` gave 0.62 ns of slack from
-``cand_ready`` at slow, against 0.89 ns at the pin. The outputs agree (0.88 ns to
-``cand_data[17]`` there, 0.865 ns here).
+input driver, so its figures differ from the margins here. At slow it gave 0.559 ns of slack
+from ``cand_ready`` (0.855 ns at the pin) and 0.875 ns to ``cand_data[17]`` (0.802 ns here).
 
-.. list-table:: Worst arc of each interface against its budget (ns)
+.. list-table:: Worst arc of each interface against its budget, clean9 (ns)
    :header-rows: 1
 
    * - corner
@@ -212,68 +234,74 @@ input driver: a flat session of the views with ``func.sdc`` gave 0.62 ns of slac
      - fastest output
    * - slow_1p08V_125C
      - sample
-     - -0.926 <= 1.679
-     - 1.916 <= 2.534
+     - -1.802 <= 0.863
+     - 2.500 <= 3.273
      -
      -
    * - slow_1p08V_125C
      - replica
-     - -2.068 <= 2.079
-     - 2.250 <= 2.534
-     - 3.372 <= 7.519
-     - 3.349 >= 2.906
+     - -1.561 <= 1.263
+     - 3.100 <= 3.273
+     - 4.259 <= 8.258
+     - 4.235 >= 3.722
    * - slow_1p08V_125C
      - candidate
-     - -0.960 <= -0.071
-     - 1.574 <= 2.534
-     - 4.504 <= 5.369
-     - 3.447 >= 2.906
+     - -1.742 <= -0.887
+     - 2.349 <= 3.273
+     - 5.305 <= 6.108
+     - 4.108 >= 3.722
    * - slow_1p08V_125C
      - APB
-     - 5.361 <= 10.485
-     - 0.420 <= 0.778
-     - 1.831 <= 12.228
-     - 1.410 >= 0.965
+     - 5.083 <= 10.242
+     - 0.645 <= 0.998
+     - 2.015 <= 12.448
+     - 1.641 >= 1.208
    * - slow_1p08V_125C
      - BIST
-     - 0.031 <= 1.229
-     - 1.825 <= 2.534
-     - 4.024 <= 6.669
-     - 3.209 >= 2.906
+     - -0.050 <= 0.413
+     - 2.390 <= 3.273
+     - 4.896 <= 7.408
+     - 4.117 >= 3.722
    * - fast_1p32V_m40C
      - sample
-     - -0.601 <= 3.224
-     - 0.986 <= 1.136
+     - -0.886 <= 2.905
+     - 1.170 <= 1.425
      -
      -
    * - fast_1p32V_m40C
      - replica
-     - -0.935 <= 3.624
-     - 1.029 <= 1.136
-     - 1.531 <= 6.121
-     - 1.523 >= 1.361
+     - -0.802 <= 3.305
+     - 1.363 <= 1.425
+     - 1.895 <= 6.410
+     - 1.887 >= 1.680
    * - fast_1p32V_m40C
      - candidate
-     - -0.516 <= 1.474
-     - 0.761 <= 1.136
-     - 1.937 <= 3.971
-     - 1.518 >= 1.361
+     - -0.859 <= 1.155
+     - 1.102 <= 1.425
+     - 2.280 <= 4.260
+     - 1.826 >= 1.680
    * - fast_1p32V_m40C
      - APB
-     - 1.717 <= 10.979
-     - 0.209 <= 0.331
-     - 0.759 <= 11.781
-     - 0.618 >= 0.471
+     - 1.673 <= 10.888
+     - 0.295 <= 0.413
+     - 0.834 <= 11.863
+     - 0.699 >= 0.562
    * - fast_1p32V_m40C
      - BIST
-     - -0.238 <= 2.774
-     - 0.886 <= 1.136
-     - 1.704 <= 5.271
-     - 1.443 >= 1.361
+     - -0.318 <= 2.455
+     - 1.085 <= 1.425
+     - 2.081 <= 5.560
+     - 1.787 >= 1.680
 
-The tightest are the candidate outputs at slow (0.865 ns left, ``cand_data[17]``) and, at fast,
-the hold of the replica, APB and sample inputs (0.107 to 0.150 ns) and the earliest BIST read
-data (0.083 ns, ``bist_rdata[1]``).
+The smallest margins at slow are the replica hold (0.172 ns, ``replica_q[2]``), the APB hold
+(0.353 ns, ``apb_pwdata[11]``) and the earliest candidate and BIST outputs (0.386 ns,
+``cand_data[68]``, and 0.394 ns, ``bist_rdata[16]``). Of the late arcs the candidate outputs
+are the tightest (0.802 ns, ``cand_data[17]``). At fast the smallest are the replica hold
+(0.062 ns, ``replica_q[2]``), the earliest BIST read data (0.107 ns, ``bist_rdata[7]``) and the
+APB hold (0.118 ns, ``apb_pwdata[14]``). The tool's own lines for the two smallest::
+
+   fast_1p32V_m40C  replica    hold                       1.363 <= 1.425   0.062  replica_q[2]
+   fast_1p32V_m40C  BIST       clock to output, fastest   1.787 >= 1.680   0.107  bist_rdata[7]
 
 Checks seen to fail
 -------------------
@@ -295,29 +323,51 @@ The slow Liberty with the hold arc of ``cand_ready`` removed failed with one::
 
    FAIL slow_1p08V_125C: cand_ready has no hold_rising arc to clk
 
-.. list-table:: Time per step
+Fault of an earlier copy
+------------------------
+
+An earlier attempt at the views, in another copy, failed with 5 misses. That copy sat one
+folder deeper than the flow's own build, so the relative LEF paths in the ``klayout.lyt``
+that ORFS writes into the build missed. KLayout then made dummy macros for the cells it could not find, and
+the merged GDS placed two SRAMs mirrored below the die::
+
+   GDS top cell e5_acq: 0.00 -180.00 2330.40 1466.64 um
+   FAIL LEF SIZE 2330.4 by 1466.64 is not the GDS bounding box (0,-180;2330.4,1466.64)
+   FAIL Metal1: 2 GDS shapes outside the LEF's OBS and pins, first at (49980,-52735;834340,0)
+   FAIL Metal2: 2 GDS shapes outside the LEF's OBS and pins, first at (50025,-52995;834295,0)
+   FAIL Metal3: 2 GDS shapes outside the LEF's OBS and pins, first at (49920,-52260;834400,0)
+   FAIL Metal4: 2 GDS shapes outside the LEF's OBS and pins, first at (54180,-53020;830140,0)
+   views-check FAIL: 5 misses
+
+The views above avoid it by keeping the build folder at the same depth as the flow's, and
+their merge log reports no missing macro.
+
+Run time
+--------
+
+.. list-table:: Time per step, from the log times
    :header-rows: 1
 
    * - step
      - time
    * - ``final`` (nothing to rebuild, GDS merge again)
-     - 30 s
+     - 24 s
    * - views, slow session (Liberty, SPEF, LEF, netlist)
-     - 43 s
+     - 49 s
    * - views, fast session
-     - 33 s
+     - 47 s
    * - ``make views`` in all
-     - 1 min 46 s
+     - 2 min 1 s
    * - read-back, block in a small top
-     - 9 s
+     - 8 s
    * - read-back, flat timing at slow
-     - 28 s
+     - 41 s
    * - read-back, flat timing at fast
-     - 27 s
+     - 44 s
    * - read-back, views against the GDS, plan and budgets
-     - 28 s
+     - 39 s
    * - ``make views-check`` in all
-     - 1 min 32 s
+     - 2 min 12 s
 
 Not checked
 -----------
@@ -329,4 +379,4 @@ so an output can change earlier than the fast view says, and the "fastest output
 bounds the earliest change from above. The clock pins are modelled with an ideal edge, since
 the views carry no driver. The abstract has no antenna areas on its pins, and the top's routes
 were checked for markers and presence, not traced for opens. The GDS was not run through DRC or
-LVS again, since sign-off did that for ``clean5``.
+LVS again, since sign-off did that for ``clean9``.
