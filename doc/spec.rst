@@ -481,9 +481,9 @@ Size
 ----
 
 The requirements estimate about 32,000 placed standard cells. We plan the block at its
-measured size instead. The sign-off of layout ``clean5`` (RTL of 181a76e) counts 62,409
-logic cells at 256 points, buffers and ties aside, and 76,695 placed cells, counting the
-clock tree, buffers and hold cells. Layout ``base``, before the register cuts, counted
+measured size instead. The sign-off of the release layout ``clean9`` (RTL of 181a76e) counts
+62,409 logic cells at 256 points, buffers and ties aside, and 77,361 placed cells, counting
+the clock tree, buffers and hold cells. Layout ``base``, before the register cuts, counted
 61,334 logic cells (``runs/cell_count.rst``). The sign-off size check plans 64,000 logic
 cells.
 

@@ -44,3 +44,9 @@ passed as before; the floorplan check read 53.3% utilization after global placem
 
 At ff04688, after the net names of the new buffers changed, ``.ci/run`` passed again the same
 way with eight threads in 12 min 33 s.
+
+At 5de1b69, after the clock tree, round-after-routing and report target changes, ``.ci/run``
+passed again the same way with three threads in 19 min 13 s (``env -i`` with ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, an empty ``HOME``). An earlier pass at 918e434
+took 18 min 6 s. CI stops at global placement, so the flow changes after it are not exercised
+there.
