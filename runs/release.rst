@@ -67,5 +67,13 @@ session and for each corner; ``views.rst`` has its lines and the arcs against th
 Record
 ------
 
-``signoff run signoff/e5_acq.toml --record`` on ``clean9`` writes ``runs/signoff.csv``; the
-sign-off command refuses ``--record`` together with ``--release``, so it runs on its own.
+The sign-off command refuses ``--record`` together with ``--release``, so
+``signoff run signoff/e5_acq.toml --record -j 11`` ran on its own on ``clean9`` afterwards,
+from 22:35 to 23:18 (43 min 6 s, DRC alone 2,578 s, beside the start of another flow run)::
+
+   PASS  drc          3 of 3 items passed, 2578 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS e5_acq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its figures (setup +0.068 ns, hold +0.041 ns, 80.15 mW), equal to
+the release run's.

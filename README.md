@@ -63,8 +63,8 @@ from (`doc/spec.rst`, Clocks and scan). The control registers need no clone
 (`make control-fanout`, `doc/handoff.rst`).
 
 What is open: the release layout has not been rebuilt by one uninterrupted `make signoff`
-from a clean checkout of the release commit, and `runs/signoff.csv` holds the figures of
-the record run named in `runs/release.rst`. The design review of the clock plan leaves one
+from a clean checkout of the release commit. `runs/signoff.csv` holds the figures of a
+record run of `clean9` (`runs/release.rst`), which also ended in SIGNOFF PASS. The design review of the clock plan leaves one
 case open (K5 in `doc/design_review.rst`): the capture sample registers find no early tap
 behind their clock gate and sit 0.26 ns after the mean at slow, inside the 0.5 ns window.
 What the sign-off does not check (capture-mode timing, the chip grid's vias, DRC inside the
