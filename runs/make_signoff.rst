@@ -478,3 +478,11 @@ sign-off of ``clean9`` with the release bars passed (``release.rst``)::
      - SIGNOFF FAIL
      - SIGNOFF FAIL (electrical)
      - SIGNOFF PASS
+
+Commit c69b5e1 (layout ``clean10``, one uninterrupted run)
+----------------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a fresh clone of c69b5e1 ran from
+22:36 to 00:36 without a stop and ended in ``SIGNOFF PASS`` with every project check passing.
+It rebuilt ``clean9``: the round after routing printed the same lines, and the sign-off
+report's figures are equal. The lines and the views are in ``release.rst``.

@@ -1,16 +1,61 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 5554966 (tag ``v1.0``) with layout ``clean9``. The layout comes from
-``make signoff`` in a clean clone of 918e434 (``clean8`` in ``make_signoff.rst``), whose round
-after routing was run again at 7ee9fd5 and at 6029563. The commits after 918e434 change only
-``flow/eco.tcl``, two report targets of ``scripts/checks.mk`` with their script, and the
-documents, so every earlier stage of ``clean8`` stands. The release commands ran in a clone of 5554966 holding that build, with
+Release 1.0 is commit c69b5e1 (tag ``v1.0``) with layout ``clean10``. ``clean10`` is one
+uninterrupted ``make signoff`` from a clean clone of that commit, and it rebuilt layout
+``clean9`` exactly. ``clean9`` had been signed off first, from the build of ``clean8`` (a clean
+clone of 918e434) whose round after routing was run again at 7ee9fd5 and at 6029563; the
+sections after the first record those runs.
+
+Clean run of c69b5e1
+--------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a fresh clone of c69b5e1, with an empty
+build folder, started at 22:36 and ended at 00:36 (1 h 59 min 54 s, beside a 43-minute
+record run of ``clean9`` for its first 42 minutes). Its round after routing printed the same
+lines as ``clean9``'s::
+
+   eco: clknet_0_clkroot_port5_2_clk_clk drove 16 loads, now 2 buffers
+   eco: 105 cells added, 222 nets to route again
+   eco after: setup 0.098 ns, hold 0.041 ns, 0 slew and 0 load violations
+
+and the sign-off and the project checks gave::
+
+   PASS  drc          3 of 3 items passed, 1076 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   XCHECK PASS
+   spread 0.985 ns (twiddle_1_coefficient 2.633 to butterfly_6 3.619), limit 1.30 ns
+   PASS stage slack
+   SCAN PASS
+   PASS clock channels
+   PASS control fanout
+
+Of the 97 figures in its ``report.json``, every one equals that of the release run of
+``clean9`` below except ``rtl_simulation_s`` (10.7 s against 9.3 s), so ``runs/signoff.csv``,
+written by the record run of ``clean9``, holds ``clean10``'s figures too. ``make views THREADS=12`` (2 min 1 s)
+and ``make views-check THREADS=12`` then ran in the same clone and ended in
+``views-check PASS`` for the top session and for each corner, with the same insertion delays
+and slacks as the views of ``clean9`` (``views.rst``)::
+
+   views: slow_1p08V_125C clk rise insertion 2.962 to 4.061 ns, register mean 3.497 ns
+   views: slow_1p08V_125C func setup slack 0.068 ns, hold slack 0.160 ns
+   views: fast_1p32V_m40C func setup slack 1.888 ns, hold slack 0.041 ns
+   views-check PASS
+
+Layout ``clean9``
+-----------------
+
+The layout comes from ``make signoff`` in a clean clone of 918e434 (``clean8`` in
+``make_signoff.rst``), whose round after routing was run again at 7ee9fd5 and at 6029563.
+The commits after 918e434 change only ``flow/eco.tcl``, two report targets of
+``scripts/checks.mk`` with their script, and the documents, so every earlier stage of
+``clean8`` stands. The release commands ran in a clone of 5554966 holding that build, with
 the build folder at the same depth as the flow's own, since the platform's ``klayout.lyt``
 finds its LEF files relative to the DEF's folder.
 
-Sign-off
---------
+Sign-off of clean9
+~~~~~~~~~~~~~~~~~~
 
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` started at 22:08 and ended at 22:30. Make
 found every stage up to date and redid only the GDS merge, which ORFS repeats on every
@@ -57,15 +102,15 @@ figures with ``runs/signoff.csv`` of ``clean8``'s record run, all 20 within 2%.
    * - stage slack spread
      - 0.985 ns
 
-Views
------
+Views of clean9
+~~~~~~~~~~~~~~~
 
 ``make views THREADS=3`` (2 min 1 s) and ``make views-check THREADS=3`` ran in a second clone
 of 5554966 holding the same build. The read-back ended in ``views-check PASS`` for the top
 session and for each corner; ``views.rst`` has its lines and the arcs against their budgets.
 
-Record
-------
+Record of clean9
+~~~~~~~~~~~~~~~~
 
 The sign-off command refuses ``--record`` together with ``--release``, so
 ``signoff run signoff/e5_acq.toml --record -j 11`` ran on its own on ``clean9`` afterwards,

@@ -11,27 +11,26 @@ the products and the zoom values.
 
 ![routed layout](runs/routed.png)
 
-Layout `clean9`, the release 1.0 layout.
+Layout `clean10`, the release 1.0 layout.
 
 ## Targets and results
 
-Layout `clean9` is signed off: `make signoff SIGNOFF_FLAGS=--release` in a checkout of
-`5554966` ended in
+The block is signed off. `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a fresh clone
+of commit `c69b5e1`, one uninterrupted run from synthesis to GDS (layout `clean10`, 22:36
+to 00:36), ended in
 
     SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 with every project check passing in the same run (`XCHECK PASS`, `PASS stage slack`,
 `SCAN PASS`, `PASS clock channels`, `PASS control fanout`). `signoff/pending` is empty.
-The layout was not made by one uninterrupted `make signoff` of a single commit. The flow
-ran from a clean clone of `918e434` to detailed routing (layout `clean8`), its round after
-routing stopped on a script error and was run again at `7ee9fd5`, and after `clean8`'s
-record run failed on one clock net over the fanout limit it was run a third time at
-`6029563`. The release run found every stage up to date and rebuilt only the GDS merge.
-The records are `runs/make_signoff.rst`, `runs/release.rst` and `runs/clock_tree.rst`.
-Slack is at `slow_1p08V_125C` with extracted parasitics and 5% OCV unless a row names
-another corner. Each figure below is from the release run of `clean9`.
+`clean10` rebuilt layout `clean9` exactly: every figure of its report equals `clean9`'s
+(the RTL simulation time aside), and `clean9` was first signed off in a checkout of
+`5554966` from the build of `clean8` with its round after routing run again. The records are
+`runs/make_signoff.rst`, `runs/release.rst` and `runs/clock_tree.rst`. Slack is at
+`slow_1p08V_125C` with extracted parasitics and 5% OCV unless a row names another corner.
+Each figure below is from the run of `clean10`.
 
-| target | required | `clean9` | state |
+| target | required | `clean10` (`c69b5e1`) | state |
 |---|---|---|---|
 | core clock | 8.696 ns, setup uncertainty 0.261 ns | setup +0.068 ns, every corner and mode | closed |
 | hold, slow and fast | uncertainty 0.05 ns | +0.041 ns at fast, +0.160 ns at slow | closed |
@@ -62,9 +61,10 @@ that its registers arrive at the block's mean clock arrival, which the port budg
 from (`doc/spec.rst`, Clocks and scan). The control registers need no clone
 (`make control-fanout`, `doc/handoff.rst`).
 
-What is open: the release layout has not been rebuilt by one uninterrupted `make signoff`
-from a clean checkout of the release commit. `runs/signoff.csv` holds the figures of a
-record run of `clean9` (`runs/release.rst`), which also ended in SIGNOFF PASS. The design review of the clock plan leaves one
+What is open: `runs/signoff.csv` holds the figures of a `signoff run --record` of `clean9`
+(`runs/release.rst`), which equal `clean10`'s; the sign-off command does not take
+`--record` together with `--release`, and no separate record run of `clean10` was made.
+The design review of the clock plan leaves one
 case open (K5 in `doc/design_review.rst`): the capture sample registers find no early tap
 behind their clock gate and sit 0.26 ns after the mean at slow, inside the 0.5 ns window.
 What the sign-off does not check (capture-mode timing, the chip grid's vias, DRC inside the
@@ -76,12 +76,13 @@ report, a review or a failing test.
 
 ## Release 1.0
 
-Release 1.0 is commit `5554966`, tagged `v1.0`. In a checkout of it, with the routed
-database of `clean9`, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with nothing
-open, and `make views` with `make views-check` built and read back the GDS, LEF, netlist,
-Liberty at `slow_1p08V_125C` and `fast_1p32V_m40C`, SPEF and SDC (`views-check PASS`,
-`runs/views.rst`). The hand-off is described in `doc/handoff.rst` and `doc/integration.rst`.
-The commands, verdict lines and times are in `runs/release.rst`.
+Release 1.0 is commit `c69b5e1`, tagged `v1.0`. From a clean clone of it, `make signoff
+THREADS=12 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with nothing open and every project
+check passing, and `make views` with `make views-check` then built and read back the GDS,
+LEF, netlist, Liberty at `slow_1p08V_125C` and `fast_1p32V_m40C`, SPEF and SDC in the same
+clone (`views-check PASS`). The hand-off is described in `doc/handoff.rst` and
+`doc/integration.rst`, whose figures are those of `clean9`, equal to `clean10`'s. The
+commands, verdict lines and times are in `runs/release.rst`.
 
 ## Layout of the repository
 

@@ -43,3 +43,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [clock_tree](clock_tree.rst), `tree10c` to `tree10f`, port roots and clock gate taps (flow of `d590a86`) | 4_cts | +0.04 (flow) | not read | -0.15 (flow), 1,150 hold cells | not run | not run | |
 | [make_signoff](make_signoff.rst), clean checkout of `918e434`, round after routing of `7ee9fd5` (`clean8`), sign-off with `--record` | 6_final, GDS, whole sign-off | +0.137 (sign-off) | 0.000 | +0.045 (sign-off) | 0 | kit DRC and LVS clean | 1,283,175 um2 of cells |
 | [make_signoff](make_signoff.rst), [release](release.rst), `clean8` with the round after routing of `6029563` (`clean9`), release sign-off of `5554966` | 6_final, GDS, whole sign-off, SIGNOFF PASS | +0.068 (sign-off) | 0.000 | +0.041 (sign-off) | 0 | kit DRC and LVS clean | 1,283,314 um2 of cells |
+| [make_signoff](make_signoff.rst), [release](release.rst), clean checkout of `c69b5e1` (`clean10`), one uninterrupted run with the release bars | 6_final, GDS, whole sign-off, SIGNOFF PASS | +0.068 (sign-off) | 0.000 | +0.041 (sign-off) | 0 | kit DRC and LVS clean | 1,283,314 um2 of cells |
