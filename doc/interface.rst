@@ -155,8 +155,8 @@ byte addresses of 32-bit registers. Reads of unmapped addresses return 0 without
    * - 0x000
      - ``ID``
      - RO
-     - 0xE5AC0100
-     - identification
+     - 0xE5AC0110
+     - identification, see below
    * - 0x004
      - ``COMMAND``
      - WO
@@ -259,6 +259,37 @@ byte addresses of 32-bit registers. Reads of unmapped addresses return 0 without
      - [16:0] code phase of zoom candidate ``c``
 
 Unused bits read as 0 and are ignored on write.
+
+``ID`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - value in release 1.1
+     - meaning
+   * - [3:0]
+     - ``metal_revision``
+     - 0
+     - metal revision of the release; each bit comes from a tie cell of its own
+   * - [7:4]
+     - ``minor``
+     - 1
+     - minor release
+   * - [15:8]
+     - ``major``
+     - 1
+     - major release
+   * - [31:16]
+     - ``block``
+     - 0xE5AC
+     - block code
+
+A new base (all layers) raises ``minor`` or ``major`` and starts ``metal_revision`` at 0.
+A metal-only change raises ``metal_revision`` by moving a bit's net from its tie cell to a
+spare tie cell of the other value, so the first metal fix of release 1.1 reads 0xE5AC0111.
+Release 1.0 read 0xE5AC0100.
 
 ``STATUS`` bits:
 

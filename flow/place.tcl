@@ -9,6 +9,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 source $::env(E5_FLOW_DIR)/scan_stitch.tcl
 
+# Spare clusters come after the chains, so that no spare flop joins one.
+source $::env(E5_FLOW_DIR)/spares.tcl
+
 # Buffers kept by timing-driven placement and the scan port buffers join the supplies here.
 global_connect
 

@@ -48,7 +48,18 @@ module acq_regs (
   output logic [135:0] zoom_phase
 );
 
-  localparam logic [31:0] ID_VALUE = 32'hE5AC0100;
+  // Block code 0xE5AC, release 1.1
+  localparam logic [27:0] ID_RELEASE = 28'hE5AC011;
+
+  // Metal revision
+  // Each bit has a tie cell and a net of its own, so that a metal-only change can set it by
+  // moving the net's loads to a spare tie cell of the other value.
+  logic [3:0] metal_revision;
+
+  sg13g2_tielo u_metal_revision_0 (.L_LO(metal_revision[0]));
+  sg13g2_tielo u_metal_revision_1 (.L_LO(metal_revision[1]));
+  sg13g2_tielo u_metal_revision_2 (.L_LO(metal_revision[2]));
+  sg13g2_tielo u_metal_revision_3 (.L_LO(metal_revision[3]));
 
   // Word addresses
   localparam logic [9:0] ADDR_ID             = 10'h000;
@@ -158,7 +169,7 @@ module acq_regs (
   always_comb begin
     read_data = 32'd0;
     case (word)
-      ADDR_ID:             read_data = ID_VALUE;
+      ADDR_ID:             read_data = {ID_RELEASE, metal_revision};
       ADDR_STATUS:         read_data = status;
       ADDR_BLOCK_INTERVAL: read_data = {15'd0, block_interval};
       ADDR_CODE_PERIOD:    read_data = {15'd0, code_period};

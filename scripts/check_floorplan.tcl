@@ -22,7 +22,7 @@ proc near {value target tolerance} {
 
 # Outline and utilization
 # Utilization is judged as at the start, without the buffers that placement and the port
-# and scan repairs add.
+# and scan repairs add, and without the spare clusters that follow global placement.
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller] && ![regexp {^(place|input|output|scan_(in|out)_buffer_)\d} [$inst getName]]} {
+    } elseif {![$master isFiller] && ![regexp {^(place|input|output|scan_(in|out)_buffer_)\d} [$inst getName]]
+              && ![string match "spare_*" [$inst getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -169,8 +170,10 @@ proc loads_through_buffers {net} {
     }
     return $found
 }
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
+    if {[string match "spare_*_flop" [$inst getName]]} continue
     if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} { incr scan_flops }
 }
 set chained 0

@@ -92,9 +92,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 close $report
 
-# Every scan flop in some chain
+# Every scan flop in some chain, spare flops aside, which must stay off every chain
 set left_out 0
 foreach inst [$block getInsts] {
+    if {[string match "spare_*_flop" [$inst getName]]} {
+        if {[dict exists $chained [$inst getName]]} {
+            lappend failures "spare flop [$inst getName] is on a chain"
+        }
+        continue
+    }
     if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]]} {
         incr left_out
         if {$left_out <= 5} {
