@@ -215,7 +215,7 @@ module acq_ctrl_tb;
     repeat (10) @(posedge pclk);
 
     // Register reset values
-    expect_read(12'h000, 32'hE5AC0100);
+    expect_read(12'h000, 32'hE5AC0110);
     expect_read(12'h004, 32'h0);
     expect_read(12'h008, 32'h0);
     expect_read(12'h00C, 32'd128);

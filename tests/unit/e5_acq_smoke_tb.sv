@@ -279,7 +279,7 @@ module e5_acq_smoke_tb;
     repeat (20) @(posedge pclk);
 
     apb_read(12'h000, value);
-    if (value != 32'hE5AC0100) begin
+    if (value != 32'hE5AC0110) begin
       $display("ERROR ID %h", value);
       errors++;
     end

@@ -15,7 +15,7 @@ cases=${CASES:-$(ls "$root/tests/cases" | grep -v README)}
 models="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
         $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
         $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-        $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $here/clock_gate_cell.v"
+        $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $here/clock_gate_cell.v $here/tie_cells.v"
 
 failed=0
 for bench in $benches; do
