@@ -625,10 +625,67 @@ is more than 200 um away, and an output whose load is more than 120 um away, get
 front of the pin at placement, so that the long wire runs between standard cells. Read data
 is still registered after that buffer, in the same cycle.
 
-Every flop is a scan flop. The ``clk`` domain has seven chains (``scan_in[6:0]`` to
+Every flop of the logic is a scan flop. The ``clk`` domain has seven chains (``scan_in[6:0]`` to
 ``scan_out[6:0]``) and the ``pclk`` domain one (``scan_in[7]`` to ``scan_out[7]``). They are
 stitched by placement and never end on a synchronizer's first stage. ``test_mode`` bypasses
 the reset synchronizers, and every clock gate's test enable is ``scan_en``.
+
+Spare cells and metal fixes
+---------------------------
+
+A late logic fix must be possible in the metal layers alone, so the base holds spare gates
+and the ``ID`` register shows which metal set is on the die. The four ``metal_revision``
+bits of ``ID`` each come from a tie cell instantiated in ``acq_regs`` with a net of its own
+(``u_regs.u_metal_revision_0`` to ``_3``, all tie-low in release 1.1). They are kept
+dont_touch from the floorplan on, because tie fanout repair would otherwise replace them by
+new cells at their loads. A metal fix sets a bit by moving that net's loads to a spare
+tie-high cell.
+
+Spare clusters are placed right after global placement, so that they see where the logic
+is, and after scan stitching, so that no spare flop joins a chain. Each cluster holds these
+cells, with every input on one of three tie-low cells of its own and every output open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - inputs tied by
+   * - ``spare_K_nand2``, ``spare_K_nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - ``spare_K_tie``
+   * - ``spare_K_inv``, ``spare_K_buf``
+     - ``sg13g2_inv_1``, ``sg13g2_buf_4``
+     - ``spare_K_tie``
+   * - ``spare_K_and_or``, ``spare_K_mux2``
+     - ``sg13g2_a21o_1``, ``sg13g2_mux2_1``
+     - ``spare_K_tie_gate``
+   * - ``spare_K_flop``
+     - ``sg13g2_sdfrbpq_1`` (asynchronous reset, scan)
+     - ``spare_K_tie_flop``
+   * - ``spare_K_tiehi``, ``spare_K_tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - (no input)
+
+The three input ties keep each tie net within the fanout limit of 8. A cluster is twelve
+cells of 165.1 um2. Every spare but the flop is dont_touch, so repair neither resizes nor
+removes it. The flop stays free because the clock tree builder stops on a dont_touch flop,
+and with its clock, reset and scan pins tied low no repair has a reason to touch it.
+
+Clusters stand on a hexagonal lattice of 158 um pitch, which leaves no point farther than
+91.2 um from a lattice point. A point inside a macro or its halo moves to the nearest free
+place within 60 um. A cluster is then added at every logic cell still farther than 94 um
+from a cluster, which gives the macro channels clusters of their own. On the global placement
+of release 1.0 this came to 149 clusters of 1,788 cells, 2.3% of the 77,361 placed cells
+and 0.74% of the core. A share of 1.5% would allow about 95 clusters, which at twelve cells
+each leaves parts of the core up to about 120 um from the nearest cluster. We chose the
+distance over the share.
+
+``make spare-distance`` holds the routed layout to 100 um: every logic cell (every placed
+standard cell but spares, fillers, antenna diodes and clock tree cells) must lie within
+100 um of the centre of a complete cluster. A cluster's centre is the mean of its cells'
+centres, and a cluster is complete when all twelve cells stand with their masters and ties
+as above. Spare cells count in the utilization of the final layout.
 
 Timing closure
 --------------
