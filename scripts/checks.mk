@@ -79,3 +79,20 @@ views-check:
 	$(PYTHON_EXE) scripts/check_views.py $(VIEWS_DIR) $(VIEWS_CHECK) 2>&1 | tee $(VIEWS_CHECK)/check_views.log \
 		|| status=1; \
 	exit $$status
+
+# Distance from every logic cell to the nearest complete spare cluster (limit SPARE_DISTANCE_UM)
+.PHONY: spare-distance spare-picture
+spare-distance:
+	DB=$(DB) $(if $(SPARE_DISTANCE_UM),SPARE_DISTANCE_UM=$(SPARE_DISTANCE_UM)) \
+		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/spare_distance.tcl
+
+# Picture of the spare clusters over the core
+# The picture is drawn whatever the distance check decides, so a failing database can be seen.
+SPARE_SHAPES = build/$(notdir $(SPARE_PNG:.png=.spares))
+spare-picture: SPARE_PNG = $(if $(filter command line environment,$(origin PNG)),$(PNG),build/spares.png)
+spare-picture:
+	mkdir -p build $(dir $(SPARE_PNG))
+	rm -f $(SPARE_SHAPES)
+	-DB=$(DB) SHAPES=$(SPARE_SHAPES) $(if $(SPARE_DISTANCE_UM),SPARE_DISTANCE_UM=$(SPARE_DISTANCE_UM)) \
+		openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/spare_distance.tcl
+	klayout -zz -r scripts/spare_picture.py -rd shapes=$(SPARE_SHAPES) -rd png_file=$(SPARE_PNG)
