@@ -8,8 +8,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 source $::env(E5_FLOW_DIR)/scan_stitch.tcl
+source $::env(E5_FLOW_DIR)/sram_pins.tcl
 
-# Spare clusters come after the chains, so that no spare flop joins one.
+# Spare clusters come after the chains, so that no spare flop joins one, and after the SRAM
+# pin buffers, so that the cover counts them.
 source $::env(E5_FLOW_DIR)/spares.tcl
 
 # Buffers kept by timing-driven placement, the scan port buffers and the spares join the
@@ -38,4 +40,3 @@ if {$unpowered} {
     error "supplies: $unpowered supply pins without a net"
 }
 
-source $::env(E5_FLOW_DIR)/sram_pins.tcl

@@ -9,25 +9,38 @@ if {![info exists ::env(DB)] || ![file exists $::env(DB)]} {
     puts "SPARE DISTANCE FAIL no database in DB"
     exit 1
 }
+set spread_limit [expr {[info exists ::env(SPARE_SPREAD_UM)] ? $::env(SPARE_SPREAD_UM) : 40}]
+if {![string is double -strict $spread_limit] || $spread_limit <= 0} {
+    puts "SPARE DISTANCE FAIL spread limit '$spread_limit' is not a positive number"
+    exit 1
+}
 set db $::env(DB)
 read_db $db
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures {}
 
-# Cluster contents
-# The tie drives spare_<k>_low, every other output is left without a net.
+# Cluster contents: role, master, tie net of its inputs
+# Each input tie drives its own net, every other output is left without a net.
 set roles {
-    tie    sg13g2_tielo
-    nand2  sg13g2_nand2_1
-    nor2   sg13g2_nor2_1
-    inv    sg13g2_inv_1
-    and_or sg13g2_a21o_1
-    mux2   sg13g2_mux2_1
-    buf    sg13g2_buf_4
-    flop   sg13g2_sdfrbpq_1
-    tiehi  sg13g2_tiehi
-    tielo  sg13g2_tielo
+    tie      sg13g2_tielo     {}
+    tie_gate sg13g2_tielo     {}
+    tie_flop sg13g2_tielo     {}
+    nand2    sg13g2_nand2_1   low
+    nor2     sg13g2_nor2_1    low
+    inv      sg13g2_inv_1     low
+    buf      sg13g2_buf_4     low
+    and_or   sg13g2_a21o_1    low_gate
+    mux2     sg13g2_mux2_1    low_gate
+    flop     sg13g2_sdfrbpq_1 low_flop
+    tiehi    sg13g2_tiehi     {}
+    tielo    sg13g2_tielo     {}
+}
+set ties {tie low tie_gate low_gate tie_flop low_flop}
+set cluster_size [expr {[llength $roles] / 3}]
+set role_names {}
+foreach {role master net_kind} $roles {
+    lappend role_names $role
 }
 
 proc centre {inst} {
@@ -45,7 +58,7 @@ foreach inst [$block getInsts] {
         continue
     }
     incr spare_count
-    if {![regexp {^spare_(\d+)_([a-z_0-9]+)$} $name -> k role] || ![dict exists $roles $role]} {
+    if {![regexp {^spare_(\d+)_([a-z_0-9]+)$} $name -> k role] || $role ni $role_names} {
         lappend failures "instance $name is not a spare cluster member"
         continue
     }
@@ -58,9 +71,11 @@ set incomplete 0
 foreach k [lsort -integer [dict keys $members]] {
     set cluster [dict get $members $k]
     set problems {}
-    set low [$block findNet spare_${k}_low]
-    set expected_loads {}
-    foreach {role master} $roles {
+    foreach {tie net_kind} $ties {
+        set tie_net($net_kind) [$block findNet spare_${k}_$net_kind]
+        set expected($net_kind) {}
+    }
+    foreach {role master net_kind} $roles {
         if {![dict exists $cluster $role]} {
             lappend problems "no spare_${k}_$role"
             continue
@@ -69,9 +84,6 @@ foreach k [lsort -integer [dict keys $members]] {
         set name [$inst getName]
         if {[[$inst getMaster] getName] ne $master} {
             lappend problems "$name is [[$inst getMaster] getName], not $master"
-            foreach iterm [$inst getITerms] {
-                lappend expected_loads "$name/[[$iterm getMTerm] getName]"
-            }
             continue
         }
         if {![$inst isPlaced]} {
@@ -88,16 +100,17 @@ foreach k [lsort -integer [dict keys $members]] {
                 if {$net eq "NULL" || [$net getSigType] ne $kind} {
                     lappend problems "$name/$pin is not on a $kind net"
                 }
-            } elseif {$role eq "tie" && $pin eq "L_LO"} {
-                if {$net eq "NULL" || $net ne $low} {
-                    lappend problems "$name/L_LO does not drive spare_${k}_low"
+            } elseif {[dict exists $ties $role] && $pin eq "L_LO"} {
+                set own [dict get $ties $role]
+                if {$net eq "NULL" || $net ne $tie_net($own)} {
+                    lappend problems "$name/L_LO does not drive spare_${k}_$own"
                 }
             } elseif {[$iterm isInputSignal]} {
-                lappend expected_loads "$name/$pin"
-                if {$net eq "NULL" || $net ne $low} {
+                lappend expected($net_kind) "$name/$pin"
+                if {$net eq "NULL" || $net ne $tie_net($net_kind)} {
                     set on [expr {$net eq "NULL" ? "no net" : [$net getName]}]
                     if {$role eq "flop" && $pin in {CLK SCD SCE}} {
-                        lappend failures "spare flop $name/$pin is on $on, not spare_${k}_low, so it may be on a scan chain or clock"
+                        lappend failures "spare flop $name/$pin is on $on, not spare_${k}_$net_kind, so it may be on a scan chain or clock"
                     }
                     lappend problems "$name/$pin is on $on"
                 }
@@ -107,19 +120,22 @@ foreach k [lsort -integer [dict keys $members]] {
         }
     }
 
-    # Nothing but the cluster on its tie net
-    if {$low ne "NULL"} {
-        foreach iterm [$low getITerms] {
+    # Nothing but the cluster on its tie nets
+    foreach {tie net_kind} $ties {
+        set net $tie_net($net_kind)
+        if {$net eq "NULL"} {
+            lappend problems "no net spare_${k}_$net_kind"
+            continue
+        }
+        foreach iterm [$net getITerms] {
             set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            if {$pin ne "spare_${k}_tie/L_LO" && $pin ni $expected_loads} {
-                lappend problems "spare_${k}_low also reaches $pin"
+            if {$pin ne "spare_${k}_$tie/L_LO" && $pin ni $expected($net_kind)} {
+                lappend problems "spare_${k}_$net_kind also reaches $pin"
             }
         }
-        if {[llength [$low getBTerms]]} {
-            lappend problems "spare_${k}_low reaches a port"
+        if {[llength [$net getBTerms]]} {
+            lappend problems "spare_${k}_$net_kind reaches a port"
         }
-    } else {
-        lappend problems "no net spare_${k}_low"
     }
 
     if {[llength $problems]} {
@@ -135,6 +151,34 @@ foreach k [lsort -integer [dict keys $members]] {
 }
 if {![dict size $complete]} {
     lappend failures "no complete spare cluster"
+}
+
+# Metal revision ties
+# Each of the four ID bits keeps its own tie cell, dont_touch and on a net with loads.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {![string match "u_regs.u_metal_revision_*" [$inst getName]]} {
+        continue
+    }
+    incr revision_ties
+    set name [$inst getName]
+    if {![$inst isDoNotTouch]} {
+        lappend failures "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind in {POWER GROUND}} {
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                lappend failures "$name/[[$iterm getMTerm] getName] is not on a $kind net"
+            }
+        } elseif {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+            lappend failures "$name/[[$iterm getMTerm] getName] drives no load"
+        }
+    }
+}
+if {$revision_ties != 4} {
+    lappend failures "$revision_ties metal revision tie cells, expected 4"
 }
 
 # Clock nets
@@ -236,7 +280,8 @@ if {[llength $missing]} {
 }
 
 # Clusters binned by their centroid
-# A cluster's distance is at least the distance to its centroid, which bounds the search.
+# A logic cell's distance to a cluster is the distance to the centroid of its cells, and a
+# cluster whose cells spread farther than the spread limit from that centroid fails.
 set bin 100.0
 set anchors {}
 set spread 0.0
@@ -248,13 +293,16 @@ foreach {k points} $complete {
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
     }
-    set ax [expr {$sx / 10}]
-    set ay [expr {$sy / 10}]
+    set ax [expr {$sx / $cluster_size}]
+    set ay [expr {$sy / $cluster_size}]
     foreach {x y} $points {
         set radius [expr {hypot($x - $ax, $y - $ay)}]
         if {$radius > $spread} {
             set spread $radius
             set spread_cluster $k
+        }
+        if {$radius > $spread_limit} {
+            lappend failures [format "cluster %s spreads %.1f um from its centroid, over %s um" $k $radius $spread_limit]
         }
     }
     dict set anchors $k [list $ax $ay]
@@ -296,20 +344,8 @@ if {[dict size $complete]} {
                         if {($cx - $ax) ** 2 + ($cy - $ay) ** 2 >= $best2} {
                             continue
                         }
-                        set far2 0.0
-                        foreach {x y} $points {
-                            set d2 [expr {($cx - $x) ** 2 + ($cy - $y) ** 2}]
-                            if {$d2 > $far2} {
-                                set far2 $d2
-                                if {$far2 >= $best2} {
-                                    break
-                                }
-                            }
-                        }
-                        if {$far2 < $best2} {
-                            set best2 $far2
-                            set best_k $k
-                        }
+                        set best2 [expr {($cx - $ax) ** 2 + ($cy - $ay) ** 2}]
+                        set best_k $k
                     }
                 }
             }
