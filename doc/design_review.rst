@@ -317,6 +317,80 @@ typical and fast and in mode ``shift``, the ``pclk`` window, the other port grou
 0.11 ns of the mean), and the clock polarity at every tap (the inverters on tree nets are the
 tree builder's dummy loads, with no connected output).
 
+Review of the spare cells and the metal revision field
+=====================================================
+
+For release 1.1 the specification gained spare cell clusters, a metal revision field in
+``ID`` and a procedure for metal-only changes (``doc/spec.rst``, Spare cells and metal fixes).
+The change was reviewed against the requirements alone, with the kit's Liberty and LEF
+figures and the floorplan numbers of the specification. No layout of the new flow was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The routed base is rebuilt by ``make`` from the checkout, since no database or GDS is
+       committed. A newer OpenROAD or another thread count can move cells, and the base-layer
+       compare then checks the metal change against that same rebuild and passes, while the
+       masks no longer match the base layers already made.
+     - high
+     - The metal-only stage holds the rebuilt base to a committed digest of the released
+       base's placement and base layers, with the tool versions beside it, and stops when
+       they differ. The taped-out GDS itself is archived outside the repository.
+     - metal-only stage log; ``runs/eco_trial.rst``
+   * - M2
+     - A fix that needs the spare flop must join its clock pin to a tree leaf, and the tree
+       fills leaves to eight sinks, so a full leaf gets a ninth load against the fanout limit
+       of 8. Its reset pin meets the same limit on the buffered reset net, and a flop left
+       out of reset fails the four-state reset check.
+     - high
+     - Open. A fix takes the leaf with the fewest sinks within reach, or drives the flop from
+       the cluster's ``buf_4`` on that leaf, and the same for the reset. The trial change uses
+       no flop, so this was not exercised.
+     - sign-off ``electrical`` and ``clocks`` of the changed layout
+   * - M3
+     - A fix that may not touch fill runs new wires through metal fill, and refilling with the
+       kit's script also redraws the Activ and GatPoly fill. "Up to and including contact"
+       taken by GDS number leaves out nSD (7), pSD (14), SalBlock (28), NWell (31),
+       ThickGateOx (44) and PWell (46).
+     - high
+     - The block's GDS carries no fill (the flow draws none, and sign-off's density rules are
+       not run), so fill belongs to the chip and must follow the metal fix. The base-layer
+       check names its layers by number and datatype from the kit's layer map, the fill
+       datatypes of the front-end layers included.
+     - ``make base-layers``; its list in ``runs/eco_trial.rst``
+   * - M4
+     - Even a bare revision change uses a ``spare_K_tiehi``, so cluster K is no longer
+       complete, and cells near it lose their cluster within 100 um. ``make spare-distance``
+       fails on every metal revision.
+     - medium
+     - The distance rule holds the base only. A metal revision lists the spares that it uses.
+     - ``make spare-distance`` on the base in ``make signoff``
+   * - M5
+     - A missing term on a select net whose clones already drive eight loads needs the
+       cluster's ``buf_4`` to split a clone, and the ``a21o_1`` then drives 100 um of wire and
+       eight select pins, about 0.5 ns at slow with 5% OCV. The base keeps no slack for this.
+     - medium
+     - No base target is added. A metal change is signed off with the base's limits, so a fix
+       that misses timing is found there, and a fix on such a net is planned with the slack
+       of its endpoints at hand.
+     - sign-off ``slack`` of the changed layout
+
+Cases that were worked and did not fail: the plan's figures (165.1 um2 a cluster, 1,788 cells
+or 2.31% of 77,361, 0.74% of the core, a covering radius of 91.2 um), the tie nets (6, 6 and
+5 pins), the revision bit's loads and antenna, the channels (no cluster is counted across a
+macro, since the thinnest macro with its halos is 114 um tall, and a row of clusters covers a
+130 um channel), the routing (the technology LEF has no via on Cont), the antenna of a 140 um
+Metal2 leg at a spare input, the unused spares through the tree, repair, scan stitching and
+fill, and an inverted status bit through a spare inverter at 100 um (about 0.25 ns on a
+``pclk`` path).
+
 Results
 =======
 
