@@ -86,7 +86,8 @@ views: final
 SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(THREADS); status=$$?; \
-	$(MAKE) --no-print-directory -k xcheck stage-slack scan-shift clock-channels control-fanout || status=1; \
+	$(MAKE) --no-print-directory -k xcheck stage-slack scan-shift clock-channels control-fanout spare-distance \
+		|| status=1; \
 	exit $$status
 
 # CI: synthesis to global placement, constraint and layout checks, early sign-off

@@ -19,9 +19,19 @@ source $::env(E5_FLOW_DIR)/clock_channels.tcl
 # get the SDC's 0.261 ns of setup uncertainty plus the stage target, which makes repair
 # bring every stage to about 2.5 ns of slack. flow/eco.tcl takes the extra uncertainty off.
 source $::env(E5_FLOW_DIR)/stages.tcl
+set references {}
+foreach words [list $core $apb] {
+    if {[lindex $words end-1] eq "-reference_pin"} {
+        lappend references [get_full_name [lindex $words end]]
+    }
+}
+if {[llength $references] != 2} {
+    error "cts: the SDC gave [llength $references] port budget reference pins, expected 2"
+}
 set stage_target 2.5
-set_clock_uncertainty -setup [expr {0.261 + $stage_target - $::env(SETUP_SLACK_MARGIN)}] [stage_clock_pins]
-puts "cts: setup target $stage_target ns on [llength [stage_clock_pins]] stage registers"
+set stage_pins [without_pins [stage_clock_pins] $references]
+set_clock_uncertainty -setup [expr {0.261 + $stage_target - $::env(SETUP_SLACK_MARGIN)}] $stage_pins
+puts "cts: setup target $stage_target ns on [llength $stage_pins] stage registers, port budget references $references"
 
 # Slew and load limits were last repaired before the tree and the SRAM clock taps, and the
 # SRAM inputs allow only 0.6 ns of slew, so they are repaired again first.

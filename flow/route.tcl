@@ -13,6 +13,10 @@ set_global_routing_layer_adjustment Metal5 0.15
 # ports came out up to 0.18 ns below what repair at global route had left (layout rc3,
 # extracted as in sign-off). Their capture clock pins get 0.25 ns of hold uncertainty in this
 # session, 0.2 ns more than the SDC gives, so that repair leaves them that much margin.
-set_clock_uncertainty -hold 0.25 [get_pins -quiet {*u_mem/A_CLK *u_mem/B_CLK}]
-set_clock_uncertainty -hold 0.25 [get_pins -quiet {u_bist_mux.edge_*/CLK}]
-puts "route: extra hold margin on [llength [get_pins -quiet {*u_mem/A_CLK *u_mem/B_CLK}]] SRAM clock pins and [llength [get_pins -quiet {u_bist_mux.edge_*/CLK}]] BIST port registers"
+source $::env(E5_FLOW_DIR)/stages.tcl
+set references [sdc_reference_pins $::env(RESULTS_DIR)/4_cts.sdc]
+set sram_clocks [without_pins [get_pins -quiet {*u_mem/A_CLK *u_mem/B_CLK}] $references]
+set edge_clocks [without_pins [get_pins -quiet {u_bist_mux.edge_*/CLK}] $references]
+set_clock_uncertainty -hold 0.25 $sram_clocks
+set_clock_uncertainty -hold 0.25 $edge_clocks
+puts "route: extra hold margin on [llength $sram_clocks] SRAM clock pins and [llength $edge_clocks] BIST port registers"

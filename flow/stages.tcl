@@ -49,3 +49,31 @@ proc stage_clock_pins {} {
     }
     return $pins
 }
+
+# Port budget reference pins
+# The SDC takes the register clock pin nearest the mean arrival as every port budget's
+# -reference_pin. A flow-only uncertainty on that pin would move every port budget with it,
+# so the flow's margins leave it out (layout t1, where it was a butterfly_4 capture register
+# and 71 candidate outputs read 2.45 ns short in repair).
+proc sdc_reference_pins {sdc_file} {
+    set file [open $sdc_file]
+    set text [read $file]
+    close $file
+    set names {}
+    foreach {match name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+        if {$name ni $names} {
+            lappend names $name
+        }
+    }
+    return $names
+}
+
+proc without_pins {pins names} {
+    set kept {}
+    foreach pin $pins {
+        if {[get_full_name $pin] ni $names} {
+            lappend kept $pin
+        }
+    }
+    return $kept
+}
