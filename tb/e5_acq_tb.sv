@@ -14,7 +14,11 @@ module e5_acq_tb;
     localparam logic [11:0] ADDR_LATENCY        = 12'h054;
     localparam logic [11:0] ADDR_ZOOM_PHASE0    = 12'h080;
 
-    localparam logic [31:0] ID_VALUE = 32'hE5AC0100;
+    // ID fields of release 1.1
+    localparam logic [15:0] ID_BLOCK          = 16'hE5AC;
+    localparam logic [7:0]  ID_MAJOR          = 8'd1;
+    localparam logic [3:0]  ID_MINOR          = 4'd1;
+    localparam logic [3:0]  ID_METAL_REVISION = 4'd0;
 
     // Commands and results
     localparam int OP_CAPTURE = 1;
@@ -1284,11 +1288,24 @@ module e5_acq_tb;
         return value;
     endfunction
 
+    task automatic check_id(input string what);
+        logic [31:0] id;
+        apb_read(ADDR_ID, id);
+        if (id[31:16] !== ID_BLOCK)
+            fail($sformatf("%s: ID 0x%08h has block code 0x%04h, expected 0x%04h", what, id, id[31:16], ID_BLOCK));
+        if (id[15:8] !== ID_MAJOR)
+            fail($sformatf("%s: ID 0x%08h has major release %0d, expected %0d", what, id, id[15:8], ID_MAJOR));
+        if (id[7:4] !== ID_MINOR)
+            fail($sformatf("%s: ID 0x%08h has minor release %0d, expected %0d", what, id, id[7:4], ID_MINOR));
+        if (id[3:0] !== ID_METAL_REVISION)
+            fail($sformatf("%s: ID 0x%08h has metal revision %0d, expected %0d", what, id, id[3:0], ID_METAL_REVISION));
+    endtask
+
     task automatic check_reset_values(input string what, input logic skip_threshold);
         for (int i = 0; i < WRITABLE_COUNT; i++)
             if (!(skip_threshold && writable[i].address == ADDR_THRESHOLD))
                 read_expect(writable[i].address, writable[i].reset, what);
-        read_expect(ADDR_ID, ID_VALUE, what);
+        check_id(what);
     endtask
 
     // ------------------------------------------------------------------
@@ -1447,7 +1464,7 @@ module e5_acq_tb;
         write_expect(ADDR_LATENCY, 32'h01FF01FF, 1'b1, "write to LATENCY");
         foreach (unmapped[i])
             write_expect(unmapped[i], random_word(), 1'b1, "unmapped write");
-        read_expect(ADDR_ID, ID_VALUE, "ID after a write");
+        check_id("ID after a write");
         read_expect(ADDR_BLOCK_CYCLES, 32'h0, "BLOCK_CYCLES after a write");
         read_expect(ADDR_LATENCY, 32'h0, "LATENCY after a write");
         foreach (unmapped[i])
