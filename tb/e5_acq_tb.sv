@@ -1349,6 +1349,38 @@ module e5_acq_tb;
         run_case(run_case_name(fallback), 1'b1);
     endtask
 
+    // A search pass with CODE_START raised by twice the code period. The last step of the
+    // code-phase base then brings every base back to that of the case, or to P where the
+    // case has 0, which gives the same code phases and so the case's own words.
+    task automatic drift_above_period();
+        logic [31:0] code_start;
+        logic [31:0] code_step;
+        int period;
+        code_start = 32'h0;
+        code_step = 32'h0;
+        period = 61380;
+        for (int i = 0; i < 128 && registers_search[i] != REGISTER_LIST_END; i++)
+            case (registers_search[i][43:32])
+                12'h02C: code_start = registers_search[i][31:0];
+                12'h030: code_step = registers_search[i][31:0];
+                ADDR_CODE_PERIOD: period = int'(registers_search[i][16:0]);
+                default: ;
+            endcase
+        if (code_start[31:16] != 16'h0 || code_step != 32'h0 || 2 * period > 32767) begin
+            fail($sformatf("case %s: a drift above the period needs a whole drift of 0, no drift step and a period below 16384",
+                           loaded_case));
+            return;
+        end
+        write_expect(12'h02C, {16'(2 * period), code_start[15:0]}, 1'b0, "CODE_START above the period");
+        start_pass(OP_SEARCH);
+        finish_pass(1'b1);
+    endtask
+
+    task automatic test_replica_offsets();
+        test_single_case("replica_offsets", 10, 60);
+        drift_above_period();
+    endtask
+
     // The second case follows without a reset, so its zoom pass writes and reads the other bank
     task automatic test_satellite();
         sample_gap_percent = 0;
@@ -1901,7 +1933,7 @@ module e5_acq_tb;
                  clk_period_ns, pclk_period_ns, pclk_phase_ns);
         case (test_name)
             "workload":        test_workload();
-            "replica_offsets": test_single_case("replica_offsets", 10, 60);
+            "replica_offsets": test_replica_offsets();
             "satellite":       test_satellite();
             "queue":           test_queue();
             "reset_core":      test_reset_core();
