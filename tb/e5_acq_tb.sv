@@ -542,11 +542,14 @@ module e5_acq_tb;
     // Sample port
     // ------------------------------------------------------------------
 
-    typedef enum int {SAMPLES_OFF, SAMPLES_NOISE, SAMPLES_RECORD} sample_mode_t;
+    typedef enum int {SAMPLES_OFF, SAMPLES_NOISE, SAMPLES_RECORD, SAMPLES_STEADY} sample_mode_t;
 
     sample_mode_t sample_mode = SAMPLES_OFF;
     int sample_gap_percent = 0;
     int strobe_count = 0;
+
+    // A burst of strobes with noise, sent ahead of any other mode
+    int burst_strobes = 0;
     logic [31:0] sample_state = 32'h1;
 
     // Strobes between blocks carry noise, which the capture must not store
@@ -562,7 +565,15 @@ module e5_acq_tb;
 
     always @(posedge clk) begin
         sample_state = next_random(sample_state);
-        case (sample_mode)
+        if (burst_strobes > 0) begin
+            sample_valid <= 1'b1;
+            {sample_q, sample_i} <= sample_state[15:8];
+            burst_strobes--;
+        end else case (sample_mode)
+            SAMPLES_STEADY: begin
+                sample_valid <= 1'b1;
+                {sample_q, sample_i} <= sample_state[15:8];
+            end
             SAMPLES_NOISE: begin
                 sample_valid <= sample_state[0];
                 {sample_q, sample_i} <= sample_state[15:8];
@@ -1774,6 +1785,68 @@ module e5_acq_tb;
         clk_cycles(8);
     endtask
 
+    // A capture written while presetn falls, step clk cycles after its access edge. Seven
+    // strobes straddle the fall, so the capture never has a whole record word.
+    task automatic aborted_capture(input int step, input string what);
+        logic [31:0] status;
+        logic [31:0] ignored;
+        logic error;
+        real fall_delay;
+        fall_delay = 60.0 + (step + 0.1 + 0.8 * random_fraction()) * clk_period_ns;
+        @(posedge pclk);
+        fork
+            apb_transfer(1'b1, ADDR_COMMAND, OP_CAPTURE, 1'b0, ignored, error);
+            begin
+                #(fall_delay - 3.0 * clk_period_ns);
+                burst_strobes = 7;
+                #(3.0 * clk_period_ns);
+                assert_resets(RESET_APB);
+                abort_cycle = reset_fall_cycle;
+                #(160.0);
+                release_resets(RESET_APB);
+            end
+        join
+        if (error)
+            fail($sformatf("%s: capture command got apb_pslverr", what));
+        settle();
+        read_status(status);
+        expect_status(status, 0, 0, 0, 0, RESULT_NONE, what);
+        while (cycle < abort_cycle + DRAIN_CYCLES + 40)
+            @(posedge clk);
+    endtask
+
+    // A capture refused in a memory test takes no strobe. The record words of the test must
+    // therefore outlast two captures aborted by presetn before their eighth strobe, whether
+    // presetn meets them before or after the core has taken them.
+    task automatic bist_refused_capture(input int step);
+        logic [31:0] status;
+        string what;
+        what = $sformatf("capture aborted by presetn %0d clk cycles after its access edge", step);
+        bist_raise();
+        bist_request(0, 9'd0, 1'b1, {random_word(), random_word()}, {64{1'b1}});
+        bist_request(0, 9'd1, 1'b1, {random_word(), random_word()}, {64{1'b1}});
+        bist_idle();
+        sample_mode = SAMPLES_STEADY;
+        write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, "capture while bist_en is high");
+        wait_idle(500, "capture while bist_en is high", status);
+        expect_status(status, 0, 0, 0, 0, RESULT_BIST, "capture while bist_en is high");
+        clk_cycles(20);
+        sample_mode = SAMPLES_OFF;
+        bist_drop();
+
+        aborted_capture(step, what);
+        aborted_capture(step, what);
+
+        bist_reference.retained = 8'h01;
+        bist_raise();
+        bist_request(0, 9'd0, 1'b0, 64'h0, 64'h0);
+        bist_request(0, 9'd1, 1'b0, 64'h0, 64'h0);
+        bist_idle();
+        clk_cycles(8);
+        bist_reference.retained = 8'h00;
+        bist_drop();
+    endtask
+
     task automatic test_bist();
         int retained_selects [0:3] = '{0, 1, 4, 5};
         logic [31:0] status;
@@ -1902,6 +1975,9 @@ module e5_acq_tb;
         bist_session(20);
         bist_drop();
         clk_cycles(200);
+
+        for (int step = 0; step <= 13; step++)
+            bist_refused_capture(step);
     endtask
 
     // ------------------------------------------------------------------
