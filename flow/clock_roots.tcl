@@ -1,3 +1,12 @@
+# Spares stay where placement legalised them
+# Later legalisations for tree, repair and hold cells moved some spare cells by up to 20 um
+# more (layout t1, one cluster 48.8 um from its centroid at the end), so they are fixed here.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "spare_*" [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Channel roots of the clock tree
 # The tree builder places its branch buffers on a grid that does not see the macros, so a
 # branch below u_rec1 drove leaf clusters in the record channel above it and the routed net
