@@ -486,3 +486,58 @@ Commit c69b5e1 (layout ``clean10``, one uninterrupted run)
 22:36 to 00:36 without a stop and ended in ``SIGNOFF PASS`` with every project check passing.
 It rebuilt ``clean9``: the round after routing printed the same lines, and the sign-off
 report's figures are equal. The lines and the views are in ``release.rst``.
+
+Commit aa1bdc3 (trial ``t1``: spares and metal revision ties)
+-------------------------------------------------------------
+
+``make signoff THREADS=12`` in a fresh clone of aa1bdc3, the first flow with spare clusters
+and the revision ties (``spares.rst``). Its bench still expected the 1.0 value of ``ID``,
+so ``bench``, ``gatesim``, ``coverage`` and ``mutants`` failed on that read alone::
+
+   fail run/test=apb,seed=11: BENCH FAIL (1 errors in run apb), after: ERROR 2546.792 ns,
+   cycle 293: reset value: 0x000 reads 0xe5ac0110, expected 0xe5ac0100
+   PASS  lvs          14 of 14 items passed, 948 s
+   PASS  drc          3 of 3 items passed, 2577 s
+   FAIL  record       18 of 20 items passed, 0 s
+           fail cell_area_um2: 1.3116e+06, recorded as 1.2833e+06 (within 2.57e+04)
+           fail setup_slack_ns: 0.36001, recorded as 0.067991 (within 0.174)
+   SIGNOFF FAIL e5_acq (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, record
+
+Every layout check passed: ``structure``, ``equiv`` and ``rtl`` with the spares and no
+configuration for them, ``slack`` at every corner and mode, ``electrical``, ``clocks``,
+``ir``, ``lvs`` and ``drc``. ``record`` failed because the spares moved the cell area by
+2.2% and setup moved by more than 2% of the period. Against ``clean10``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``clean10``
+     - ``t1``
+   * - setup slack, slow
+     - +0.068 ns
+     - +0.360 ns
+   * - hold slack, fast
+     - +0.041 ns
+     - +0.028 ns
+   * - ``clk`` port skew
+     - 0.264 ns
+     - 0.170 ns
+   * - clock pin slew
+     - 88.0 ps
+     - 75.0 ps
+   * - IR drop
+     - 0.110%
+     - 0.126%
+   * - power
+     - 80.15 mW
+     - 80.76 mW
+   * - cell area
+     - 1,283,314 um2
+     - 1,311,601 um2
+
+``make spare-distance`` on its ``6_final.odb`` measured 96.0 um but failed, since
+legalisation after placement had moved two clusters' cells to 48.8 and 41.0 um from their
+centroids, over the 40 um that the check allows. 822d79d fixes the spares from the clock
+tree step on. Its tree and global route also carried the port budget reference fault
+described in ``spares.rst`` (fixed in f1faac5).
