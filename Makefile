@@ -111,6 +111,7 @@ clean-flow:
 
 # Project checks
 include scripts/checks.mk
+include scripts/eco.mk
 
 # CI: model self-check, bench with coverage and mutants, four-state reset check, flow to global placement
 .PHONY: ci model-check
