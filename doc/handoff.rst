@@ -177,3 +177,126 @@ A netlist changed after ``clean9``, by a clone or an ECO, needs both checks agai
 before it is handed over::
 
    signoff run signoff/e5_acq.toml --only equiv,rtl
+
+Metal-only changes
+==================
+
+A fix after the base layers have gone to the mask shop is made in metal alone. The base keeps
+spare-cell clusters and a tie cell for each bit of the metal revision field in ``ID[3:0]``
+(specification, Spare cells and metal fixes), and a change rewires those cells and the
+gates around them.
+The frozen RTL and flow scripts stay as they are, so ``make`` still rebuilds the base, and
+the change lives in ``eco/`` as two committed files of one name:
+
+.. list-table:: Files of a metal-only change ``eco/NAME``
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``eco/NAME.tcl``
+     - change list, a Tcl script of pin reconnections on the routed base
+   * - ``eco/NAME.patch``
+     - the same change in the RTL (and the testbench, where it reads the changed bits), for
+       ``patch -p1`` on a copy of the sources
+
+The change list is sourced by ``flow/eco_metal.tcl``, which gives it these procedures. It
+finds its cells and nets by query, so that it reads the same on any rebuild of the base.
+
+.. list-table:: Procedures of a change list
+   :header-rows: 1
+
+   * - procedure
+     - effect
+   * - ``eco_loads NET``
+     - the input pins on a net, as cell and pin names
+   * - ``eco_net_of CELL PIN``
+     - the name of the net on a pin
+   * - ``eco_spare KIND CELL``
+     - the free ``spare_<k>_KIND`` nearest to a cell, with its output open and its inputs still
+       on the cluster's tie nets (``spare_<k>_low``, ``spare_<k>_low_gate``, ``spare_<k>_low_flop``)
+   * - ``eco_connect CELL PIN NET``
+     - moves a pin onto a net, which is created if it does not exist
+   * - ``eco_disconnect CELL PIN``
+     - leaves a pin open
+
+Nothing else in the database may change. ``flow/eco_metal.tcl`` compares every cell's name,
+master, place and orientation after the change list and again after routing, fill, taps
+and antenna diodes included, and fails on any difference. It also fails when a touched net
+gets no route guides, on an unrouted net and on an antenna violation, because a diode would
+be a new cell.
+
+Rebuilding a metal-only release
+-------------------------------
+
+From a clean checkout of the release commit, with ``NAME`` the change::
+
+   make final
+   make eco-metal CHANGES=eco/NAME.tcl
+   make eco-synth CHANGES=eco/NAME.tcl
+   make eco-signoff CHANGES=eco/NAME.tcl
+
+``make eco CHANGES=eco/NAME.tcl`` runs the last three in that order.
+
+``make final`` builds the base from its own sources into
+``build/flow/results/ihp-sg13g2/e5_acq/base``, exactly as for the base's own release.
+``make eco-metal`` copies that base's ``6_final.odb`` and ``6_final.sdc`` into the flow
+variant ``eco_NAME``, applies the change list, routes again only the nets that it touched
+(``global_route -start_incremental`` ahead of the edits, ``odb::dbWire_destroy`` on each
+touched net, ``-end_incremental`` and ``detailed_route``), and saves the result as that
+variant's ``6_1_fill.odb``. The flow's own final report and GDS steps (``do-6_report`` and
+``do-gds``) then write ``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.gds`` of
+the variant, which sits beside ``base`` so that the GDS finds its LEF files as the flow's
+does. Last, ``make base-layers`` holds the new GDS to the base's. ``BASE=FOLDER`` takes the
+base from another folder.
+
+``make eco-synth`` copies ``design.json``, ``rtl``, ``tb``, ``constraints``, ``flow`` and
+``scripts`` to ``build/eco/NAME/src``, applies ``eco/NAME.patch`` to the copy, and runs the
+flow's synthesis on it in ``build/eco/NAME/flow``. It also writes ``build/eco/NAME/design.json``,
+which names the patched RTL and testbench from the project's root.
+
+Base layers
+-----------
+
+``make base-layers BASE_GDS=... NEW_GDS=...`` (``scripts/base_layers.py``) compares the two
+GDS files flat, in tiles of 100 um, and fails on any difference. It compares every layer of
+either file except the back end, which a metal change may redraw: Metal1 to Metal5, Via1 to
+Via4, MIM and Vmim, TopVia1, TopMetal1, TopVia2, TopMetal2 and Passiv. That leaves the front
+end of the kit's layer table up to the contact (Substrate, NWell, PWell, nBuLay, ThickGateOx,
+Activ, GatPoly, PolyRes, SalBlock, nSD, pSD and Cont, with all their datatypes), which make
+the base masks, and the marker and boundary layers of the cells (DigiBnd, SRAM, Recog,
+prBoundary and a layer of the SRAM macros that the table does not list), where a moved cell
+shows as well. A missing or unreadable file, a layer name that the kit's table lacks, or a
+base without shapes on NWell, Activ, GatPoly, pSD or Cont fails the check.
+
+Sign-off of the change
+----------------------
+
+``signoff/e5_acq_eco.toml`` has the base's limits and settings, its ``[frozen]`` table holds
+the layout to the base (``base_layers``, placement, the clock tree, ports, pins and outline,
+and the TopMetal1 straps), and its own goals allow no moved or resized cell. The figures
+``cells_added`` and ``cells_removed`` follow the logic, so they count the spare gates that a
+change brings into use and the cells that it leaves unloaded, and are not bounded.
+It takes the change's name and the base's folder as variables::
+
+   signoff run signoff/e5_acq_eco.toml -D eco=NAME -D base=build/flow/results/ihp-sg13g2/e5_acq/base
+
+After the change, the two equivalence checks compare these netlists:
+
+.. list-table:: Netlists compared after a metal-only change
+   :header-rows: 1
+
+   * - check
+     - final netlist
+     - compared with
+   * - ``equiv``
+     - sign-off's export of ``eco_NAME/6_final.odb``
+     - the synthesis of the patched RTL, ``build/eco/NAME/flow/results/ihp-sg13g2/e5_acq/synth/1_2_yosys.v``
+   * - ``rtl``
+     - the same
+     - the patched RTL that ``build/eco/NAME/design.json`` names
+
+The base's own configuration, ``signoff/e5_acq.toml``, still compares the base with the
+frozen RTL. The hand-off netlist of a metal-only release is ``eco_NAME/6_final.v``.
+
+The trial of ``runs/eco_trial.rst`` is an example of the whole sequence. It inverted
+``STATUS[4]`` and set metal revision bit 0 on a copy of the 1.1 base, and was not released.
