@@ -1,0 +1,159 @@
+Metal-only ECO trial
+====================
+
+We tried the metal-only ECO stage (``make eco-metal``, ``flow/eco_metal.tcl``) on a scratch
+copy of the 1.1 base, the layout that ``make`` built from a clean clone of commit aa1bdc3
+(spare clusters and the metal revision field). The trial is not released. Its change list is
+``eco/trial.tcl`` and its RTL patch ``eco/trial.patch``. The patch applies to the RTL of
+aa1bdc3 and later, not to that of release 1.0.
+
+The change
+----------
+
+Two small fixes, each through spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - in the RTL (``eco/trial.patch``)
+     - in the layout (``eco/trial.tcl``)
+   * - ``STATUS[4]`` (``waiting``) reads inverted
+     - ``~waiting`` in the ``status`` word of ``acq_regs``
+     - the STATUS read gate's input moves from ``apb_waiting`` behind the nearest free
+       spare inverter, and the scan input on ``apb_waiting`` stays
+   * - metal revision bit 0 is 1, so ``ID`` reads 0xE5AC0111
+     - ``u_metal_revision_0`` becomes an ``sg13g2_tiehi``
+     - the revision net's driver moves from ``u_regs.u_metal_revision_0`` to the nearest
+       free spare tie-high, and the tie-low is left with its output open
+
+The commands, in a checkout of aa1bdc3 with the ECO files of this change added, the base's
+``6_final.*`` copied to ``build/flow/results/ihp-sg13g2/e5_acq/base`` and four threads::
+
+   make eco-metal CHANGES=eco/trial.tcl THREADS=4
+   make eco-synth CHANGES=eco/trial.tcl THREADS=4
+   signoff run signoff/e5_acq_eco.toml -D eco=trial --only drc,lvs,equiv,rtl,frozen,structure \
+      --out build/signoff/e5_acq_eco.trial -j 4
+
+The change list found its cells by query and printed::
+
+   eco_metal: base has 197008 cells
+   eco_metal: spare_52_inv is the free inv nearest to _239328_, 13.0 um away
+   eco_metal: _239328_/B1 on eco_status_waiting_n
+   eco_metal: spare_51_tiehi is the free tiehi nearest to u_regs.u_metal_revision_0, 37.4 um away
+   eco_metal: spare_51_tiehi/L_HI on u_regs.metal_revision\[0\]
+   eco_metal: 197008 cells after the change list, none added, removed, moved, turned or resized
+   eco_metal: 4 nets to route again: apb_waiting, eco_status_waiting_n, spare_52_low, u_regs.metal_revision\[0\]
+   [INFO GRT-0009] rerouting 4 nets.
+   eco_metal: 197008 cells after the routing, none added, removed, moved, turned or resized
+   [INFO ANT-0002] Found 0 net violations.
+
+The detailed router's first pass over the reloaded base found 320 markers (244 Metal1 and
+74 Metal2 spacing, 2 shorts), spread over the die, where the base's own route had ended
+with none, and its fourth pass ended with none again. It routes the wires near each marker again, so more
+nets than the four of the change list got new wires (``nets_rerouted`` below). The stage
+took 20 minutes: 7 minutes of detailed routing, 3 of final report, 10 s of GDS and 4 of
+base-layer check.
+
+Results
+-------
+
+.. list-table:: Trial on the 1.1 base (aa1bdc3)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - base layers, ``make base-layers`` (run by ``make eco-metal``)
+     - PASS, 11 layers equal (235 s)
+   * - ``drc``
+     - PASS, 862 rules of the kit's deck, the extra rules included, 0 markers (2200 s)
+   * - ``lvs``
+     - PASS, 14 of 14 items, 197,008 instances, 79,990 nets and 405 ports compared (1791 s)
+   * - ``equiv``, final netlist against the synthesis of the patched RTL
+     - PASS, 170 of 170 outputs, next state, clock, edge, reset and set of 9,102 of 9,102
+       registers, 1,898 of 1,898 macro inputs (105 s)
+   * - ``rtl``, final netlist against the patched RTL
+     - PASS, 170 of 170 outputs, 9,473 register next states, clocks and resets of 9,206
+       registers, 1,898 macro inputs (1951 s)
+   * - ``frozen`` against the base's ``6_final.odb``
+     - PASS, 9 of 9 items (base layers, placement, clock tree, ports, pins, pin order,
+       outline, TopVia1, TopMetal1), ``cells_moved`` 0, ``cells_resized`` 0,
+       ``cells_added`` 1, ``cells_removed`` 1, ``nets_rerouted`` 193
+   * - ``structure``
+     - PASS, 7 of 7 items
+
+``equiv`` and ``rtl`` compare with ``scan_en`` and ``test_mode`` at 0 and leave the scan
+outputs out, as for the base. Sign-off ended in ``SIGNOFF PARTIAL e5_acq_eco (not signed
+off): 6 passed``, since ``--only`` leaves the other checks out. ``cells_added`` and
+``cells_removed`` follow the logic: a spare inverter and a spare tie-high came into use and
+one tie-low was left unloaded. Of the 193 rerouted nets, 4 are the change list's and the
+rest are the router's repair of the markers described above.
+
+The base-layer check printed::
+
+   Activ.drawing              1/0      1126064.847    1126064.847            0
+   GatPoly.drawing            5/0       714414.541     714414.541            0
+   Cont.drawing               6/0       144838.998     144838.998            0
+   pSD.drawing               14/0      1560660.503    1560660.503            0
+   NWell.drawing             31/0      1585960.003    1585960.003            0
+   base-layers PASS: 11 base layers of build/flow/results/ihp-sg13g2/e5_acq/eco_trial/6_final.gds equal build/flow/results/ihp-sg13g2/e5_acq/base/6_final.gds
+
+Failures seen on purpose
+------------------------
+
+The base-layer check was run on a scratch copy of the trial's GDS in which one
+``sg13g2_nand2_1`` had been moved by one site, with this script::
+
+   layout = db.Layout()
+   layout.read(source)
+   for instance in layout.top_cell().each_inst():
+       if instance.cell.name == "sg13g2_nand2_1":
+           instance.transform(db.DTrans(0.48, 0.0))
+           break
+   layout.write(target)
+
+It printed ``moved one sg13g2_nand2_1 from r0 *1 1239.36,729.54 to r0 *1 1239.84,729.54``,
+and the check failed::
+
+   Activ.drawing              1/0      1126064.847    1126064.847            4
+     first difference near (1239.66, 730.13) um, area 1.7856 um2
+   GatPoly.drawing            5/0       714414.541     714414.541            4
+   Cont.drawing               6/0       144838.998     144838.998           30
+   pSD.drawing               14/0      1560660.503    1560659.877            1
+   base-layers FAIL: 4 of 11 base layers differ between build/flow/results/ihp-sg13g2/e5_acq/base/6_final.gds and .../trial_moved/6_final.gds
+
+Activ, GatPoly and Cont keep their areas because the cell only moved, and pSD loses
+0.6 um2 where it now overlaps a neighbour's. The boundary layer shows nothing because the
+moved cell still abuts its neighbours. A missing file, a file that is
+not a GDS and a missing layer table each failed the check as well (``base-layers FAIL:
+... does not exist``, ``cannot read ...: Stream has unknown format``, ``cannot read the
+kit's layer table``).
+
+The stage's own cell check was run with a change list that reconnects the spare inverter
+and then moves it by one site, on the development base below. It stopped before routing::
+
+   eco_metal: spare_0_inv changed from sg13g2_inv_1 {1293120 446040} MX to sg13g2_inv_1 {1293600 446040} MX
+   Error: eco_metal.tcl, 197 eco_metal: 1 cells added, removed, moved, turned or resized after the change list
+
+Development on release 1.0
+--------------------------
+
+The stage was built on a copy of the 1.0 base, to which a script added two small spare
+clusters (so that copy is a new base, with routing of its own). Its first ECO stopped on
+two unrouted tie nets of those spares: the global router of a new session takes a net
+only where its pins changed since ``-start_incremental``, and the clusters had been
+connected before it started, so their nets never got route guides. The stage now fails
+before detailed routing if a touched net has no guides, and every net of a change list
+has changed pins, so it always gets them. On that copy the same kind of change passed
+the base-layer check, ``equiv`` (46 s) and ``frozen``, with ``cells_added`` and
+``cells_removed`` at 1 each (a spare inverter and a spare tie-high brought into use, and a
+tie-high left unloaded) and 70 nets rerouted.
+
+Not run
+-------
+
+The bench was not run on the patched copy, because ``eco/trial.patch`` changes only the
+RTL and the testbench was not patched to read ``waiting`` inverted and the new ``ID``. A
+released change would patch the testbench as well. Timing, power, IR drop, the router's
+own check and the other layout checks of ``signoff/e5_acq_eco.toml`` were not run on the
+trial, nor ``make spare-distance``, which would now find clusters 51 and 52 incomplete.
