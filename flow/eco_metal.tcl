@@ -6,7 +6,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_base.odb eco_base.sdc
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Cells of the base, fill, taps and diodes included
 proc cell_table {block} {
