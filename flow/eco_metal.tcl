@@ -19,6 +19,30 @@ proc cell_table {block} {
 set before [cell_table $block]
 puts "eco_metal: base has [dict size $before] cells"
 
+# Base against the released layout
+# ECO_FINGERPRINT names the released base's fingerprint (make base-fingerprint). A rebuilt
+# base that differs from it stops the change, since its masks would not be the ones made.
+source $::env(PROJECT_DIR)/scripts/base_fingerprint.tcl
+set fingerprint [base_fingerprint $block]
+puts "eco_metal: base fingerprint $fingerprint"
+if {[info exists ::env(ECO_FINGERPRINT)] && $::env(ECO_FINGERPRINT) ne ""} {
+    set file [open $::env(ECO_FINGERPRINT)]
+    set released ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^base fingerprint: (.*)$} $line -> found]} {
+            set released $found
+        }
+    }
+    close $file
+    if {$released eq ""} {
+        error "eco_metal: no fingerprint in $::env(ECO_FINGERPRINT)"
+    }
+    if {$released ne $fingerprint} {
+        error "eco_metal: the base is not the released one ($released)"
+    }
+    puts "eco_metal: base equals the released layout of $::env(ECO_FINGERPRINT)"
+}
+
 proc check_cells {block before when} {
     set after [cell_table $block]
     set changes {}
