@@ -80,3 +80,38 @@ spares and the revision ties need configuration. They need none:
     PASS  structure    7 of 7 items passed, 19 s
     PASS  equiv        6 of 6 items passed, 29 s
     PASS  rtl          6 of 6 items passed, 148 s
+
+Distance check on the release layout, and seen to fail
+======================================================
+
+On ``6_final.odb`` of the release layout (``rel11``, clean clone of 822d79d)::
+
+    clusters 150 complete, 0 incomplete, 1800 spare cells
+    logic cells 74700 (left out: 8 macros, 117573 fillers and decaps, 286 antenna diodes, 2843 clock network cells)
+    spare share 2.41% (spare cells over logic cells)
+    widest cluster 94: a member 28.3 um from its centroid
+    largest distance 95.2 um: u_zoom1.dout\[2\]$_DFFE_PN0P_ (sg13g2_sdfrbpq_1) at (1939.0, 221.1) um, nearest complete cluster 24
+    SPARE DISTANCE PASS largest distance 95.2 um (limit 100 um), 150 clusters, spare share 2.41%
+
+Two scratch copies of that database were made by a short openroad script that clears
+dont_touch and deletes the instances (and nets) whose names match a pattern. With cluster 75,
+near the core's centre, removed whole::
+
+    clusters 149 complete, 0 incomplete, 1788 spare cells
+    largest distance 153.6 um: u_fft.u_delay4.line_re\[139\]$_DFF_PN0_ (sg13g2_sdfrbpq_1) at (612.7, 739.0) um, nearest complete cluster 91
+    FAIL spare distance: largest distance 153.6 um exceeds 100 um (u_fft.u_delay4.line_re\[139\]$_DFF_PN0_), 314 logic cells beyond the limit
+    SPARE DISTANCE FAIL 1 problems, largest distance 153.6 um (limit 100 um)
+
+With only ``spare_75_nor2`` removed, the cluster no longer counts::
+
+    clusters 149 complete, 1 incomplete, 1799 spare cells
+    FAIL spare distance: cluster 75 is incomplete: no spare_75_nor2
+    FAIL spare distance: largest distance 153.6 um exceeds 100 um (u_fft.u_delay4.line_re\[139\]$_DFF_PN0_), 314 logic cells beyond the limit
+    SPARE DISTANCE FAIL 2 problems, largest distance 153.6 um (limit 100 um)
+
+Before the release layout existed, the check's first version also failed on a development
+database with one fault in each of eight clusters (a tie without dont_touch, a spare flop's
+scan input on another net, a nand2 output on a net, a mux2_2 in place of the mux2_1, one
+cluster's input on another's tie net, an unplaced buffer, a tiehi without VDD and a stray
+``spare_8_extra`` instance), one FAIL line each, and on the 1.0 layout with "no complete
+spare cluster".
