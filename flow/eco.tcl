@@ -287,6 +287,50 @@ while {[check_antennas] && $iteration < 3} {
     detailed_route {*}$route_args
     incr iteration
 }
+# Nets that extract in pieces
+# The router can join part of a net to a pin at one access point and the rest at another,
+# and the extraction then gives two pieces, so that sign-off reads the net as partly without
+# parasitics (spare_134_low on layout rel11, both in this round's extraction and in
+# sign-off's). Such nets are routed again, up to twice.
+proc pieced_nets {block} {
+    extract_corners 5_4_eco_check
+    utl::teeStringBegin
+    report_parasitic_annotation -report_unannotated
+    set text [utl::teeStringEnd]
+    if {![regexp {Found (\d+) partially unannotated drivers\.\n(.*)$} $text -> count rest]} {
+        error "eco: no count of partially unannotated drivers in report_parasitic_annotation"
+    }
+    set nets {}
+    foreach line [split $rest \n] {
+        if {[regexp {^ (\S+)$} $line -> pin]} {
+            set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+            if {$net ne "NULL" && $net ni $nets} {
+                lappend nets $net
+            }
+        } elseif {![string match "  *" $line]} {
+            break
+        }
+    }
+    if {[llength $nets] != $count} {
+        error "eco: $count partially unannotated drivers reported, [llength $nets] nets found"
+    }
+    return $nets
+}
+for {set round 0} {1} {incr round} {
+    set pieced [pieced_nets $block]
+    puts "eco: [llength $pieced] nets extract in pieces: [lmap net $pieced {$net getName}]"
+    if {![llength $pieced]} {
+        break
+    }
+    if {$round == 2} {
+        error "eco: nets still extract in pieces after two reroutes"
+    }
+    global_route -start_incremental
+    destroy_wires $pieced
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    detailed_route {*}$route_args
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
