@@ -380,3 +380,120 @@ bounds the earliest change from above. The clock pins are modelled with an ideal
 the views carry no driver. The abstract has no antenna areas on its pins, and the top's routes
 were checked for markers and presence, not traced for opens. The GDS was not run through DRC or
 LVS again, since sign-off did that for ``clean9``.
+
+Hand-off views of layout rel11
+==============================
+
+``make views THREADS=4`` and ``make views-check THREADS=4`` were run in the build of layout
+``rel11``, the release 1.1 layout of ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a
+clean clone of 822d79d, after its sign-off. Make found the routed database up to date and
+merged the GDS again (9 s), as ORFS does on every ``finish``. ``6_final.odb`` is the file that
+sign-off read (the same SHA-256), and ``e5_acq.spef`` differs from sign-off's typical
+extraction only in its ``*DATE`` line. The new GDS was not compared with the one that sign-off
+read. The netlist view holds the 1,800 spare cells and 286 antenna diodes.
+
+The two sessions of ``flow/views.tcl`` wrote the Liberty and SPEF views::
+
+   Found 1900 unannotated drivers.
+   Found 1 partially unannotated drivers.
+   views: slow_1p08V_125C clk mean register clock arrival 3.479 ns
+   views: slow_1p08V_125C pclk mean register clock arrival 0.974 ns
+   Found 1900 unannotated drivers.
+   Found 1 partially unannotated drivers.
+   views: fast_1p32V_m40C clk mean register clock arrival 1.537 ns
+   views: fast_1p32V_m40C pclk mean register clock arrival 0.436 ns
+
+The unannotated drivers have no loads, and 1,350 of them are the nine open outputs of each
+spare cluster. The one driver in part is the miss below.
+
+Read-back of rel11
+------------------
+
+The session with the block in a small top passed as on ``clean9``::
+
+   views: top links 403 ports to the block
+   views: routes to 403 block pins, 0 unrouted, 0 router markers
+   [WARNING PDN-0110] No via inserted between TopMetal1 and TopMetal2 at (47.8200, 328.0000) - (50.0200, 329.0700) on VDD
+   views: VDD joins the block by 729 TopVia2 vias
+   views: VSS joins the block by 744 TopVia2 vias
+   views-check PASS
+
+Each flat session failed with one miss::
+
+   views: slow_1p08V_125C SPEF leaves 1 loaded nets unannotated and 1 in part
+   FAIL views: slow_1p08V_125C SPEF and netlist disagree on 1 + 1 nets
+   views: slow_1p08V_125C clk rise insertion 2.972 to 3.967 ns, register mean 3.479 ns
+   views: slow_1p08V_125C clk fall insertion 3.125 to 4.195 ns, register mean 3.479 ns
+   views: slow_1p08V_125C pclk rise insertion 0.832 to 0.994 ns, register mean 0.974 ns
+   views: slow_1p08V_125C pclk fall insertion 0.874 to 1.036 ns, register mean 0.974 ns
+   views: slow_1p08V_125C func setup slack 0.504 ns, hold slack 0.149 ns
+   views-check FAIL: 1 misses
+
+   views: fast_1p32V_m40C SPEF leaves 1 loaded nets unannotated and 1 in part
+   FAIL views: fast_1p32V_m40C SPEF and netlist disagree on 1 + 1 nets
+   views: fast_1p32V_m40C clk rise insertion 1.325 to 1.774 ns, register mean 1.537 ns
+   views: fast_1p32V_m40C clk fall insertion 1.362 to 1.870 ns, register mean 1.537 ns
+   views: fast_1p32V_m40C pclk rise insertion 0.373 to 0.452 ns, register mean 0.436 ns
+   views: fast_1p32V_m40C pclk fall insertion 0.390 to 0.472 ns, register mean 0.436 ns
+   views: fast_1p32V_m40C func setup slack 1.909 ns, hold slack 0.019 ns
+   views-check FAIL: 1 misses
+
+The miss is net ``spare_134_low``, the net on which sign-off's ``parasitics`` check failed.
+Both counts find the same driver. A separate read of the netlist view with the fast SPEF view
+(``report_parasitic_annotation -report_unannotated``) lists it as the one partially annotated
+driver::
+
+   Found 1 partially unannotated drivers.
+    spare_134_tie/L_LO
+     spare_134_inv/A
+     spare_134_nor2/A
+     spare_134_nor2/B
+
+The slow SPEF view is the same extraction with another ``*C_UNIT``. The flat slacks match the
+sign-off timing of ``rel11`` in mode func (setup 0.504 ns and hold 0.149 ns at slow, setup
+1.909 ns and hold 0.019 ns at fast).
+
+The Python part passed and printed ``views-check PASS``. Its budget lines for the two smallest
+margins::
+
+   slow_1p08V_125C  replica    hold                       3.092 <= 3.255   0.163  replica_valid
+   fast_1p32V_m40C  replica    hold                       1.361 <= 1.410   0.050  replica_valid
+
+The target then ended with ``make: *** [scripts/checks.mk:72: views-check] Error 1``.
+
+.. list-table:: Views of clean9 and rel11 (ns)
+   :header-rows: 1
+
+   * - figure
+     - clean9
+     - rel11
+   * - clk insertion in the Liberty, slow, rising edge
+     - 2.962 to 4.061
+     - 2.972 to 3.967
+   * - clk insertion in the Liberty, fast, rising edge
+     - 1.306 to 1.790
+     - 1.325 to 1.774
+   * - pclk insertion in the Liberty, slow, rising edge
+     - 0.974 to 1.132
+     - 0.832 to 0.994
+   * - pclk insertion in the Liberty, fast, rising edge
+     - 0.432 to 0.505
+     - 0.373 to 0.452
+   * - clk mean register arrival, slow and fast
+     - 3.498, 1.553
+     - 3.479, 1.537
+   * - flat slack, setup at slow and hold at fast
+     - +0.068, +0.041
+     - +0.504, +0.019
+   * - smallest budget margin, slow and fast (replica hold)
+     - 0.172, 0.062
+     - 0.163, 0.050
+   * - loaded nets unannotated and in part
+     - 0 + 0
+     - 1 + 1, the same net ``spare_134_low``
+   * - ``make views-check``
+     - PASS
+     - FAIL, one miss in each flat session
+
+Everything that the section on ``clean9`` lists as not checked was not checked on ``rel11``
+either.
