@@ -4,15 +4,16 @@ e5_acq hand-off note
 
 This note goes with the views of ``e5_acq`` handed to chip integration. It gives the fixed
 latency from the sample-record read to the product-buffer write, the control registers that
-placed timing could have called to be cloned, and the netlist that the equivalence checks
-cover. Placement,
-supplies, clocks, resets, test and power are in ``integration.rst``.
+placed timing could have called to be cloned, the netlist that the equivalence checks cover,
+and how a metal-only change of the release is made. Placement, supplies, clocks, resets,
+test, power and the spare cells are in ``integration.rst``.
 
-The views are those of layout ``clean9``, the release layout. It is the layout of
-``make signoff`` from a clean clone of commit 918e434, whose round after routing was run again
-at commits 7ee9fd5 and 6029563. Its sign-off, ``make signoff SIGNOFF_FLAGS=--release`` in a
-checkout of commit 5554966, ended in ``SIGNOFF PASS`` with no check failed, and the project's
-own checks after it passed too, so the block is signed off. ``make views`` wrote the views from
+The views are those of layout ``rel11``, the layout of release 1.1, which replaces release 1.0
+(layout ``clean9``). ``rel11`` is the layout of ``make signoff THREADS=12
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 822d79d. Its sign-off ended in
+``SIGNOFF FAIL`` with one check failed, ``parasitics``, on net ``spare_134_low``, which
+extracts in two pieces. The release run reroutes such nets in the round after routing. The
+project's own checks after the sign-off command passed. ``make views`` wrote the views from
 the same database (``runs/views.rst``).
 
 Views
@@ -20,7 +21,7 @@ Views
 
 ``make views`` writes the views of the routed layout into ``build/views``.
 
-.. list-table:: Hand-off views (layout clean9)
+.. list-table:: Hand-off views (layout rel11)
    :header-rows: 1
 
    * - file
@@ -41,7 +42,9 @@ Views
      - constraints of the functional and scan shift modes
 
 ``make views-check`` reads the views back as chip integration would and fails on any miss.
-On ``clean9`` it ended with ``views-check PASS`` (``runs/views.rst``).
+On ``rel11`` it failed with one miss in each of its two flat timing sessions, where the SPEF
+and the netlist disagree on the same net ``spare_134_low``. Its other steps passed
+(``runs/views.rst``).
 
 Fixed latency
 =============
@@ -58,7 +61,7 @@ testbench reads ``LATENCY`` and ``BLOCK_CYCLES`` and fails unless the least and 
 value are both 294 and the block interval is 512 cycles. The ``workload`` run prints the
 result as ``FIGURE latency_cycles 294`` and ``FIGURE block_cycles 512``.
 
-.. list-table:: Latency in the testbench (layout clean9, sign-off ``bench`` and ``gatesim``)
+.. list-table:: Latency in the testbench (layout rel11, sign-off ``bench`` and ``gatesim``)
    :header-rows: 1
 
    * - runs
@@ -73,7 +76,7 @@ result as ``FIGURE latency_cycles 294`` and ``FIGURE block_cycles 512``.
      - 512
    * - the eleven runs with a pass (all but ``apb``)
      - RTL
-     - 21
+     - 22
      - 294 and 294 in each pass
      - 512
    * - every run, from three random starts and from all ones
@@ -86,15 +89,15 @@ To run it again from the project's root::
 
    signoff run signoff/e5_acq.toml --only bench
 
-This runs all twelve runs on the RTL (88 s in the sign-off run of ``clean9``). The figures
+This runs all twelve runs on the RTL (62 s in the sign-off run of ``rel11``). The figures
 are in ``build/signoff/e5_acq/report.json`` (``bench_latency_cycles``,
 ``bench_min_latency_cycles`` and ``bench_max_latency_cycles``), and the log of the workload
 run is ``build/signoff/e5_acq/bench/run.test=workload,seed=1.log``. ``--only gatesim`` repeats the
 runs on the synthesized and the final netlist of ``build/flow``.
 
 After routing, the worst setup slack of the arithmetic stages on this path spreads over
-0.985 ns, from twiddle_1_coefficient at 2.633 ns to butterfly_6 at 3.619 ns (``make
-stage-slack`` in the sign-off run of ``clean9``), within the limit of 1.3 ns.
+1.161 ns, from butterfly_2 at 2.452 ns to butterfly_6 at 3.614 ns (``make stage-slack`` in
+the sign-off run of ``rel11``), within the limit of 1.3 ns.
 
 Cloned registers
 ================
@@ -106,13 +109,12 @@ the fan-out tree of each of these registers on the placed database and after the
 (``scripts/control_fanout.tcl``), with its worst setup slack, its repeater delay and, for the
 two BIST registers that reach all eight macros, the spread of their arrivals at the macros.
 A clone is called for only where a large tree sits on a path within 0.5 ns of the design's
-worst slack, or where the macro arrivals spread near it. On ``clean9`` no line of the report
-calls for one (``25 other registers surveyed, 0 call for a clone`` and ``PASS control fanout``
-for both databases). Its placed and tree databases are the same files as those of ``clean8``,
-whose report reads the same. The registers nearest to a clone, after the tree, where the
-design's worst slack is -0.152 ns:
+worst slack, or where the macro arrivals spread near it. On ``rel11`` no line of the report
+calls for one (``27 other registers surveyed, 0 call for a clone`` and ``PASS control fanout``
+for both databases, in the sign-off run). The registers nearest to a clone, after the tree,
+where the design's worst slack is -0.077 ns:
 
-.. list-table:: Control registers nearest to a clone (layout clean9, ``4_cts.odb``, slow corner)
+.. list-table:: Control registers nearest to a clone (layout rel11, ``4_cts.odb``, slow corner)
    :header-rows: 1
 
    * - register
@@ -122,46 +124,51 @@ design's worst slack is -0.152 ns:
      - reason for no clone
    * - ``u_fft.u_twiddle1.position``
      - 5
-     - 0.067
+     - 0.186
      - 0%
      - the path is the table lookup, no tree
    * - ``u_fft.u_twiddle2.position``
      - 5
-     - 0.100
+     - 0.043
+     - 0%
+     - the path is the table lookup, no tree
+   * - ``u_fft.u_twiddle3.position``
+     - 5
+     - 0.370
      - 0%
      - the path is the table lookup, no tree
    * - ``u_fft.conjugate_last``
      - 28
-     - -0.071
-     - 17%
+     - 0.112
+     - 16%
      - the path is the stage 8 halving add
    * - ``u_resampler.phase``
-     - 133
-     - 0.326
-     - 7%
-     - the path is the sine table lookup, with 0.374 ns of tree
+     - 126
+     - 0.450
+     - 5%
+     - the path is the sine table lookup, with 0.270 ns of tree
    * - ``u_fft.u_delay2.phase``
-     - 201
-     - 1.708
-     - 84%
-     - large tree, but 1.7 ns of slack
+     - 199
+     - 2.529
+     - 77%
+     - large tree, but 2.5 ns of slack
    * - ``u_bist_mux.mode``
-     - 19
-     - 2.558, also at the macro pins
-     - 18%
-     - macro arrivals spread 2.1 ns with 2.6 ns of slack
+     - 20
+     - 2.486, 3.163 at the macro pins
+     - 17%
+     - macro arrivals spread 2.3 ns with 2.5 ns of slack
 
-These slacks are read with the SDC that the flow wrote beside ``4_cts.odb``. It adds 2.7 ns of
-setup uncertainty on the arithmetic stage registers during repair, so the first four slacks
-read low there. The reading of the same database with ``constraints/func.sdc``, which
-``runs/control_fanout.rst`` gives for ``clean5``, was not repeated on ``clean9``. The full
+These slacks are read with the SDC that the flow wrote beside ``4_cts.odb``. It gives the
+arithmetic stage registers 2.711 ns of setup uncertainty during repair, so the first five
+slacks read low there. The reading of the same database with ``constraints/func.sdc``, which
+``runs/control_fanout.rst`` gives for ``clean5``, was not repeated on ``rel11``. The full
 table is in ``runs/control_fanout.rst``, and ``make signoff`` repeats the report
 (``make control-fanout``).
 
 Equivalence
 ===========
 
-Equivalence must pass on the netlist that this note describes. For ``clean9`` that is the
+Equivalence must pass on the netlist that this note describes. For ``rel11`` that is the
 netlist of ``6_final.odb`` of the sign-off run described above, from which ``e5_acq.v`` was
 written. Sign-off's ``equiv`` check passed and proved it equal to the synthesized netlist (170
 of 170 outputs, the next state, clock, edge, reset and set of 9,102 of 9,102 registers, and
@@ -173,7 +180,7 @@ outputs out.
 Sign-off compared its own export of that database, and ``e5_acq.v`` was written from the same
 ``6_final.odb``.
 
-A netlist changed after ``clean9``, by a clone or an ECO, needs both checks again
+A netlist changed after ``rel11``, by a clone or an ECO, needs both checks again
 before it is handed over::
 
    signoff run signoff/e5_acq.toml --only equiv,rtl

@@ -9,21 +9,19 @@ asynchronous clocks and two resets. These notes give the chip team what it needs
 feed, clock and test the block. Ports, registers and ordering rules are in
 ``interface.rst``, and the views handed over are listed in ``handoff.rst``.
 
-The block is signed off. The layout figures below come from layout ``clean9``, the release
-layout, and from ``make views`` on it (``runs/views.rst``). ``clean9`` is the layout of
-``make signoff`` from a clean clone of commit 918e434 (layout ``clean8``), whose round after
-routing (``flow/eco.tcl``, with setup repair and the split of one clock net over the fanout
-limit) was run again at commits 7ee9fd5 and 6029563. Its sign-off run is
-``make signoff SIGNOFF_FLAGS=--release`` in a checkout of commit 5554966 holding that build, in
-which make found the routed and repaired database up to date and only merged the GDS again.
-The sign-off command ended with::
+The layout figures below come from layout ``rel11``, the layout of release 1.1, and from
+``make views`` on it (``runs/views.rst``). Release 1.1 replaces release 1.0, whose layout was
+``clean9``. ``rel11`` is the layout of ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a
+clean clone of commit 822d79d. The sign-off command ended with::
 
-   SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL e5_acq (not signed off): 28 passed; failed: parasitics; not applicable: lock, frozen, rebuilt, levels, faults
 
-and the project's own checks that ``make signoff`` runs after it passed as well (``XCHECK
-PASS``, ``PASS stage slack``, ``SCAN PASS``, ``PASS clock channels`` and ``PASS control
-fanout``). Each table that holds layout figures names ``clean9`` in its title. The outline,
-pin edges, layers and budgets are fixed and do not change with the run.
+Its one failed check, ``parasitics``, is on net ``spare_134_low``, which extracts in two
+pieces. The release run reroutes such nets in the round after routing. The project's own
+checks that ``make signoff`` runs after the command passed (``XCHECK PASS``, ``PASS stage
+slack``, ``SCAN PASS``, ``PASS clock channels``, ``PASS control fanout`` and ``SPARE DISTANCE
+PASS``). Each table that holds layout figures names ``rel11`` in its title. The outline, pin
+edges, layers and budgets are fixed and do not change with the run.
 
 Outline
 =======
@@ -32,7 +30,7 @@ The outline was frozen with the RTL. The core sits 10.08 um in from the west and
 of the die and 11.34 um in from the south and north edges. The LEF view obstructs Metal1 to
 TopMetal1 over the whole block, so the chip can route over it on TopMetal2 only.
 
-.. list-table:: Outline and area (layout clean9, sign-off ``placement``)
+.. list-table:: Outline and area (layout rel11, sign-off ``placement``)
    :header-rows: 1
 
    * - item
@@ -44,9 +42,11 @@ TopMetal1 over the whole block, so the chip can route over it on TopMetal2 only.
    * - SRAM macros
      - eight, 706,378 um2
    * - standard cells
-     - 77,361 placed, 1,283,314 um2
+     - 79,629 placed, 1,310,752 um2
+   * - spare cells, included in the standard cells
+     - 1,800 in 150 clusters, 24,767 um2
    * - utilization of the core
-     - 59.6%
+     - 60.5%
 
 Pins
 ====
@@ -56,7 +56,7 @@ the span between the macro groups, and the placer chooses the positions inside i
 a 0.20 x 0.72 um rectangle on Metal2 at the south edge and a 0.72 x 0.20 um rectangle on
 Metal3 at the west and east edges, touching the die boundary.
 
-.. list-table:: Signal pins by edge (positions of layout clean9, ``e5_acq.lef``)
+.. list-table:: Signal pins by edge (positions of layout rel11, ``e5_acq.lef``)
    :header-rows: 1
 
    * - edge
@@ -77,14 +77,14 @@ Metal3 at the west and east edges, touching the die boundary.
      - ``cand_data[69:0]``, ``cand_valid``, ``cand_ready``
      - 72
      - y 582.9 to 1007.1
-     - y 664.86 to 1006.74 (``cand_ready`` at 923.58)
+     - y 648.06 to 1006.74 (``cand_ready`` at 925.26)
    * - south
      - Metal2
      - APB: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
        ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
      - 81
      - x 874.4 to 1863.7
-     - x 1010.40 to 1480.80
+     - x 945.12 to 1472.16
    * - south
      - Metal2
      - BIST: ``bist_en``, ``bist_sel[3:0]``, ``bist_addr[8:0]``, ``bist_wdata[63:0]``,
@@ -97,13 +97,13 @@ Metal3 at the west and east edges, touching the die boundary.
      - scan: ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 18
      - as above
-     - x 891.36 to 1223.52
+     - x 902.88 to 1277.28
    * - south
      - Metal2
      - ``clk``, ``pclk``, ``presetn``, ``rst_n``
      - 4
      - as above
-     - x 1012.32, 1067.04, 1068.00 and 1110.24
+     - x 1027.68, 1029.60, 1230.24 and 1261.92
 
 Supplies
 ========
@@ -113,7 +113,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Inside the block the
 the vertical TopMetal1 straps of the core grid. TopMetal2 is left to the chip, whose grid
 must cross the straps and drop vias onto each of them along its length.
 
-.. list-table:: Supply pins on TopMetal1 (layout clean9, ``e5_acq.lef``)
+.. list-table:: Supply pins on TopMetal1 (layout rel11, ``e5_acq.lef``)
    :header-rows: 1
 
    * - net
@@ -141,7 +141,7 @@ grid and the block. Sign-off computed the block's part with the cell power of th
 run at 1.2 V and every TopMetal1 pin shape held at its ideal voltage. The chip's grid can
 therefore use the rest of the 3% down to the straps, provided it feeds each of them.
 
-.. list-table:: Static IR drop (layout clean9, sign-off ``ir``)
+.. list-table:: Static IR drop (layout rel11, sign-off ``ir``)
    :header-rows: 1
 
    * - rail
@@ -149,13 +149,13 @@ therefore use the rest of the 3% down to the straps, provided it feeds each of t
      - worst point
      - left for the chip's grid
    * - ``VDD``
-     - 0.110% (1.32 mV)
-     - ``delaybuf_100_clk`` at (782.64, 877.47) um
-     - 2.890% (34.7 mV)
+     - 0.126% (1.51 mV)
+     - ``clkbuf_0_clkroot_port5_1_clk_clk`` at (2293.68, 702.57) um
+     - 2.874% (34.5 mV)
    * - ``VSS``
-     - 0.105% (1.27 mV)
-     - ``delaybuf_154_clk`` at (1338.48, 692.13) um
-     - 2.895% (34.7 mV)
+     - 0.108% (1.30 mV)
+     - ``hold23101`` at (572.36, 336.63) um
+     - 2.892% (34.7 mV)
 
 Clocks
 ======
@@ -163,18 +163,20 @@ Clocks
 ``clk`` runs the core at 115 MHz (8.696 ns) and ``pclk`` the APB slave at 50 MHz (20 ns).
 They are asynchronous to each other, and every path between them goes through ``acq_cdc``.
 In scan shift both run at 25 MHz (40 ns) on the same trees. The SRAM clock pins are taken
-from the tree about 0.6 ns ahead of the registers that drive their inputs, and they are not
-counted in the register figures below.
+from the tree ahead of the registers that drive their inputs (0.30 to 0.62 ns ahead of their
+mean arrival on ``rel11`` at the slow corner), and they are not counted in the register
+figures below.
 
 The port budgets of the block's constraints are measured from the mean clock arrival at the
 block's registers, not from the clock pin. A chip path to or from a port therefore has its
 full external budget when the chip's clock reaches the register at the far end at the same
-time as the block's mean arrival. At the slow corner that is 3.715 ns after the ``clk`` pin in
-sign-off, which drives the pin through the ``sg13g2_buf_2`` of the port limits, and 3.498 ns
-after an ideal edge at the pin, as the Liberty views count it. The Liberty views carry the
-insertion delay in their port timing, so a chip timing run with them sees this directly.
+time as the block's mean arrival. On ``rel11`` at the slow corner that is 3.701 ns after the
+``clk`` pin in sign-off, which drives the pin through the ``sg13g2_buf_2`` of the port limits,
+and 3.479 ns after an ideal edge at the pin, as the Liberty views count it. The Liberty views
+carry the insertion delay in their port timing, so a chip timing run with them sees this
+directly.
 
-.. list-table:: Clock insertion delay and skew at the registers (layout clean9, sign-off timing, mode func)
+.. list-table:: Clock insertion delay and skew at the registers (layout rel11, sign-off timing, mode func)
    :header-rows: 1
 
    * - clock
@@ -188,67 +190,67 @@ insertion delay in their port timing, so a chip timing run with them sees this d
    * - ``clk``
      - slow_1p08V_125C
      - 8,430
-     - 3.715 ns
-     - 3.228 ns
-     - 4.280 ns
-     - 1.052 ns
-     - 0.264 ns (377 registers)
+     - 3.701 ns
+     - 3.268 ns
+     - 4.190 ns
+     - 0.921 ns
+     - 0.168 ns (377 registers)
    * - ``clk``
      - typ_1p20V_25C
      - 8,430
-     - 2.364 ns
-     - 2.048 ns
-     - 2.709 ns
-     - 0.662 ns
-     - 0.168 ns
+     - 2.351 ns
+     - 2.066 ns
+     - 2.674 ns
+     - 0.607 ns
+     - 0.098 ns
    * - ``clk``
      - fast_1p32V_m40C
      - 8,430
-     - 1.628 ns
-     - 1.398 ns
-     - 1.865 ns
-     - 0.468 ns
-     - 0.123 ns
+     - 1.614 ns
+     - 1.406 ns
+     - 1.851 ns
+     - 0.446 ns
+     - 0.084 ns
    * - ``pclk``
      - slow_1p08V_125C
      - 672
-     - 1.224 ns
-     - 1.095 ns
-     - 1.254 ns
-     - 0.158 ns
-     - 0.129 ns (650 registers)
+     - 1.119 ns
+     - 0.976 ns
+     - 1.139 ns
+     - 0.162 ns
+     - 0.142 ns (651 registers)
    * - ``pclk``
      - typ_1p20V_25C
      - 672
-     - 0.773 ns
-     - 0.691 ns
-     - 0.793 ns
-     - 0.102 ns
-     - 0.082 ns
+     - 0.707 ns
+     - 0.616 ns
+     - 0.725 ns
+     - 0.109 ns
+     - 0.091 ns
    * - ``pclk``
      - fast_1p32V_m40C
      - 672
-     - 0.526 ns
-     - 0.470 ns
-     - 0.543 ns
-     - 0.073 ns
-     - 0.055 ns
+     - 0.480 ns
+     - 0.418 ns
+     - 0.497 ns
+     - 0.080 ns
+     - 0.063 ns
 
 The shift mode reads the same figures. The Liberty views give the clock tree path of each
 pin, SRAM clock pins included:
 
-.. list-table:: Clock tree path in the Liberty views (layout clean9, make views, rising edge)
+.. list-table:: Clock tree path in the Liberty views (layout rel11, make views, rising edge)
    :header-rows: 1
 
    * - clock
      - slow, min and max
      - fast, min and max
    * - ``clk``
-     - 2.962 and 4.061 ns
-     - 1.306 and 1.790 ns
+     - 2.972 and 3.967 ns
+     - 1.325 and 1.774 ns
    * - ``pclk``
-     - 0.974 and 1.132 ns
-     - 0.432 and 0.505 ns
+     - 0.832 and 0.994 ns
+     - 0.373 and 0.452 ns
 
 Resets
 ======
@@ -297,7 +299,7 @@ every output comes from a register, ``cand_data`` and ``cand_valid`` through one
 budgets are the external delays of ``constraints/func.sdc``. What is left inside the block
 for a ``clk`` port is the period less the budget and the setup uncertainty of 0.261 ns.
 
-.. list-table:: Port budgets, mode func (slack of layout clean9, sign-off timing)
+.. list-table:: Port budgets, mode func (slack of layout rel11, sign-off timing)
    :header-rows: 1
 
    * - interface
@@ -310,62 +312,62 @@ for a ``clk`` port is the period less the budget and the setup uncertainty of 0.
      - west
      - ``sample_*`` in
      - 3.9 ns on ``clk``
-     - +2.340 ns
-     - +0.158 ns
+     - +2.514 ns
+     - +0.270 ns
    * - replica
      - west
      - ``replica_valid``, ``replica_i``, ``replica_q`` in
      - 3.5 ns on ``clk``
-     - +1.734 ns
-     - +0.097 ns
+     - +3.222 ns
+     - +0.059 ns
    * - replica
      - west
      - ``replica_ready`` out
      - 3.5 ns on ``clk``
-     - +3.982 ns
-     - +0.314 ns
+     - +3.768 ns
+     - +0.379 ns
    * - candidate
      - east
      - ``cand_ready`` in
      - 5.65 ns on ``clk``
-     - +0.559 ns
-     - +0.225 ns
+     - +0.561 ns
+     - +0.202 ns
    * - candidate
      - east
      - ``cand_data`` out, ``cand_valid`` out
      - 5.65 ns on ``clk``
-     - +0.875 ns, +1.854 ns
-     - +0.248 ns
+     - +1.003 ns, +1.819 ns
+     - +0.258 ns
    * - APB
      - south
      - inputs
      - 8 ns on ``pclk``
-     - +4.605 ns
-     - +0.114 ns
+     - +3.591 ns
+     - +0.110 ns
    * - APB
      - south
      - outputs
      - 8 ns on ``pclk``
-     - +10.277 ns
-     - +0.172 ns
+     - +10.325 ns
+     - +0.180 ns
    * - SRAM BIST
      - south
      - requests in
      - 4.35 ns on ``clk``
-     - +0.068 ns
-     - +0.264 ns
+     - +0.625 ns
+     - +0.150 ns
    * - SRAM BIST
      - south
      - ``bist_rdata`` out
      - 4.35 ns on ``clk``
-     - +2.469 ns
-     - +0.198 ns
+     - +2.197 ns
+     - +0.239 ns
    * - scan, held in function
      - south
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - 4.35 ns on ``clk``
-     - +2.108 ns, +2.532 ns
-     - +0.081 ns
+     - +1.978 ns, +2.225 ns
+     - +0.024 ns
 
 ``scan_in[7]`` and ``scan_out[7]`` take the APB budget in function. Every input, the clock pins
 included, is timed with a ``sg13g2_buf_2`` driver and every output with a load of 20 fF.
@@ -380,30 +382,30 @@ A and word B). ``cand_valid`` is the OR of their two valid flags, and ``cand_dat
 2:1 select driven by four copies of one flop, each copy steering 16 bits, so no buffer tree
 lies on the output path.
 
-``cand_ready`` enters on Metal3 at y = 923.58 um and reaches only six flops in ``peak_sort``:
+``cand_ready`` enters on Metal3 at y = 925.26 um and reaches only six flops in ``peak_sort``:
 the two valid flags and the four select copies. A transfer takes place in a cycle where
 ``cand_valid`` and ``cand_ready`` are both high. The word that was taken is refilled from the
 queue in the next cycle from registered state, so the read pointer and the refill never wait
 on ``cand_ready``, and words can be taken back to back.
 
-.. list-table:: Candidate port in the Liberty views, against the ``clk`` pin (layout clean9, make views)
+.. list-table:: Candidate port in the Liberty views, against the ``clk`` pin (layout rel11, make views)
    :header-rows: 1
 
    * - item
      - slow
      - fast
    * - ``cand_ready`` setup
-     - -1.742 ns
-     - -0.859 ns
+     - -1.727 ns
+     - -0.864 ns
    * - ``cand_ready`` hold
-     - 2.349 ns
-     - 1.102 ns
+     - 2.351 ns
+     - 1.109 ns
    * - ``cand_data`` clock to output at 23.4 fF
-     - 4.122 to 5.322 ns
-     - 1.832 to 2.287 ns
+     - 4.173 to 5.176 ns
+     - 1.849 to 2.236 ns
    * - ``cand_valid`` clock to output at 23.4 fF
-     - 4.340 to 4.384 ns
-     - 1.913 to 1.928 ns
+     - 4.362 to 4.402 ns
+     - 1.926 to 1.940 ns
 
 Memory test
 ===========
@@ -437,10 +439,11 @@ BIST enables two cycles later, and ``bist_rdata`` reads 0 during the reset.
 Scan
 ====
 
-Every one of the 9,102 flip-flops is a scan flop, in eight chains kept per clock domain.
-Chains are stitched by placement and never end on a synchronizer's first stage.
+Every one of the 9,102 flip-flops of the logic is a scan flop, in eight chains kept per clock
+domain. Chains are stitched by placement and never end on a synchronizer's first stage. The
+150 spare flops are on no chain.
 
-.. list-table:: Scan chains (layout clean9, make scan-shift)
+.. list-table:: Scan chains (layout rel11, make scan-shift)
    :header-rows: 1
 
    * - chain
@@ -469,7 +472,7 @@ every port, so loading the longest chain takes 1,205 cycles (48.2 us). The chain
 between the clocks, and the two clocks stay asynchronous in shift. In function ``scan_en``
 and ``test_mode`` must be 0.
 
-On ``clean9`` the shift mode met setup with +22.005 ns and hold with +0.041 ns in sign-off,
+On ``rel11`` the shift mode met setup with +20.991 ns and hold with +0.019 ns in sign-off,
 and ``make scan-shift`` shifted 256 bits through each chain of the final netlist with every
 bit in place (``SCAN PASS``).
 
@@ -481,21 +484,21 @@ which captures a record, loads a replica and runs a search and a zoom pass. The 
 covers the whole run, 134,073 ``clk`` cycles (1,165,903 ns), in mode func at the typical
 corner. It comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power on the workload run (layout clean9, typ_1p20V_25C, sign-off ``power``)
+.. list-table:: Power on the workload run (layout rel11, typ_1p20V_25C, sign-off ``power``)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 80.15 mW (66.8 mA from 1.2 V)
+     - 80.80 mW (67.3 mA from 1.2 V)
    * - internal
-     - 62.37 mW
+     - 62.85 mW
    * - switching
-     - 17.76 mW
+     - 17.93 mW
    * - leakage
      - 0.020 mW
    * - clock network
-     - 37.90 mW
+     - 38.54 mW
    * - registers
      - 31.98 mW
    * - combinational logic
@@ -503,12 +506,50 @@ corner. It comes from a simulation without cell delays, so glitch power is left 
    * - SRAM macros
      - 3.43 mW
    * - energy of the run
-     - 93,445 nJ
+     - 94,202 nJ
+
+Spare cells and metal revision
+==============================
+
+The block keeps spare gates so that a late fix can be made in the metal layers alone, and the
+``ID`` register shows which metal set is on the die. Release 1.1 reads 0xE5AC0110, with
+metal revision 0 in ``ID[3:0]`` (``interface.rst``). The testbench's ``apb`` run checks it
+field by field, and in the sign-off run of ``rel11`` it passed on the RTL and on the final
+netlist (``bench`` and ``gatesim``). How a metal-only change is made, rebuilt and signed off
+is described in ``handoff.rst`` (Metal-only changes).
+
+The spares stand in 150 clusters spread over the core, so that every logic cell lies within
+100 um of a complete cluster (95.2 um at most on ``rel11``, ``make spare-distance``). A cluster
+holds twelve cells: a nand2, a nor2, an inverter, an a21o, a mux2, a buf_4, a scan flop, a
+tie-high and a tie-low cell with open outputs, and three tie-low cells that hold the inputs of
+the others low. The 1,800 spare cells count in the standard cell area and the utilization
+given under Outline.
+
+.. list-table:: Cells that a chip flow must keep (layout rel11)
+   :header-rows: 1
+
+   * - cells
+     - placement
+     - dont_touch
+   * - ``spare_K_*``, K from 0 to 149 (1,800 cells)
+     - FIRM
+     - every one but the 150 ``spare_K_flop``
+   * - ``u_regs.u_metal_revision_0`` to ``_3`` (``sg13g2_tielo``, one net each)
+     - placed
+     - all four
+
+A chip flow sees these cells only where it reads the netlist view, for example to time the
+block flat or to flatten it. It must then keep them in place and unchanged, although their
+outputs are open or drive a constant, because a flow that removes unloaded cells or shares tie
+cells would leave the next metal fix without spares or revision ties. The spare flops are not
+dont_touch because the clock tree builder stops at a dont_touch flop. Their clock, reset and
+scan pins are tied low.
 
 Open items
 ==========
 
-Sign-off of ``clean9`` passed every check that it ran. The following were not checked:
+Sign-off of ``rel11`` passed every check that it ran but ``parasitics`` (see the top of these
+notes). The following were not checked:
 
 * Only scan shift is timed. No capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 was
   timed, and no test patterns were made.
