@@ -1,0 +1,140 @@
+Survivors of the 1.0 mutants check
+==================================
+
+The mutants check of the 1.0 sign-off caught 26 of 30 mutants over all modules and 17 of 20
+in control logic. We wrote each of the seven survivors as a patch in ``tests/mutants/``,
+added two run phases to the testbench and proved three survivors equivalent to the design
+under the rules of the specification. The table in ``tb/README.rst`` says what each mutant
+changes at the ports.
+
+Caught by runs
+--------------
+
+``tests/mutants/run`` builds the testbench on a scratch copy of the checkout for each patch
+with a ``Caught by:`` line, as sign-off builds it, and runs the named run. Its output on the
+branch with both new phases::
+
+   mutant                       run                          result first failing line
+   unmutated                    test=bist,seed=8             pass
+   unmutated                    test=replica_offsets,seed=2  pass
+   base_last_step               test=replica_offsets,seed=2  caught ERROR 676327.052 ns, cycle 77775: candidate 9: expected 01046e120000000018, seen 01046e1203e8000018 (tag 1, rank 1, power 145161, K 1000, lag/bin 0/0)
+   settle_bist_capture_start    test=bist,seed=8             caught ERROR 983234.980 ns: bist read of select 0 address 0: expected e77fefa44be73ec1 (known bits ffffffffffffffff), seen 4a19096a13b2b1ad
+   MUTANTS PASS: 2 mutants caught, unmutated copy passes
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - what catches it
+   * - ``rtl/acq_seq.sv:384``, last step of the code-phase base lost
+     - ``replica_offsets``
+     - The second search pass, with ``CODE_START`` raised by ``2P``, reports ``K = 1000``
+       for lag 0 of block 0 instead of 0.
+   * - ``rtl/acq_seq.sv:550``, capture start while ``bist_active``
+     - ``bist``
+     - ``u_rec0`` word 0 of the memory test is overwritten after a refused capture and two
+       captures aborted by ``presetn``. Seeds 1 to 7 of the ``bist`` run catch it at 2 to
+       4 of the 14 abort steps, and seeds 1 to 13 pass on the unmutated design.
+
+The script was seen to fail once on a clone with two extra patches, one that no longer
+applies and one that breaks ``acq_seq.sv``::
+
+   stale: patch does not apply
+   broken: build failed, see /var/cache/e5_acq/failcheck/scratch/broken/build.log
+
+Proven equivalent
+-----------------
+
+``tests/mutants/prove`` compares ``e5_acq`` with the mutated copy. The units listed in the
+scope file are cut out (outputs shared by both copies, inputs compared), every clock is an
+input (``clk2fflogic``) and both copies start from zeros. ABC's ``dprove`` must prove that
+no compared signal ever differs, and ``bmc3`` must find a difference where a patch expects
+one. ``reset_rules.v`` assumes what the specification requires of the resets: each reset
+low over at least 8 ``pclk`` and 19 ``clk`` edges (160 ns), and ``test_mode`` at 0. Output
+of the last run (5 minutes with six jobs)::
+
+   ok apb_alive_sync_q.1: Lemma in crossing, rules reset_rules, lemma alive_lemma: Networks are equivalent. Time = 22.43 sec
+   ok apb_alive_sync_q.2: Proof in crossing_flops, rules reset_rules, lemma alive_lemma: Networks are equivalent. Time = 290.62 sec
+   ok apb_alive_sync_q.3: Counterexample in crossing, rules none: the outputs differ, asserted in frame 11
+   ok block_index_event.1: Proof in control, rules none: Networks are equivalent. Time = 49.94 sec
+   ok control_core_reset_view_late.1: Counterexample in crossing, rules reset_rules: the outputs differ, asserted in frame 48
+   ok core_reset_view_meta.1: Proof in crossing, rules reset_rules: Networks are equivalent. Time = 2.89 sec
+   ok core_reset_view_meta.2: Counterexample in crossing, rules none: the outputs differ, asserted in frame 4
+   PROOFS PASS: 7 checks decided as their patches state
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - ``rtl/acq_seq.sv:354``, ``blk_index`` loaded outside block starts
+     - Equivalent with no input rules, sequencer, crossings, resets and resampler in scope.
+   * - ``rtl/reset_sync.sv:12``, ``u_core_reset_view.meta`` stuck at 1
+     - Equivalent under the reset rules. Without them ``bmc3`` finds a difference in frame
+       4, so the result rests on the specified reset length and ``test_mode``.
+   * - ``rtl/sync_2ff.sv:11``, ``u_cdc.u_apb_alive_sync.q`` stuck at 1
+     - Equivalent under the reset rules, in two steps. ``alive_lemma.sv`` (core idle or
+       draining and no command edge pending while the alive flag lags the reset view) is
+       proven on the design, and with it assumed every shared flop and every compared
+       signal agree. Comparing the outputs alone, with or without the lemma, ``dprove``
+       gave no result in 20 and in 30 minutes (the second by a scope file that had lost
+       its ``+flops`` line).
+       Without the rules a difference shows in frame 11.
+
+The control patch ``control_core_reset_view_late`` (not a survivor) makes the reset view
+release one edge late. The proof with the reset rules finds that difference in frame 48, so
+the rules are not vacuous and the check can fail. A first version of the proofs used scopes
+that wired the units by hand and missed the instance parameter that the reset view patch
+sets in ``e5_acq.sv``, which made that mutant look equivalent even without rules. The
+scopes now cut units out of ``e5_acq`` itself. We also dropped ABC's ``scorr -c``, whose
+check of the lemma reported a failure in frame 13 that ``bmc3`` and ``yosys-smtbmc`` (16
+steps) did not confirm.
+
+Not answered
+------------
+
+``rtl/fft_delay_sram.sv:94`` (``u_delay2.leaving`` not reset) and ``rtl/sram_64x64.sv:52``
+(``u_fftd64`` read register in a memory test) are neither caught nor proven. The first puts
+a stale sample into the transform in a slot of no frame. No proof was run, because one
+would need the transform, its consumers and memory inputs compared only where used. The
+second can change a ``u_fftd64`` word that the function leaves outside a frame. The
+specification does not define those words, so no run may check them. Both paths were read
+from the RTL and were not simulated.
+
+Sign-off
+--------
+
+``signoff run signoff/e5_acq.toml --only lock,design,bench,coverage,mutants`` on the branch
+(``build/signoff/bench``)::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  bench        16 of 16 items passed, 58 s
+   PASS  coverage     4 of 4 items passed, 61 s
+   PASS  mutants      2 of 2 items passed, 254 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - this branch
+   * - mutants, all modules
+     - 26 of 30
+     - 27 of 30 (1 set aside)
+   * - mutants, control logic
+     - 17 of 20
+     - 18 of 20 (1 set aside)
+   * - coverage, lines
+     -
+     - 99.65% (4,016 of 4,030)
+   * - coverage, branches
+     -
+     - 99.63% (2,691 of 2,701)
+   * - run time of the 12 runs (sum of Verilator wall times)
+     -
+     - 8.2 s
+
+The sign-off check still lists the three proven mutants as survivors
+(``reset_sync.sv:12``, ``acq_seq.sv:354``, ``sync_2ff.sv:11``), since its own proof gets
+about a minute, and the two open ones.
