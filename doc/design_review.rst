@@ -457,3 +457,13 @@ another.
      - ``clean8``: the mean arrival moved from 3.911 ns after the gate taps to 3.937 ns on the extracted database, and every port register stayed inside the window; the flow still taps once
    * - K8
      - ``clean8``: the chain ends stay outside the port roots, and ``clocks`` passes
+   * - M1
+     - ``make eco-metal`` on the release base's sibling ``rel11`` matched ``eco/base.fingerprint`` and went on; on the trial layout ``t1`` it stopped at once (``the base is not the released one``), ``runs/eco_trial.rst``
+   * - M2
+     - open; no change of the trial uses the spare flop
+   * - M3
+     - ``make base-layers`` compares every front-end, marker and boundary layer by the kit's layer table, all datatypes, and failed on a GDS with one cell moved (``runs/eco_trial.rst``)
+   * - M4
+     - ``make spare-distance`` runs on the base in ``make signoff``; the trial lists the two spares that it uses
+   * - M5
+     - no base target; the trial's fixes sit on ``pclk`` paths, and its timing was not run

@@ -541,3 +541,45 @@ legalisation after placement had moved two clusters' cells to 48.8 and 41.0 um f
 centroids, over the 40 um that the check allows. 822d79d fixes the spares from the clock
 tree step on. Its tree and global route also carried the port budget reference fault
 described in ``spares.rst`` (fixed in f1faac5).
+
+Commit 822d79d (layout ``rel11``)
+---------------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a fresh clone of 822d79d, from 07:04
+to 08:46, with the reference pin and spare placement fixes of ``t1`` and the 1.1 bench. The
+tree step now read +0.06 ns (``t1``: -0.78 ns, the false port budget misses), and the round
+after routing ended at::
+
+   eco after: setup 0.449 ns, hold 0.019 ns, 0 slew and 0 load violations
+
+The sign-off failed on one check::
+
+   FAIL  parasitics   0 of 3 items passed, 140 s
+           fail slow_1p08V_125C: 1 of 78084 loaded nets have no or partial parasitics (unrouted or open?): spare_134_low
+   PASS  lvs          14 of 14 items passed, 899 s
+   PASS  drc          3 of 3 items passed, 916 s
+   SIGNOFF FAIL e5_acq (not signed off): 28 passed; failed: parasitics; not applicable: lock, frozen, rebuilt, levels, faults
+   XCHECK PASS
+   spread 1.161 ns (butterfly_2 2.452 to butterfly_6 3.614), limit 1.30 ns
+   PASS stage slack
+   SCAN PASS
+   PASS clock channels
+   PASS control fanout
+   SPARE DISTANCE PASS largest distance 95.2 um (limit 100 um), 150 clusters, spare share 2.41%
+
+The SPEF of the net holds two pieces, one from the tie to the buffer and nand2 inputs and
+one joining the inverter and nor2 inputs, with no resistor between them. LVS passed, so the
+layout is connected, and the router joined the second piece to the net through a pin shape
+that the extraction does not use as a path. The round after routing's own extraction showed
+the same two pieces. 0c94e0e makes the round extract once more before fill, list the nets
+whose drivers ``report_parasitic_annotation`` calls partially annotated, and route them
+again. On a copy of this layout, in a session that first ran the round's detailed route,
+that found ``spare_134_low``, routed it again in one pass, and then found none::
+
+   eco: 1 nets extract in pieces: spare_134_low
+   eco: 0 nets extract in pieces:
+
+``record`` passed here because a record run of its checks had renewed ``runs/signoff.csv``
+in this clone while the command ran (``signoff run --record --only
+bench,placement,exceptions,slack,goals,power,size,constrained,routing``, ``N/A record 18
+figures were written to runs/signoff.csv``). That file was committed in c8dc62d.

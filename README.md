@@ -11,78 +11,38 @@ the products and the zoom values.
 
 ![routed layout](runs/routed.png)
 
-Layout `clean10`, the release 1.0 layout.
+Layout `rel11b`, the release 1.1 layout. The spare cell clusters over the core are drawn in
+`runs/spares.png`.
+
+## Releases
+
+| release | commit | layout | verdict | run record |
+|---|---|---|---|---|
+| 1.1 | `@COMMIT@` | `rel11b` | @VERDICT@ | `runs/release.rst`, `runs/make_signoff.rst` |
+| 1.0 | `c69b5e1` | `clean10` | SIGNOFF PASS with the release bars | `runs/release.rst` |
+
+A release is named by its commit. To build one, clone the repository, check out its commit
+and run `make signoff THREADS=12 SIGNOFF_FLAGS=--release` with an empty `build/`; release
+1.0 is rebuilt that way from `c69b5e1` (its ID reads 0xE5AC0100 and it has no spare cells).
+The thread count is part of the recipe, since the flow repeats a layout exactly only at the
+same count. Release 1.1 adds a metal revision field to `ID` (0xE5AC0110), 150 spare cell
+clusters and a metal-only change stage (`doc/spec.rst`, Spare cells and metal fixes;
+`doc/handoff.rst`, Metal-only changes), with the outline, ports, memories and latency of 1.0.
 
 ## Targets and results
 
-The block is signed off. `make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a fresh clone
-of commit `c69b5e1`, one uninterrupted run from synthesis to GDS (layout `clean10`, 22:36
-to 00:36), ended in
+@STATUS@
 
-    SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+| target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 (`rel11b`, `@COMMIT@`) | state |
+|---|---|---|---|---|
+@TABLE@
 
-with every project check passing in the same run (`XCHECK PASS`, `PASS stage slack`,
-`SCAN PASS`, `PASS clock channels`, `PASS control fanout`). `signoff/pending` is empty.
-`clean10` rebuilt layout `clean9` exactly: every figure of its report equals `clean9`'s
-(the RTL simulation time aside), and `clean9` was first signed off in a checkout of
-`5554966` from the build of `clean8` with its round after routing run again. The records are
-`runs/make_signoff.rst`, `runs/release.rst` and `runs/clock_tree.rst`. Slack is at
-`slow_1p08V_125C` with extracted parasitics and 5% OCV unless a row names another corner.
-Each figure below is from the run of `clean10`.
+@NOTES@
 
-| target | required | `clean10` (`c69b5e1`) | state |
-|---|---|---|---|
-| core clock | 8.696 ns, setup uncertainty 0.261 ns | setup +0.068 ns, every corner and mode | closed |
-| hold, slow and fast | uncertainty 0.05 ns | +0.041 ns at fast, +0.160 ns at slow | closed |
-| APB clock | 20 ns, asynchronous | `pclk` port skew 0.129 ns against 0.6 | closed |
-| scan shift | 25 MHz | setup +22.0 ns and hold +0.041 ns in mode `shift`; `make scan-shift` passes all 8 chains | closed |
-| port budgets | locked limits | `sdc`, `constrained`, `exceptions` pass | closed |
-| `clk` port skew | 0.5 ns | 0.264 ns at slow, 0 of 377 port registers over | closed |
-| clock pin slew | 150 ps at typical | 88 ps worst, no tree net across a macro | closed |
-| slew, load and fanout | Liberty limits, fanout 8 | none over | closed |
-| outline | die at most 3,417,860 um2, 1.6:1 | die 2330.40 x 1466.64 um, 59.6% of the core in cells and macros | closed |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | `routing`, `grid` pass | closed |
-| static IR drop | 3% per rail | 0.110% | closed |
-| power | recorded | 80.15 mW on the workload run at typical | recorded |
-| throughput | 512 cycles per block | 512 | closed |
-| latency, record read to product write | constant, at most 296 | 294 in every block of the runs with a pass | closed |
-| stage slack spread after routing | 1.3 ns | 0.985 ns | closed |
-| DRC, LVS, antenna | no marker | pass | closed |
-| equivalence, gate-level bench, crossings | pass | pass | closed |
-| coverage | 90% of lines and branches | 99.6% and 99.6% | closed |
-| mutants | 85% over all modules, 70% in control logic | 86.7% (26 of 30) and 85% (17 of 20) | closed |
-| four-state reset check | no unknown control output after reset | `XCHECK PASS` | closed |
-| cell count against the estimate | about 32,000 placed cells | 62,409 logic cells at 256 points (77,361 placed with tree, buffer and hold cells) | planned at the measured size (`doc/spec.rst`, Size) |
-
-Every macro blocks Metal1 to Metal4 and Metal5 runs east-west, so the clock tree gives each
-macro channel a sub-tree of its own from a root near the channel mouth. The registers on
-port paths hang on roots of their own, and each clock gate is moved along its parent tree so
-that its registers arrive at the block's mean clock arrival, which the port budgets count
-from (`doc/spec.rst`, Clocks and scan). The control registers need no clone
-(`make control-fanout`, `doc/handoff.rst`).
-
-What is open: `runs/signoff.csv` holds the figures of a `signoff run --record` of `clean9`
-(`runs/release.rst`), which equal `clean10`'s; the sign-off command does not take
-`--record` together with `--release`, and no separate record run of `clean10` was made.
-The design review of the clock plan leaves one
-case open (K5 in `doc/design_review.rst`): the capture sample registers find no early tap
-behind their clock gate and sit 0.26 ns after the mean at slow, inside the 0.5 ns window.
-What the sign-off does not check (capture-mode timing, the chip grid's vias, DRC inside the
-SRAMs and the kit's extra rules) is listed in `doc/integration.rst`, Open items.
-
-The RTL is frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
-the core of 2310.24 x 1443.96 um (3.336 mm2). A later RTL change needs a reason from a
-report, a review or a failing test.
-
-## Release 1.0
-
-Release 1.0 is commit `c69b5e1`, tagged `v1.0`. From a clean clone of it, `make signoff
-THREADS=12 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with nothing open and every project
-check passing, and `make views` with `make views-check` then built and read back the GDS,
-LEF, netlist, Liberty at `slow_1p08V_125C` and `fast_1p32V_m40C`, SPEF and SDC in the same
-clone (`views-check PASS`). The hand-off is described in `doc/handoff.rst` and
-`doc/integration.rst`, whose figures are those of `clean9`, equal to `clean10`'s. The
-commands, verdict lines and times are in `runs/release.rst`.
+The RTL was frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
+the core of 2310.24 x 1443.96 um (3.336 mm2). The one RTL change since then is the metal
+revision field of release 1.1, which a metal-only change needs; it changes no port, memory,
+latency or outline.
 
 ## Layout of the repository
 
@@ -95,8 +55,10 @@ commands, verdict lines and times are in `runs/release.rst`.
 | `tests/cases/` | bench cases generated by `model/gen_cases.py` |
 | `tests/unit/` | unit benches against the model |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | ORFS configuration and this block's floorplan, pin, power grid, scan, clock and routing scripts |
-| `scripts/` | outline derivation, CI checks, stage slack spread, four-state reset check, scan shift simulation, clock channel and control fan-out reports, view read-back |
+| `flow/` | ORFS configuration and this block's floorplan, pin, power grid, scan, spare cell, clock, routing and metal-only change scripts |
+| `scripts/` | outline derivation, CI checks, stage slack spread, four-state reset check, scan shift simulation, clock channel and control fan-out reports, spare distance, base-layer comparison, view read-back |
+| `eco/` | metal-only change lists with their RTL patches, and the fingerprint of the released base |
+| `tests/mutants/` | the mutants that 1.0's sign-off left, as patches, with the runs that catch them and the proofs of the equivalent ones |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and layout pictures |
 
@@ -118,5 +80,9 @@ signed off.
 | `make stage-slack DB=...`, `make xcheck`, `make scan-shift NETLIST=...`, `make clock-channels DB=...` | project checks |
 | `make control-fanout`, `make port-registers DB=... SPEF=...` | control register fan-out report, clock arrival of the port registers against the mean |
 | `make clock-picture DB=... PNG=...`, `make layout-picture DB=... PNG=...` | picture of the clock tree over the west column, picture of a layout |
+| `make spare-distance DB=...`, `make spare-picture DB=... PNG=...` | distance of every logic cell to a complete spare cluster (limit 100 um), and its picture |
+| `make eco CHANGES=eco/NAME.tcl` | metal-only change of the routed base: `eco-metal` (reconnection, reroute, GDS, base-layer check), `eco-synth` (patched RTL) and `eco-signoff` |
+| `make base-layers BASE_GDS=... NEW_GDS=...`, `make base-fingerprint` | base layers of two GDS files compared flat; fingerprint of the released base |
+| `tests/mutants/run`, `tests/mutants/prove` | the 1.0 survivors caught by the bench, and the equivalence proofs |
 
 `build/` is a scratch folder; a link to a disk with room for several GB is convenient.

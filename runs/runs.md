@@ -44,3 +44,8 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [make_signoff](make_signoff.rst), clean checkout of `918e434`, round after routing of `7ee9fd5` (`clean8`), sign-off with `--record` | 6_final, GDS, whole sign-off | +0.137 (sign-off) | 0.000 | +0.045 (sign-off) | 0 | kit DRC and LVS clean | 1,283,175 um2 of cells |
 | [make_signoff](make_signoff.rst), [release](release.rst), `clean8` with the round after routing of `6029563` (`clean9`), release sign-off of `5554966` | 6_final, GDS, whole sign-off, SIGNOFF PASS | +0.068 (sign-off) | 0.000 | +0.041 (sign-off) | 0 | kit DRC and LVS clean | 1,283,314 um2 of cells |
 | [make_signoff](make_signoff.rst), [release](release.rst), clean checkout of `c69b5e1` (`clean10`), one uninterrupted run with the release bars | 6_final, GDS, whole sign-off, SIGNOFF PASS | +0.068 (sign-off) | 0.000 | +0.041 (sign-off) | 0 | kit DRC and LVS clean | 1,283,314 um2 of cells |
+| [spares](spares.rst), cover trials on `3_3_place_gp` of `clean10` | scratch placement | | | | | not run | 1,644 to 3,912 spare cells |
+| [make_signoff](make_signoff.rst), [spares](spares.rst), clean checkout of `aa1bdc3` (`t1`), spares and revision ties | 6_final, GDS, whole sign-off, SIGNOFF FAIL (old bench, record) | +0.360 (sign-off) | 0.000 | +0.028 (sign-off) | 0 | kit DRC and LVS clean | 1,311,601 um2 of cells (60.5%) |
+| [eco_trial](eco_trial.rst), metal-only trial on `t1` | 6_final, GDS | not run | | | | kit DRC and LVS clean, base layers equal | unchanged |
+| [make_signoff](make_signoff.rst), clean checkout of `822d79d` (`rel11`), release bars | 6_final, GDS, whole sign-off, SIGNOFF FAIL (`parasitics` on one net) | +0.504 (sign-off) | 0.000 | +0.019 (sign-off) | 0 | kit DRC and LVS clean | 1,310,752 um2 of cells (60.5%) |
+| [mutants](mutants.rst), bench against the 1.0 survivors | RTL | | | | | | |
