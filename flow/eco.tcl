@@ -291,28 +291,29 @@ while {[check_antennas] && $iteration < 3} {
 # The router can join part of a net to a pin at one access point and the rest at another,
 # and the extraction then gives two pieces, so that sign-off reads the net as partly without
 # parasitics (spare_134_low on layout rel11, both in this round's extraction and in
-# sign-off's). Such nets are routed again, up to twice.
+# sign-off's). Such nets are routed again, up to twice. The extraction runs on a copy in a
+# session of its own (flow/eco_pieces.tcl), because it drops the router's patches from the
+# database it extracts, and this one is written after it (layout rel11b: 19,306 Min_Area
+# markers on Metal2 to Metal4 when the extraction ran here).
 proc pieced_nets {block} {
-    extract_corners 5_4_eco_check
-    utl::teeStringBegin
-    report_parasitic_annotation -report_unannotated
-    set text [utl::teeStringEnd]
-    if {![regexp {Found (\d+) partially unannotated drivers\.\n(.*)$} $text -> count rest]} {
-        error "eco: no count of partially unannotated drivers in report_parasitic_annotation"
+    set list $::env(RESULTS_DIR)/5_4_eco_pieces.txt
+    file delete $list
+    write_db $::env(RESULTS_DIR)/5_4_eco_check.odb
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+        $::env(E5_FLOW_DIR)/eco_pieces.tcl >@ stdout 2>@ stderr
+    set file [open $list]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {![regexp {^pieces (\d+)$} [lindex $lines 0] -> count] || [llength $lines] != $count + 1} {
+        error "eco: $list does not list its nets"
     }
     set nets {}
-    foreach line [split $rest \n] {
-        if {[regexp {^ (\S+)$} $line -> pin]} {
-            set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-            if {$net ne "NULL" && $net ni $nets} {
-                lappend nets $net
-            }
-        } elseif {![string match "  *" $line]} {
-            break
+    foreach name [lrange $lines 1 end] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: net $name of $list not found"
         }
-    }
-    if {[llength $nets] != $count} {
-        error "eco: $count partially unannotated drivers reported, [llength $nets] nets found"
+        lappend nets $net
     }
     return $nets
 }
