@@ -8,11 +8,11 @@ placed timing could have called to be cloned, the netlist that the equivalence c
 and how a metal-only change of the release is made. Placement, supplies, clocks, resets,
 test, power and the spare cells are in ``integration.rst``.
 
-The views are those of layout ``rel11``, the layout of release 1.1, which replaces release 1.0
+The views are those of layout ``rel11``, the best layout of release 1.1, which is to replace release 1.0
 (layout ``clean9``). ``rel11`` is the layout of ``make signoff THREADS=12
 SIGNOFF_FLAGS=--release`` in a clean clone of commit 822d79d. Its sign-off ended in
 ``SIGNOFF FAIL`` with one check failed, ``parasitics``, on net ``spare_134_low``, which
-extracts in two pieces. The release run reroutes such nets in the round after routing. The
+extracts in two pieces. The round after routing of ed4b03f routes such nets again, which has not yet been run in a whole flow, so release 1.1 is not signed off and release 1.0 stays the signed-off one. The
 project's own checks after the sign-off command passed. ``make views`` wrote the views from
 the same database (``runs/views.rst``).
 

@@ -9,15 +9,15 @@ asynchronous clocks and two resets. These notes give the chip team what it needs
 feed, clock and test the block. Ports, registers and ordering rules are in
 ``interface.rst``, and the views handed over are listed in ``handoff.rst``.
 
-The layout figures below come from layout ``rel11``, the layout of release 1.1, and from
-``make views`` on it (``runs/views.rst``). Release 1.1 replaces release 1.0, whose layout was
+The layout figures below come from layout ``rel11``, the best layout of release 1.1, and from
+``make views`` on it (``runs/views.rst``). Release 1.1 is to replace release 1.0, whose layout was
 ``clean9``. ``rel11`` is the layout of ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a
 clean clone of commit 822d79d. The sign-off command ended with::
 
    SIGNOFF FAIL e5_acq (not signed off): 28 passed; failed: parasitics; not applicable: lock, frozen, rebuilt, levels, faults
 
 Its one failed check, ``parasitics``, is on net ``spare_134_low``, which extracts in two
-pieces. The release run reroutes such nets in the round after routing. The project's own
+pieces. The round after routing of ed4b03f routes such nets again, which has not yet been run in a whole flow, so release 1.1 is not signed off and release 1.0 stays the signed-off one. The project's own
 checks that ``make signoff`` runs after the command passed (``XCHECK PASS``, ``PASS stage
 slack``, ``SCAN PASS``, ``PASS clock channels``, ``PASS control fanout`` and ``SPARE DISTANCE
 PASS``). Each table that holds layout figures names ``rel11`` in its title. The outline, pin

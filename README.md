@@ -11,17 +11,18 @@ the products and the zoom values.
 
 ![routed layout](runs/routed.png)
 
-Layout `rel11b`, the release 1.1 layout. The spare cell clusters over the core are drawn in
-`runs/spares.png`.
+Layout `rel11`, the best 1.1 layout (commit `822d79d`). The spare cell clusters over the core
+are drawn in `runs/spares.png`.
 
 ## Releases
 
 | release | commit | layout | verdict | run record |
 |---|---|---|---|---|
-| 1.1 | `@COMMIT@` | `rel11b` | @VERDICT@ | `runs/release.rst`, `runs/make_signoff.rst` |
+| 1.1 (not released) | `822d79d` | `rel11` | SIGNOFF FAIL on `parasitics` alone (one spare tie net), every project check passing | `runs/make_signoff.rst`, `runs/release.rst` |
 | 1.0 | `c69b5e1` | `clean10` | SIGNOFF PASS with the release bars | `runs/release.rst` |
 
-A release is named by its commit. To build one, clone the repository, check out its commit
+A release is named by its commit; git tags are not part of the repository. To build one,
+clone the repository, check out its commit
 and run `make signoff THREADS=12 SIGNOFF_FLAGS=--release` with an empty `build/`; release
 1.0 is rebuilt that way from `c69b5e1` (its ID reads 0xE5AC0100 and it has no spare cells).
 The thread count is part of the recipe, since the flow repeats a layout exactly only at the
@@ -31,13 +32,65 @@ clusters and a metal-only change stage (`doc/spec.rst`, Spare cells and metal fi
 
 ## Targets and results
 
-@STATUS@
+Release 1.1 is not signed off. Its best layout, `rel11`, came from one uninterrupted
+`make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone of `822d79d`:
 
-| target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 (`rel11b`, `@COMMIT@`) | state |
+    SIGNOFF FAIL e5_acq (not signed off): 28 passed; failed: parasitics; not applicable: lock, frozen, rebuilt, levels, faults
+
+with every project check passing in the same run (`XCHECK PASS`, `PASS stage slack`,
+`SCAN PASS`, `PASS clock channels`, `PASS control fanout`, `SPARE DISTANCE PASS`). The one
+miss is net `spare_134_low`, the input tie net of one spare cluster, which the extraction
+gives in two pieces; LVS and DRC are clean. `0c94e0e` made the round after routing route such
+nets again, and its release run `rel11b` passed `parasitics` but failed `routing` with 19,306
+Min_Area markers, because that extraction dropped the router's patches from the database
+written after it. `ed4b03f` moves that extraction into a session of its own. It found the net
+on `rel11`'s database but has not been run in a whole flow, so no layout of the present
+commit exists. The miss stands in `signoff/pending`. Release 1.0 (`c69b5e1`) remains the
+signed-off release. `runs/signoff.csv` holds the figures of a record run on `rel11`
+(`c8dc62d`). Slack is at `slow_1p08V_125C` with extracted parasitics and 5% OCV unless a row
+names another corner.
+
+| target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 (`rel11`, `822d79d`) | state of 1.1 |
 |---|---|---|---|---|
-@TABLE@
+| core clock | 8.696 ns, setup uncertainty 0.261 ns | setup +0.068 ns | setup +0.504 ns | met |
+| hold, fast and slow | uncertainty 0.05 ns | +0.041 ns at fast, +0.160 ns at slow | +0.019 ns at fast, +0.149 ns at slow | met, worse |
+| APB clock | 20 ns, asynchronous | `pclk` port skew 0.129 ns against 0.6 | 0.142 ns | met |
+| scan shift | 25 MHz | setup +22.0 ns, `make scan-shift` passes | setup +21.0 ns, `SCAN PASS` | met |
+| `clk` port skew | 0.5 ns | 0.264 ns | 0.168 ns | met |
+| clock pin slew | 150 ps at typical | 88 ps | 73 ps | met |
+| static IR drop | 3% per rail | 0.110% | 0.126% | met, worse |
+| power | recorded | 80.15 mW (clock 37.90) | 80.80 mW (clock 38.54) | recorded, higher |
+| utilization | outline frozen, 52% at the start | 59.6%, 1,283,314 um2 of cells | 60.5%, 1,310,752 um2 of cells, spares included | recorded, higher |
+| stage slack spread after routing | 1.3 ns | 0.985 ns | 1.161 ns | met, worse |
+| spare cells | within about 100 um of every logic cell | none | 150 clusters of twelve cells, 95.2 um at most, 2.41% of the logic cells | met |
+| metal revision field | in `ID` | none | `ID[3:0]`, four tie cells, 0xE5AC0110 | met |
+| DRC, LVS, antenna | no marker | pass | pass | met |
+| parasitics | every loaded net extracted | pass | 1 of 78,084 nets in two pieces | open |
+| equivalence, gate-level bench, crossings | pass | pass | pass | met |
+| coverage | 90% of lines and branches | 99.60% and 99.59% | 99.65% and 99.63% | met |
+| mutants | 85% over all modules, 70% in control logic | 86.7% (26 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20) | met |
+| four-state reset check | no unknown control output after reset | `XCHECK PASS` | `XCHECK PASS` | met |
+| throughput, latency | 512 cycles per block, at most 296 | 512, 294 | 512, 294 | met |
 
-@NOTES@
+Where 1.1 is worse, the causes are these. The 1,800 spare cells add 24,767 um2, most of the
+0.9 points of utilization, and the rest is repair. Power and IR drop follow the clock tree,
+which draws 0.64 mW more (`clock_power_mw` 38.54 against 37.90) after the spares moved the
+placement it was built on, and the worst drop moves with it. The worst hold path at fast is a
+scan hop (`u_code_mult.buf_i[8]` to the scan input of `u_resampler.u_farrow.y_q[2]`), whose
+0.05 ns margin from repair at global route shrank to 0.019 ns once extracted. The stage slack
+spread grew because its lowest stage, butterfly_2 at 2.452 ns, came out 0.18 ns below 1.0's
+lowest (twiddle_1_coefficient at 2.633 ns); it stays inside the 1.3 ns limit.
+
+The mutants that 1.0 left are answered in `tb/README.rst` and `runs/mutants.rst`: two are
+caught by new bench checks, three are proven equivalent under the specification's reset
+rules by `tests/mutants/prove` (sign-off's own proof step, at about a minute, still lists them
+as survivors), and two stay open (an unreset stall register of the transform whose stale word
+reaches no port, and a BIST read register of `u_fftd64` that changes only words the
+specification leaves undefined). A metal-only change was tried on the base of `rel11`
+(`runs/eco_trial.rst`): base layers equal, DRC, LVS, equivalence with the patched RTL and the
+frozen layout all passed. Design review items M2 (the spare flop's clock and reset fanout)
+and M5 (no slack kept for fixes) stay open in `doc/design_review.rst`. K5 and K7 of the 1.0
+review also stay listed there.
 
 The RTL was frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
 the core of 2310.24 x 1443.96 um (3.336 mm2). The one RTL change since then is the metal
