@@ -1,7 +1,42 @@
+Release 1.1 (not released)
+==========================
+
+Release 1.1 adds the metal revision field, the spare clusters and the metal-only stage. It
+was to be the commit whose one uninterrupted ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``
+passes with the project checks, followed by ``signoff run --record`` and ``make views`` on
+the same layout. No run of this session reached that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - commit
+     - verdict
+     - cause
+   * - ``t1``
+     - aa1bdc3
+     - SIGNOFF FAIL (not a release run)
+     - the bench still expected the 1.0 ``ID``; ``record`` held 1.0's figures
+   * - ``rel11``
+     - 822d79d
+     - SIGNOFF FAIL: 28 passed, ``parasitics`` failed; every project check passed
+     - ``spare_134_low`` extracts in two pieces (LVS clean)
+   * - ``rel11b``
+     - 0c94e0e
+     - see ``make_signoff.rst``; ``routing`` failed with 19,306 Min_Area markers
+     - the new extraction ahead of fill dropped the router's patches
+
+``runs/signoff.csv`` was written by ``signoff run --record --only
+bench,placement,exceptions,slack,goals,power,size,constrained,routing`` on ``rel11``, the
+checks that give its 18 figures. ``make views`` and ``make views-check`` ran on ``rel11``
+(``views.rst``); the check failed only on the same net. The fix of ed4b03f has not been run
+in a whole flow. The next release run is ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``
+in a clean clone of the commit that carries it.
+
 Release 1.0
 ===========
 
-Release 1.0 is commit c69b5e1 (tag ``v1.0``) with layout ``clean10``. ``clean10`` is one
+Release 1.0 is commit c69b5e1 with layout ``clean10``. ``clean10`` is one
 uninterrupted ``make signoff`` from a clean clone of that commit, and it rebuilt layout
 ``clean9`` exactly. ``clean9`` had been signed off first, from the build of ``clean8`` (a clean
 clone of 918e434) whose round after routing was run again at 7ee9fd5 and at 6029563; the
