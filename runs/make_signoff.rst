@@ -583,3 +583,30 @@ that found ``spare_134_low``, routed it again in one pass, and then found none::
 in this clone while the command ran (``signoff run --record --only
 bench,placement,exceptions,slack,goals,power,size,constrained,routing``, ``N/A record 18
 figures were written to runs/signoff.csv``). That file was committed in c8dc62d.
+
+Commit 0c94e0e (layout ``rel11b``)
+----------------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a fresh clone of 0c94e0e, from 08:40
+(``runs/signoff.csv`` renewed on ``rel11``, and the round after routing routing again every
+net that extracts in pieces). The round found the net of ``rel11`` and cleared it::
+
+   eco: 1 nets extract in pieces: spare_134_low
+   eco: 0 nets extract in pieces:
+   eco after: setup 0.449 ns, hold 0.019 ns, 0 slew and 0 load violations
+
+``parasitics`` then passed, but the database lost the router's patches::
+
+   PASS  parasitics   3 of 3 items passed, 174 s
+   FAIL  routing      5 of 9 items passed, 823 s
+           fail rules/Min_Area/Metal2: 17196 in .../routing/violations.txt
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  drc          3 of 4 items passed, 1176 s
+           fail rule/M2.b: 3 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.'
+   SIGNOFF FAIL e5_acq (not signed off): 27 passed; failed: routing, drc; not applicable: lock, frozen, rebuilt, levels, faults
+
+with 1,587 Min_Area markers on Metal3, 523 on Metal4 and 7 spacing markers on Metal2 besides.
+The extraction that looks for pieced nets ran in the round's own session before the
+database was written. The project checks passed as on ``rel11``. ed4b03f runs that extraction
+on a written copy in a session of its own (``flow/eco_pieces.tcl``); on ``rel11``'s database it
+listed ``spare_134_low``. It has not been run in a whole flow.

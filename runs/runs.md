@@ -49,3 +49,5 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [eco_trial](eco_trial.rst), metal-only trial on `t1` | 6_final, GDS | not run | | | | kit DRC and LVS clean, base layers equal | unchanged |
 | [make_signoff](make_signoff.rst), clean checkout of `822d79d` (`rel11`), release bars | 6_final, GDS, whole sign-off, SIGNOFF FAIL (`parasitics` on one net) | +0.504 (sign-off) | 0.000 | +0.019 (sign-off) | 0 | kit DRC and LVS clean | 1,310,752 um2 of cells (60.5%) |
 | [mutants](mutants.rst), bench against the 1.0 survivors | RTL | | | | | | |
+| [make_signoff](make_signoff.rst), clean checkout of `0c94e0e` (`rel11b`), release bars | 6_final, GDS, whole sign-off, SIGNOFF FAIL (`routing`, `drc`: patches lost) | +0.504 (sign-off) | 0.000 | +0.019 (sign-off) | 0 | 3 M2.b markers, 19,306 router Min_Area markers | as `rel11` |
+| [eco_trial](eco_trial.rst), metal-only trial on `rel11` | 6_final, GDS | not run | | | | kit DRC and LVS clean, base layers equal | unchanged |
