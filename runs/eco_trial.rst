@@ -1,9 +1,10 @@
 Metal-only ECO trial
 ====================
 
-We tried the metal-only ECO stage (``make eco-metal``, ``flow/eco_metal.tcl``) on a scratch
-copy of the 1.1 base, the layout that ``make`` built from a clean clone of commit aa1bdc3
-(spare clusters and the metal revision field). The trial is not released. Its change list is
+We tried the metal-only ECO stage (``make eco-metal``, ``flow/eco_metal.tcl``) first on a
+scratch copy of trial layout ``t1``, which ``make`` built from a clean clone of commit aa1bdc3
+(spare clusters and the metal revision field), and then on a copy of ``rel11``, the best 1.1
+layout (last section). The trial is not released. Its change list is
 ``eco/trial.tcl`` and its RTL patch ``eco/trial.patch``. The patch applies to the RTL of
 aa1bdc3 and later, not to that of release 1.0.
 
@@ -97,6 +98,45 @@ The base-layer check printed::
    pSD.drawing               14/0      1560660.503    1560660.503            0
    NWell.drawing             31/0      1585960.003    1585960.003            0
    base-layers PASS: 11 base layers of build/flow/results/ihp-sg13g2/e5_acq/eco_trial/6_final.gds equal build/flow/results/ihp-sg13g2/e5_acq/base/6_final.gds
+
+On the base of rel11
+--------------------
+
+The same change list ran again on a copy of ``rel11``'s ``6_final.*`` in a clean clone of
+578f21b, now with the base fingerprint (``eco/base.fingerprint``, written from ``rel11``) and
+three threads::
+
+   make eco-metal CHANGES=eco/trial.tcl THREADS=3
+   make eco-synth CHANGES=eco/trial.tcl THREADS=3
+   signoff run signoff/e5_acq_eco.toml -D eco=trial --only drc,lvs,equiv,rtl,frozen,structure \
+      --out build/signoff/e5_acq_eco.trial -j 3
+
+It printed::
+
+   eco_metal: base fingerprint cells 197210 sha256 72348d7c8d5e6176b8ddca2d1bd0a242446b64be5162e58c6eafd75c86429cda
+   eco_metal: base equals the released layout of /var/cache/e5_acq/ecot/eco/base.fingerprint
+   eco_metal: spare_52_inv is the free inv nearest to _239328_, 13.0 um away
+   eco_metal: spare_51_tiehi is the free tiehi nearest to u_regs.u_metal_revision_0, 41.2 um away
+   eco_metal: 197210 cells after the change list, none added, removed, moved, turned or resized
+   eco_metal: 4 nets to route again: apb_waiting, eco_status_waiting_n, spare_52_low, u_regs.metal_revision\[0\]
+   eco_metal: 197210 cells after the routing, none added, removed, moved, turned or resized
+   base-layers PASS: 11 base layers of build/flow/results/ihp-sg13g2/e5_acq/eco_trial/6_final.gds equal build/flow/results/ihp-sg13g2/e5_acq/base/6_final.gds
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  frozen       9 of 9 items passed, 203 s
+   PASS  lvs          14 of 14 items passed, 1468 s
+   PASS  rtl          6 of 6 items passed, 3103 s
+   PASS  drc          3 of 3 items passed, 3352 s
+   SIGNOFF PARTIAL e5_acq_eco (not signed off): 6 passed
+
+The long times are those of a machine shared with a whole release run. The fingerprint was
+also seen to stop the stage: given ``t1``'s base, ``make eco-metal`` ended at once with::
+
+   eco_metal: base fingerprint cells 197008 sha256 f1318453ff793564a3a1e73d2886211b1f2723a21e05d55fe2d07dc9ea2fd845
+   Error: eco_metal.tcl, 44 eco_metal: the base is not the released one (cells 197210 sha256 72348d7c...)
+
+As on ``t1``, bench, timing, power and the other layout checks were not run on the changed
+layout.
 
 Failures seen on purpose
 ------------------------
