@@ -46,6 +46,41 @@ foreach miss $::unmatched {
 with_output_to_variable problems {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
+# Spare flops have their clock pins tied low on purpose (doc/spec.rst, Spare cells and metal
+# fixes), so a list of unclocked pins that holds only those is no fault.
+set kept {}
+set spares_only 0
+foreach line [split $problems \n] {
+    if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+        set spares_only 1
+        set section $line
+        set pins {}
+        continue
+    }
+    if {$spares_only} {
+        if {[regexp {^\s+(\S+)$} $line -> pin]} {
+            lappend pins $pin
+            continue
+        }
+        set others [lsearch -all -inline -not -regexp $pins {^spare_\d+_flop/CLK$}]
+        if {[llength $others] || ![llength $pins]} {
+            lappend kept $section {*}[lmap pin $pins {string cat "  " $pin}]
+        } else {
+            puts "check: $mode: [llength $pins] unclocked pins, all of them spare flop clocks"
+        }
+        set spares_only 0
+    }
+    lappend kept $line
+}
+if {$spares_only} {
+    set others [lsearch -all -inline -not -regexp $pins {^spare_\d+_flop/CLK$}]
+    if {[llength $others] || ![llength $pins]} {
+        lappend kept $section {*}[lmap pin $pins {string cat "  " $pin}]
+    } else {
+        puts "check: $mode: [llength $pins] unclocked pins, all of them spare flop clocks"
+    }
+}
+set problems [join $kept \n]
 if {[string trim $problems] ne ""} {
     lappend failures "$mode: check_setup reports\n$problems"
 }
