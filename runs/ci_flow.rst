@@ -50,3 +50,19 @@ passed again the same way with three threads in 19 min 13 s (``env -i`` with ``P
 ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``, an empty ``HOME``). An earlier pass at 918e434
 took 18 min 6 s. CI stops at global placement, so the flow changes after it are not exercised
 there.
+
+At bf22e5f, the first commit with spare clusters, ``.ci/run`` (three threads, ``env -i``
+with ``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``PYTHON_EXE``, an empty ``HOME``)
+failed after 16 min 45 s. Model, bench, coverage, mutants and ``XCHECK PASS`` passed; the
+constraint check on the placed database failed::
+
+   FAIL func: check_setup reports
+   Warning: There are 150 unclocked register/latch pins.
+     spare_0_flop/CLK
+
+Those are the spare flops, whose clocks are tied low. The check now drops that list when it
+holds spare flop clocks alone. On the same CI placement it then passed in both modes
+(``check: func: 150 unclocked pins, all of them spare flop clocks``), failed on a scratch
+copy with one real flop's clock left open (151 pins, ``u_peak_sort.show_b[0]``), and
+``scripts/check_floorplan.tcl`` (53.3%, eight chains) and ``signoff run --early`` (4 passed)
+passed on it as well. ``.ci/run`` was not run again as a whole after that change.
