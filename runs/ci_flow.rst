@@ -66,3 +66,11 @@ holds spare flop clocks alone. On the same CI placement it then passed in both m
 copy with one real flop's clock left open (151 pins, ``u_peak_sort.show_b[0]``), and
 ``scripts/check_floorplan.tcl`` (53.3%, eight chains) and ``signoff run --early`` (4 passed)
 passed on it as well. ``.ci/run`` was not run again as a whole after that change.
+
+At b52bee4 ``.ci/run`` passed as a whole in a fresh clone (three threads, ``env -i`` with
+``PATH``, ``PDK_ROOT``, ``PDK``, ``FLOW_HOME`` and ``PYTHON_EXE``, an empty ``HOME``) in
+19 min 26 s: ``design``, ``bench``, ``coverage`` and ``mutants`` pass, ``XCHECK PASS``, the
+constraint check passes in both modes (``check: func: 150 unclocked pins, all of them spare
+flop clocks``, ``0 unmatched queries``), the floorplan check reads 53.3% with eight chains
+(seven of 1,204 or 1,205 clk flops, one of 672 pclk flops), and ``signoff run --early``
+passes ``constrained``, ``exceptions`` and ``sdc``.

@@ -45,7 +45,7 @@ nets again, and its release run `rel11b` passed `parasitics` but failed `routing
 Min_Area markers, because that extraction dropped the router's patches from the database
 written after it. `ed4b03f` moves that extraction into a session of its own. It found the net
 on `rel11`'s database but has not been run in a whole flow, so no layout of the present
-commit exists. The miss stands in `signoff/pending`. `.ci/run` failed at `bf22e5f` on the constraint check, which read the spare flops' tied clocks as unclocked; `f02d8e4` passes each CI step on that placement, and `.ci/run` was not run again as a whole (`runs/ci_flow.rst`). Release 1.0 (`c69b5e1`) remains the
+commit exists. The miss stands in `signoff/pending`. `.ci/run` failed at `bf22e5f` on the constraint check, which read the spare flops' tied clocks as unclocked; after the fix in `f02d8e4` it passed as a whole at `b52bee4` in a fresh clone with an empty `HOME` (`runs/ci_flow.rst`). Release 1.0 (`c69b5e1`) remains the
 signed-off release. `runs/signoff.csv` holds the figures of a record run on `rel11`
 (`c8dc62d`). Slack is at `slow_1p08V_125C` with extracted parasitics and 5% OCV unless a row
 names another corner.
