@@ -209,6 +209,57 @@ proc eco_spare {kind near_name} {
     return [$best getName]
 }
 
+# Net on a pin of nearby cells that can take one more load
+# A spare flop needs a clock and a reset, and the tree and the reset buffers fill their nets
+# up to the library's fanout limit of 8. Among the nets on pin_name of the cells that match
+# members within radius_um of near_name, the one with the fewest loads is taken (the nearest
+# on a tie), and the step stops if even that one is full.
+proc eco_net_with_room {pin_name members near_name radius_um} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set near [[eco_inst $near_name] getBBox]
+    set x [expr {([$near xMin] + [$near xMax]) / 2}]
+    set y [expr {([$near yMin] + [$near yMax]) / 2}]
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![string match $members [$inst getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2 - $x,
+                                  ([$box yMin] + [$box yMax]) / 2 - $y) / $units}]
+        if {$distance > $radius_um} {
+            continue
+        }
+        set net [$iterm getNet]
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+            }
+        }
+        set candidate [list $loads $distance [$net getName]]
+        if {$best eq "" || [lindex $candidate 0] < [lindex $best 0]
+            || ([lindex $candidate 0] == [lindex $best 0] && $distance < [lindex $best 1])} {
+            set best $candidate
+        }
+    }
+    if {$best eq ""} {
+        error "eco_metal: no $members cell within $radius_um um of $near_name"
+    }
+    lassign $best loads distance name
+    if {$loads >= 8} {
+        error "eco_metal: every $pin_name net of $members within $radius_um um of $near_name has $loads loads or more"
+    }
+    puts [format "eco_metal: %s, on %s of %s cells, has %d loads, %.1f um from %s" $name \
+        $pin_name $members $loads $distance $near_name]
+    return $name
+}
+
 # Change list
 # The incremental router watches the edits, so it starts before them.
 source $::env(FASTROUTE_TCL)
