@@ -350,10 +350,13 @@ figures and the floorplan numbers of the specification. No layout of the new flo
        of 8. Its reset pin meets the same limit on the buffered reset net, and a flop left
        out of reset fails the four-state reset check.
      - high
-     - Open. A fix takes the leaf with the fewest sinks within reach, or drives the flop from
-       the cluster's ``buf_4`` on that leaf, and the same for the reset. The trial change uses
-       no flop, so this was not exercised.
-     - sign-off ``electrical`` and ``clocks`` of the changed layout
+     - A change list takes the flop's clock from the leaf of the same clock with the fewest
+       sinks within 100 um and its reset from the reset net of the same domain with the fewest
+       loads, and stops if even that one has eight (``eco_net_with_room`` in
+       ``flow/eco_metal.tcl``); a spare ``buf_4`` on a net with room is the fallback.
+       ``frozen`` lets a spare flop join a leaf (``except``, with its reason).
+     - ``eco/trial_flop.tcl`` and sign-off ``electrical``, ``clocks`` and ``slack`` of its
+       layout; ``tests/eco/net_with_room.tcl``
    * - M3
      - A fix that may not touch fill runs new wires through metal fill, and refilling with the
        kit's script also redraws the Activ and GatPoly fill. "Up to and including contact"
@@ -460,10 +463,21 @@ another.
    * - M1
      - ``make eco-metal`` on the release base's sibling ``rel11`` matched ``eco/base.fingerprint`` and went on; on the trial layout ``t1`` it stopped at once (``the base is not the released one``), ``runs/eco_trial.rst``
    * - M2
-     - open; no change of the trial uses the spare flop
+     - the flop trial (``runs/eco_trial.rst``, Through a spare flop) put ``spare_52_flop`` on
+       ``clknet_leaf_54_pclk`` (5 loads, 25.9 um away) and reset net ``net17579`` (5 loads,
+       87.9 um away); sign-off ``electrical``, ``clocks`` and ``slack`` passed on its layout,
+       the flop's clock arrived 7 ps before that of ``u_regs.apb_prdata[4]`` at slow, and its
+       D input had +0.598 ns hold at slow and +0.200 ns at fast. ``tests/eco/net_with_room.tcl``
+       refused a full leaf (8 loads) and a radius with no cell. The ``buf_4`` fallback was not
+       exercised.
    * - M3
      - ``make base-layers`` compares every front-end, marker and boundary layer by the kit's layer table, all datatypes, and failed on a GDS with one cell moved (``runs/eco_trial.rst``)
    * - M4
      - ``make spare-distance`` runs on the base in ``make signoff``; the trial lists the two spares that it uses
    * - M5
-     - no base target; the trial's fixes sit on ``pclk`` paths, and its timing was not run
+     - no base target; the flop trial's timing was run: setup +0.504 ns at slow and hold
+       +0.014 ns at fast, against +0.504 and +0.019 ns on the base. The 5 ps of hold went on
+       the base's worst hold path, a scan hop in ``u_resampler`` far from the change, whose
+       wires the router moved while it cleared the markers that its first pass finds on the
+       reloaded base (191 nets rerouted). A fix near a 0.019 ns hold path can lose that margin
+       in the same way, and sign-off of the changed layout finds it.

@@ -225,6 +225,21 @@ finds its cells and nets by query, so that it reads the same on any rebuild of t
      - moves a pin onto a net, which is created if it does not exist
    * - ``eco_disconnect CELL PIN``
      - leaves a pin open
+   * - ``eco_net_with_room PIN CELLS CELL RADIUS``
+     - among the nets on ``PIN`` of the cells matching ``CELLS`` within ``RADIUS`` um of
+       ``CELL``, the one with the fewest loads (the nearest on a tie); it stops if even that one
+       has eight, the library's fanout limit
+
+A spare flop brought into use needs a clock and a reset. The clock tree fills its leaves up
+to eight sinks and the reset buffers their nets likewise, so a ninth load on a full net
+breaks the fanout limit. The change list takes the clock from a leaf of the same clock
+with room left, near the flop, and the reset from a net of the same reset domain with room
+left (``eco_net_with_room CLK {u_regs.*} FLOP 100`` and the same for ``RESET_B`` in
+``eco/trial_flop.tcl``). Where no net within reach has room, a spare ``buf_4`` on a net
+with room can carry the flop; the trials did not need it. The flop's ``SCE`` and ``SCD``
+stay on the cluster's tie net, so it joins no scan chain, and the sign-off of the change
+(``frozen`` with its ``except`` for spare flops, ``clocks``, ``electrical`` and ``slack``)
+judges the new sink.
 
 Nothing else in the database may change. ``flow/eco_metal.tcl`` compares every cell's name,
 master, place and orientation after the change list and again after routing, fill, taps

@@ -670,7 +670,10 @@ cells, with every input on one of three tie-low cells of its own and every outpu
 The three input ties keep each tie net within the fanout limit of 8. A cluster is twelve
 cells of 165.1 um2. Every spare but the flop is dont_touch, so repair neither resizes nor
 removes it. The flop stays free because the clock tree builder stops on a dont_touch flop,
-and with its clock, reset and scan pins tied low no repair has a reason to touch it.
+and with its clock, reset and scan pins tied low no repair has a reason to touch it. A metal
+change that uses the flop moves its clock pin to a leaf of the right clock and its reset pin
+to a net of the right reset domain, each with fewer than eight loads within 100 um, and
+leaves its scan pins tied, so it joins no chain (``doc/handoff.rst``, Metal-only changes).
 
 Clusters stand on a hexagonal lattice of 158 um pitch, which leaves no point farther than
 91.2 um from a lattice point. A point inside a macro or its halo moves to the nearest free

@@ -138,6 +138,103 @@ also seen to stop the stage: given ``t1``'s base, ``make eco-metal`` ended at on
 As on ``t1``, bench, timing, power and the other layout checks were not run on the changed
 layout.
 
+Through a spare flop
+--------------------
+
+A second change list, ``eco/trial_flop.tcl`` with ``eco/trial_flop.patch``, brings a spare
+flop into use, the case that design review item M2 left open: ``STATUS[4]`` (``waiting``)
+reads one ``pclk`` cycle later, through a new register ``waiting_q`` in ``acq_regs``, and metal
+revision bit 0 is 1 as in the first trial. The flop samples ``apb_waiting`` and drives the
+STATUS read gate; its clock and reset come from nets of the register file with room for one
+more load (``eco_net_with_room``); its scan pins stay on the cluster's tie net. It is not
+released.
+
+It ran on a copy of ``rel11c``'s ``6_final.*`` (the layout of ``make signoff`` at b52bee4, whose
+placement and base layers equal ``rel11``'s: the same fingerprint) in a clean clone of
+20a9be0, with three threads beside a release run::
+
+   make eco-metal CHANGES=eco/trial_flop.tcl ECO_FINGERPRINT=eco/base.fingerprint THREADS=3
+   make eco-synth CHANGES=eco/trial_flop.tcl THREADS=3
+   signoff run signoff/e5_acq_eco.toml -D eco=trial_flop --only frozen,structure,equiv,crossings,placement,routing,antenna,parasitics,slack,clocks,electrical,lvs,drc,rtl \
+      --out build/signoff/e5_acq_eco.trial_flop -j 3
+
+It printed::
+
+   eco_metal: base equals the released layout of eco/base.fingerprint
+   eco_metal: spare_52_flop is the free flop nearest to _239328_, 17.0 um away
+   eco_metal: clknet_leaf_54_pclk, on CLK of u_regs.* cells, has 5 loads, 25.9 um from spare_52_flop
+   eco_metal: net17579, on RESET_B of u_regs.* cells, has 5 loads, 87.9 um from spare_52_flop
+   eco_metal: spare_52_flop/D on apb_waiting
+   eco_metal: spare_52_flop/CLK on clknet_leaf_54_pclk
+   eco_metal: spare_52_flop/RESET_B on net17579
+   eco_metal: spare_52_flop/Q on eco_status_waiting_q
+   eco_metal: _239328_/B1 on eco_status_waiting_q
+   eco_metal: spare_51_tiehi/L_HI on u_regs.metal_revision\[0\]
+   eco_metal: 197210 cells after the change list, none added, removed, moved, turned or resized
+   eco_metal: 6 nets to route again: apb_waiting, clknet_leaf_54_pclk, eco_status_waiting_q, net17579, spare_52_low_flop, u_regs.metal_revision\[0\]
+   eco_metal: 197210 cells after the routing, none added, removed, moved, turned or resized
+   base-layers PASS: 11 base layers of build/flow/results/ihp-sg13g2/e5_acq/eco_trial_flop/6_final.gds equal build/flow/results/ihp-sg13g2/e5_acq/base/6_final.gds
+
+The detailed router's first pass over the reloaded base found 368 markers, and its fifth
+ended with none. The change list took 17 minutes, the final report and GDS 4, and the
+base-layer check 5.
+
+Sign-off of the changed layout passed every check that it ran::
+
+   PASS  placement    3 of 3 items passed, 33 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  antenna      1 of 1 items passed, 71 s
+   PASS  crossings    6 of 6 items passed, 109 s
+   PASS  equiv        6 of 6 items passed, 180 s
+   PASS  parasitics   3 of 3 items passed, 209 s
+   PASS  electrical   19 of 19 items passed, 211 s
+   PASS  slack        36 of 36 items passed, 212 s
+   PASS  frozen       10 of 10 items passed, 242 s
+   PASS  clocks       16 of 16 items passed, 618 s
+   PASS  routing      6 of 6 items passed, 665 s
+   PASS  lvs          14 of 14 items passed, 957 s
+   PASS  rtl          6 of 6 items passed, 2723 s
+   PASS  drc          3 of 3 items passed, 2850 s
+   figures: ... setup_slack_ns=0.50433 hold_slack_ns=0.014093
+   SIGNOFF PARTIAL e5_acq_eco (not signed off): 14 passed; not run: ...
+
+``equiv`` matched the spare flop to the patched RTL's ``u_regs.waiting_q`` by itself, as
+sign-off matches renamed registers. ``frozen`` gave ``cells_added`` 1, ``cells_removed`` 1 (the same
+figures as the first trial, whose spare inverter and tie-high came into use and whose tie-low
+was left unloaded; how sign-off counts a spare that comes into use was not looked into),
+``cells_moved`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 191, and noted ``clock_tree:
+frozen.except allows 1 changes``.
+
+In the first run of this change list (on ``rel11``'s base, last paragraph), ``frozen`` failed
+on the new clock sink (``fail clock_tree: 1 changes: spare_52_flop
+(was on spare_52_tie_flop.L_LO, is on clkbuf_leaf_54_pclk.X)``), since a flop that joins a
+leaf changes the tree's sinks. ``signoff/e5_acq_eco.toml`` now lists ``spare_*_flop`` under
+``except`` with that reason; the base-layer check and ``frozen``'s ``base_layers`` still hold
+every cell's place, so the exception lets only the sink list change.
+
+The flop's own paths in sign-off timing (mode func)::
+
+   slow_1p08V_125C  hold  +0.598 ns  spare_52_flop/D from u_cdc.u_waiting_sync.q
+   fast_1p32V_m40C  hold  +0.200 ns  spare_52_flop/D from u_cdc.u_waiting_sync.q
+   slow_1p08V_125C  clock arrival 1.114 ns at spare_52_flop/CLK, 1.121 ns at u_regs.apb_prdata[4]
+   slow_1p08V_125C  removal +3.682 ns, recovery +15.052 ns at spare_52_flop/RESET_B
+
+The worst hold path of the whole layout lost 5 ps (+0.014 ns at fast, against +0.019 ns on
+the base): the scan hop from ``u_code_mult.buf_i[8]`` to ``u_resampler.u_farrow.y_q[2]``, far
+from the change, whose wires the router moved while clearing the markers of its first pass.
+
+``tests/eco/net_with_room.tcl`` loads the procedure alone on the base and was seen to refuse a
+full clock leaf (``every CLK net of u_regs.zoom_phase[94] ... has 8 loads or more``) and a
+radius with no cell in it, and to take ``clknet_leaf_54_pclk`` for the trial's flop
+(``net_with_room: PASS``). With the limit in ``flow/eco_metal.tcl`` raised to nine on a
+scratch copy, the probe failed (``net_with_room: FAIL on a full leaf, accepted``).
+
+A first run of this change list on ``rel11``'s own base (same commands, in a clone of
+8c64974 with the ``except`` of 356ca33) gave the same choices and passed the same checks but ``parasitics``, which failed
+on ``spare_134_low``, the base's own net that extracts in two pieces and that ``rel11c``
+routes again. The bench was not run on the patched RTL, nor power, IR drop or ``make
+spare-distance`` (cluster 52 is no longer complete).
+
 Failures seen on purpose
 ------------------------
 

@@ -610,3 +610,43 @@ The extraction that looks for pieced nets ran in the round's own session before 
 database was written. The project checks passed as on ``rel11``. ed4b03f runs that extraction
 on a written copy in a session of its own (``flow/eco_pieces.tcl``); on ``rel11``'s database it
 listed ``spare_134_low``. It has not been run in a whole flow.
+
+Commit b52bee4 (layout ``rel11c``)
+----------------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a fresh clone of b52bee4 (the round
+after routing of ed4b03f, which looks for pieced nets in a session of its own) ran from 11:09
+to 13:09 (2 h 0 min), beside a 19-minute ``.ci/run``. The round found the net of ``rel11``,
+routed it again and found none left, with the patches kept::
+
+   eco: 153 cells added, 866 nets to route again
+   eco: 1 nets extract in pieces: spare_134_low
+   eco: 0 nets extract in pieces:
+   eco after: setup 0.449 ns, hold 0.019 ns, 0 slew and 0 load violations
+
+Every check passed but ``parasitics``, whose three corners now passed and whose one failed
+item is the pending row itself::
+
+   FAIL  parasitics   3 of 4 items passed, 143 s
+           fail pending/*: nothing fails under the pending row e5_acq:parasitics: remove the row
+   PASS  routing      6 of 6 items passed, 704 s
+   PASS  lvs          14 of 14 items passed, 997 s
+   PASS  drc          3 of 3 items passed, 1035 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL e5_acq (not signed off): 28 passed; failed: parasitics; not applicable: lock, frozen, rebuilt, levels, faults
+   XCHECK PASS
+   spread 1.161 ns (butterfly_2 2.452 to butterfly_6 3.614), limit 1.30 ns
+   PASS stage slack
+   SCAN PASS
+   PASS clock channels
+   PASS control fanout
+   SPARE DISTANCE PASS largest distance 95.2 um (limit 100 um), 150 clusters, spare share 2.41%
+
+Its figures equal ``rel11``'s to the digit (setup 0.50418 ns, hold 0.019311 ns, 80.798 mW,
+1.3108e+06 um2 of cells), and its base fingerprint equals ``eco/base.fingerprint`` (cells
+197210, sha256 72348d7c...), so the placement and the base layers are ``rel11``'s and only the
+wires of ``spare_134_low`` and their neighbours differ. 20a9be0 removes the pending row.
+On this layout ``signoff run --record --only
+bench,placement,exceptions,slack,goals,power,size,constrained,routing`` wrote the same
+``runs/signoff.csv`` as on ``rel11`` (no line differs), and ``make views`` and ``make
+views-check`` passed (``views-check PASS``).

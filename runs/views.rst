@@ -497,3 +497,35 @@ The target then ended with ``make: *** [scripts/checks.mk:72: views-check] Error
 
 Everything that the section on ``clean9`` lists as not checked was not checked on ``rel11``
 either.
+
+Hand-off views of layout rel11c
+===============================
+
+``make views THREADS=3`` and ``make views-check THREADS=3`` were run in the build of layout
+``rel11c`` (a clean clone of b52bee4, ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``),
+after its sign-off. Its placement and base layers are ``rel11``'s (the same base
+fingerprint); the round after routing routed ``spare_134_low`` again. Both targets passed,
+in 2 and 2.5 minutes.
+
+The view sessions now find no driver in part::
+
+   Found 1900 unannotated drivers.
+   Found 0 partially unannotated drivers.
+   views: slow_1p08V_125C clk mean register clock arrival 3.479 ns
+   views: fast_1p32V_m40C clk mean register clock arrival 1.537 ns
+
+and every read-back session passed::
+
+   views: top links 403 ports to the block
+   views: routes to 403 block pins, 0 unrouted, 0 router markers
+   views: VDD joins the block by 729 TopVia2 vias
+   views: VSS joins the block by 744 TopVia2 vias
+   views: slow_1p08V_125C SPEF leaves 0 loaded nets unannotated and 0 in part
+   views: slow_1p08V_125C func setup slack 0.504 ns, hold slack 0.149 ns
+   views: fast_1p32V_m40C SPEF leaves 0 loaded nets unannotated and 0 in part
+   views: fast_1p32V_m40C func setup slack 1.909 ns, hold slack 0.019 ns
+   views-check PASS
+
+Every other figure of the table above (insertion ranges, mean arrivals, budget margins of
+0.163 and 0.050 ns on ``replica_valid``) came out as on ``rel11``. Everything that the section
+on ``clean9`` lists as not checked was not checked on ``rel11c`` either.

@@ -86,11 +86,16 @@ caught by new bench checks, three are proven equivalent under the specification'
 rules by `tests/mutants/prove` (sign-off's own proof step, at about a minute, still lists them
 as survivors), and two stay open (an unreset stall register of the transform whose stale word
 reaches no port, and a BIST read register of `u_fftd64` that changes only words the
-specification leaves undefined). A metal-only change was tried on the base of `rel11`
-(`runs/eco_trial.rst`): base layers equal, DRC, LVS, equivalence with the patched RTL and the
-frozen layout all passed. Design review items M2 (the spare flop's clock and reset fanout)
-and M5 (no slack kept for fixes) stay open in `doc/design_review.rst`. K5 and K7 of the 1.0
-review also stay listed there.
+specification leaves undefined). Two metal-only changes were tried on the 1.1 base (`runs/eco_trial.rst`), neither released:
+an inverted status bit through a spare inverter, and a status bit registered through a spare
+flop whose clock and reset come from nets with room below the fanout limit of 8. Both set
+metal revision bit 0. On both, base layers equal, DRC, LVS, equivalence with the patched RTL
+and the frozen layout passed; the flop trial also passed `clocks`, `electrical`, `slack`,
+`crossings` and `parasitics`. That answers design review item M2 (the spare flop's clock and
+reset fanout); the fallback through a spare `buf_4` was not exercised. M5 (no slack kept for
+fixes) stays open: the flop trial lost 5 ps on the base's worst hold path (+0.014 ns at fast)
+where the router moved wires far from the change. K5 and K7 of the 1.0 review also stay
+listed in `doc/design_review.rst`.
 
 The RTL was frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
 the core of 2310.24 x 1443.96 um (3.336 mm2). The one RTL change since then is the metal
