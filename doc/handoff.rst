@@ -8,13 +8,13 @@ placed timing could have called to be cloned, the netlist that the equivalence c
 and how a metal-only change of the release is made. Placement, supplies, clocks, resets,
 test, power and the spare cells are in ``integration.rst``.
 
-The views are those of layout ``rel11``, the best layout of release 1.1, which is to replace release 1.0
-(layout ``clean9``). ``rel11`` is the layout of ``make signoff THREADS=12
-SIGNOFF_FLAGS=--release`` in a clean clone of commit 822d79d. Its sign-off ended in
-``SIGNOFF FAIL`` with one check failed, ``parasitics``, on net ``spare_134_low``, which
-extracts in two pieces. The round after routing of ed4b03f routes such nets again, which has not yet been run in a whole flow, so release 1.1 is not signed off and release 1.0 stays the signed-off one. The
-project's own checks after the sign-off command passed. ``make views`` wrote the views from
-the same database (``runs/views.rst``).
+The views are those of release 1.1, layout ``rel11d``: ``make signoff THREADS=12
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 20a9be0 ended in ``SIGNOFF PASS`` with the
+project's own checks passing, and ``make views`` wrote the views from the same database
+(``runs/views.rst``). Release 1.1 replaces release 1.0 (layout ``clean9``). Tables that name
+``rel11`` come from the first 1.1 release run (commit 822d79d), whose placement, base layers
+and sign-off figures ``rel11d`` repeats; only the wires of net ``spare_134_low`` and its
+neighbours differ.
 
 Views
 =====
@@ -42,9 +42,8 @@ Views
      - constraints of the functional and scan shift modes
 
 ``make views-check`` reads the views back as chip integration would and fails on any miss.
-On ``rel11`` it failed with one miss in each of its two flat timing sessions, where the SPEF
-and the netlist disagree on the same net ``spare_134_low``. Its other steps passed
-(``runs/views.rst``).
+On ``rel11d`` every step passed (``runs/views.rst``). On ``rel11`` it had failed with one miss in
+each flat timing session, on net ``spare_134_low``.
 
 Fixed latency
 =============
@@ -168,7 +167,7 @@ table is in ``runs/control_fanout.rst``, and ``make signoff`` repeats the report
 Equivalence
 ===========
 
-Equivalence must pass on the netlist that this note describes. For ``rel11`` that is the
+Equivalence must pass on the netlist that this note describes. For ``rel11d`` that is the
 netlist of ``6_final.odb`` of the sign-off run described above, from which ``e5_acq.v`` was
 written. Sign-off's ``equiv`` check passed and proved it equal to the synthesized netlist (170
 of 170 outputs, the next state, clock, edge, reset and set of 9,102 of 9,102 registers, and
@@ -180,7 +179,7 @@ outputs out.
 Sign-off compared its own export of that database, and ``e5_acq.v`` was written from the same
 ``6_final.odb``.
 
-A netlist changed after ``rel11``, by a clone or an ECO, needs both checks again
+A netlist changed after ``rel11d``, by a clone or an ECO, needs both checks again
 before it is handed over::
 
    signoff run signoff/e5_acq.toml --only equiv,rtl

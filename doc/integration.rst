@@ -9,18 +9,19 @@ asynchronous clocks and two resets. These notes give the chip team what it needs
 feed, clock and test the block. Ports, registers and ordering rules are in
 ``interface.rst``, and the views handed over are listed in ``handoff.rst``.
 
-The layout figures below come from layout ``rel11``, the best layout of release 1.1, and from
-``make views`` on it (``runs/views.rst``). Release 1.1 is to replace release 1.0, whose layout was
-``clean9``. ``rel11`` is the layout of ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a
-clean clone of commit 822d79d. The sign-off command ended with::
+The layout figures below belong to release 1.1, layout ``rel11d``: ``make signoff THREADS=12
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 20a9be0, which ended with::
 
-   SIGNOFF FAIL e5_acq (not signed off): 28 passed; failed: parasitics; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Its one failed check, ``parasitics``, is on net ``spare_134_low``, which extracts in two
-pieces. The round after routing of ed4b03f routes such nets again, which has not yet been run in a whole flow, so release 1.1 is not signed off and release 1.0 stays the signed-off one. The project's own
-checks that ``make signoff`` runs after the command passed (``XCHECK PASS``, ``PASS stage
-slack``, ``SCAN PASS``, ``PASS clock channels``, ``PASS control fanout`` and ``SPARE DISTANCE
-PASS``). Each table that holds layout figures names ``rel11`` in its title. The outline, pin
+and the project's own checks after it passed (``XCHECK PASS``, ``PASS stage slack``, ``SCAN
+PASS``, ``PASS clock channels``, ``PASS control fanout`` and ``SPARE DISTANCE PASS``). Release
+1.1 replaces release 1.0, whose layout was ``clean9``. The tables name ``rel11``, the first 1.1
+release run (commit 822d79d), where their figures were first taken; ``rel11d`` has the same
+placement and base layers (the same base fingerprint) and gave every figure that sign-off
+reports again to the digit. The two differ only in the wires of net ``spare_134_low``, which
+``rel11`` left in two pieces for extraction, and of its neighbours. The views and their
+read-back are those of ``make views`` on the same layout (``runs/views.rst``). The outline, pin
 edges, layers and budgets are fixed and do not change with the run.
 
 Outline
@@ -548,8 +549,8 @@ scan pins are tied low.
 Open items
 ==========
 
-Sign-off of ``rel11`` passed every check that it ran but ``parasitics`` (see the top of these
-notes). The following were not checked:
+Sign-off of ``rel11d`` passed every check (see the top of these notes). The following were not
+checked:
 
 * Only scan shift is timed. No capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 was
   timed, and no test patterns were made.

@@ -3,8 +3,10 @@ Metal-only ECO trial
 
 We tried the metal-only ECO stage (``make eco-metal``, ``flow/eco_metal.tcl``) first on a
 scratch copy of trial layout ``t1``, which ``make`` built from a clean clone of commit aa1bdc3
-(spare clusters and the metal revision field), and then on a copy of ``rel11``, the best 1.1
-layout (last section). The trial is not released. Its change list is
+(spare clusters and the metal revision field), and then on a copy of ``rel11``, whose placement and base layers release
+1.1 (layout ``rel11d``) repeats (section On the base of rel11). A second change list, through a
+spare flop, ran on a copy of ``rel11c``, byte for byte the release layout (section Through a
+spare flop). Neither trial is released. Its change list is
 ``eco/trial.tcl`` and its RTL patch ``eco/trial.patch``. The patch applies to the RTL of
 aa1bdc3 and later, not to that of release 1.0.
 

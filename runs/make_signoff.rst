@@ -650,3 +650,64 @@ On this layout ``signoff run --record --only
 bench,placement,exceptions,slack,goals,power,size,constrained,routing`` wrote the same
 ``runs/signoff.csv`` as on ``rel11`` (no line differs), and ``make views`` and ``make
 views-check`` passed (``views-check PASS``).
+
+Commit 20a9be0 (layout ``rel11d``, release 1.1)
+-----------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a fresh clone of 20a9be0, with an
+empty build folder, ran from 13:23:01 to 15:08:54 (1 h 45 min 53 s), beside the flop trial of
+``eco_trial.rst`` on three threads for its first 80 minutes. The round after routing printed
+the same lines as ``rel11c``'s::
+
+   eco: 153 cells added, 866 nets to route again
+   eco: 1 nets extract in pieces: spare_134_low
+   eco: 0 nets extract in pieces:
+   eco after: setup 0.449 ns, hold 0.019 ns, 0 slew and 0 load violations
+
+and the sign-off and the project checks gave::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  placement    3 of 3 items passed, 29 s
+   PASS  antenna      1 of 1 items passed, 61 s
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  bench        16 of 16 items passed, 82 s
+   PASS  grid         7 of 7 items passed, 113 s
+   PASS  equiv        6 of 6 items passed, 124 s
+   PASS  parasitics   3 of 3 items passed, 133 s
+   PASS  electrical   19 of 19 items passed, 139 s
+   PASS  slack        36 of 36 items passed, 144 s
+   PASS  corners      12 of 12 items passed, 145 s
+   PASS  crossings    6 of 6 items passed, 183 s
+   PASS  constrained  19 of 19 items passed, 377 s
+   PASS  clocks       16 of 16 items passed, 377 s
+   PASS  exceptions   3 of 3 items passed, 377 s
+   PASS  sdc          21 of 21 items passed, 393 s
+   PASS  macros       23 of 23 items passed, 515 s
+   PASS  gatesim      24 of 24 items passed, 516 s
+   PASS  coverage     4 of 4 items passed, 580 s
+   PASS  power        4 of 4 items passed, 581 s
+   PASS  mutants      2 of 2 items passed, 610 s
+   PASS  routing      6 of 6 items passed, 682 s
+   PASS  rtl          6 of 6 items passed, 721 s
+   PASS  ir           2 of 2 items passed, 764 s
+   PASS  lvs          14 of 14 items passed, 960 s
+   PASS  drc          3 of 3 items passed, 978 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   XCHECK PASS
+   spread 1.161 ns (butterfly_2 2.452 to butterfly_6 3.614), limit 1.30 ns
+   PASS stage slack
+   SCAN PASS
+   PASS clock channels
+   PASS control fanout
+   SPARE DISTANCE PASS largest distance 95.2 um (limit 100 um), 150 clusters, spare share 2.41%
+
+The make target ended with status 0. ``lock`` is not applicable in a clone, which has no
+locked limits beside it. Every sign-off figure equals ``rel11``'s but the bench's simulation
+time (setup 0.50418 ns, hold 0.019311 ns, 80.798 mW, 1.3108e+06 um2 of cells, lines 99.65%,
+branches 99.63%, mutants 90% and 90%). ``6_final.odb``, ``6_final.def`` and ``6_final.v`` are
+byte for byte those of ``rel11c``, and its base fingerprint equals ``eco/base.fingerprint``.
+``make layout-picture`` and ``make spare-picture`` on its ``6_final.odb`` drew PNG files byte for
+byte equal to ``runs/routed.png`` and ``runs/spares.png``, drawn from ``rel11`` before.

@@ -1,12 +1,12 @@
-Release 1.1 (not released)
-==========================
+Release 1.1
+===========
 
-Release 1.1 adds the metal revision field, the spare clusters and the metal-only stage. It
-was to be the commit whose one uninterrupted ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``
-passes with the project checks, followed by ``signoff run --record`` and ``make views`` on
-the same layout. No run of this session reached that.
+Release 1.1 is commit 20a9be0 with layout ``rel11d``. It adds the metal revision field, the
+spare clusters and the metal-only stage to release 1.0. ``rel11d`` is one uninterrupted
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` from a clean clone of that commit, with an
+empty build folder, from 13:23 to 15:09 (1 h 46 min); ``make_signoff.rst`` gives its lines.
 
-.. list-table::
+.. list-table:: Release runs of 1.1
    :header-rows: 1
 
    * - layout
@@ -23,15 +23,29 @@ the same layout. No run of this session reached that.
      - ``spare_134_low`` extracts in two pieces (LVS clean)
    * - ``rel11b``
      - 0c94e0e
-     - see ``make_signoff.rst``; ``routing`` failed with 19,306 Min_Area markers
+     - SIGNOFF FAIL: ``routing`` (19,306 Min_Area markers) and ``drc`` (3 M2.b)
      - the new extraction ahead of fill dropped the router's patches
+   * - ``rel11c``
+     - b52bee4
+     - SIGNOFF FAIL: 28 passed, ``parasitics`` failed on its pending row alone; every project
+       check passed
+     - every net extracted in one piece, and a pending row under which nothing fails must be
+       removed
+   * - ``rel11d``
+     - 20a9be0
+     - SIGNOFF PASS: 29 passed; every project check passed
+     - released
 
-``runs/signoff.csv`` was written by ``signoff run --record --only
-bench,placement,exceptions,slack,goals,power,size,constrained,routing`` on ``rel11``, the
-checks that give its 18 figures. ``make views`` and ``make views-check`` ran on ``rel11``
-(``views.rst``); the check failed only on the same net. The fix of ed4b03f has not been run
-in a whole flow. The next release run is ``make signoff THREADS=12 SIGNOFF_FLAGS=--release``
-in a clean clone of the commit that carries it.
+``rel11d`` has the placement and base layers of ``rel11`` and ``rel11c`` (the same base
+fingerprint, ``eco/base.fingerprint``), and sign-off gave it every figure of ``rel11`` again
+but the bench's simulation time.
+On ``rel11d``, after the release run, ``signoff run signoff/e5_acq.toml --record --only
+bench,placement,exceptions,slack,goals,power,size,constrained,routing`` (the checks that give
+the 18 recorded figures) passed 9 checks and wrote ``N/A record 18 figures were written to
+runs/signoff.csv``; the file it wrote equals the committed ``runs/signoff.csv``, first written
+on ``rel11``, line for line. ``make views`` and ``make views-check`` passed on the same build
+(``views.rst``). The layout pictures ``routed.png`` and ``spares.png``, drawn again from its
+``6_final.odb``, are byte for byte the committed ones.
 
 Release 1.0
 ===========

@@ -529,3 +529,14 @@ and every read-back session passed::
 Every other figure of the table above (insertion ranges, mean arrivals, budget margins of
 0.163 and 0.050 ns on ``replica_valid``) came out as on ``rel11``. Everything that the section
 on ``clean9`` lists as not checked was not checked on ``rel11c`` either.
+
+Hand-off views of layout rel11d (release 1.1)
+=============================================
+
+``make views THREADS=3`` and ``make views-check THREADS=3`` ran again in the build of
+``rel11d``, the release run of 20a9be0, after its sign-off, beside its record run. Both passed
+and printed the same lines as on ``rel11c`` above (``Found 0 partially unannotated drivers``,
+``SPEF leaves 0 loaded nets unannotated and 0 in part`` at both corners, flat slack 0.504 and
+0.149 ns at slow and 1.909 and 0.019 ns at fast, budget margins 0.163 and 0.050 ns,
+``views-check PASS``). ``e5_acq.lef``, ``e5_acq.v`` and both Liberty views are byte for byte
+those of ``rel11c``. These are the views of release 1.1.

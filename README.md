@@ -11,14 +11,14 @@ the products and the zoom values.
 
 ![routed layout](runs/routed.png)
 
-Layout `rel11`, the best 1.1 layout (commit `822d79d`). The spare cell clusters over the core
-are drawn in `runs/spares.png`.
+Layout `rel11d`, release 1.1 (commit `20a9be0`). The spare cell clusters over the core are
+drawn in `runs/spares.png`.
 
 ## Releases
 
 | release | commit | layout | verdict | run record |
 |---|---|---|---|---|
-| 1.1 (not released) | `822d79d` | `rel11` | SIGNOFF FAIL on `parasitics` alone (one spare tie net), every project check passing | `runs/make_signoff.rst`, `runs/release.rst` |
+| 1.1 | `20a9be0` | `rel11d` | SIGNOFF PASS with the release bars, every project check passing | `runs/make_signoff.rst`, `runs/release.rst` |
 | 1.0 | `c69b5e1` | `clean10` | SIGNOFF PASS with the release bars | `runs/release.rst` |
 
 A release is named by its commit; git tags are not part of the repository. To build one,
@@ -32,25 +32,24 @@ clusters and a metal-only change stage (`doc/spec.rst`, Spare cells and metal fi
 
 ## Targets and results
 
-Release 1.1 is not signed off. Its best layout, `rel11`, came from one uninterrupted
-`make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone of `822d79d`:
+Release 1.1 is signed off. Its layout, `rel11d`, came from one uninterrupted
+`make signoff THREADS=12 SIGNOFF_FLAGS=--release` in a clean clone of `20a9be0`
+(13:23 to 15:09, 1 h 46 min):
 
-    SIGNOFF FAIL e5_acq (not signed off): 28 passed; failed: parasitics; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 with every project check passing in the same run (`XCHECK PASS`, `PASS stage slack`,
-`SCAN PASS`, `PASS clock channels`, `PASS control fanout`, `SPARE DISTANCE PASS`). The one
-miss is net `spare_134_low`, the input tie net of one spare cluster, which the extraction
-gives in two pieces; LVS and DRC are clean. `0c94e0e` made the round after routing route such
-nets again, and its release run `rel11b` passed `parasitics` but failed `routing` with 19,306
-Min_Area markers, because that extraction dropped the router's patches from the database
-written after it. `ed4b03f` moves that extraction into a session of its own. It found the net
-on `rel11`'s database but has not been run in a whole flow, so no layout of the present
-commit exists. The miss stands in `signoff/pending`. `.ci/run` failed at `bf22e5f` on the constraint check, which read the spare flops' tied clocks as unclocked; after the fix in `f02d8e4` it passed as a whole at `b52bee4` in a fresh clone with an empty `HOME` (`runs/ci_flow.rst`). Release 1.0 (`c69b5e1`) remains the
-signed-off release. `runs/signoff.csv` holds the figures of a record run on `rel11`
-(`c8dc62d`). Slack is at `slow_1p08V_125C` with extracted parasitics and 5% OCV unless a row
-names another corner.
+`SCAN PASS`, `PASS clock channels`, `PASS control fanout`, `SPARE DISTANCE PASS`).
+`runs/signoff.csv` holds the figures of `signoff run --record` on the same layout, and
+`make views` and `make views-check` passed on it (`runs/release.rst`). `rel11d` repeats the
+placement and base layers of `rel11`, the first 1.1 release run (`822d79d`), and every figure
+that sign-off reports; `rel11` failed `parasitics` on one spare tie net, `spare_134_low`, which
+extracted in two pieces, and the round after routing now routes such nets again in a session
+of its own (`runs/make_signoff.rst`). `.ci/run` passed as a whole at `b52bee4` in a fresh
+clone with an empty `HOME` (`runs/ci_flow.rst`). Slack is at `slow_1p08V_125C` with
+extracted parasitics and 5% OCV unless a row names another corner.
 
-| target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 (`rel11`, `822d79d`) | state of 1.1 |
+| target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 (`rel11d`, `20a9be0`) | state of 1.1 |
 |---|---|---|---|---|
 | core clock | 8.696 ns, setup uncertainty 0.261 ns | setup +0.068 ns | setup +0.504 ns | met |
 | hold, fast and slow | uncertainty 0.05 ns | +0.041 ns at fast, +0.160 ns at slow | +0.019 ns at fast, +0.149 ns at slow | met, worse |
@@ -65,7 +64,7 @@ names another corner.
 | spare cells | within about 100 um of every logic cell | none | 150 clusters of twelve cells, 95.2 um at most, 2.41% of the logic cells | met |
 | metal revision field | in `ID` | none | `ID[3:0]`, four tie cells, 0xE5AC0110 | met |
 | DRC, LVS, antenna | no marker | pass | pass | met |
-| parasitics | every loaded net extracted | pass | 1 of 78,084 nets in two pieces | open |
+| parasitics | every loaded net extracted | pass | pass, 78,084 loaded nets | met |
 | equivalence, gate-level bench, crossings | pass | pass | pass | met |
 | coverage | 90% of lines and branches | 99.60% and 99.59% | 99.65% and 99.63% | met |
 | mutants | 85% over all modules, 70% in control logic | 86.7% (26 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20) | met |
@@ -96,6 +95,15 @@ reset fanout); the fallback through a spare `buf_4` was not exercised. M5 (no sl
 fixes) stays open: the flop trial lost 5 ps on the base's worst hold path (+0.014 ns at fast)
 where the router moved wires far from the change. K5 and K7 of the 1.0 review also stay
 listed in `doc/design_review.rst`.
+
+Closed in release 1.1: every target of the table above, the spare clusters and the metal
+revision field, the metal-only stage with its base-layer check, fingerprint and two trials,
+design review items M1, M2, M3 and M4, five of the seven mutants that 1.0 left, and CI.
+Open: two mutants (above), design review items M5, K5 and K7, and what the sign-off does not
+cover, listed in `doc/integration.rst` (Open items): capture-mode timing and test patterns,
+IR drop with the chip's own grid, density, the kit's extra rules and the SRAMs' insides in DRC,
+and a typical-corner
+Liberty view. `signoff/pending` is empty.
 
 The RTL was frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
 the core of 2310.24 x 1443.96 um (3.336 mm2). The one RTL change since then is the metal
