@@ -102,8 +102,7 @@ design review items M1, M2, M3 and M4, five of the seven mutants that 1.0 left, 
 Open: two mutants (above), design review items M5, K5 and K7, and what the sign-off does not
 cover, listed in `doc/integration.rst` (Open items): capture-mode timing and test patterns,
 IR drop with the chip's own grid, density, the kit's extra rules and the SRAMs' insides in DRC,
-and a typical-corner
-Liberty view. `signoff/pending` is empty.
+and a typical-corner Liberty view. `signoff/pending` is empty.
 
 The RTL was frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
 the core of 2310.24 x 1443.96 um (3.336 mm2). The one RTL change since then is the metal
