@@ -123,6 +123,7 @@ latency or outline.
 | `flow/` | ORFS configuration and this block's floorplan, pin, power grid, scan, spare cell, clock, routing and metal-only change scripts |
 | `scripts/` | outline derivation, CI checks, stage slack spread, four-state reset check, scan shift simulation, clock channel and control fan-out reports, spare distance, base-layer comparison, view read-back |
 | `eco/` | metal-only change lists with their RTL patches, and the fingerprint of the released base |
+| `tests/eco/` | probe of the metal-only change procedures on a routed base |
 | `tests/mutants/` | the mutants that 1.0's sign-off left, as patches, with the runs that catch them and the proofs of the equivalent ones |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and layout pictures |
@@ -148,6 +149,7 @@ signed off.
 | `make spare-distance DB=...`, `make spare-picture DB=... PNG=...` | distance of every logic cell to a complete spare cluster (limit 100 um), and its picture |
 | `make eco CHANGES=eco/NAME.tcl` | metal-only change of the routed base: `eco-metal` (reconnection, reroute, GDS, base-layer check), `eco-synth` (patched RTL) and `eco-signoff` |
 | `make base-layers BASE_GDS=... NEW_GDS=...`, `make base-fingerprint` | base layers of two GDS files compared flat; fingerprint of the released base |
+| `DB=... openroad -exit -no_init tests/eco/net_with_room.tcl` | probe of the change-list procedure that finds a clock or reset net with room for a spare flop |
 | `tests/mutants/run`, `tests/mutants/prove` | the 1.0 survivors caught by the bench, and the equivalence proofs |
 
 `build/` is a scratch folder; a link to a disk with room for several GB is convenient.
