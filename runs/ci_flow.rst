@@ -74,3 +74,9 @@ constraint check passes in both modes (``check: func: 150 unclocked pins, all of
 flop clocks``, ``0 unmatched queries``), the floorplan check reads 53.3% with eight chains
 (seven of 1,204 or 1,205 clk flops, one of 672 pclk flops), and ``signoff run --early``
 passes ``constrained``, ``exceptions`` and ``sdc``.
+
+At d0edc75, the release commit 20a9be0 with records, the metal-only trial through a spare
+flop and its probe added, ``.ci/run`` passed again the same way with four threads in 14 min
+41 s: every step as at b52bee4 (``XCHECK PASS``, ``check: func: 150 unclocked pins, all of
+them spare flop clocks``, 53.3% with eight chains, ``constrained``, ``exceptions`` and ``sdc``
+passing in the early sign-off).

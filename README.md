@@ -45,8 +45,8 @@ with every project check passing in the same run (`XCHECK PASS`, `PASS stage sla
 placement and base layers of `rel11`, the first 1.1 release run (`822d79d`), and every figure
 that sign-off reports; `rel11` failed `parasitics` on one spare tie net, `spare_134_low`, which
 extracted in two pieces, and the round after routing now routes such nets again in a session
-of its own (`runs/make_signoff.rst`). `.ci/run` passed as a whole at `b52bee4` in a fresh
-clone with an empty `HOME` (`runs/ci_flow.rst`). Slack is at `slow_1p08V_125C` with
+of its own (`runs/make_signoff.rst`). `.ci/run` passed as a whole at `b52bee4` and again at
+`d0edc75` in a fresh clone with an empty `HOME` (`runs/ci_flow.rst`). Slack is at `slow_1p08V_125C` with
 extracted parasitics and 5% OCV unless a row names another corner.
 
 | target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 (`rel11d`, `20a9be0`) | state of 1.1 |

@@ -52,6 +52,7 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [make_signoff](make_signoff.rst), clean checkout of `0c94e0e` (`rel11b`), release bars | 6_final, GDS, whole sign-off, SIGNOFF FAIL (`routing`, `drc`: patches lost) | +0.504 (sign-off) | 0.000 | +0.019 (sign-off) | 0 | 3 M2.b markers, 19,306 router Min_Area markers | as `rel11` |
 | [eco_trial](eco_trial.rst), metal-only trial on `rel11` | 6_final, GDS | not run | | | | kit DRC and LVS clean, base layers equal | unchanged |
 | [ci_flow](ci_flow.rst), `.ci/run` at `b52bee4`, fresh clone, empty `HOME`, three threads | 3_3_place_gp, early sign-off | | | | | not run | 53.3% |
+| [ci_flow](ci_flow.rst), `.ci/run` at `d0edc75`, fresh clone, empty `HOME`, four threads | 3_3_place_gp, early sign-off | | | | | not run | 53.3% |
 | [make_signoff](make_signoff.rst), clean checkout of `b52bee4` (`rel11c`), release bars | 6_final, GDS, whole sign-off, SIGNOFF FAIL (`parasitics`: the pending row had nothing left to hold) | +0.504 (sign-off) | 0.000 | +0.019 (sign-off) | 0 | kit DRC and LVS clean | 1,310,752 um2 of cells (60.5%) |
 | [make_signoff](make_signoff.rst), [release](release.rst), clean checkout of `20a9be0` (`rel11d`), one uninterrupted run with the release bars | 6_final, GDS, whole sign-off, SIGNOFF PASS | +0.504 (sign-off) | 0.000 | +0.019 (sign-off) | 0 | kit DRC and LVS clean | 1,310,752 um2 of cells (60.5%) |
 | [eco_trial](eco_trial.rst), flop trial on `rel11` | 6_final, GDS | +0.504 (sign-off) | 0.000 | +0.014 (sign-off) | | kit DRC and LVS clean, base layers equal; `parasitics` failed on the base's `spare_134_low` | unchanged |
