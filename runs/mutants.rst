@@ -106,9 +106,9 @@ Sign-off
 --------
 
 ``signoff run signoff/e5_acq.toml --only lock,design,bench,coverage,mutants`` on the branch
-(``build/signoff/bench``)::
+(``build/signoff/bench``), where ``lock`` was not applicable since the clone holds no locked
+limits beside it::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  bench        16 of 16 items passed, 58 s
    PASS  coverage     4 of 4 items passed, 61 s
    PASS  mutants      2 of 2 items passed, 254 s
