@@ -113,7 +113,8 @@ clean-flow:
 include scripts/checks.mk
 include scripts/eco.mk
 
-# CI: model self-check, bench with coverage and mutants, four-state reset check, flow to global placement
+# CI: model self-check, bench with coverage and mutants, four-state reset check, reset rule,
+# white-box bench, flow to global placement
 .PHONY: ci model-check
 model-check:
 	python3 model/test_model.py
@@ -122,4 +123,6 @@ ci: model-check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 		--out build/signoff/$(DESIGN).ci -j $(THREADS)
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory reset-rule
+	$(MAKE) --no-print-directory whitebox
 	$(MAKE) --no-print-directory ci-flow

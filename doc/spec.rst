@@ -50,6 +50,15 @@ is given in ``interface.rst``.
 Each reset must be held low for at least 160 ns (8 ``pclk`` cycles, 19 ``clk`` cycles), which
 covers the two-stage synchronizers and edge detectors of both directions.
 
+Every flop of the logic has an asynchronous reset: ``core_rst_n`` in the ``clk`` domain and
+``apb_rst_n`` in the ``pclk`` domain, and the reset pin itself in the synchronizers and reset
+views. A register therefore holds its reset value from the instant its reset falls, whether
+its clock runs or is gated off, as the unit clocks are in reset. Two flops of ``bist_mux`` are
+the exception: the macros' BIST enable and the flop that sees the core reset for it have no
+asynchronous reset, so that the enable falls on the second ``clk`` edge in reset and the
+datasheet's idle cycle holds around the change (``interface.rst``, Resets). The SRAM macros
+keep their contents and their output latches through a reset.
+
 Sample format and rounding
 ==========================
 
@@ -424,6 +433,12 @@ Memories
 Each macro sits in a wrapper that ties ``A_DLY`` (and ``B_DLY``) to 1, clocks the BIST clock
 pin from ``clk``, and registers read data at the macro's pin edge. A read presented in cycle
 ``t`` gives its data at the wrapper output in cycle ``t + 2``.
+The read register loads only at the edge that ends cycle ``t + 1`` after a read presented in
+cycle ``t``, on the functional port or the BIST port, whichever ``bist_en`` of the wrapper
+selects in cycle ``t``; a two-port wrapper has one such register for each port. At every other
+edge it holds, and the core reset clears it to 0 at once. A wrapper output therefore changes
+only to a read's data or to 0 in reset, and neither a write, a change of ``bist_en`` nor the
+end of a reset moves it.
 
 The delay macros are read and written alternately, one access per cycle, since each word
 carries two samples. Their rings are four samples shorter than the delay, which the pack,

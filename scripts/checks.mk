@@ -3,11 +3,19 @@
 CHECK_RESULTS ?= $(or $(RESULTS),build/flow/results/ihp-sg13g2/e5_acq/base)
 CHECK_THREADS ?= $(or $(THREADS),4)
 
-.PHONY: xcheck stage-slack scan-shift clock-channels views-check
+.PHONY: xcheck reset-rule whitebox stage-slack scan-shift clock-channels views-check
 
 # Four-state reset check of the RTL
 xcheck:
 	scripts/xcheck
+
+# Asynchronous reset of every flop of the RTL
+reset-rule:
+	scripts/reset_rule
+
+# Top-level testbench with the SRAM wrapper checks inside the design
+whitebox:
+	JOBS=$(CHECK_THREADS) tests/whitebox/run
 
 # Stage slack spread at the slow corner
 # The final database takes the flow's extracted SPEF when there is one.
