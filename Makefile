@@ -86,7 +86,7 @@ views: final
 SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(THREADS); status=$$?; \
-	$(MAKE) --no-print-directory -k xcheck stage-slack scan-shift clock-channels control-fanout spare-distance \
+	$(MAKE) --no-print-directory -k xcheck reset-rule whitebox stage-slack scan-shift clock-channels control-fanout spare-distance \
 		|| status=1; \
 	exit $$status
 
