@@ -562,3 +562,9 @@ checked:
   extra rules were not run either (``the kit's extra rules were not run: this is a release of
   over 10,000 cells``), and the deck ran 590 rules.
 * The Liberty views cover the slow and fast corners only. No typical view was written.
+* ``bist_mux`` samples the core reset as data. The two flops that the reset rule exempts
+  (``reset_seen`` and the macros' BIST enable) take ``core_rst_n`` at ``clk`` edges, and
+  ``core_rst_n`` falls asynchronously to ``clk``, so a reset that lands close to an edge in a
+  memory test can leave the BIST enable metastable for one cycle. Every memory enable is
+  already low by then, so we expect no write or read to follow from it. This was found by
+  reading the RTL and was neither simulated nor analysed further.

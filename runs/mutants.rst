@@ -3,8 +3,9 @@ Survivors of the 1.0 mutants check
 
 The mutants check of the 1.0 sign-off caught 26 of 30 mutants over all modules and 17 of 20
 in control logic. We wrote each of the seven survivors as a patch in ``tests/mutants/``,
-added two run phases to the testbench and proved three survivors equivalent to the design
-under the rules of the specification. The table in ``tb/README.rst`` says what each mutant
+added two run phases to the testbench, proved three survivors equivalent to the design
+under the rules of the specification, and caught the last two with project checks of rules
+that the specification states. The table in ``tb/README.rst`` says what each mutant
 changes at the ports.
 
 Caught by runs
@@ -91,16 +92,84 @@ scopes now cut units out of ``e5_acq`` itself. We also dropped ABC's ``scorr -c`
 check of the lemma reported a failure in frame 13 that ``bmc3`` and ``yosys-smtbmc`` (16
 steps) did not confirm.
 
-Not answered
-------------
+Caught by project checks
+------------------------
 
-``rtl/fft_delay_sram.sv:94`` (``u_delay2.leaving`` not reset) and ``rtl/sram_64x64.sv:52``
-(``u_fftd64`` read register in a memory test) are neither caught nor proven. The first puts
-a stale sample into the transform in a slot of no frame. No proof was run, because one
-would need the transform, its consumers and memory inputs compared only where used. The
-second can change a ``u_fftd64`` word that the function leaves outside a frame. The
-specification does not define those words, so no run may check them. Both paths were read
-from the RTL and were not simulated.
+The last two survivors change nothing that the testbench can see at the ports, and neither
+is equivalent to the design, so each is answered by a rule of the specification that it
+breaks, checked where the rule applies:
+
+* ``rtl/fft_delay_sram.sv:94`` (``u_delay2.leaving`` not reset) breaks the reset rule of
+  the specification (Clocks and resets): every flop has an asynchronous reset, but for two
+  named flops of ``bist_mux``. ``scripts/reset_rule`` reads the RTL with Yosys and checks
+  that every flop bit is reset asynchronously, from the reset net of its clock's domain.
+* ``rtl/sram_64x64.sv:52`` (``u_fftd64`` read register in a memory test) breaks the read
+  register rule (SRAM macros): the wrapper output changes only to a read's data or to 0 in
+  reset. Sign-off's testbench may not reach inside the design, so ``tests/whitebox/`` wraps
+  it unchanged with a checker at each of the nine wrapper read ports.
+
+``tests/mutants/run`` now takes ``Caught by check:`` lines, runs the named command in the
+unmutated and in the mutated copy, and counts a mutant caught only when the command's last
+line says FAIL. Output at commit ``b56e86d``, in a fresh clone with ``JOBS=3``
+(27 minutes)::
+
+   mutant                       run                          result first failing line
+   unmutated                    test=bist,seed=8             pass
+   unmutated                    test=replica_offsets,seed=2  pass
+   unmutated                    check 1 (scripts/reset_rule) pass
+   unmutated                    check 2 (tests/whitebox/run) pass
+   base_last_step               test=replica_offsets,seed=2  caught ERROR 676327.052 ns, cycle 77775: candidate 9: expected 01046e120000000018, seen 01046e1203e8000018 (tag 1, rank 1, power 145161, K 1000, lag/bin 0/0)
+   delay2_leaving_reset         check 1 (scripts/reset_rule) caught reset rule violation: u_fft.u_delay2.leaving: 24 bits without an asynchronous reset
+   fftd64_bist_read_issued      check 2 (tests/whitebox/run) caught ERROR 775609.284 ns: u_fftd64 read data changed from 0000000000000000 to 208d06e08a799fc8 at a clk edge that follows no read
+   settle_bist_capture_start    test=bist,seed=8             caught ERROR 983234.980 ns: bist read of select 0 address 0: expected e77fefa44be73ec1 (known bits ffffffffffffffff), seen 4a19096a13b2b1ad
+   MUTANTS PASS: 4 mutants caught, unmutated copy passes
+
+On the design the reset rule reports::
+
+   reset rule: 670 bits reset by apb_rst_n, clocked from pclk
+   reset rule: 8809 bits reset by core_rst_n, clocked from clk
+   reset rule: 2 bits reset by presetn, clocked from clk
+   reset rule: 2 bits reset by presetn, clocked from pclk
+   reset rule: 2 bits reset by rst_n, clocked from clk
+   reset rule: 2 bits reset by rst_n, clocked from pclk
+   reset rule: 1 bit of u_bist_mux.macro_bist_en without reset, a named exception
+   reset rule: 1 bit of u_bist_mux.reset_seen without reset, a named exception
+   RESET RULE PASS: 9489 flop bits, 9487 with an asynchronous reset, 2 named exceptions
+
+All twelve white-box runs passed on the design (4 min 33 s with six jobs, most of it the
+Verilator build), and the run times stayed within noise of the plain testbench's
+(``satellite`` 1.04 s before, 1.06 s with the checkers). The mutated ``u_fftd64`` failed
+``bist`` at seeds 1 to 4 and 8 and 13 to 20, each with the same message, and passed the
+other eleven runs, since only a memory test selects its BIST port.
+
+Each check was also seen to fail on other bad inputs, in scratch copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - ``scripts/reset_rule``
+     - ``rec_half_read`` reset from the ``presetn`` reset view instead of ``core_rst_n``
+     - ``rec_half_read: 2 bits reset by core_apb_up, not a reset net of the rule``
+   * - ``scripts/reset_rule``
+     - an asynchronous reset added to ``macro_bist_en``; ``reset_seen`` renamed; a latch
+       added; ``apb_rst_n`` on a ``clk`` flop; an active-high use of ``core_rst_n``; no
+       ``PDK_ROOT``; no ``yosys``
+     - ``RESET RULE FAIL`` with the matching reason each time
+   * - ``tests/whitebox/wrapper_checks.sv``
+     - bad values forced on ``u_zoom1.dout`` and ``u_product.b_dout`` in a debug copy
+     - each of its five messages once
+   * - ``tests/mutants/run``
+     - two probe patches: the ``base_last_step`` change named as caught by the reset rule,
+       and the ``u_delay2`` change named as caught by a command that does not exist
+     - ``probe_missed ... missed``, ``unmutated check 1 (scripts/no_such_check) fail``,
+       ``probe_absent ... broken``, ``MUTANTS FAIL``
+
+Neither check is part of sign-off's own mutants check, which runs only the sign-off
+testbench. Its figure (27 of 30, 18 of 20) does not change, and these two mutants would
+still survive there if drawn again.
 
 Sign-off
 --------
@@ -137,4 +206,4 @@ limits beside it::
 
 The sign-off check still lists the three proven mutants as survivors
 (``reset_sync.sv:12``, ``acq_seq.sv:354``, ``sync_2ff.sv:11``), since its own proof gets
-about a minute, and the two open ones.
+about a minute, and the two that only the project checks catch.

@@ -57,3 +57,5 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [make_signoff](make_signoff.rst), [release](release.rst), clean checkout of `20a9be0` (`rel11d`), one uninterrupted run with the release bars | 6_final, GDS, whole sign-off, SIGNOFF PASS | +0.504 (sign-off) | 0.000 | +0.019 (sign-off) | 0 | kit DRC and LVS clean | 1,310,752 um2 of cells (60.5%) |
 | [eco_trial](eco_trial.rst), flop trial on `rel11` | 6_final, GDS | +0.504 (sign-off) | 0.000 | +0.014 (sign-off) | | kit DRC and LVS clean, base layers equal; `parasitics` failed on the base's `spare_134_low` | unchanged |
 | [eco_trial](eco_trial.rst), flop trial on `rel11c` | 6_final, GDS, 14 sign-off checks pass | +0.504 (sign-off) | 0.000 | +0.014 (sign-off) | | kit DRC and LVS clean, base layers equal | unchanged |
+| [mutants](mutants.rst), `tests/mutants/run` at `b56e86d`: four survivors caught, two of them by the reset rule and the white-box `bist` run | RTL | | | | | | |
+| [mutants](mutants.rst), `tests/mutants/run` on two probe patches (a missed catch, a command that does not exist), MUTANTS FAIL as intended | RTL | | | | | | |
