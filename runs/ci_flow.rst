@@ -80,3 +80,12 @@ flop and its probe added, ``.ci/run`` passed again the same way with four thread
 41 s: every step as at b52bee4 (``XCHECK PASS``, ``check: func: 150 unclocked pins, all of
 them spare flop clocks``, 53.3% with eight chains, ``constrained``, ``exceptions`` and ``sdc``
 passing in the early sign-off).
+
+At 7b8fae2, with the reset rule and the white-box runs added to ``make ci``, ``.ci/run``
+passed again the same way with three threads in 19 min 30 s: ``design``, ``bench``,
+``coverage`` and ``mutants`` pass, ``XCHECK PASS``, ``RESET RULE PASS: 9489 flop bits, 9487
+with an asynchronous reset, 2 named exceptions``, ``WHITEBOX PASS: 12 runs``, both constraint
+modes (``150 unclocked pins, all of them spare flop clocks``, ``0 unmatched queries``), 53.3%
+with eight chains, and ``constrained``, ``exceptions`` and ``sdc`` in the early sign-off.
+Sign-off's own mutants check, which runs only the sign-off testbench, still names the
+``u_delay2.leaving`` and ``u_fftd64`` read register mutants among its survivors, as expected.

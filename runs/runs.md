@@ -59,3 +59,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [eco_trial](eco_trial.rst), flop trial on `rel11c` | 6_final, GDS, 14 sign-off checks pass | +0.504 (sign-off) | 0.000 | +0.014 (sign-off) | | kit DRC and LVS clean, base layers equal | unchanged |
 | [mutants](mutants.rst), `tests/mutants/run` at `b56e86d`: four survivors caught, two of them by the reset rule and the white-box `bist` run | RTL | | | | | | |
 | [mutants](mutants.rst), `tests/mutants/run` on two probe patches (a missed catch, a command that does not exist), MUTANTS FAIL as intended | RTL | | | | | | |
+| [ci_flow](ci_flow.rst), `.ci/run` at `7b8fae2`, fresh clone, empty `HOME`, three threads, reset rule and white-box runs included | 3_3_place_gp, early sign-off | | | | | not run | 53.3% |
