@@ -14,7 +14,9 @@ project's own checks passing, and ``make views`` wrote the views from the same d
 (``runs/views.rst``). Release 1.1 replaces release 1.0 (layout ``clean9``). Tables that name
 ``rel11`` come from the first 1.1 release run (commit 822d79d), whose placement, base layers
 and sign-off figures ``rel11d`` repeats; only the wires of net ``spare_134_low`` and its
-neighbours differ.
+neighbours differ. Release 1.1.1 (layout ``rel11e``, commit b56e86d) rebuilt ``rel11d`` byte for
+byte with two more project checks, and ``make views`` on it wrote the same LEF, netlist and
+Liberty views.
 
 Views
 =====

@@ -21,7 +21,9 @@ release run (commit 822d79d), where their figures were first taken; ``rel11d`` h
 placement and base layers (the same base fingerprint) and gave every figure that sign-off
 reports again to the digit. The two differ only in the wires of net ``spare_134_low``, which
 ``rel11`` left in two pieces for extraction, and of its neighbours. The views and their
-read-back are those of ``make views`` on the same layout (``runs/views.rst``). The outline, pin
+read-back are those of ``make views`` on the same layout (``runs/views.rst``). Release 1.1.1
+(layout ``rel11e``, commit b56e86d) is ``rel11d`` rebuilt byte for byte, with the reset rule and
+the white-box runs passing as well, so every figure here holds for it. The outline, pin
 edges, layers and budgets are fixed and do not change with the run.
 
 Outline

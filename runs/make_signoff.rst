@@ -711,3 +711,64 @@ branches 99.63%, mutants 90% and 90%). ``6_final.odb``, ``6_final.def`` and ``6_
 byte for byte those of ``rel11c``, and its base fingerprint equals ``eco/base.fingerprint``.
 ``make layout-picture`` and ``make spare-picture`` on its ``6_final.odb`` drew PNG files byte for
 byte equal to ``runs/routed.png`` and ``runs/spares.png``, drawn from ``rel11`` before.
+
+Commit b56e86d (layout ``rel11e``, release 1.1.1)
+-------------------------------------------------
+
+b56e86d adds the reset rule (``scripts/reset_rule``) and the white-box runs
+(``tests/whitebox/``) to the project checks of ``make signoff``, and changes no RTL, flow
+script, constraint or sign-off setting. ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in
+a fresh clone of b56e86d, with an empty build folder, ran from 17:08:37 to 18:48:07 (1 h 39 min
+30 s), beside ``tests/mutants/run`` on three jobs for its first 16 minutes and ``.ci/run`` on
+three threads from 17:26 to 17:46. The round after routing printed the lines of ``rel11d``
+again (``153 cells added, 866 nets to route again``, ``1 nets extract in pieces:
+spare_134_low``, then 0, ``setup 0.449 ns, hold 0.019 ns, 0 slew and 0 load violations``),
+and the sign-off and project checks gave::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  placement    3 of 3 items passed, 24 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  antenna      1 of 1 items passed, 54 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  bench        16 of 16 items passed, 75 s
+   PASS  grid         7 of 7 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   PASS  parasitics   3 of 3 items passed, 114 s
+   PASS  electrical   19 of 19 items passed, 118 s
+   PASS  slack        36 of 36 items passed, 122 s
+   PASS  corners      12 of 12 items passed, 124 s
+   PASS  crossings    6 of 6 items passed, 151 s
+   PASS  constrained  19 of 19 items passed, 307 s
+   PASS  clocks       16 of 16 items passed, 308 s
+   PASS  exceptions   3 of 3 items passed, 308 s
+   PASS  sdc          21 of 21 items passed, 319 s
+   PASS  power        4 of 4 items passed, 480 s
+   PASS  gatesim      24 of 24 items passed, 481 s
+   PASS  mutants      2 of 2 items passed, 519 s
+   PASS  macros       23 of 23 items passed, 555 s
+   PASS  coverage     4 of 4 items passed, 560 s
+   PASS  routing      6 of 6 items passed, 567 s
+   PASS  rtl          6 of 6 items passed, 610 s
+   PASS  ir           2 of 2 items passed, 646 s
+   PASS  lvs          14 of 14 items passed, 824 s
+   PASS  drc          3 of 3 items passed, 845 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS e5_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   XCHECK PASS
+   RESET RULE PASS: 9489 flop bits, 9487 with an asynchronous reset, 2 named exceptions
+   WHITEBOX PASS: 12 runs
+   spread 1.161 ns (butterfly_2 2.452 to butterfly_6 3.614), limit 1.30 ns
+   PASS stage slack
+   SCAN PASS
+   PASS clock channels
+   PASS control fanout
+   SPARE DISTANCE PASS largest distance 95.2 um (limit 100 um), 150 clusters, spare share 2.41%
+
+The make target ended with status 0. Every sign-off figure is ``rel11d``'s (setup 0.504183
+ns, hold 0.019311 ns at fast and 0.148978 ns at slow, 80.798 mW with 38.54 mW in the clock
+network, IR drop 0.126%, utilization 60.47%, lines 99.65%, branches 99.63%, mutants 90% and
+90%). ``6_final.odb``, ``6_final.def`` and ``6_final.v`` are byte for byte those of ``rel11d``.
+``6_final.gds`` differs from ``rel11d``'s only in its time stamps: KLayout's ``strmcmp`` finds
+no difference between the two (exit status 0), and on ``rel11d`` against the flop trial's GDS
+it lists the moved vias and exits with 1.

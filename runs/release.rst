@@ -1,3 +1,21 @@
+Release 1.1.1
+=============
+
+Release 1.1.1 is commit b56e86d with layout ``rel11e``. It is the layout of release 1.1 with
+two more project checks in ``make signoff``: the reset rule and the white-box runs, which
+catch the last two mutants that 1.0's sign-off left (``mutants.rst``). No RTL, flow script,
+constraint or sign-off setting changed. ``rel11e`` is one uninterrupted ``make signoff
+THREADS=12 SIGNOFF_FLAGS=--release`` from a clean clone of b56e86d, with an empty build
+folder, from 17:08 to 18:48 (1 h 40 min), and ended in ``SIGNOFF PASS e5_acq: 29 passed``
+with every project check passing (``make_signoff.rst``).
+
+Its ``6_final.odb``, ``6_final.def``, ``6_final.v``, LEF, netlist view and both Liberty views
+are byte for byte those of ``rel11d``, and its GDS differs only in time stamps (``strmcmp``
+finds no difference). Every sign-off figure equals ``rel11d``'s. On ``rel11e``, ``signoff run
+signoff/e5_acq.toml --record --only bench,placement,exceptions,slack,goals,power,size,constrained,routing``
+passed 9 checks and wrote a ``runs/signoff.csv`` equal to the committed one, and ``make
+views`` and ``make views-check`` passed (``views.rst``).
+
 Release 1.1
 ===========
 

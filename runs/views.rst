@@ -540,3 +540,13 @@ and printed the same lines as on ``rel11c`` above (``Found 0 partially unannotat
 0.149 ns at slow and 1.909 and 0.019 ns at fast, budget margins 0.163 and 0.050 ns,
 ``views-check PASS``). ``e5_acq.lef``, ``e5_acq.v`` and both Liberty views are byte for byte
 those of ``rel11c``. These are the views of release 1.1.
+
+Hand-off views of layout rel11e (release 1.1.1)
+===============================================
+
+``make views THREADS=12`` and ``make views-check THREADS=12`` ran in the build of ``rel11e``,
+the release run of b56e86d, after its sign-off and record run. Both passed with the lines of
+``rel11d`` (``Found 0 partially unannotated drivers``, ``SPEF leaves 0 loaded nets
+unannotated and 0 in part`` at both corners, flat slack 0.504 and 0.149 ns at slow and 1.909
+and 0.019 ns at fast, budget margins 0.163 and 0.050 ns, ``views-check PASS``).
+``e5_acq.lef``, ``e5_acq.v`` and both Liberty views are byte for byte those of ``rel11d``.

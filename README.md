@@ -11,13 +11,14 @@ the products and the zoom values.
 
 ![routed layout](runs/routed.png)
 
-Layout `rel11d`, release 1.1 (commit `20a9be0`). The spare cell clusters over the core are
-drawn in `runs/spares.png`.
+Layout `rel11e` of release 1.1.1 (commit `b56e86d`), the same layout as `rel11d` of release
+1.1 (commit `20a9be0`). The spare cell clusters over the core are drawn in `runs/spares.png`.
 
 ## Releases
 
 | release | commit | layout | verdict | run record |
 |---|---|---|---|---|
+| 1.1.1 | `b56e86d` | `rel11e` | SIGNOFF PASS with the release bars, every project check passing, the reset rule and white-box runs included | `runs/make_signoff.rst`, `runs/release.rst` |
 | 1.1 | `20a9be0` | `rel11d` | SIGNOFF PASS with the release bars, every project check passing | `runs/make_signoff.rst`, `runs/release.rst` |
 | 1.0 | `c69b5e1` | `clean10` | SIGNOFF PASS with the release bars | `runs/release.rst` |
 
@@ -29,6 +30,8 @@ The thread count is part of the recipe, since the flow repeats a layout exactly 
 same count. Release 1.1 adds a metal revision field to `ID` (0xE5AC0110), 150 spare cell
 clusters and a metal-only change stage (`doc/spec.rst`, Spare cells and metal fixes;
 `doc/handoff.rst`, Metal-only changes), with the outline, ports, memories and latency of 1.0.
+Release 1.1.1 is the layout of 1.1, rebuilt byte for byte apart from the GDS time stamps, with
+two more project checks in `make signoff` that catch the last two mutants 1.0 left.
 
 ## Targets and results
 
@@ -45,9 +48,16 @@ with every project check passing in the same run (`XCHECK PASS`, `PASS stage sla
 placement and base layers of `rel11`, the first 1.1 release run (`822d79d`), and every figure
 that sign-off reports; `rel11` failed `parasitics` on one spare tie net, `spare_134_low`, which
 extracted in two pieces, and the round after routing now routes such nets again in a session
-of its own (`runs/make_signoff.rst`). `.ci/run` passed as a whole at `b52bee4` and again at
-`d0edc75` in a fresh clone with an empty `HOME` (`runs/ci_flow.rst`). Slack is at `slow_1p08V_125C` with
+of its own (`runs/make_signoff.rst`). `.ci/run` passed as a whole at `b52bee4`, at `d0edc75`
+and, with the reset rule and white-box runs, at `7b8fae2`, each in a fresh clone with an empty
+`HOME` (`runs/ci_flow.rst`). Slack is at `slow_1p08V_125C` with
 extracted parasitics and 5% OCV unless a row names another corner.
+
+Release 1.1.1 came from the same command in a clean clone of `b56e86d` (layout `rel11e`,
+17:08 to 18:48, 1 h 40 min) with `SIGNOFF PASS e5_acq: 29 passed`, every project check
+passing, `RESET RULE PASS` and `WHITEBOX PASS: 12 runs` among them, and every sign-off figure
+of the 1.1 column below. Its record run wrote the committed `runs/signoff.csv` again, and
+`make views` and `make views-check` passed on it.
 
 | target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 (`rel11d`, `20a9be0`) | state of 1.1 |
 |---|---|---|---|---|
@@ -80,12 +90,15 @@ scan hop (`u_code_mult.buf_i[8]` to the scan input of `u_resampler.u_farrow.y_q[
 spread grew because its lowest stage, butterfly_2 at 2.452 ns, came out 0.18 ns below 1.0's
 lowest (twiddle_1_coefficient at 2.633 ns); it stays inside the 1.3 ns limit.
 
-The mutants that 1.0 left are answered in `tb/README.rst` and `runs/mutants.rst`: two are
-caught by new bench checks, three are proven equivalent under the specification's reset
+The seven mutants that 1.0 left are answered in `tb/README.rst` and `runs/mutants.rst`: two
+are caught by new bench checks, three are proven equivalent under the specification's reset
 rules by `tests/mutants/prove` (sign-off's own proof step, at about a minute, still lists them
-as survivors), and two stay open (an unreset stall register of the transform whose stale word
-reaches no port, and a BIST read register of `u_fftd64` that changes only words the
-specification leaves undefined). Two metal-only changes were tried on the 1.1 base (`runs/eco_trial.rst`), neither released:
+as survivors), and two are caught by project checks of rules that the specification states.
+The reset rule (`make reset-rule`) finds the unreset register of the transform's stage 2
+delay, and the white-box runs (`make whitebox`), which wrap the testbench with checks on the
+nine SRAM wrapper read ports, catch the `u_fftd64` read register that loads without a read.
+Sign-off's own mutants check runs only its testbench, which may not look inside the design, so
+it would still count those two as survivors if it drew them. Two metal-only changes were tried on the 1.1 base (`runs/eco_trial.rst`), neither released:
 an inverted status bit through a spare inverter, and a status bit registered through a spare
 flop whose clock and reset come from nets with room below the fanout limit of 8. Both set
 metal revision bit 0. On both, base layers equal, DRC, LVS, equivalence with the patched RTL
@@ -98,11 +111,12 @@ listed in `doc/design_review.rst`.
 
 Closed in release 1.1: every target of the table above, the spare clusters and the metal
 revision field, the metal-only stage with its base-layer check, fingerprint and two trials,
-design review items M1, M2, M3 and M4, five of the seven mutants that 1.0 left, and CI.
-Open: two mutants (above), design review items M5, K5 and K7, and what the sign-off does not
+design review items M1, M2, M3 and M4, and CI. Closed in release 1.1.1: the last two of the
+seven mutants that 1.0 left. Open: design review items M5, K5 and K7, and what the sign-off does not
 cover, listed in `doc/integration.rst` (Open items): capture-mode timing and test patterns,
 IR drop with the chip's own grid, density, the kit's extra rules and the SRAMs' insides in DRC,
-and a typical-corner Liberty view. `signoff/pending` is empty.
+and a typical-corner Liberty view, and `bist_mux`'s sampling of the core reset as data, found
+by reading the RTL. `signoff/pending` is empty.
 
 The RTL was frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
 the core of 2310.24 x 1443.96 um (3.336 mm2). The one RTL change since then is the metal
@@ -121,9 +135,10 @@ latency or outline.
 | `tests/unit/` | unit benches against the model |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | ORFS configuration and this block's floorplan, pin, power grid, scan, spare cell, clock, routing and metal-only change scripts |
-| `scripts/` | outline derivation, CI checks, stage slack spread, four-state reset check, scan shift simulation, clock channel and control fan-out reports, spare distance, base-layer comparison, view read-back |
+| `scripts/` | outline derivation, CI checks, stage slack spread, four-state reset check, scan shift simulation, reset rule, clock channel and control fan-out reports, spare distance, base-layer comparison, view read-back |
 | `eco/` | metal-only change lists with their RTL patches, and the fingerprint of the released base |
 | `tests/eco/` | probe of the metal-only change procedures on a routed base |
+| `tests/whitebox/` | the top-level testbench wrapped with checks on the SRAM wrappers inside the design |
 | `tests/mutants/` | the mutants that 1.0's sign-off left, as patches, with the runs that catch them and the proofs of the equivalent ones |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table, run records and layout pictures |
@@ -139,17 +154,18 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, four-state reset check, flow to global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, four-state reset check, reset rule, white-box runs, flow to global placement with its checks and `signoff run --early` |
 | `make place`, `make cts`, `make route`, `make final` | the flow, one saved database per stage in `build/flow` |
 | `make views`, `make views-check` | hand-off views in `build/views`, and their read-back |
 | `make signoff` | every stage from a clean checkout to GDS, then the full sign-off and the project checks; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` (the two cannot be combined) |
 | `make stage-slack DB=...`, `make xcheck`, `make scan-shift NETLIST=...`, `make clock-channels DB=...` | project checks |
+| `make reset-rule`, `make whitebox` | asynchronous reset of every flop of the RTL, and the twelve runs of the testbench with checks on the SRAM wrapper read ports |
 | `make control-fanout`, `make port-registers DB=... SPEF=...` | control register fan-out report, clock arrival of the port registers against the mean |
 | `make clock-picture DB=... PNG=...`, `make layout-picture DB=... PNG=...` | picture of the clock tree over the west column, picture of a layout |
 | `make spare-distance DB=...`, `make spare-picture DB=... PNG=...` | distance of every logic cell to a complete spare cluster (limit 100 um), and its picture |
 | `make eco CHANGES=eco/NAME.tcl` | metal-only change of the routed base: `eco-metal` (reconnection, reroute, GDS, base-layer check), `eco-synth` (patched RTL) and `eco-signoff` |
 | `make base-layers BASE_GDS=... NEW_GDS=...`, `make base-fingerprint` | base layers of two GDS files compared flat; fingerprint of the released base |
 | `DB=... openroad -exit -no_init tests/eco/net_with_room.tcl` | probe of the change-list procedure that finds a clock or reset net with room for a spare flop |
-| `tests/mutants/run`, `tests/mutants/prove` | the 1.0 survivors caught by the bench, and the equivalence proofs |
+| `tests/mutants/run`, `tests/mutants/prove` | the 1.0 survivors caught by the bench or a project check, and the equivalence proofs |
 
 `build/` is a scratch folder; a link to a disk with room for several GB is convenient.
