@@ -137,8 +137,10 @@ On the design the reset rule reports::
    RESET RULE PASS: 9489 flop bits, 9487 with an asynchronous reset, 2 named exceptions
 
 All twelve white-box runs passed on the design (4 min 33 s with six jobs, most of it the
-Verilator build), and the run times stayed within noise of the plain testbench's
-(``satellite`` 1.04 s before, 1.06 s with the checkers). The mutated ``u_fftd64`` failed
+Verilator build). A trial build that placed the same nine checkers inside the testbench
+itself ran within noise of the plain testbench (``satellite`` 1.04 s before, 1.06 s with
+them); sign-off refuses a testbench that reaches inside the design, so they moved to the
+white-box top. The mutated ``u_fftd64`` failed
 ``bist`` at seeds 1 to 4 and 8 and 13 to 20, each with the same message, and passed the
 other eleven runs, since only a memory test selects its BIST port.
 
