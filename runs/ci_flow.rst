@@ -89,3 +89,6 @@ modes (``150 unclocked pins, all of them spare flop clocks``, ``0 unmatched quer
 with eight chains, and ``constrained``, ``exceptions`` and ``sdc`` in the early sign-off.
 Sign-off's own mutants check, which runs only the sign-off testbench, still names the
 ``u_delay2.leaving`` and ``u_fftd64`` read register mutants among its survivors, as expected.
+
+At 9f419f1, the records of release 1.1.1, ``.ci/run`` passed again the same way with four
+threads in 15 min 19 s, every step printing the lines it gave at 7b8fae2.

@@ -61,3 +61,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [mutants](mutants.rst), `tests/mutants/run` on two probe patches (a missed catch, a command that does not exist), MUTANTS FAIL as intended | RTL | | | | | | |
 | [ci_flow](ci_flow.rst), `.ci/run` at `7b8fae2`, fresh clone, empty `HOME`, three threads, reset rule and white-box runs included | 3_3_place_gp, early sign-off | | | | | not run | 53.3% |
 | [make_signoff](make_signoff.rst), [release](release.rst), clean checkout of `b56e86d` (`rel11e`), one uninterrupted run with the release bars, reset rule and white-box runs included | 6_final, GDS, whole sign-off, SIGNOFF PASS | +0.504 (sign-off) | 0.000 | +0.019 (sign-off) | 0 | kit DRC and LVS clean | 1,310,752 um2 of cells (60.5%) |
+| [ci_flow](ci_flow.rst), `.ci/run` at `9f419f1`, fresh clone, empty `HOME`, four threads | 3_3_place_gp, early sign-off | | | | | not run | 53.3% |
