@@ -155,7 +155,7 @@ byte addresses of 32-bit registers. Reads of unmapped addresses return 0 without
    * - 0x000
      - ``ID``
      - RO
-     - 0xE5AC0110
+     - 0xE5AC0120
      - identification, see below
    * - 0x004
      - ``COMMAND``
@@ -267,7 +267,7 @@ Unused bits read as 0 and are ignored on write.
 
    * - bits
      - name
-     - value in release 1.1
+     - value in release 1.2
      - meaning
    * - [3:0]
      - ``metal_revision``
@@ -275,7 +275,7 @@ Unused bits read as 0 and are ignored on write.
      - metal revision of the release; each bit comes from a tie cell of its own
    * - [7:4]
      - ``minor``
-     - 1
+     - 2
      - minor release
    * - [15:8]
      - ``major``
@@ -288,8 +288,8 @@ Unused bits read as 0 and are ignored on write.
 
 A new base (all layers) raises ``minor`` or ``major`` and starts ``metal_revision`` at 0.
 A metal-only change raises ``metal_revision`` by moving a bit's net from its tie cell to a
-spare tie cell of the other value, so the first metal fix of release 1.1 reads 0xE5AC0111.
-Release 1.0 read 0xE5AC0100.
+spare tie cell of the other value, so the first metal fix of release 1.2 reads 0xE5AC0121.
+Releases 1.1 and 1.1.1 read 0xE5AC0110, and release 1.0 read 0xE5AC0100.
 
 ``STATUS`` bits:
 

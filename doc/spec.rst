@@ -651,7 +651,7 @@ Spare cells and metal fixes
 A late logic fix must be possible in the metal layers alone, so the base holds spare gates
 and the ``ID`` register shows which metal set is on the die. The four ``metal_revision``
 bits of ``ID`` each come from a tie cell instantiated in ``acq_regs`` with a net of its own
-(``u_regs.u_metal_revision_0`` to ``_3``, all tie-low in release 1.1). They are kept
+(``u_regs.u_metal_revision_0`` to ``_3``, all tie-low in the base). They are kept
 dont_touch from the floorplan on, because tie fanout repair would otherwise replace them by
 new cells at their loads. A metal fix sets a bit by moving that net's loads to a spare
 tie-high cell.

@@ -48,8 +48,8 @@ module acq_regs (
   output logic [135:0] zoom_phase
 );
 
-  // Block code 0xE5AC, release 1.1
-  localparam logic [27:0] ID_RELEASE = 28'hE5AC011;
+  // Block code 0xE5AC, release 1.2
+  localparam logic [27:0] ID_RELEASE = 28'hE5AC012;
 
   // Metal revision
   // Each bit has a tie cell and a net of its own, so that a metal-only change can set it by
