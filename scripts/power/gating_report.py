@@ -424,6 +424,20 @@ for row in rows:
         by_phase[row["clock"]][code][1] += row["bits"] * row[name][1]
 
 
+# Edges at which no bank of a unit on one clock changes, which a gate over that unit could skip
+unit_quiet = {}
+for row in rows:
+    key = (row["unit"], row["clock"])
+    if key not in unit_quiet:
+        unit_quiet[key] = {"ticks": row["ticks"], "codes": row["codes"], "moved": row["moved"].copy(), "bits": 0}
+    unit_quiet[key]["moved"] |= row["moved"]
+    unit_quiet[key]["bits"] += row["bits"]
+for entry in unit_quiet.values():
+    entry["phases"] = [(int((entry["ticks"] & (entry["codes"] == code)).sum()),
+                        int((entry["ticks"] & ~entry["moved"] & (entry["codes"] == code)).sum()))
+                       for code in range(len(PHASES))]
+
+
 def table(handle, title, totals, order):
     handle.write("%-20s %6s %6s %13s %13s %9s\n" % (title, "banks", "bits", "flop_edges", "no_change", "fraction"))
     for key in order:
@@ -450,6 +464,11 @@ with open("%s/summary.txt" % out_dir, "w") as handle:
         handle.write("%-20s %s\n" % (key, " ".join(
             "%9.2fM %6s" % (edges / 1e6, fraction(quiet, edges)) for edges, quiet in by_phase[key])))
     handle.write("(flop-edges in millions and the share with no change)\n\n")
+    handle.write("%-36s %s\n" % ("unit quiet", " ".join("%17s" % name for name in PHASES)))
+    for key in sorted(unit_quiet, key=lambda key: -unit_quiet[key]["bits"]):
+        handle.write("%-36s %s\n" % ("%s on %s, %d bits" % (key[0], key[1], unit_quiet[key]["bits"]), " ".join(
+            "%10d %6s" % (edges, fraction(quiet, edges)) for edges, quiet in unit_quiet[key]["phases"])))
+    handle.write("(edges of the clock and the share at which no bank of the unit on it changes)\n\n")
     handle.write("Banks that never change at any of their clock edges: %d banks of %d bits, %d bits of them on "
                  "the free-running clk.\n" % (len(never), never_bits,
                                               sum(row["bits"] for row in never if row["clock"] == "clk")))
