@@ -109,6 +109,24 @@ ci-flow-run:
 clean-flow:
 	rm -rf build/flow/*/ihp-sg13g2/$(DESIGN)/$(VARIANT)
 
+# Power of the signed-off layout by unit, clock tree kind and phase of the workload run
+# (doc/power.rst). POWER_SIGNOFF names a sign-off output folder; POWER_ODB alone, without a
+# SPEF, gives the placement estimate of a scratch database.
+.PHONY: power
+POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+POWER_ODB ?= $(POWER_SIGNOFF)/layout/final.odb
+POWER_NAME ?= $(DESIGN)
+power:
+	POWER_ODB=$(POWER_ODB) POWER_OUT=build/power/$(POWER_NAME) THREADS=$(THREADS) \
+	$(if $(filter $(POWER_SIGNOFF)/%,$(POWER_ODB)),POWER_SPEF=$(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+	POWER_REFERENCE=$(POWER_SIGNOFF)/report.json POWER_TABLE=$(POWER_SIGNOFF)/power/instances.tsv) \
+	scripts/power/run
+
+# Register-bank and clock-gate activity of the RTL on the workload run (runs/power_gating.rst)
+.PHONY: power-gating
+power-gating:
+	JOBS=$(THREADS) scripts/power/gating
+
 # Project checks
 include scripts/checks.mk
 include scripts/eco.mk
