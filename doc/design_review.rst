@@ -394,6 +394,84 @@ Metal2 leg at a spare input, the unused spares through the tree, repair, scan st
 fill, and an inverted status bit through a spare inverter at 100 um (about 0.25 ns on a
 ``pclk`` path).
 
+Review of the release 1.2 power plan
+====================================
+
+Release 1.2 changes the clocking: a clock tree of smaller buffers with its dead cells removed,
+and clock gates over register banks (``doc/power.rst``, Release 1.2 plan). The plan was
+reviewed against the requirements, the specification and the plan alone, recomputing its
+figures from the tables it gives. No layout or RTL of release 1.2 exists yet, so the
+covering runs are those of the plan's trials, and the rest is work for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``rst_n`` falls during a memory test. The ``bist_mux`` edge registers clear at once,
+       so a gate whose enable is ``edge_en`` or ``bist_active`` closes. The two ``bist_mux``
+       flops without asynchronous reset then get no ``clk`` edge, the macros stay in the
+       memory test through the reset and after it, and captures and passes lose their SRAM
+       accesses. The BIST edge registers are also port registers, which the plan keeps out of
+       bank gates elsewhere. The workload never changes a ``bist_mux`` register, so it
+       supports no enable there.
+     - high
+     - The BIST edge registers and the two flops without reset stay on the free-running
+       ``clk`` (about 210 bits, 1 mW). Any other ``bist_mux`` gate takes its enable from
+       registered state and is held open while ``core_rst_n`` is asserted. The projection
+       carries the 1 mW.
+     - the testbench's ``bist`` run (``rst_n`` during a memory test); ``make xcheck``;
+       ``doc/power.rst``, Step 2
+   * - G2
+     - The peak sort's list is gated on ``insert``, but on an insert at rank 5 entries 0 to 4
+       must hold while 5 to 7 load. Each entry keeps its own select, so the multiplexers that
+       ``t2`` removed stay, the area credit does not apply, and a mutant that raises the gate
+       enable changes no output.
+     - medium
+     - Gates are exact (the bank's whole RTL enable, multiplexers removed, area counted) or
+       coarse (multiplexers kept, no area counted). Each coarse gate gets a formal property
+       that the bank never changes at an edge where the enable is low.
+     - ``doc/power.rst``, Step 2
+   * - G3
+     - Clock pin slew was given at the typical corner only, where ``t1`` shows 89 ps. The
+       150 ps that ``make clock-channels`` holds the pins to must also hold at the slow corner,
+       and ``t1b``'s ``buf_4`` leaves already miss it at typical. The projection that scaled
+       ``t2`` by ``t1b``'s tree rested on that tree.
+     - medium
+     - Slow-corner slews added for every trial (``t1`` 123 ps, ``t1b`` 229 ps with 9 pins
+       over, ``t2`` 369 ps). The ``buf_4`` projection was dropped, and ``t1b`` stands as a
+       bound only.
+     - ``make clock-channels CORNER=slow`` on the trial databases (``runs/power/cts_*``)
+   * - G4
+     - The plan said that the release's +0.019 ns of fast-corner hold leaves room for a tree
+       step that ends 0.03 ns worse, which does not add up, and hold is repaired again after
+       global route and routing, on a database from which the dead cells are gone. In
+       ``tree3`` a repair after such a removal crashed.
+     - low
+     - The cost of step 1 is stated in hold cells of the later repairs. ``t1`` was taken on
+       through global route, with its repairs, on the database without the dead cells.
+     - ``runs/power_trials.rst``, global route of ``t1``
+   * - G5
+     - One factor for the total and one for the clock network imply that ``t1``'s non-clock
+       power falls by 0.36 mW, which nothing in ``t1`` changes. The projections were 0.2 to
+       0.4 mW low.
+     - low
+     - The clock network is scaled by 0.9783 and the rest by 1.0082: ``t1`` 63.6 mW and
+       ``t2`` 41.4 mW.
+     - ``doc/power.rst``, Projection
+
+Smaller figures found wrong and corrected: the share of the run in replica intake (0.23%,
+not 0.3%), the power of a flop clocked at every edge (5.0 uW for the idle BIST flops, where
+3.5 uW is the average of all), and the peak sort's 1,205 flops in the layout against 1,216 bits
+in the RTL. Cases that were worked and did not fail: the scale factors, the trial
+projections, the phase shares and energies, the sums of the unit table, the count of clock
+nets, the extra hold buffers, the area savings and the arrival shifts.
+
 Results
 =======
 
