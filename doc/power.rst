@@ -402,8 +402,10 @@ inside the 0.5 ns window. The clock network falls from 39.4 to 21.9 mW and the w
 81.3 to 63.7 mW. The removal comes after the tree step's own repairs, but the global route and
 the ECO stage repair again, and in ``tree3`` it was a repair after the removal that crashed.
 After the tree step's repairs, setup is 0.01 ns and hold 0.03 ns worse than in the release
-flow, with 152 more hold buffers. Hold is repaired again after global route and after routing,
-so the cost of step 1 is counted in hold cells there, which no trial has reached yet.
+flow, with 152 more hold buffers. ``t1`` went on through global route without a crash, with
+setup as in the release flow (+0.050 ns with the stage targets), 94 more hold buffers (588),
+and one scan input of ``u_fft.u_delay2`` left 0.12 ns short of hold, which the repair after
+routing has still to take.
 
 With ``buf_4`` alone (``t1b``) the network falls further, to 15.5 mW, but the register clock
 arrives 1.4 ns later, hold at the tree step is 0.20 ns short, and nine clock pins exceed the

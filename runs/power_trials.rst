@@ -145,10 +145,47 @@ unnamed flop of ``t2``'s netlist, 1.257 ns before the mean. The tree step remove
 cells in ``t2`` (289), and the removal moved hold from -0.13 to -0.12 ns; in ``t1b`` it moved
 hold from -0.13 to -0.20 ns, since the removed loads had slowed some branches.
 
+Global route of ``t1``
+----------------------
+
+``t1`` was taken on through the flow's global route step (``do-grt``, four threads) in the
+copy that ``runs/power_trials/run`` made, to see the repairs that follow the removal of the
+dead cells. Nothing crashed. Against ``rel11e``'s own global route step (5_1_grt.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``rel11e``
+     - ``t1``
+   * - overflow
+     - 0
+     - 0
+   * - wire length
+     - 5,714,532 um
+     - 5,680,080 um
+   * - setup after repair (flow, stage targets included)
+     - +0.051 ns
+     - +0.050 ns
+   * - hold buffers of the repair
+     - 494
+     - 588
+   * - worst hold after repair
+     - +0.050 ns
+     - -0.120 ns
+
+One hold endpoint was left::
+
+   final |       0 |     588 |            0 |    +0.5% |  -0.120 |  -0.120 | u_fft.u_delay2.pack[2]$_DFFE_PN0P_/SCD
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+It is a scan input, whose path the repair could not lengthen within its limits. The routed
+flow repairs hold once more after routing (``flow/eco.tcl``), which this trial did not reach.
+
 What was not run
 ----------------
 
-No trial went past the clock tree step, so there is no routed timing, no sign-off and no
+No trial was routed, so there is no routed timing, no sign-off and no
 equivalence, scan, mutant or DRC result for any of them. ``t2``'s netlist cannot pass the
 scan shift simulation, since its gates' test enables are tied low. The activity of each trial
 comes from the workload run on its own ``4_cts.odb`` netlist, which passed the bench

@@ -49,7 +49,10 @@ foreach port [get_ports *] {
         sta::set_power_input_port_activity $port {*}$activity($name)
     }
 }
-puts "phase_power: activity on $set_pins pins, none on $open_pins (e.g. $left_pins)"
+puts "phase_power: activity on $set_pins pins, none on $open_pins"
+if {$open_pins > 0} {
+    error "phase_power: no activity for $open_pins pins, e.g. $left_pins"
+}
 
 # Instances
 set table [open $::env(POWER_TABLE) w]
