@@ -511,6 +511,11 @@ corner. It comes from a simulation without cell delays, so glitch power is left 
    * - energy of the run
      - 94,202 nJ
 
+``doc/power.rst`` breaks this down by unit, clock tree kind and phase of the run. Half of the
+run is the capture of the record, in which the block draws 44 mW, mostly in its free-running
+clock domain. The power of a layout in the chip's own use depends on how much of the time it
+spends in each phase, and the phase figures there allow for that.
+
 Spare cells and metal revision
 ==============================
 

@@ -292,7 +292,7 @@ Of 780.7 million flop-edges (bits times the edges that reach them), 550.3 millio
 leave the flop unchanged. On the free-running ``clk`` 96% are unchanged, and in the capture
 phase 99.5%. Behind the pass gate 81% are unchanged, the time between the resampler's blocks,
 and behind the zoom gate 95%, since the zoom reader works only after block 63. Only the
-transform and code multiply, behind the transform gate, change at most of their edges (87%
+transform and code multiply, behind the transform gate, change at most of their edges (88%
 and 82%). ``u_bist_mux`` (862 bits) never changes in a functional run. ``u_peak_sort`` (1,216
 bits) is quiet at every capture edge, and its sorted list and queue change only on an insert
 or a copy. The APB configuration registers change at 106 of 58,295 ``pclk`` edges. For every
