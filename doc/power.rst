@@ -319,76 +319,91 @@ network (38.54 over 39.40, 0.9783) and the rest by the same ratio for the rest (
      - ``rel11e``
      - ``t1``
      - ``t1b``
+     - ``t1c``
      - ``t2``
    * - change
      - release flow
      - tree of ``buf_8``, no dummy loads, dead tree cells removed
      - as ``t1``, tree of ``buf_4``
+     - as ``t1``, ``buf_8`` tree and ``buf_4`` leaves
      - ``t1`` with a clock gate over each set of four or more flop bits that share an enable
    * - power, mW
      - 81.31
      - 63.74
      - 57.35
+     - 60.41
      - 41.45
    * - clock network, mW
      - 39.40
      - 21.87
      - 15.46
+     - 18.65
      - 14.36
    * - capture phase, mW
      - 44.82
      - 32.28
      - 27.81
+     - 30.50
      - 9.07
    * - projected ``power_mw``
      - 80.80
      - 63.6
      - 57.4
+     - 60.3
      - 41.4
    * - projected ``clock_power_mw``
      - 38.54
      - 21.4
      - 15.1
+     - 18.2
      - 14.0
    * - worst setup slack after the tree step, ns
      - +0.06
      - +0.05
      - -0.04
+     - +0.04
      - -0.00
    * - worst hold slack after the tree step, ns
      - -0.02
      - -0.05
      - -0.20
+     - -0.27
      - -0.12
    * - hold buffers inserted in the tree step
      - 1,218
      - 1,370
      - 840
+     - 1,358
      - 1,680
    * - cell area, utilization
      - 1.999 mm2, 60%
      - 1.942 mm2, 58%
      - 1.939 mm2, 58%
+     - 1.931 mm2, 58%
      - 1.901 mm2, 57%
    * - worst register clock pin slew, typical
      - 98 ps
      - 89 ps
      - 154 ps (1 pin over 150)
+     - 90 ps
      - 358 ps (27 pins over 150)
    * - worst register clock pin slew, slow
      - 112 ps
      - 123 ps
      - 229 ps (9 pins over 150)
+     - 130 ps
      - 369 ps (27 pins over 150)
    * - mean ``clk`` register arrival, slow
      - 4.02 ns
      - 4.07 ns
      - 5.42 ns
+     - 4.26 ns
      - 5.18 ns
    * - port registers against the mean
      - -0.00 to +0.11 ns
      - +0.06 to +0.35 ns
      - -0.10 to +0.38 ns
+     - -0.22 to +0.31 ns
      - -1.26 to +0.24 ns
 
 Step 1: the clock tree
@@ -410,8 +425,13 @@ routing has still to take.
 With ``buf_4`` alone (``t1b``) the network falls further, to 15.5 mW, but the register clock
 arrives 1.4 ns later, hold at the tree step is 0.20 ns short, and nine clock pins exceed the
 150 ps that ``make clock-channels`` holds them to at the slow corner (229 ps at worst). The
-slew is set by the leaf driver, so ``buf_4`` leaves are not a way forward as they stand. We
-plan on ``t1`` and take ``t1b`` as a bound that the tree does not reach.
+slew is set by the leaf driver, and ``t1c`` keeps ``buf_8`` above ``buf_4`` leaves
+(``-tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4``). Its slews stay at 90 ps
+typical and 130 ps slow, its port registers inside the window, and the clock network falls
+to 18.7 mW (60.4 mW in all). Its cost is hold: the tree step ends 0.27 ns short after the dead
+cells go, against 0.11 ns before, since the removed loads had slowed some branches that the
+hold repair had balanced. We plan on ``t1`` for the tree and hold figures, take ``t1c`` as the
+likely form of step 1 once the hold repair runs after the removal, and ``t1b`` as a bound.
 
 Step 2: clock gates over register banks
 ---------------------------------------

@@ -11,7 +11,9 @@ as ``SYNTH_CANONICALIZE_TCL``. ``t1`` and ``t1b`` start from ``rel11e``'s ``3_pl
 ``t2`` from synthesis. Four threads each. Run again through the script, ``t1`` gave a
 ``4_1_cts.odb`` with the same hash as the first run (``9695b751431f7c1b090b``).
 
-Power was computed with ``make power POWER_ODB=.../4_cts.odb`` at commit ``9aa61d9``, at the
+Power was computed with ``make power POWER_ODB=.../4_cts.odb`` at commit ``9aa61d9`` (``t1c``
+by the trial script at ``d7eb81b``, whose power scripts differ only in failing on a pin
+without activity), at the
 placement estimate (``scripts/power/placement_rc.tcl``), for each trial and for ``rel11e``'s
 own ``4_cts.odb`` (``cts_base``). The tables are in ``runs/power/cts_*/``. Timing figures are
 the tree step's own ``report_worst_slack`` lines at the slow corner, port registers come from
@@ -31,6 +33,11 @@ The trials
 ``t1b``
    ``t1`` with ``-buf_list {sg13g2_buf_2 sg13g2_buf_4}``. It used ``buf_4`` throughout and
    removed 118 cells.
+``t1c``
+   ``t1`` with ``-buf_list {sg13g2_buf_4 sg13g2_buf_8} -tree_buf sg13g2_buf_8
+   -sink_clustering_buffer sg13g2_buf_4``: ``buf_8`` tree and delay buffers, ``buf_4`` leaf
+   buffers. It removed 154 cells. It was run later than the others, through the script alone,
+   after the review of the plan asked for a tree that keeps the slew at the slow corner.
 ``t2``
    ``t1``'s tree, and Yosys clock gating when the design is read: ``proc``, ``opt_dff``, the
    flops split into bits, and ``clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE
@@ -48,76 +55,91 @@ Results
      - ``cts_base``
      - ``t1``
      - ``t1b``
+     - ``t1c``
      - ``t2``
    * - power, whole run, mW
      - 81.309
      - 63.736
      - 57.353
+     - 60.406
      - 41.447
    * - clock network (tree and gates), mW
      - 39.399
      - 21.872
      - 15.458
+     - 18.651
      - 14.361
    * - registers, mW
      - 32.080
      - 32.001
      - 31.795
+     - 31.852
      - 17.423
    * - capture phase, mW
      - 44.82
      - 32.28
      - 27.81
+     - 30.50
      - 9.07
    * - search phase, mW
      - 112.19
      - 90.69
      - 82.84
+     - 86.14
      - 69.39
    * - tree cells and gates
      - 2,843
      - 2,167
      - 2,208
+     - 2,179
      - 3,353
    * - clock net pins and wire, pF
      - 71.3 and 50.5
      - 46.2 and 47.1
      - 36.3 and 47.5
+     - 40.7 and 46.9
      - 56.6 and 62.3
    * - worst slack after the tree step, setup and hold, ns
      - +0.06, -0.02
      - +0.05, -0.05
      - -0.04, -0.20
+     - +0.04, -0.27
      - -0.00, -0.12
    * - hold buffers of the tree step
      - 1,218
      - 1,370
      - 840
+     - 1,358
      - 1,680
    * - cell area, utilization
      - 1,999,368 um2, 60%
      - 1,941,794 um2, 58%
      - 1,939,011 um2, 58%
+     - 1,931,477 um2, 58%
      - 1,901,362 um2, 57%
    * - worst register clock pin slew, typical
      - 98 ps
      - 89 ps
      - 154 ps, 1 pin over 150
+     - 90 ps
      - 358 ps, 27 pins over 150
    * - worst register clock pin slew, slow
      - 112 ps
      - 123 ps
      - 229 ps, 9 pins over 150
+     - 130 ps
      - 369 ps, 27 pins over 150
    * - mean ``clk`` register arrival, slow
      - 4.016 ns
      - 4.069 ns
      - 5.420 ns
+     - 4.261 ns
      - 5.184 ns
    * - port registers against the mean
      - -0.001 to +0.110 ns
      - +0.056 to +0.350 ns
      - -0.104 to +0.378 ns
+     - -0.218 to +0.309 ns
      - -1.257 to +0.240 ns
 
 From ``runs/power/cts_t1/whole.txt``::
@@ -143,7 +165,8 @@ In ``t2`` the worst clock pins sit right behind new gates, where a ``slgcp_1`` d
 without a tree (``u_bist_mux.fftd_bist_bm[3]``, 358 ps), and the early port register is an
 unnamed flop of ``t2``'s netlist, 1.257 ns before the mean. The tree step removed more dead
 cells in ``t2`` (289), and the removal moved hold from -0.13 to -0.12 ns; in ``t1b`` it moved
-hold from -0.13 to -0.20 ns, since the removed loads had slowed some branches.
+hold from -0.13 to -0.20 ns, and in ``t1c`` from -0.11 to -0.27 ns, since the removed loads had
+slowed some branches that the hold repair had balanced.
 
 Global route of ``t1``
 ----------------------
@@ -190,5 +213,4 @@ equivalence, scan, mutant or DRC result for any of them. ``t2``'s netlist cannot
 scan shift simulation, since its gates' test enables are tied low. The activity of each trial
 comes from the workload run on its own ``4_cts.odb`` netlist, which passed the bench
 (``BENCH PASS``) in every case. Power is at the placement estimate, and routing will add clock
-wire that the scaling from ``cts_base`` assumes to be the same in every trial. The mix of
-``buf_4`` at the leaves and ``buf_8`` above them was not tried.
+wire that the scaling from ``cts_base`` assumes to be the same in every trial. ``t1c`` was not taken through global route.
