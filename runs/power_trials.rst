@@ -12,8 +12,8 @@ as ``SYNTH_CANONICALIZE_TCL``. ``t1`` and ``t1b`` start from ``rel11e``'s ``3_pl
 ``4_1_cts.odb`` with the same hash as the first run (``9695b751431f7c1b090b``).
 
 Power was computed with ``make power POWER_ODB=.../4_cts.odb`` at commit ``9aa61d9`` (``t1c``
-by the trial script at ``d7eb81b``, whose power scripts differ only in failing on a pin
-without activity), at the
+by the trial script of ``9eae474`` on a copy of ``d7eb81b``, whose power scripts differ only
+in failing on a pin without activity), at the
 placement estimate (``scripts/power/placement_rc.tcl``), for each trial and for ``rel11e``'s
 own ``4_cts.odb`` (``cts_base``). The tables are in ``runs/power/cts_*/``. Timing figures are
 the tree step's own ``report_worst_slack`` lines at the slow corner, port registers come from
