@@ -14,10 +14,10 @@ module e5_acq_tb;
     localparam logic [11:0] ADDR_LATENCY        = 12'h054;
     localparam logic [11:0] ADDR_ZOOM_PHASE0    = 12'h080;
 
-    // ID fields of release 1.1
+    // ID fields of release 1.2
     localparam logic [15:0] ID_BLOCK          = 16'hE5AC;
     localparam logic [7:0]  ID_MAJOR          = 8'd1;
-    localparam logic [3:0]  ID_MINOR          = 4'd1;
+    localparam logic [3:0]  ID_MINOR          = 4'd2;
     localparam logic [3:0]  ID_METAL_REVISION = 4'd0;
 
     // Commands and results
