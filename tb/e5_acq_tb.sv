@@ -816,6 +816,12 @@ module e5_acq_tb;
         end
     endtask
 
+    // Command write and completion seen in STATUS, the marks of the power window
+    real capture_start_ns = 0.0;
+    real capture_end_ns = 0.0;
+    real replica_start_ns = 0.0;
+    real replica_end_ns = 0.0;
+
     // Strobes are numbered from the first one after the core takes the command, which is
     // within 10 cycles of the write. A command written during the drain after an abort is
     // taken 1,024 cycles after the abort instead. We then keep noise strobes going until four
@@ -828,6 +834,7 @@ module e5_acq_tb;
         clk_cycles(40);
         if (cycle + 40 < drain_end) begin
             write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, "capture command after an abort");
+            capture_start_ns = $realtime;
             while (cycle < drain_end - 4)
                 @(posedge clk);
             sample_mode = SAMPLES_OFF;
@@ -835,6 +842,7 @@ module e5_acq_tb;
             sample_mode = SAMPLES_OFF;
             clk_cycles(4);
             write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, "capture command");
+            capture_start_ns = $realtime;
             clk_cycles(16);
         end
         while (cycle < drain_end + 16)
@@ -848,6 +856,7 @@ module e5_acq_tb;
         int needed;
         needed = 63 * case_interval + 128;
         wait_idle(needed * 100 / (100 - sample_gap_percent) + 4000, "capture", status);
+        capture_end_ns = $realtime;
         sample_mode = SAMPLES_NOISE;
         if (strobe_count < needed)
             fail($sformatf("capture completed after %0d strobes, the record needs %0d", strobe_count, needed));
@@ -871,18 +880,21 @@ module e5_acq_tb;
         clk_cycles(24);
         if (cycle + 40 < drain_end) begin
             write_expect(ADDR_COMMAND, OP_REPLICA, 1'b0, "replica command after an abort");
+            replica_start_ns = $realtime;
             while (cycle < drain_end - 7)
                 @(posedge clk);
             replica_start_offer();
         end else begin
             replica_start_offer();
             write_expect(ADDR_COMMAND, OP_REPLICA, 1'b0, "replica command");
+            replica_start_ns = $realtime;
         end
     endtask
 
     task automatic replica_end();
         logic [31:0] status;
         wait_idle(20000, "replica load", status);
+        replica_end_ns = $realtime;
         if (replica_taken != 256)
             fail($sformatf("replica load completed after %0d samples, 256 expected", replica_taken));
         expect_status(status, 0, 0, -1, 1, RESULT_DONE, "replica load end");
@@ -1330,6 +1342,8 @@ module e5_acq_tb;
     task automatic test_workload();
         real search_start_ns;
         real search_end_ns;
+        real zoom_start_ns = 0.0;
+        real zoom_end_ns = 0.0;
         ready_mode = READY_RANDOM;
         ready_percent = 75;
         replica_stall_percent = 20;
@@ -1345,10 +1359,20 @@ module e5_acq_tb;
         if (case_has_zoom) begin
             apply_registers(1'b1);
             start_pass(OP_ZOOM);
+            zoom_start_ns = pass_start_ns;
             finish_pass(1'b1);
+            zoom_end_ns = pass_end_ns;
         end
         $display("FIGURE search_start_ns %0d", longint'(search_start_ns));
         $display("FIGURE search_end_ns %0d", longint'(search_end_ns));
+        $display("FIGURE capture_start_ns %0d", longint'(capture_start_ns));
+        $display("FIGURE capture_end_ns %0d", longint'(capture_end_ns));
+        $display("FIGURE replica_start_ns %0d", longint'(replica_start_ns));
+        $display("FIGURE replica_end_ns %0d", longint'(replica_end_ns));
+        if (case_has_zoom) begin
+            $display("FIGURE zoom_start_ns %0d", longint'(zoom_start_ns));
+            $display("FIGURE zoom_end_ns %0d", longint'(zoom_end_ns));
+        end
     endtask
 
     task automatic test_single_case(input string fallback, input int gap_percent, input int ready_chance);
