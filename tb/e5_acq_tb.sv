@@ -202,6 +202,7 @@ module e5_acq_tb;
     // Errors and end of run
     int errors = 0;
     longint cycle = 0;
+    real clk_edge_ns = 0.0;
 
     function automatic int total_errors();
         return errors + port_checks.error_count + bist_reference.error_count;
@@ -229,6 +230,7 @@ module e5_acq_tb;
 
     always @(posedge clk) begin
         cycle++;
+        clk_edge_ns = $realtime;
         if (total_errors() >= max_errors)
             stop_with_failure();
     end
@@ -282,6 +284,11 @@ module e5_acq_tb;
     task automatic clk_cycles(input int count);
         repeat (count) @(posedge clk);
     endtask
+
+    // Number of clk edges up to and including time_ns, read less than a clk period later
+    function automatic longint edges_until(input real time_ns);
+        return clk_edge_ns > time_ns ? cycle - 1 : cycle;
+    endfunction
 
     task automatic pclk_cycles(input int count);
         repeat (count) @(posedge pclk);
@@ -542,11 +549,17 @@ module e5_acq_tb;
     // Sample port
     // ------------------------------------------------------------------
 
-    typedef enum int {SAMPLES_OFF, SAMPLES_NOISE, SAMPLES_RECORD, SAMPLES_STEADY} sample_mode_t;
+    typedef enum int {SAMPLES_OFF, SAMPLES_NOISE, SAMPLES_RECORD, SAMPLES_STEADY, SAMPLES_HELD} sample_mode_t;
 
     sample_mode_t sample_mode = SAMPLES_OFF;
     int sample_gap_percent = 0;
     int strobe_count = 0;
+
+    // The driver counts clk edges itself, so a record can start at an exact edge. It also
+    // notes the edge that samples the last strobe of the record.
+    longint sample_edges = 0;
+    longint record_start_edge = 0;
+    longint record_last_edge = 0;
 
     // A burst of strobes with noise, sent ahead of any other mode
     int burst_strobes = 0;
@@ -565,6 +578,9 @@ module e5_acq_tb;
 
     always @(posedge clk) begin
         sample_state = next_random(sample_state);
+        sample_edges++;
+        if (sample_mode == SAMPLES_HELD && sample_edges >= record_start_edge)
+            sample_mode = SAMPLES_RECORD;
         if (burst_strobes > 0) begin
             sample_valid <= 1'b1;
             {sample_q, sample_i} <= sample_state[15:8];
@@ -586,6 +602,8 @@ module e5_acq_tb;
                     sample_valid <= 1'b1;
                     {sample_q, sample_i} <= strobe_value(strobe_count, sample_state[15:8]);
                     strobe_count++;
+                    if (strobe_count == 63 * case_interval + 128)
+                        record_last_edge = sample_edges + 1;
                 end
             end
             default: begin
@@ -604,11 +622,20 @@ module e5_acq_tb;
     logic replica_allowed = 1'b0;
     int replica_stall_percent = 0;
     int replica_taken = 0;
+    logic replica_ready_reported = 1'b0;
     logic [31:0] replica_state = 32'h1;
 
     // A switch between offer and noise passes through a cycle with both off
     always @(posedge clk) begin
         replica_state = next_random(replica_state);
+        if (checks_armed && rst_n && replica_ready === 1'b1 && !(replica_allowed && replica_taken < 256)) begin
+            if (!replica_ready_reported)
+                fail($sformatf("replica_ready is high with %0s", pick(replica_allowed, "256 samples taken",
+                                                                       "no replica load running")));
+            replica_ready_reported = 1'b1;
+        end else begin
+            replica_ready_reported = 1'b0;
+        end
         if (checks_armed && rst_n && replica_valid && replica_ready) begin
             if (!replica_allowed)
                 fail("replica sample taken while no replica load runs");
@@ -919,9 +946,13 @@ module e5_acq_tb;
     real pass_end_ns = 0.0;
 
     task automatic start_pass(input int opcode);
+        write_expect(ADDR_COMMAND, opcode, 1'b0, pick(opcode == OP_ZOOM, "zoom command", "search command"));
+        note_pass_start(opcode);
+    endtask
+
+    task automatic note_pass_start(input int opcode);
         logic zoom;
         zoom = opcode == OP_ZOOM;
-        write_expect(ADDR_COMMAND, opcode, 1'b0, pick(zoom, "zoom command", "search command"));
         pass_start_ns = $realtime;
         pass_count = zoom ? zoom_count : search_count;
         pass_tag = next_tag;
@@ -1001,6 +1032,200 @@ module e5_acq_tb;
         finish_pass(1'b1);
         if (with_zoom && case_has_zoom) begin
             apply_registers(1'b1);
+            start_pass(OP_ZOOM);
+            finish_pass(1'b1);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Commands at the earliest cycle, and status between completions
+    // ------------------------------------------------------------------
+
+    localparam logic [31:0] LATENCY_OF_A_PASS = {7'd0, 9'(LATENCY_CYCLES), 7'd0, 9'(LATENCY_CYCLES)};
+
+    // What the last completed command left in STATUS, LATENCY and BLOCK_CYCLES. The APB
+    // side takes them from the core only when a command completes.
+    logic [31:0] held_status = 32'h0;
+    logic [31:0] held_latency = 32'h0;
+    logic [31:0] held_block_cycles = 32'h0;
+
+    task automatic note_held_status();
+        read_status(held_status);
+        apb_read(ADDR_LATENCY, held_latency);
+        apb_read(ADDR_BLOCK_CYCLES, held_block_cycles);
+    endtask
+
+    // While a command runs, result, tag and count are those of the last completed one. While
+    // the core is idle, every bit of STATUS holds.
+    task automatic check_held_status(input string what, input logic running);
+        logic [31:0] status;
+        read_status(status);
+        if (running && !status[0])
+            fail($sformatf("%s: %s, busy expected", what, status_text(status)));
+        if (running && status[19:8] !== held_status[19:8])
+            fail($sformatf("%s: %s, result %0d tag %0d count %0d of the last completed command expected", what,
+                           status_text(status), held_status[11:8], held_status[15:12], held_status[19:16]));
+        if (!running && status !== held_status)
+            fail($sformatf("%s: %s, expected it to hold at 0x%08h", what, status_text(status), held_status));
+        read_expect(ADDR_LATENCY, held_latency, what);
+        read_expect(ADDR_BLOCK_CYCLES, held_block_cycles, what);
+    endtask
+
+    task automatic hold_completed_pass(input int tag, input int count);
+        held_status[11:8] = 4'(RESULT_DONE);
+        held_status[15:12] = 4'(tag);
+        held_status[19:16] = 4'(count);
+        held_latency = LATENCY_OF_A_PASS;
+        held_block_cycles = 32'(BLOCK_PERIOD);
+    endtask
+
+    // A COMMAND write repeated until the APB side takes it, which is the first transfer
+    // after the previous command has completed
+    task automatic command_at_once(input int opcode, input string what);
+        logic [31:0] ignored;
+        logic error;
+        longint limit;
+        limit = cycle + 80000;
+        do
+            apb_transfer(1'b1, ADDR_COMMAND, opcode, 1'b0, ignored, error);
+        while (error && cycle < limit);
+        if (error)
+            fail($sformatf("%s: COMMAND still refused after 80000 cycles", what));
+    endtask
+
+    // Strobes stay low at the ten clk edges after the access edge of the capture command
+    // and the record starts at the eleventh, the first at which the core must count them
+    task automatic start_record(input real access_ns);
+        strobe_count = 0;
+        record_last_edge = 0;
+        record_start_edge = edges_until(access_ns) + 10;
+        sample_mode = SAMPLES_HELD;
+    endtask
+
+    // The strobes of the previous command run on until STATUS shows the core idle, so the
+    // capture unit last saw a strobe in its final cycle
+    task automatic capture_at_once(input string what);
+        logic [31:0] status;
+        longint limit;
+        limit = cycle + 80000;
+        do
+            read_status(status);
+        while (status[0] && cycle < limit);
+        if (status[0])
+            fail($sformatf("%s: the core stayed busy for 80000 cycles", what));
+        sample_mode = SAMPLES_OFF;
+        write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, what);
+        start_record(access_edge_ns);
+    endtask
+
+    // Samples are offered before the command is written, and replica_ready must stay low
+    // until the core has taken it
+    task automatic replica_at_once(input string what);
+        replica_stop();
+        replica_taken = 0;
+        replica_allowed = 1'b0;
+        replica_offer = 1'b1;
+        command_at_once(OP_REPLICA, what);
+        replica_allowed = 1'b1;
+    endtask
+
+    task automatic pass_at_once(input int opcode, input string what);
+        command_at_once(opcode, what);
+        note_pass_start(opcode);
+    endtask
+
+    // Two captures, the replica load, a search, a zoom and a second search, each written in
+    // the first transfer that the APB side takes. Strobes and replica samples keep coming
+    // while the units that take them are idle, and the second search must still give the
+    // case's words. The registers of both passes are set before the first capture.
+    task automatic back_to_back();
+        int tag;
+        int count;
+        for (int i = 0; i < 128 && registers_zoom[i] != REGISTER_LIST_END && case_has_zoom; i++)
+            if (registers_zoom[i][43:32] < ADDR_ZOOM_PHASE0) begin
+                fail($sformatf("case %s: commands at once need zoom registers that set ZOOM_PHASE alone", loaded_case));
+                return;
+            end
+        note_held_status();
+        sample_mode = SAMPLES_STEADY;
+        clk_cycles(200);
+
+        capture_at_once("capture command");
+        check_held_status("first capture running", 1'b1);
+        capture_at_once("capture right after a capture");
+        check_held_status("second capture running", 1'b1);
+
+        replica_at_once("replica load right after a capture");
+        check_held_status("replica load running", 1'b1);
+
+        pass_at_once(OP_SEARCH, "search right after a replica load");
+        if (replica_taken != 256)
+            fail($sformatf("replica load completed after %0d samples, 256 expected", replica_taken));
+        check_held_status("search running", 1'b1);
+        tag = pass_tag;
+        count = pass_count;
+
+        if (case_has_zoom) begin
+            pass_at_once(OP_ZOOM, "zoom right after a search");
+            hold_completed_pass(tag, count);
+            check_held_status("zoom running", 1'b1);
+            tag = pass_tag;
+            count = pass_count;
+        end
+
+        pass_at_once(OP_SEARCH, "search right after a pass");
+        hold_completed_pass(tag, count);
+        check_held_status("second search running", 1'b1);
+        finish_pass(1'b1);
+        sample_mode = SAMPLES_OFF;
+        replica_stop();
+        replica_allowed = 1'b0;
+    endtask
+
+    // The core idles for length cycles with strobes and replica samples offered, and the
+    // status of the last command must hold throughout
+    task automatic idle_gap(input int length, input string what);
+        longint limit;
+        note_held_status();
+        sample_mode = SAMPLES_STEADY;
+        replica_noise = 1'b1;
+        limit = cycle + length;
+        while (cycle < limit) begin
+            pclk_cycles(200);
+            check_held_status(what, 1'b0);
+        end
+        sample_mode = SAMPLES_OFF;
+        replica_stop();
+    endtask
+
+    // Capture, replica load, search and zoom of a case, each after an idle gap. The search
+    // words wait at the port through a gap longer than 2^16 cycles and are then taken one
+    // at a time, with a gap after each.
+    task automatic run_case_with_gaps(input string name);
+        ready_mode = READY_RANDOM;
+        load_case(name);
+        apply_registers(1'b0);
+        idle_gap(20000, "idle before a capture");
+        capture_record();
+        idle_gap(3000, "idle after a capture");
+        load_replica();
+        idle_gap(3000, "idle after a replica load");
+
+        ready_mode = READY_LOW;
+        start_pass(OP_SEARCH);
+        sample_mode = SAMPLES_STEADY;
+        replica_noise = 1'b1;
+        finish_pass(1'b0);
+        idle_gap(70000, "idle with the search words queued");
+        for (int i = 0; i < search_count; i++) begin
+            pop_words(1);
+            idle_gap(1500, "idle between single words");
+        end
+
+        if (case_has_zoom) begin
+            apply_registers(1'b1);
+            idle_gap(3000, "idle before a zoom pass");
+            ready_mode = READY_RANDOM;
             start_pass(OP_ZOOM);
             finish_pass(1'b1);
         end
@@ -1384,6 +1609,12 @@ module e5_acq_tb;
         run_case(run_case_name(fallback), 1'b1);
     endtask
 
+    // The case as usual, then again with every command written at once
+    task automatic test_equal_lags();
+        test_single_case("equal_lags", 0, 50);
+        back_to_back();
+    endtask
+
     // A search pass with CODE_START raised by twice the code period. The last step of the
     // code-phase base then brings every base back to that of the case, or to P where the
     // case has 0, which gives the same code phases and so the case's own words.
@@ -1424,7 +1655,7 @@ module e5_acq_tb;
         replica_stall_percent = random_below(40);
         power_on();
         run_case(run_case_name("satellite"), 1'b1);
-        run_case("code_base", 1'b1);
+        run_case_with_gaps("code_base");
     endtask
 
     task automatic test_code_doppler();
@@ -1871,6 +2102,63 @@ module e5_acq_tb;
         bist_drop();
     endtask
 
+    // bist_en rises step clk edges after the edge that samples the last strobe of a
+    // capture, so before, as and just after the capture completes. Requests follow from the
+    // eighth cycle, during the drain of an aborted capture too. The strobes have no gaps,
+    // so the last one is known from the first.
+    task automatic bist_after_capture(input int step);
+        logic [31:0] status;
+        longint last_edge;
+        longint limit;
+        string what;
+        what = $sformatf("bist_en %0d clk edges after the last strobe of a capture", step);
+        last_edge = record_start_edge + 63 * case_interval + 128;
+        while (cycle < last_edge + step - 1)
+            after_clk_edge();
+        if (step > 0 && record_last_edge != last_edge)
+            fail($sformatf("%s: the last strobe was sampled at edge %0d, not %0d", what, record_last_edge, last_edge));
+        bist_en <= 1'b1;
+        bist_men <= 1'b0;
+        bist_rise_cycle = cycle;
+        clk_cycles(7);
+        bist_checking = 1'b1;
+        bist_session(20);
+
+        limit = bist_rise_cycle + BIST_ABORT_CYCLES + BIST_ABORT_TOLERANCE;
+        do
+            read_status(status);
+        while (status[0] && cycle < limit);
+        $display("%s: %s after %0d cycles", what, status_text(status), cycle - bist_rise_cycle);
+        expect_status(status, 0, 0, 0, 0, -1, what);
+        if (int'(status[11:8]) == RESULT_BIST) begin
+            abort_cycle = bist_rise_cycle;
+            if (cycle - bist_rise_cycle < DRAIN_CYCLES)
+                fail($sformatf("%s: result 2 after %0d cycles, before the drain ended", what, cycle - bist_rise_cycle));
+        end else if (int'(status[11:8]) != RESULT_DONE) begin
+            fail($sformatf("%s: result %0d, 1 or 2 expected", what, status[11:8]));
+        end
+    endtask
+
+    // bist_en falls, and the next capture command is written so that its access edge lies
+    // seven clk edges after the first edge that samples bist_en low. The core may take it
+    // from the eighth, when the function has resumed.
+    task automatic capture_after_bist(input string what);
+        real fall_ns;
+        clk_cycles(8);
+        bist_checking = 1'b0;
+        after_clk_edge();
+        bist_en <= 1'b0;
+        bist_men <= 1'b0;
+        bist_wen <= 1'b0;
+        bist_ren <= 1'b0;
+        @(posedge clk);
+        fall_ns = $realtime;
+        sample_mode = SAMPLES_OFF;
+        wait_until(fall_ns + 7.0 * clk_period_ns - 2.0 * pclk_period_ns + 0.5);
+        write_expect(ADDR_COMMAND, OP_CAPTURE, 1'b0, what);
+        start_record(access_edge_ns);
+    endtask
+
     task automatic test_bist();
         int retained_selects [0:3] = '{0, 1, 4, 5};
         logic [31:0] status;
@@ -2002,6 +2290,20 @@ module e5_acq_tb;
 
         for (int step = 0; step <= 13; step++)
             bist_refused_capture(step);
+
+        // Memory tests around the end of a capture, each followed by a capture that must
+        // run. The last capture is searched.
+        apply_registers(1'b0);
+        capture_at_once("capture before a memory test at its end");
+        sample_gap_percent = 0;
+        for (int step = -1; step <= 10; step++) begin
+            bist_after_capture(step);
+            capture_after_bist($sformatf("capture after bist_en %0d edges after a capture end", step));
+        end
+        capture_end();
+        load_replica();
+        start_pass(OP_SEARCH);
+        finish_pass(1'b1);
     endtask
 
     // ------------------------------------------------------------------
@@ -2040,7 +2342,7 @@ module e5_acq_tb;
             "reset_apb":       test_reset_apb();
             "reset_both":      test_reset_both();
             "bist":            test_bist();
-            "equal_lags":      test_single_case("equal_lags", 0, 50);
+            "equal_lags":      test_equal_lags();
             "code_doppler":    test_code_doppler();
             "apb":             test_apb();
             "two_phases":      test_single_case("two_phases", 5, 100);
