@@ -46,6 +46,9 @@ module e5_acq_tb;
     localparam logic [43:0] REGISTER_FILL     = 44'hEEEEEEEEEEE;
     localparam logic [71:0] WORD_FILL         = 72'h7F0000000000000000;
 
+    // Time after rst_n rises in which a refused COMMAND write is retried
+    localparam real COMMAND_REFUSAL_NS = 400.0;
+
     localparam int RESET_CORE = 0;
     localparam int RESET_APB  = 1;
     localparam int RESET_BOTH = 2;
@@ -2159,6 +2162,108 @@ module e5_acq_tb;
         start_record(access_edge_ns);
     endtask
 
+    // Requests in every cycle, near the addresses of the last session
+    task automatic bist_traffic(input int count);
+        int select;
+        for (int i = 0; i < count; i++) begin
+            select = random_below(9);
+            bist_request(select, bist_home[select] ^ 9'(random_below(4)), random_below(2) == 0,
+                         {random_word(), random_word()}, {64{1'b1}});
+        end
+    endtask
+
+    // rst_n falls in a memory test between two requests, so that the last reads and writes
+    // before it are still in flight, and the requests go on into the reset
+    task automatic reset_in_bist_traffic(output real fall_ns);
+        int lead;
+        int in_reset;
+        real fraction;
+        bist_raise();
+        bist_session(20);
+        lead = 4 + random_below(8);
+        in_reset = 2 + random_below(5);
+        fraction = 0.2 + 0.6 * random_fraction();
+        fork
+            bist_traffic(lead + in_reset);
+            begin
+                clk_cycles(lead);
+                #(clk_period_ns * fraction);
+                assert_resets(RESET_CORE);
+                fall_ns = $realtime;
+            end
+        join
+    endtask
+
+    // The capture command is repeated in back-to-back transfers until the APB side takes it,
+    // the first with its access edge at or after earliest_ns. Sample 0 goes to the earliest
+    // edge, then the replica load, the search and the zoom of the case follow.
+    task automatic function_after_reset(input real release_ns, input real earliest_ns, input string what);
+        logic [31:0] ignored;
+        logic error;
+        int refused;
+        sample_mode = SAMPLES_OFF;
+        wait_until(earliest_ns - pclk_period_ns + 0.5);
+        refused = 0;
+        forever begin
+            apb_transfer(1'b1, ADDR_COMMAND, OP_CAPTURE, 1'b1, ignored, error);
+            if (!error || access_edge_ns > release_ns + COMMAND_REFUSAL_NS)
+                break;
+            refused++;
+            #(0.5);
+        end
+        if (error)
+            fail($sformatf("%s: capture command still refused %0.0f ns after rst_n rose", what, COMMAND_REFUSAL_NS));
+        else
+            $display("%s: capture command taken %0.1f ns after rst_n rose, %0d transfers refused before it", what,
+                     access_edge_ns - release_ns, refused);
+        start_record(access_edge_ns);
+        capture_end();
+        load_replica();
+        start_pass(OP_SEARCH);
+        finish_pass(1'b1);
+        if (case_has_zoom) begin
+            apply_registers(1'b1);
+            start_pass(OP_ZOOM);
+            finish_pass(1'b1);
+            apply_registers(1'b0);
+        end
+    endtask
+
+    // bist_en falls while rst_n is low, between 2 and 7 cycles into the reset, so the
+    // function has resumed before the reset ends
+    task automatic memory_test_ends_in_reset();
+        real fall_ns;
+        reset_in_bist_traffic(fall_ns);
+        after_clk_edge();
+        bist_checking = 1'b0;
+        bist_en <= 1'b0;
+        bist_men <= 1'b0;
+        bist_wen <= 1'b0;
+        bist_ren <= 1'b0;
+        wait_until(fall_ns + 160.0);
+        release_resets(RESET_CORE);
+        function_after_reset($realtime, $realtime, "bist_en fell during rst_n");
+    endtask
+
+    // bist_en stays high through the reset and falls step clk edges after rst_n rises, before
+    // a request could be presented. Requests stop some cycles before the reset ends.
+    task automatic memory_test_outlasts_reset(input int step);
+        real fall_ns;
+        real release_ns;
+        reset_in_bist_traffic(fall_ns);
+        bist_idle();
+        wait_until(fall_ns + 160.0);
+        release_resets(RESET_CORE);
+        release_ns = $realtime;
+        clk_cycles(step);
+        #(DRIVE_DELAY_NS);
+        bist_checking = 1'b0;
+        bist_en <= 1'b0;
+        @(posedge clk);
+        function_after_reset(release_ns, $realtime + 7.0 * clk_period_ns,
+                             $sformatf("bist_en fell %0d clk edges after rst_n rose", step));
+    endtask
+
     task automatic test_bist();
         int retained_selects [0:3] = '{0, 1, 4, 5};
         logic [31:0] status;
@@ -2304,6 +2409,16 @@ module e5_acq_tb;
         load_replica();
         start_pass(OP_SEARCH);
         finish_pass(1'b1);
+
+        // Core resets in memory tests, each followed at once by the function and by the
+        // memory test of the next step. The core reset is released two clk edges after
+        // rst_n, so at steps 1 and 2 the core never sees bist_en high after the reset.
+        memory_test_ends_in_reset();
+        for (int step = 1; step <= 6; step++)
+            memory_test_outlasts_reset(step);
+        bist_raise();
+        bist_session(40);
+        bist_drop();
     endtask
 
     // ------------------------------------------------------------------
