@@ -559,3 +559,19 @@ another.
        wires the router moved while it cleared the markers that its first pass finds on the
        reloaded base (191 nets rerouted). A fix near a 0.019 ns hold path can lose that margin
        in the same way, and sign-off of the changed layout finds it.
+   * - G1
+     - the ``bist`` run's core resets in a memory test with ``bist_en`` falling in the reset or
+       just after it, then a capture and a search at once (``6060e41``): pass on the RTL; on a
+       scratch ``bist_mux`` whose two flops without reset are clocked only while a flag that
+       the reset clears is high, the run fails (all eight words of the next search wrong),
+       where the bench of ``0900203`` passes
+   * - G2
+     - no 1.2 RTL yet; the split of exact and coarse gates stands in ``doc/power.rst``
+   * - G3
+     - slow-corner ``make clock-channels`` on every trial: ``t1`` 123 ps, ``t1c`` 130 ps,
+       ``t1b`` 229 ps (9 over), ``t2`` 369 ps (27 over)
+   * - G4
+     - ``t1`` through global route after the removal: no crash, setup +0.050 ns, 588 hold
+       buffers, one scan hold endpoint left at -0.120 ns for the repair after routing
+   * - G5
+     - projections of ``doc/power.rst`` recomputed with the two factors

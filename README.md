@@ -16,7 +16,9 @@ Layout `rel11e` of release 1.1.1 (commit `b56e86d`), the same layout as `rel11d`
 
 `rel11e` stays the released layout. The RTL on `main` is release 1.2 under development: its
 `ID` reads 0xE5AC0120 and nothing else has changed yet. Release 1.2 is to recover power, on the
-plan and the figures of `doc/power.rst`.
+plan and the figures of `doc/power.rst`. Its testbench is the one on `main` since `6060e41`,
+which checks the start and end of every command, back-to-back commands and long idle gaps, and
+core resets in a memory test, and whose workload run drives the design exactly as in 1.1.1.
 
 ## Releases
 
@@ -113,6 +115,13 @@ fixes) stays open: the flop trial lost 5 ps on the base's worst hold path (+0.01
 where the router moved wires far from the change. K5 and K7 of the 1.0 review also stay
 listed in `doc/design_review.rst`.
 
+On `main` since 1.1.1: the power breakdown of `rel11e` by unit, clock tree kind and phase
+(`make power`, within 0.17% of sign-off's figure), the register-bank activity of the RTL
+(`make power-gating`), the release 1.2 plan with its trials and review, `ID` 0xE5AC0120, and
+the testbench for 1.2. Open for 1.2: the power steps themselves, none of which is built yet,
+with the hold cost of the tree after the dead cells go and the exact and coarse bank gates of
+review items G1 and G2.
+
 Closed in release 1.1: every target of the table above, the spare clusters and the metal
 revision field, the metal-only stage with its base-layer check, fingerprint and two trials,
 design review items M1, M2, M3 and M4, and CI. Closed in release 1.1.1: the last two of the
@@ -158,7 +167,9 @@ registers), a tree built entirely of `buf_16`, and 4.0 mW of tree cells that dri
 The plan for release 1.2 rests on two trials taken to the clock tree step
 (`runs/power_trials.rst`): a tree of `buf_8` without dummy loads or dead cells (63.6 mW
 projected, 21.4 mW of clock) and clock gates over the register banks that share an enable
-(41.4 mW, 14.0 mW of clock). The figures are from commit `60d6af9`; the plan's review is in
+(41.4 mW, 14.0 mW of clock). A `buf_8` tree with `buf_4` leaves keeps the clock pin slew at
+the slow corner (130 ps) and comes to 60.3 mW, at a cost in hold after the dead cells go. The
+figures are from commits `60d6af9` to `7fd6a7e`; the plan's review is in
 `doc/design_review.rst` (G1 to G5).
 
 ## Tools
