@@ -92,3 +92,11 @@ Sign-off's own mutants check, which runs only the sign-off testbench, still name
 
 At 9f419f1, the records of release 1.1.1, ``.ci/run`` passed again the same way with four
 threads in 15 min 19 s, every step printing the lines it gave at 7b8fae2.
+
+At 447d3d9, with release 1.2 opened (``ID`` 0xE5AC0120) and the testbench for 1.2, ``.ci/run``
+passed in a fresh clone with four threads and an empty ``HOME`` in 19 min 41 s. The bench now
+simulates 2.04 million cycles in its twelve runs, and sign-off's ``bench``, ``coverage`` and
+``mutants`` took 164, 167 and 403 s. ``XCHECK PASS``, ``RESET RULE PASS`` and
+``WHITEBOX PASS: 12 runs`` followed, then the flow to global placement with its checks (53.0%
+at the floorplan, eight chains of 1,204 or 1,205 clk flops and one of 672 pclk flops) and
+``constrained``, ``exceptions`` and ``sdc`` in the early sign-off.

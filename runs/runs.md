@@ -62,3 +62,10 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [ci_flow](ci_flow.rst), `.ci/run` at `7b8fae2`, fresh clone, empty `HOME`, three threads, reset rule and white-box runs included | 3_3_place_gp, early sign-off | | | | | not run | 53.3% |
 | [make_signoff](make_signoff.rst), [release](release.rst), clean checkout of `b56e86d` (`rel11e`), one uninterrupted run with the release bars, reset rule and white-box runs included | 6_final, GDS, whole sign-off, SIGNOFF PASS | +0.504 (sign-off) | 0.000 | +0.019 (sign-off) | 0 | kit DRC and LVS clean | 1,310,752 um2 of cells (60.5%) |
 | [ci_flow](ci_flow.rst), `.ci/run` at `9f419f1`, fresh clone, empty `HOME`, four threads | 3_3_place_gp, early sign-off | | | | | not run | 53.3% |
+| [power_trials](power_trials.rst), `cts_base`: `rel11e`'s own tree database at the placement estimate, 81.31 mW | 4_cts | +0.06 (flow) | | -0.02 (flow), 1,218 hold buffers | | not run | 1,999,368 um2 (60%) |
+| [power_trials](power_trials.rst), `t1`: tree of `buf_8`, no dummy loads, dead tree cells removed, 63.74 mW | 4_cts | +0.05 (flow) | | -0.05 (flow), 1,370 hold buffers | | not run | 1,941,794 um2 (58%) |
+| [power_trials](power_trials.rst), `t1` through global route | 5_1_grt | +0.050 (flow, stage targets) | | -0.120 (flow), 588 hold buffers | 0 | not run | |
+| [power_trials](power_trials.rst), `t1b`: tree of `buf_4`, 57.35 mW | 4_cts | -0.04 (flow) | | -0.20 (flow), 840 hold buffers | | not run | 1,939,011 um2 (58%) |
+| [power_trials](power_trials.rst), `t1c`: `buf_8` tree, `buf_4` leaves, 60.41 mW | 4_cts | +0.04 (flow) | | -0.27 (flow), 1,358 hold buffers | | not run | 1,931,477 um2 (58%) |
+| [power_trials](power_trials.rst), `t2`: `t1` with 157 Yosys clock gates, 41.45 mW | 4_cts | -0.00 (flow) | | -0.12 (flow), 1,680 hold buffers | | not run | 1,901,362 um2 (57%) |
+| [ci_flow](ci_flow.rst), `.ci/run` at `447d3d9`, release 1.2 opened, testbench for 1.2, fresh clone, empty `HOME`, four threads | 3_3_place_gp, early sign-off | | | | | not run | 53.0% at the floorplan |
