@@ -98,5 +98,7 @@ passed in a fresh clone with four threads and an empty ``HOME`` in 19 min 41 s. 
 simulates 2.04 million cycles in its twelve runs, and sign-off's ``bench``, ``coverage`` and
 ``mutants`` took 164, 167 and 403 s. ``XCHECK PASS``, ``RESET RULE PASS`` and
 ``WHITEBOX PASS: 12 runs`` followed, then the flow to global placement with its checks (53.0%
-at the floorplan, eight chains of 1,204 or 1,205 clk flops and one of 672 pclk flops) and
-``constrained``, ``exceptions`` and ``sdc`` in the early sign-off.
+at the floorplan and 53.3% after global placement, eight chains of 1,204 or 1,205 clk flops
+and one of 672 pclk flops) and ``constrained``, ``exceptions`` and ``sdc`` in the early
+sign-off. The constraint check counted 149 unclocked pins in each mode, all of them spare flop
+clocks, where 7b8fae2 counted 150; why one fewer was not looked into.
