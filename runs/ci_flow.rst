@@ -101,4 +101,6 @@ simulates 2.04 million cycles in its twelve runs, and sign-off's ``bench``, ``co
 at the floorplan and 53.3% after global placement, eight chains of 1,204 or 1,205 clk flops
 and one of 672 pclk flops) and ``constrained``, ``exceptions`` and ``sdc`` in the early
 sign-off. The constraint check counted 149 unclocked pins in each mode, all of them spare flop
-clocks, where 7b8fae2 counted 150; why one fewer was not looked into.
+clocks, where 7b8fae2 counted 150: this placement got 149 spare clusters (``spares: 149
+clusters (148 on the lattice)``), since the clusters off the lattice are added where the
+placed logic leaves a gap, and the CI placement of this commit left one fewer.
