@@ -55,8 +55,9 @@ placement and base layers of `rel11`, the first 1.1 release run (`822d79d`), and
 that sign-off reports; `rel11` failed `parasitics` on one spare tie net, `spare_134_low`, which
 extracted in two pieces, and the round after routing now routes such nets again in a session
 of its own (`runs/make_signoff.rst`). `.ci/run` passed as a whole at `b52bee4`, at `d0edc75`
-and, with the reset rule and white-box runs, at `7b8fae2` and `9f419f1`, each in a fresh clone with an empty
-`HOME` (`runs/ci_flow.rst`). Slack is at `slow_1p08V_125C` with
+and, with the reset rule and white-box runs, at `7b8fae2` and `9f419f1`, and with the
+testbench for 1.2 at `447d3d9`, each in a fresh clone with an empty `HOME`
+(`runs/ci_flow.rst`). Slack is at `slow_1p08V_125C` with
 extracted parasitics and 5% OCV unless a row names another corner.
 
 Release 1.1.1 came from the same command in a clean clone of `b56e86d` (layout `rel11e`,
