@@ -33,8 +33,9 @@ the same netlist in Verilator, with a counter on every net (``probe.py``) that s
 50 ps after each edge of ``clk``, ``pclk`` and ``rst_n``. Each cycle belongs to the phase that
 ``u_seq.state`` and ``u_seq.mode`` hold after its rising edge: ``capture``, ``replica`` (intake
 and frame), ``search`` and ``zoom`` (each pass with its list copy), ``idle`` (idle, settle
-and drain) and ``reset``. OpenSTA then computes the power of each phase with sign-off's
-parasitics and the typical Liberty (``phase_power.tcl``).
+and drain) and ``reset``. The peak sort works inside each pass, so the zoom phase holds the
+zoom and its sort, and the search phase the search and its sort. OpenSTA then computes the
+power of each phase with sign-off's parasitics and the typical Liberty (``phase_power.tcl``).
 
 Taken as one window, that activity gives 80.659 mW on ``rel11e``, 0.17% below sign-off's
 80.798 mW, with the clock network within 0.001 mW. The phases, each with its own duties, put
