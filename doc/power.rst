@@ -489,22 +489,31 @@ Projection
    * - figure
      - release 1.1.1 (sign-off)
      - step 1 (``t1``)
+     - step 1 with ``buf_4`` leaves (``t1c``)
      - steps 1 and 2 (``t2``)
+     - steps 1 with ``buf_4`` leaves and 2 (``t2c``)
    * - ``power_mw``
      - 80.80
      - 63.6
+     - 60.3
      - 41.4
+     - 39.7
    * - ``clock_power_mw``
      - 38.54
      - 21.4
+     - 18.2
      - 14.0
+     - 12.4
 
 The routed figures will differ from these by how much routing adds, which the scaling from
 ``rel11e`` assumes to be the same in every trial. RTL gates chosen from the tables cover fewer
 banks than Yosys found in ``t2``, and reach a few more. The BIST registers that stay on the
 free-running clock add about 1 mW against ``t2``, and the coarse gates keep their
-multiplexers, so we take about 42 mW and 14 mW as the target for release 1.2, and ``t1b``'s
-smaller tree (57.4 mW with step 1 alone) as a bound that would need leaf drivers of its own.
+multiplexers. ``t2c`` repeats ``t2`` on ``t1c``'s tree (39.74 mW at the estimate, 12.67 mW of
+clock network, setup -0.05 ns and hold -0.12 ns after the tree step, 1,766 hold buffers,
+57% utilization), with the same gate slews and port register as ``t2``. We take about 41 mW
+and 13 mW as the target for release 1.2, and ``t1b``'s smaller tree (57.4 mW with step 1
+alone) as a bound that would need leaf drivers of its own.
 
 What the plan leaves out
 ------------------------

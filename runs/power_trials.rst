@@ -205,6 +205,18 @@ One hold endpoint was left::
 It is a scan input, whose path the repair could not lengthen within its limits. The routed
 flow repairs hold once more after routing (``flow/eco.tcl``), which this trial did not reach.
 
+Trial ``t2c``
+-------------
+
+``t2c`` is ``t2``'s synthesis with ``t1c``'s tree, run later through the script alone
+(``runs/power_trials/run t2c``, five threads, on a copy of ``c1d3d5e``). At the
+placement estimate it comes to 39.741 mW, with 12.671 mW of clock network and 17.356 mW of
+registers, and 8.78 mW in the capture phase. The tree step ended at -0.05 ns setup and
+-0.12 ns hold (-0.14 before the dead cells went, 305 removed), with 1,766 hold buffers and
+1,895,645 um2 of cells (57%). Clock pins reach 358 ps at typical and 369 ps at slow, 27 of them
+over 150 ps, all behind new gates, and one port register sits 1.284 ns before the mean
+(``runs/power/cts_t2c/``).
+
 What was not run
 ----------------
 

@@ -169,8 +169,9 @@ The plan for release 1.2 rests on two trials taken to the clock tree step
 (`runs/power_trials.rst`): a tree of `buf_8` without dummy loads or dead cells (63.6 mW
 projected, 21.4 mW of clock) and clock gates over the register banks that share an enable
 (41.4 mW, 14.0 mW of clock). A `buf_8` tree with `buf_4` leaves keeps the clock pin slew at
-the slow corner (130 ps) and comes to 60.3 mW, at a cost in hold after the dead cells go. The
-figures are from commits `60d6af9` to `7fd6a7e`; the plan's review is in
+the slow corner (130 ps) and comes to 60.3 mW, at a cost in hold after the dead cells go, and
+39.7 mW with the bank gates. The target for 1.2 is about 41 mW and 13 mW of clock. The figures
+are from commits `60d6af9` to the trial record of `t2c`; the plan's review is in
 `doc/design_review.rst` (G1 to G5).
 
 ## Tools
