@@ -303,8 +303,9 @@ of its unchanged edges and never low at a change, so that enable can be its cloc
 Release 1.2 plan
 ================
 
-Release 1.2 keeps the workload run, its window and the testbench of release 1.1.1, so its
-figures compare with the ones above. It recovers power in two steps: a clock tree of smaller
+Release 1.2 keeps the workload run and its window, which drive the design exactly as in
+release 1.1.1 (the testbench gained checks in other runs and passive prints in this one), so
+its figures compare with the ones above. It recovers power in two steps: a clock tree of smaller
 buffers with nothing hanging on it, and clock gates over the register banks that share an
 enable. Both were tried on scratch builds to the clock tree (``runs/power_trials.rst``), with
 the power computed by ``make power`` at the placement estimate. Each trial is compared with the
@@ -413,8 +414,8 @@ Step 1: the clock tree
 The tree builder gets a buffer list of ``buf_2``, ``buf_4`` and ``buf_8`` (it then uses
 ``buf_8`` throughout) and ``-dont_use_dummy_load``, and after the last repair of the clock
 tree step every clock buffer whose output drives nothing is removed, repeatedly, so that whole
-dead chains go. Trial ``t1`` removed 159 such cells. The design area falls by 58,000 um2, the channels keep their slews, and the port registers stay
-inside the 0.5 ns window. The clock network falls from 39.4 to 21.9 mW and the whole run from
+dead chains go. Trial ``t1`` removed 159 such cells. The design area falls by 58,000 um2,
+the channels keep their slews, and the port registers stay inside the 0.5 ns window. The clock network falls from 39.4 to 21.9 mW and the whole run from
 81.3 to 63.7 mW. The removal comes after the tree step's own repairs, but the global route and
 the ECO stage repair again, and in ``tree3`` it was a repair after the removal that crashed.
 After the tree step's repairs, setup is 0.01 ns and hold 0.03 ns worse than in the release
