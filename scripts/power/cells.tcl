@@ -85,8 +85,12 @@ while {[llength $queue] > 0} {
             continue
         }
         set pin [[$iterm getMTerm] getName]
+        set kind $class($name)
+        if {($kind in {clock_gate register} && $pin ne "CLK") || ($kind eq "macro" && ![string match *CLK $pin])} {
+            set kind data
+        }
         set parent($name) $net_name
-        switch -- $class($name) {
+        switch -- $kind {
             buffer {
                 set out_net ""
                 foreach other [$inst getITerms] {
@@ -98,28 +102,10 @@ while {[llength $queue] > 0} {
                 }
             }
             clock_gate {
-                if {$pin ne "CLK"} {
-                    incr data_loads
-                    puts "cells: clock net $net_name reaches $name/$pin"
-                    continue
-                }
                 set tree($name) [list $clock $gate [expr {$depth + 1}]]
                 lappend queue [list [[$inst findITerm GCLK] getNet] $clock $name [expr {$depth + 1}]]
             }
-            register {
-                if {$pin ne "CLK"} {
-                    incr data_loads
-                    puts "cells: clock net $net_name reaches $name/$pin"
-                    continue
-                }
-                set sink($name) [list $clock $gate [expr {$depth + 1}]]
-            }
-            macro {
-                if {![string match *CLK $pin]} {
-                    incr data_loads
-                    puts "cells: clock net $net_name reaches $name/$pin"
-                    continue
-                }
+            register - macro {
                 set sink($name) [list $clock $gate [expr {$depth + 1}]]
             }
             default {
