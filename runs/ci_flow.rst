@@ -104,3 +104,8 @@ sign-off. The constraint check counted 149 unclocked pins in each mode, all of t
 clocks, where 7b8fae2 counted 150: this placement got 149 spare clusters (``spares: 149
 clusters (148 on the lattice)``), since the clusters off the lattice are added where the
 placed logic leaves a gap, and the CI placement of this commit left one fewer.
+
+At dc1ca76, the last commit of the power plan's documents, ``.ci/run`` passed again the same
+way with four threads in 19 min 52 s, every step printing the lines it gave at 447d3d9. The
+one later change, in ``scripts/power/cells.tcl``, is not part of ``make ci``; on ``rel11e`` it
+writes the same tables as before.

@@ -56,7 +56,7 @@ that sign-off reports; `rel11` failed `parasitics` on one spare tie net, `spare_
 extracted in two pieces, and the round after routing now routes such nets again in a session
 of its own (`runs/make_signoff.rst`). `.ci/run` passed as a whole at `b52bee4`, at `d0edc75`
 and, with the reset rule and white-box runs, at `7b8fae2` and `9f419f1`, and with the
-testbench for 1.2 at `447d3d9`, each in a fresh clone with an empty `HOME`
+testbench for 1.2 at `447d3d9` and `dc1ca76`, each in a fresh clone with an empty `HOME`
 (`runs/ci_flow.rst`). Slack is at `slow_1p08V_125C` with
 extracted parasitics and 5% OCV unless a row names another corner.
 

@@ -70,3 +70,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [power_trials](power_trials.rst), `t2`: `t1` with 157 Yosys clock gates, 41.45 mW | 4_cts | -0.00 (flow) | | -0.12 (flow), 1,680 hold buffers | | not run | 1,901,362 um2 (57%) |
 | [ci_flow](ci_flow.rst), `.ci/run` at `447d3d9`, release 1.2 opened, testbench for 1.2, fresh clone, empty `HOME`, four threads | 3_3_place_gp, early sign-off | | | | | not run | 53.0% at the floorplan |
 | [power_trials](power_trials.rst), `t2c`: `t1c`'s tree with the Yosys clock gates of `t2`, 39.74 mW | 4_cts | -0.05 (flow) | | -0.12 (flow), 1,766 hold buffers | | not run | 1,895,645 um2 (57%) |
+| [ci_flow](ci_flow.rst), `.ci/run` at `dc1ca76`, fresh clone, empty `HOME`, four threads | 3_3_place_gp, early sign-off | | | | | not run | 53.0% at the floorplan |
