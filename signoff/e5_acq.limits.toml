@@ -102,3 +102,12 @@ min = 706000
 [[goal]]
 figure = "die_area_um2"
 max = 3417860
+
+# Power recovery (release 1.2): the whole workload run at the typical corner, as in 1.0 and 1.1
+[[goal]]
+figure = "power_mw"
+max = 45.0
+
+[[goal]]
+figure = "workload_ns"
+min = 1160000
