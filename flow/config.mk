@@ -68,9 +68,16 @@ export POST_GLOBAL_PLACE_TCL = $(E5_FLOW_DIR)/place.tcl
 export E5_FLOW_SCAN_FREE = 1
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Release 1.1.1 built the whole tree of buf_16 with dummy loads (doc/power.rst: 38.5 of
+# 80.8 mW were clock network). The tree builder now gets a buffer list, buf_8 above the
+# leaves and CLOCK_LEAF_BUFFER at the leaves, and no dummy loads. CTS_ARGS replaces the
+# cluster and distance variables, so they are repeated as flags: a leaf drives at most 8
+# sinks (the kit's fanout limit) within 60 um, and the root is buffered every 100 um.
+export CLOCK_LEAF_BUFFER ?= sg13g2_buf_4
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+	-sink_clustering_size 8 -sink_clustering_max_diameter 60 -dont_use_dummy_load \
+	-buf_list {sg13g2_buf_4 sg13g2_buf_8} -tree_buf sg13g2_buf_8 \
+	-sink_clustering_buffer $(CLOCK_LEAF_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(E5_FLOW_DIR)/clock_roots.tcl
 export POST_CTS_TCL = $(E5_FLOW_DIR)/cts.tcl

@@ -1,6 +1,34 @@
 # Timing repair on the built tree
 # Port budgets count from the mean register clock arrival, which exists only now, so the
 # constraints are read again before setup and hold are repaired.
+# Removes, repeatedly, every clock buffer or inverter whose output drives no pin, so that whole
+# dead chains go, and returns how many went.
+proc remove_dead_clock_cells {block} {
+    set removed 0
+    while 1 {
+        set dead {}
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^sg13g2_(buf|inv)_} $master]} continue
+            set input [$inst findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+            if {[[$input getNet] getSigType] ne "CLOCK"} continue
+            set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+            set net [$output getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            if {$net ne "NULL" && [llength [$net getBTerms]] > 0} continue
+            lappend dead $inst $net
+        }
+        if {[llength $dead] == 0} break
+        foreach {inst net} $dead {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+        }
+    }
+    return $removed
+}
+
 set ::clock_tree_built 1
 source $::env(E5_SDC)
 estimate_parasitics -placement
@@ -54,3 +82,24 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Clock cells that drive nothing
+# The SRAM and gate taps leave balancing chains of the macro tree without loads (4.0 mW of
+# 80.8 in release 1.1.1, doc/power.rst). They go last, once the tree step's own repairs are
+# done, since a repair_design after such a removal crashed (tree3 in runs/clock_tree.rst);
+# removing a loaded branch's neighbours changes wire loads, so hold is repaired once more
+# after the removal and the cells are legalized again.
+set removed [remove_dead_clock_cells [ord::get_db_block]]
+puts "cts: removed $removed clock cells that drive nothing"
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+set left [remove_dead_clock_cells [ord::get_db_block]]
+if {$left != 0} {
+    error "cts: $left clock cells that drive nothing after the hold repair"
+}
