@@ -305,7 +305,17 @@ module acq_seq (
   logic        tag_reduce;
   logic [5:0]  block;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The accumulators move only on a command, an advance or the reduction after it.
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (command || advance_event || tag_reduce),
+    .scan_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase      <= 32'd0;
       phase_step <= 32'd0;
@@ -342,21 +352,34 @@ module acq_seq (
   end
 
   // Block parameters are held from one block start to the next
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk     (clk),
+    .enable  (block_event),
+    .scan_en (scan_en),
+    .gclk    (block_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_start <= 1'b0;
+    end else begin
+      blk_start <= block_event;
+    end
+  end
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
       blk_index <= 6'd0;
       blk_mu0   <= 16'd0;
       blk_phase <= 32'd0;
       blk_freq  <= 32'd0;
     end else begin
-      blk_start <= block_event;
-      if (block_event) begin
-        blk_index <= block;
-        blk_mu0   <= drift[15:0];
-        blk_phase <= phase;
-        blk_freq  <= freq;
-      end
+      blk_index <= block;
+      blk_mu0   <= drift[15:0];
+      blk_phase <= phase;
+      blk_freq  <= freq;
     end
   end
 
@@ -368,14 +391,31 @@ module acq_seq (
 
   assign period_signed = $signed({2'b00, code_period});
 
+  // The base registers work for three cycles after each base event and copy at the
+  // inverse base event.
+  logic base_clk;
+
+  clock_gate u_base_gate (
+    .clk     (clk),
+    .enable  (base_event || base_step != 3'd0 || inv_base_event),
+    .scan_en (scan_en),
+    .gclk    (base_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base_step <= 3'd0;
+    end else begin
+      base_step <= {base_step[1:0], base_event};
+    end
+  end
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
       base_work <= 19'sd0;
       base_hold <= 17'd0;
       inv_base  <= 17'd0;
     end else begin
-      base_step <= {base_step[1:0], base_event};
       if (base_event) begin
         base_work <= 19'($signed(drift[31:16])) - $signed({2'b00, tagmod});
       end else if ((base_step[0] || base_step[1]) && base_work < 0) begin

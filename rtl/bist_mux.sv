@@ -7,6 +7,7 @@
 module bist_mux (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        bist_en,
   input  logic [3:0]  bist_sel,
@@ -161,14 +162,50 @@ module bist_mux (
 
   assign mem_bist_men = group_men & {9{bist_allow}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Group and return register clocks
+  // Each group register set loads exactly when the south edge presents a request for its
+  // group, and each return register when a read of its group comes back, so those are the
+  // gate enables. Every gate is also held open while the core reset is asserted, so that no
+  // gate stops the clock of a register here in reset.
+  localparam int REC  = 0;
+  localparam int FFTD = 1;
+  localparam int PROD = 2;
+  localparam int ZOOM = 3;
+
+  logic [3:0] group_load;
+  logic [3:0] group_clk;
+  logic [3:0] return_load;
+  logic [3:0] return_clk;
+
+  assign group_load[REC]  = edge_men && edge_sel <= 4'd1;
+  assign group_load[FFTD] = edge_men && (edge_sel == 4'd2 || edge_sel == 4'd3);
+  assign group_load[PROD] = edge_men && edge_sel >= 4'd4 && edge_sel <= 4'd6;
+  assign group_load[ZOOM] = edge_men && (edge_sel == 4'd7 || edge_sel == 4'd8);
+
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    clock_gate u_group_gate (
+      .clk     (clk),
+      .enable  (group_load[g] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (group_clk[g])
+    );
+
+    clock_gate u_return_gate (
+      .clk     (clk),
+      .enable  (return_load[g] || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (return_clk[g])
+    );
+  end
+
+  always_ff @(posedge group_clk[REC] or negedge rst_n) begin
     if (!rst_n) begin
       rec_bist_wen  <= 1'b0;
       rec_bist_ren  <= 1'b0;
       rec_bist_addr <= 9'd0;
       rec_bist_din  <= 64'd0;
       rec_bist_bm   <= 64'd0;
-    end else if (edge_men && edge_sel <= 4'd1) begin
+    end else begin
       rec_bist_wen  <= edge_wen;
       rec_bist_ren  <= edge_ren;
       rec_bist_addr <= edge_addr;
@@ -177,14 +214,14 @@ module bist_mux (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge group_clk[FFTD] or negedge rst_n) begin
     if (!rst_n) begin
       fftd_bist_wen  <= 1'b0;
       fftd_bist_ren  <= 1'b0;
       fftd_bist_addr <= 6'd0;
       fftd_bist_din  <= 64'd0;
       fftd_bist_bm   <= 64'd0;
-    end else if (edge_men && (edge_sel == 4'd2 || edge_sel == 4'd3)) begin
+    end else begin
       fftd_bist_wen  <= edge_wen;
       fftd_bist_ren  <= edge_ren;
       fftd_bist_addr <= edge_addr[5:0];
@@ -193,14 +230,14 @@ module bist_mux (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge group_clk[PROD] or negedge rst_n) begin
     if (!rst_n) begin
       prod_bist_wen  <= 1'b0;
       prod_bist_ren  <= 1'b0;
       prod_bist_addr <= 8'd0;
       prod_bist_din  <= 32'd0;
       prod_bist_bm   <= 32'd0;
-    end else if (edge_men && edge_sel >= 4'd4 && edge_sel <= 4'd6) begin
+    end else begin
       prod_bist_wen  <= edge_wen;
       prod_bist_ren  <= edge_ren;
       prod_bist_addr <= edge_addr[7:0];
@@ -209,14 +246,14 @@ module bist_mux (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge group_clk[ZOOM] or negedge rst_n) begin
     if (!rst_n) begin
       zoom_bist_wen  <= 1'b0;
       zoom_bist_ren  <= 1'b0;
       zoom_bist_addr <= 9'd0;
       zoom_bist_din  <= 32'd0;
       zoom_bist_bm   <= 32'd0;
-    end else if (edge_men && (edge_sel == 4'd7 || edge_sel == 4'd8)) begin
+    end else begin
       zoom_bist_wen  <= edge_wen;
       zoom_bist_ren  <= edge_ren;
       zoom_bist_addr <= edge_addr;
@@ -254,30 +291,48 @@ module bist_mux (
   logic [31:0] prod_return;
   logic [31:0] zoom_return;
 
+  assign return_load[REC]  = |read_wrapper[1:0];
+  assign return_load[FFTD] = |read_wrapper[3:2];
+  assign return_load[PROD] = |read_wrapper[6:4];
+  assign return_load[ZOOM] = |read_wrapper[8:7];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_valid <= 4'd0;
-      rec_return   <= 64'd0;
-      fftd_return  <= 64'd0;
-      prod_return  <= 32'd0;
-      zoom_return  <= 32'd0;
     end else begin
-      return_valid[0] <= |read_wrapper[1:0];
-      return_valid[1] <= |read_wrapper[3:2];
-      return_valid[2] <= |read_wrapper[6:4];
-      return_valid[3] <= |read_wrapper[8:7];
-      if (|read_wrapper[1:0]) begin
-        rec_return <= read_wrapper[1] ? rec1_dout : rec0_dout;
-      end
-      if (|read_wrapper[3:2]) begin
-        fftd_return <= read_wrapper[3] ? fftd64_dout : fftd128_dout;
-      end
-      if (|read_wrapper[6:4]) begin
-        prod_return <= read_wrapper[6] ? product_b_dout : read_wrapper[5] ? product_a_dout : replica_dout;
-      end
-      if (|read_wrapper[8:7]) begin
-        zoom_return <= read_wrapper[8] ? zoom1_dout : zoom0_dout;
-      end
+      return_valid <= return_load;
+    end
+  end
+
+  always_ff @(posedge return_clk[REC] or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_return <= 64'd0;
+    end else begin
+      rec_return <= read_wrapper[1] ? rec1_dout : rec0_dout;
+    end
+  end
+
+  always_ff @(posedge return_clk[FFTD] or negedge rst_n) begin
+    if (!rst_n) begin
+      fftd_return <= 64'd0;
+    end else begin
+      fftd_return <= read_wrapper[3] ? fftd64_dout : fftd128_dout;
+    end
+  end
+
+  always_ff @(posedge return_clk[PROD] or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_return <= 32'd0;
+    end else begin
+      prod_return <= read_wrapper[6] ? product_b_dout : read_wrapper[5] ? product_a_dout : replica_dout;
+    end
+  end
+
+  always_ff @(posedge return_clk[ZOOM] or negedge rst_n) begin
+    if (!rst_n) begin
+      zoom_return <= 32'd0;
+    end else begin
+      zoom_return <= read_wrapper[8] ? zoom1_dout : zoom0_dout;
     end
   end
 

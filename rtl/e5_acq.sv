@@ -371,6 +371,7 @@ module e5_acq (
   sample_capture u_capture (
     .clk          (capture_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .sample_valid (sample_valid),
     .sample_i     (sample_i),
     .sample_q     (sample_q),
@@ -586,6 +587,7 @@ module e5_acq (
   zoom_store u_zoom_store (
     .clk         (zoom_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .enable      (zoom_enable),
     .inv_base    (inv_base),
     .code_period (code_period),
@@ -654,6 +656,7 @@ module e5_acq (
   peak_sort u_peak_sort (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .fft_valid   (out_valid),
     .fft_kind    (out_kind),
     .fft_frame   (out_frame),
@@ -714,6 +717,7 @@ module e5_acq (
   bist_mux u_bist_mux (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_sel       (bist_sel),
     .bist_addr      (bist_addr),
@@ -763,6 +767,7 @@ module e5_acq (
   sram_512x64 u_rec0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .men       (mem_men[0]),
     .wen       (rec_wen),
     .ren       (rec_ren),
@@ -782,6 +787,7 @@ module e5_acq (
   sram_512x64 u_rec1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .men       (mem_men[1]),
     .wen       (rec_wen),
     .ren       (rec_ren),
@@ -803,6 +809,7 @@ module e5_acq (
   sram_64x64 u_fftd128 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .men       (mem_men[2]),
     .wen       (d128_wen),
     .ren       (d128_ren),
@@ -822,6 +829,7 @@ module e5_acq (
   sram_64x64 u_fftd64 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .men       (mem_men[3]),
     .wen       (d64_wen),
     .ren       (d64_ren),
@@ -841,6 +849,7 @@ module e5_acq (
   sram_256x32 u_replica (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .men       (mem_men[4]),
     .wen       (rep_wen),
     .ren       (rep_ren),
@@ -860,6 +869,7 @@ module e5_acq (
   sram_2p_256x32 u_product (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .a_men       (mem_men[5]),
     .a_wen       (pa_wen),
     .a_ren       (1'b0),
@@ -892,6 +902,7 @@ module e5_acq (
   sram_512x32 u_zoom0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .men       (mem_men[7]),
     .wen       (zoom0_wen),
     .ren       (zoom0_ren),
@@ -911,6 +922,7 @@ module e5_acq (
   sram_512x32 u_zoom1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .men       (mem_men[8]),
     .wen       (zoom1_wen),
     .ren       (zoom1_ren),

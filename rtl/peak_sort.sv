@@ -7,6 +7,7 @@
 module peak_sort (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         fft_valid,
   input  logic [1:0]   fft_kind,
@@ -199,7 +200,18 @@ module peak_sort (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The list changes only on a clear or an insert, which is rare, so its clock is gated by
+  // their OR. Each entry still chooses between the offer, its neighbour and itself.
+  logic list_clk;
+
+  clock_gate u_list_gate (
+    .clk     (clk),
+    .enable  (insert || list_clear),
+    .scan_en (scan_en),
+    .gclk    (list_clk)
+  );
+
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 8; i++) begin
         list_valid[i] <= 1'b0;
@@ -269,7 +281,18 @@ module peak_sort (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Queue entries load on a copy alone. Count, tag and mode drive cand_data directly, so
+  // they stay on the free-running clock with the other port registers.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .enable  (copy),
+    .scan_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 8; i++) begin
         queue_power[i] <= '0;
@@ -278,10 +301,7 @@ module peak_sort (
         queue_block[i] <= '0;
         queue_cand[i] <= '0;
       end
-      queue_count <= '0;
-      queue_tag <= '0;
-      queue_mode <= 1'b0;
-    end else if (copy) begin
+    end else begin
       for (int i = 0; i < 8; i++) begin
         queue_power[i] <= list_power[i][22:0];
         queue_phase[i] <= list_phase[i];
@@ -289,6 +309,15 @@ module peak_sort (
         queue_block[i] <= list_block[i];
         queue_cand[i] <= list_cand[i];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_tag <= '0;
+      queue_mode <= 1'b0;
+    end else if (copy) begin
       queue_count <= list_count;
       queue_tag <= list_tag;
       queue_mode <= list_mode;

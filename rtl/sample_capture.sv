@@ -4,6 +4,7 @@
 module sample_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // sample port
   input  logic        sample_valid,
@@ -74,25 +75,54 @@ module sample_capture (
   end
 
   // word assembly, sample j of a word in bits [8j+7:8j]
+  // The partial word takes each stored strobe and the record word every eighth, which are
+  // their gates' enables.
   logic [55:0] partial;
+  logic        word_end;
+  logic        partial_clk;
+  logic        word_clk;
+
+  assign word_end = take && offset[2:0] == 3'd7;
+
+  clock_gate u_partial_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (word_end),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial  <= '0;
-      rec_men  <= 1'b0;
-      rec_addr <= '0;
-      rec_din  <= '0;
-      done     <= 1'b0;
+      rec_men <= 1'b0;
+      done    <= 1'b0;
     end else begin
-      rec_men <= take && offset[2:0] == 3'd7 && !abort;
+      rec_men <= word_end && !abort;
       done    <= rec_men && rec_addr == 10'd1023 && !abort;
-      if (take) begin
-        partial <= {sample, partial[55:8]};
-        if (offset[2:0] == 3'd7) begin
-          rec_din  <= {sample, partial};
-          rec_addr <= {block, offset[6:3]};
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= '0;
+    end else begin
+      partial <= {sample, partial[55:8]};
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_din  <= '0;
+      rec_addr <= '0;
+    end else begin
+      rec_din  <= {sample, partial};
+      rec_addr <= {block, offset[6:3]};
     end
   end
 

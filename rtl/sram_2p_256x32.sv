@@ -2,6 +2,7 @@
 module sram_2p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        a_men,
   input  logic        a_wen,
@@ -91,18 +92,36 @@ module sram_2p_256x32 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic a_dout_clk;
+
+  clock_gate u_a_dout_gate (
+    .clk     (clk),
+    .enable  (a_read_issued),
+    .scan_en (scan_en),
+    .gclk    (a_dout_clk)
+  );
+
+  always_ff @(posedge a_dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_dout <= '0;
-    end else if (a_read_issued) begin
+    end else begin
       a_dout <= macro_a_dout;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic b_dout_clk;
+
+  clock_gate u_b_dout_gate (
+    .clk     (clk),
+    .enable  (b_read_issued),
+    .scan_en (scan_en),
+    .gclk    (b_dout_clk)
+  );
+
+  always_ff @(posedge b_dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_dout <= '0;
-    end else if (b_read_issued) begin
+    end else begin
       b_dout <= macro_b_dout;
     end
   end

@@ -2,6 +2,7 @@
 module sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        men,
   input  logic        wen,
@@ -55,10 +56,19 @@ module sram_512x32 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic dout_clk;
+
+  clock_gate u_dout_gate (
+    .clk     (clk),
+    .enable  (read_issued),
+    .scan_en (scan_en),
+    .gclk    (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
     if (!rst_n) begin
       dout <= '0;
-    end else if (read_issued) begin
+    end else begin
       dout <= macro_dout;
     end
   end

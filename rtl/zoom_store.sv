@@ -7,6 +7,7 @@
 module zoom_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         enable,
   input  logic [16:0]  inv_base,
@@ -83,7 +84,17 @@ module zoom_store (
   assign inverse_out = enable && fft_valid && (fft_kind == KIND_INVERSE);
   assign frame_first = inverse_out && (fft_pos == 8'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Holding registers change only on inverse outputs.
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (inverse_out),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
         hold_re[c] <= '0;
