@@ -604,8 +604,10 @@ Clocks and scan
 ---------------
 
 The ``clk`` tree is built from the south edge with clusters of at most eight sinks, the kit's
-fanout limit. Clock gates per unit (capture, replica intake, resampler, zoom, transform and
-code multiply, configuration copies) sit ahead of their registers. The SRAM macros stay on
+fanout limit, of ``buf_8`` above ``buf_4`` leaf drivers and without dummy loads. Clock gates
+per unit (capture, replica intake, resampler, zoom, transform and code multiply, configuration
+copies) sit ahead of their registers, and bank gates below them stop register banks at the
+edges where the bank would not change (see the table below). The SRAM macros stay on
 the ungated clock. Their clock pins are moved onto tree nets that arrive about 0.6 ns before
 the registers that drive their inputs, which covers the macros' input hold of about 1 ns at
 the slow corner and lengthens their read window by the same amount. Each macro has one
@@ -644,6 +646,73 @@ Every flop of the logic is a scan flop. The ``clk`` domain has seven chains (``s
 ``scan_out[6:0]``) and the ``pclk`` domain one (``scan_in[7]`` to ``scan_out[7]``). They are
 stitched by placement and never end on a synchronizer's first stage. ``test_mode`` bypasses
 the reset synchronizers, and every clock gate's test enable is ``scan_en``.
+
+A bank gate is exact when its enable is the bank's whole load condition, so the bank loads at
+every gated edge. It is coarse when the bank still chooses inside, and a coarse bank must
+never change at an edge where its gate is closed. The BIST edge registers, the two BIST flops
+without reset and every register on a port path stay on the free-running clock. The BIST
+gates are held open while the core reset is asserted.
+
+.. list-table:: Register bank clock gates
+   :header-rows: 1
+
+   * - gate
+     - bank
+     - enable
+     - kind
+   * - ``u_peak_sort.u_list_gate``
+     - sorted list (entries, valid flags)
+     - ``insert`` or ``list_clear``
+     - coarse
+   * - ``u_peak_sort.u_queue_gate``
+     - candidate queue entries
+     - ``copy``
+     - exact
+   * - ``u_bist_mux.g_group[g].u_group_gate``
+     - BIST request registers of group ``g``
+     - request for group ``g`` at the south edge, or core reset
+     - exact
+   * - ``u_bist_mux.g_group[g].u_return_gate``
+     - BIST return register of group ``g``
+     - read of group ``g`` at the wrapper output, or core reset
+     - exact
+   * - ``u_seq.u_step_gate``
+     - per-block accumulators
+     - command, advance or tag reduction
+     - coarse
+   * - ``u_seq.u_block_gate``
+     - block parameters
+     - block start event
+     - exact
+   * - ``u_seq.u_base_gate``
+     - code phase base registers
+     - base event, its three steps, inverse base event
+     - coarse
+   * - ``u_capture.u_partial_gate``
+     - partial record word
+     - stored strobe
+     - exact
+   * - ``u_capture.u_word_gate``
+     - record word and address
+     - eighth stored strobe
+     - exact
+   * - ``u_zoom_store.u_hold_gate``
+     - candidate holding registers
+     - inverse transform output
+     - coarse
+   * - ``u_MEM.u_dout_gate`` (and ``u_a_dout_gate``, ``u_b_dout_gate`` of ``u_product``)
+     - SRAM read data register
+     - read issued in the previous cycle
+     - exact
+
+Power budget
+------------
+
+The block must draw at most 45.0 mW at the typical corner (1.20 V, 25 C) in mode ``func`` over
+the testbench's whole workload run, which is at least 1,160,000 ns long (1,165,903 ns). The
+power is computed from the routed netlist with its extracted parasitics and the activity of
+that run. ``doc/power.rst`` gives the breakdown and how the clock tree and the bank gates meet
+the budget.
 
 Spare cells and metal fixes
 ---------------------------
