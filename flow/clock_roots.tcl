@@ -135,5 +135,50 @@ foreach net $clock_nets {
             $name [llength $sinks] [$net getName] $x $y]
     }
 }
+# Clock gates beside their registers
+# Placement puts a gate next to its enable logic, which can lie across a macro from the
+# registers it clocks: u_fftd128.u_dout_gate sat in the delay channel with its 64 registers
+# north of u_fftd128, and the mouth buffers that then took its tree round the macro left 32
+# clock pins at up to 384 ps of slew (layout g1). A gate that a macro or a channel edge
+# separates from its loads therefore moves onto the load nearest their centre, so that its
+# tree starts among them, and the enable net takes the long way instead.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [iterm_xy $iterm]
+        }
+    }
+    if {![llength $loads]} continue
+    set cx 0.0
+    set cy 0.0
+    foreach xy $loads {
+        set cx [expr {$cx + [lindex $xy 0] / [llength $loads]}]
+        set cy [expr {$cy + [lindex $xy 1] / [llength $loads]}]
+    }
+    set best ""
+    foreach xy $loads {
+        set distance [expr {abs([lindex $xy 0] - $cx) + abs([lindex $xy 1] - $cy)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $xy
+            set best_distance $distance
+        }
+    }
+    lassign $best nx ny
+    lassign [iterm_xy [$inst findITerm CLK]] gx gy
+    set boxes [macro_boxes]
+    if {[channel_of $channels $gx $gy] eq [channel_of $channels $nx $ny]
+        && [macro_between $boxes $gx $gy $nx $ny] eq ""} {
+        continue
+    }
+    $inst setLocation [expr {round($nx * $dbu)}] [expr {round($ny * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+    puts [format "clock roots: gate %s from (%.1f %.1f) to (%.1f %.1f) beside %d loads" \
+        [$inst getName] $gx $gy $nx $ny [llength $loads]]
+}
+
 global_connect
-puts "clock roots: $roots channel roots, $port_roots port roots"
+puts "clock roots: $roots channel roots, $port_roots port roots, $moved_gates gates moved"

@@ -170,7 +170,10 @@ foreach inst [$block getInsts] {
     }
     set arrival [pin_arrival [$inst getName]/CLK]
     set registers [expr {$sum / $count}]
-    if {abs($registers - $mean) <= 0.1} continue
+    if {abs($registers - $mean) <= 0.1} {
+        puts [format "clock taps: gate %s stays, %d registers at %.3f ns" [$inst getName] $count $registers]
+        continue
+    }
     set target [expr {$mean - ($registers - $arrival)}]
     set old_name [[$input getNet] getName]
     set tap [retap $input [tree_below [tree_root [$input getNet]]] $target 0.1]
