@@ -135,6 +135,7 @@ foreach net $clock_nets {
             $name [llength $sinks] [$net getName] $x $y]
     }
 }
+
 # Clock gates beside their registers
 # Placement puts a gate next to its enable logic, which can lie across a macro from the
 # registers it clocks: u_fftd128.u_dout_gate sat in the delay channel with its 64 registers
@@ -169,15 +170,24 @@ foreach inst [$block getInsts] {
     lassign $best nx ny
     lassign [iterm_xy [$inst findITerm CLK]] gx gy
     set boxes [macro_boxes]
-    if {[channel_of $channels $gx $gy] eq [channel_of $channels $nx $ny]
-        && [macro_between $boxes $gx $gy $nx $ny] eq ""} {
-        continue
+    if {[channel_of $channels $gx $gy] ne [channel_of $channels $nx $ny]
+        || [macro_between $boxes $gx $gy $nx $ny] ne ""} {
+        $inst setLocation [expr {round($nx * $dbu)}] [expr {round($ny * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr moved_gates
+        puts [format "clock roots: gate %s from (%.1f %.1f) to (%.1f %.1f) beside %d loads" \
+            [$inst getName] $gx $gy $nx $ny [llength $loads]]
     }
-    $inst setLocation [expr {round($nx * $dbu)}] [expr {round($ny * $dbu)}]
-    $inst setPlacementStatus PLACED
-    incr moved_gates
-    puts [format "clock roots: gate %s from (%.1f %.1f) to (%.1f %.1f) beside %d loads" \
-        [$inst getName] $gx $gy $nx $ny [llength $loads]]
+}
+
+# The tree builder otherwise moves a gate to the centre of all its sinks, those behind
+# channel roots included, which put u_fftd128.u_dout_gate back into the delay channel
+# (layout g1c). The gates are legalized first and then fixed for the tree step.
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+    }
 }
 
 global_connect
