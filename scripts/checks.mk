@@ -104,3 +104,15 @@ spare-picture:
 	-DB=$(DB) SHAPES=$(SPARE_SHAPES) $(if $(SPARE_DISTANCE_UM),SPARE_DISTANCE_UM=$(SPARE_DISTANCE_UM)) \
 		openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/spare_distance.tcl
 	klayout -zz -r scripts/spare_picture.py -rd shapes=$(SPARE_SHAPES) -rd png_file=$(SPARE_PNG)
+
+# Register bank clock gates: every bank held at its gate's closed edges in all testbench runs,
+# with every gate real and again with the coarse gates open (build/gates/check)
+GATE_JOBS ?= 3
+.PHONY: gate-check gate-proof
+gate-check:
+	JOBS=$(GATE_JOBS) scripts/gates/gate_check
+
+# Proof on the module of each coarse gate that its bank holds at closed edges with the gate open
+# (build/gates/proof)
+gate-proof:
+	scripts/gates/gate_proof
