@@ -650,8 +650,9 @@ the reset synchronizers, and every clock gate's test enable is ``scan_en``.
 A bank gate is exact when its enable is the bank's whole load condition, so the bank loads at
 every gated edge. It is coarse when the bank still chooses inside, and a coarse bank must
 never change at an edge where its gate is closed. The BIST edge registers, the two BIST flops
-without reset and every register on a port path stay on the free-running clock. The BIST
-gates are held open while the core reset is asserted.
+without reset and every ``clk`` register on a port path stay on the free-running clock. Every
+bank gate is held open while its reset is asserted, so that the registers behind it see clock
+edges in reset like every other register.
 
 .. list-table:: Register bank clock gates
    :header-rows: 1

@@ -169,6 +169,10 @@ foreach inst [$block getInsts] {
         set count $port_count
     }
     set arrival [pin_arrival [$inst getName]/CLK]
+    if {$arrival >= 1e9} {
+        puts "clock taps: gate [$inst getName] is not on clk and stays"
+        continue
+    }
     set registers [expr {$sum / $count}]
     if {abs($registers - $mean) <= 0.1} {
         puts [format "clock taps: gate %s stays, %d registers at %.3f ns" [$inst getName] $count $registers]

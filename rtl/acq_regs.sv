@@ -6,6 +6,7 @@
 module acq_regs (
   input  logic         pclk,
   input  logic         presetn,
+  input  logic         scan_en,
 
   input  logic         apb_psel,
   input  logic         apb_penable,
@@ -219,7 +220,20 @@ module acq_regs (
   assign command = write & (word == ADDR_COMMAND);
 
   // Configuration
-  always_ff @(posedge pclk or negedge presetn) begin
+  // Every write acts in an access phase whose setup phase allowed it, so the registered
+  // permission gates the clock of the whole configuration. Like every bank gate, it is held
+  // open in reset, because a reset that is already low at power-up gives no reset edge, and
+  // the reset values would otherwise wait for the first write.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk     (pclk),
+    .enable  (write_allowed || !presetn),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge presetn) begin
     if (!presetn) begin
       block_interval <= 17'd128;
       code_period    <= 17'd61380;

@@ -310,7 +310,7 @@ module acq_seq (
 
   clock_gate u_step_gate (
     .clk     (clk),
-    .enable  (command || advance_event || tag_reduce),
+    .enable  (command || advance_event || tag_reduce || !rst_n),
     .scan_en (scan_en),
     .gclk    (step_clk)
   );
@@ -356,7 +356,7 @@ module acq_seq (
 
   clock_gate u_block_gate (
     .clk     (clk),
-    .enable  (block_event),
+    .enable  (block_event || !rst_n),
     .scan_en (scan_en),
     .gclk    (block_clk)
   );
@@ -397,7 +397,7 @@ module acq_seq (
 
   clock_gate u_base_gate (
     .clk     (clk),
-    .enable  (base_event || base_step != 3'd0 || inv_base_event),
+    .enable  (base_event || base_step != 3'd0 || inv_base_event || !rst_n),
     .scan_en (scan_en),
     .gclk    (base_clk)
   );

@@ -120,6 +120,7 @@ module e5_acq (
   acq_regs u_regs (
     .pclk              (pclk),
     .presetn           (apb_rst_n),
+    .scan_en           (scan_en),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),

@@ -206,7 +206,7 @@ module peak_sort (
 
   clock_gate u_list_gate (
     .clk     (clk),
-    .enable  (insert || list_clear),
+    .enable  (insert || list_clear || !rst_n),
     .scan_en (scan_en),
     .gclk    (list_clk)
   );
@@ -287,7 +287,7 @@ module peak_sort (
 
   clock_gate u_queue_gate (
     .clk     (clk),
-    .enable  (copy),
+    .enable  (copy || !rst_n),
     .scan_en (scan_en),
     .gclk    (queue_clk)
   );

@@ -86,14 +86,14 @@ module sample_capture (
 
   clock_gate u_partial_gate (
     .clk     (clk),
-    .enable  (take),
+    .enable  (take || !rst_n),
     .scan_en (scan_en),
     .gclk    (partial_clk)
   );
 
   clock_gate u_word_gate (
     .clk     (clk),
-    .enable  (word_end),
+    .enable  (word_end || !rst_n),
     .scan_en (scan_en),
     .gclk    (word_clk)
   );

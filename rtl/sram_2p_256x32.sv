@@ -96,7 +96,7 @@ module sram_2p_256x32 (
 
   clock_gate u_a_dout_gate (
     .clk     (clk),
-    .enable  (a_read_issued),
+    .enable  (a_read_issued || !rst_n),
     .scan_en (scan_en),
     .gclk    (a_dout_clk)
   );
@@ -113,7 +113,7 @@ module sram_2p_256x32 (
 
   clock_gate u_b_dout_gate (
     .clk     (clk),
-    .enable  (b_read_issued),
+    .enable  (b_read_issued || !rst_n),
     .scan_en (scan_en),
     .gclk    (b_dout_clk)
   );

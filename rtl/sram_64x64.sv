@@ -60,7 +60,7 @@ module sram_64x64 (
 
   clock_gate u_dout_gate (
     .clk     (clk),
-    .enable  (read_issued),
+    .enable  (read_issued || !rst_n),
     .scan_en (scan_en),
     .gclk    (dout_clk)
   );

@@ -89,7 +89,7 @@ module zoom_store (
 
   clock_gate u_hold_gate (
     .clk     (clk),
-    .enable  (inverse_out),
+    .enable  (inverse_out || !rst_n),
     .scan_en (scan_en),
     .gclk    (hold_clk)
   );
