@@ -31,8 +31,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A bank gate's registers just outside a channel's open end join the channel root as well.
+# Left on the gate's own tree with registers across the macro, they put its branch points
+# inside the macro, and the mouth buffers that then took the leaves round it gave 41 clock
+# pins up to 326 ps of slew (u_fftd128.u_dout_gate and the fftd BIST group, layout g1c).
+set mouth_areas [dict create]
+dict for {name box} $channels {
+    lassign $box x0 y0 x1 y1 mouth
+    if {$mouth eq "east"} {
+        dict set mouth_areas $name [list $x1 $y0 [expr {$x1 + 100.0}] $y1 $mouth]
+    } else {
+        dict set mouth_areas $name [list [expr {$x0 - 100.0}] $y0 $x0 $y1 $mouth]
+    }
+}
+
 set roots 0
 foreach net $clock_nets {
+    set gated [expr {[$net getName] ni {clk pclk}}]
     set groups [dict create]
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -41,6 +56,9 @@ foreach net $clock_nets {
             continue
         }
         set channel [channel_of $channels {*}[iterm_xy $iterm]]
+        if {$channel eq "" && $gated} {
+            set channel [channel_of $mouth_areas {*}[iterm_xy $iterm]]
+        }
         if {$channel ne ""} {
             dict lappend groups $channel $iterm
         }
