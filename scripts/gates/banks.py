@@ -277,7 +277,8 @@ def observer(tree, gate_list, work):
                  "    .reset   (%s)," % (reset or "1'b0"),
                  "    .bank    (%s)" % concatenation(parts, " " * 6),
                  "  );"]
-        table.append("%s\t%s\t%d\t%s" % (path, kind, bank["bits"], " ".join(element for element, _ in elements)))
+        table.append("%s\t%s\t%d\t%s" % (path, kind, bank["bits"],
+                                          " ".join("%s:%d" % (element, width) for element, width in elements)))
     text += ["", "endmodule", ""]
     with open(os.path.join(work, "e5_acq_gate_tb.sv"), "w") as handle:
         handle.write("\n".join(text))

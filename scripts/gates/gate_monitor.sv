@@ -19,6 +19,15 @@ module gate_monitor #(
   logic             reset_seen = 1'b0;
   logic [WIDTH-1:0] last;
 
+  function automatic int highest(input logic [WIDTH-1:0] bits);
+    highest = -1;
+    for (int i = 0; i < WIDTH; i++) begin
+      if (bits[i]) begin
+        highest = i;
+      end
+    end
+  endfunction
+
   // A reset between two samples changes the bank without an edge, so that edge is not judged.
   always @(posedge reset) begin
     reset_seen = 1'b1;
@@ -38,7 +47,8 @@ module gate_monitor #(
       if (bank !== last) begin
         changes++;
         if (changes <= 3) begin
-          $display("GATE CHANGE %s at %0.3f ns: bits %h", NAME, $realtime, bank ^ last);
+          $display("GATE CHANGE %s at %0.3f ns: %0d bits, highest %0d", NAME, $realtime,
+                   $countones(bank ^ last), highest(bank ^ last));
         end
       end
     end

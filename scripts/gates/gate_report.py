@@ -9,11 +9,24 @@ build, banks_file, runs_file = sys.argv[1:4]
 VARIANTS = (("real", "every gate real"), ("open", "coarse gates open"))
 GATE_LINE = re.compile(r"^GATE (\S+) (\w+) bits (\d+) edges (\d+) closed (\d+) changes (\d+) pulses (\d+)$")
 
+CHANGE_LINE = re.compile(r"^GATE CHANGE (\S+) at (\S+ ns): (\d+) bits, highest (\d+)$")
+
 gates = collections.OrderedDict()
+elements = {}
 with open(banks_file) as handle:
     for line in handle:
-        path, kind, bits = line.split("\t")[:3]
+        path, kind, bits, names = line.rstrip("\n").split("\t")
         gates[path] = (kind, int(bits))
+        elements[path] = [(name, int(width)) for name, width in (item.rsplit(":", 1) for item in names.split())]
+
+
+# Bank bit of the observer's concatenation, whose first element holds the top bits
+def bit_name(path, index):
+    for name, width in reversed(elements[path]):
+        if index < width:
+            return name if width == 1 else "%s[%d]" % (name, index)
+        index -= width
+    return "bit %d" % index
 runs = [line.split()[0] for line in open(runs_file) if line.strip()]
 problems = []
 
@@ -36,7 +49,11 @@ for variant, title in VARIANTS:
             first = next((line for line in lines if line.startswith(("ERROR", "BENCH FAIL", "%Error"))), "no verdict")
             problems.append("%s did not print BENCH PASS (%s)" % (label, first[:120]))
         for line in lines:
-            if line.startswith("GATE CHANGE"):
+            match = CHANGE_LINE.match(line)
+            if match:
+                problems.append("%s: %s changed %s bits at %s, the highest %s" % (
+                    label, match.group(1), match.group(3), match.group(2), bit_name(match.group(1), int(match.group(4)))))
+            elif line.startswith("GATE CHANGE"):
                 problems.append("%s: %s" % (label, line[:160]))
         seen = set()
         for line in lines:
