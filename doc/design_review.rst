@@ -575,3 +575,61 @@ another.
        buffers, one scan hold endpoint left at -0.120 ns for the repair after routing
    * - G5
      - projections of ``doc/power.rst`` recomputed with the two factors
+
+Review of the release 1.2 bank gates
+====================================
+
+The bank gates of release 1.2 (``c8c8aa4``, with the table in ``doc/spec.rst``, Clocks and
+scan) were reviewed against the requirements and the changed plan by working concrete cases:
+a co-simulation of the seven changed modules against their 1.1.1 versions (0.4 to 3 million
+cycles each, three seeds, core resets in mid-traffic, BIST enable changes, aborts and
+back-to-back commands), which showed no output difference and caught eight wrong gate
+enables, a flow run to the clock tree with ``make clock-channels``, ``make port-registers``,
+``make power`` and the scan shift, and OpenSTA queries of the gate enables. Three faults were
+found, not five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G6
+     - Two gated banks straddle ``u_fftd128``: 41 of the 64 read data registers behind
+       ``u_fftd128.u_dout_gate`` and 65 of the 136 delay memory BIST group registers sit north
+       of the macro, the rest in the delay channel or just past its open end. The tree builder
+       moved each gate to the centre of all its sinks, inside the macro's shadow, and the mouth
+       buffers that took the far leaves round the macro's end left 32 clock pins over 150 ps
+       (384 ps at slow on ``u_bist_mux.fftd_bist_bm[7]``) and 5 tree nets across the macro.
+     - high
+     - ``flow/clock_roots.tcl``: a bank gate's registers up to 100 um beyond a channel's open
+       end join that channel's root, a gate that a macro or channel edge separates from its
+       loads moves beside them, and every gate is legalized and fixed before the tree step.
+     - ``make clock-channels`` at slow on layout ``g2c`` at the tree step: 0 nets across a
+       macro, worst 138 ps
+   * - G7
+     - The RTL of ``c8c8aa4`` draws 44.08 mW at the estimate of its tree step, 0.95 mW under
+       the 45.0 mW goal before routing. The ``u_regs`` configuration registers (641 bits) stay
+       on the free-running ``pclk`` although the gating tables name them, and draw 1.87 mW
+       against 0.18 mW in ``t2c``. The tap pass reads only ``clk`` arrivals, so a ``pclk`` gate
+       would have read its registers at 1e9 ns and moved to the earliest ``pclk`` net.
+     - medium
+     - ``u_regs.u_config_gate`` over the configuration, enabled by the registered write
+       permission (``f6845bb``); the tap pass leaves gates that are not on ``clk`` alone.
+     - ``make power`` on ``g2c`` at the tree step: 43.04 mW, APB registers 0.27 mW
+   * - G8
+     - The tree builder balances the free register tree against the deeper gated trees, so the
+       mean ``clk`` register arrival rises (4.26 to 4.74 ns at slow from ``t1c``) and port
+       registers with no root of their own ride the later tree: ``u_peak_sort.queue_mode``,
+       alone in its 400 um square, read +0.481 ns against the 0.5 ns window, and the scan
+       chain ends ``scan_out[0]`` and ``[1]`` +0.430 and +0.421 ns. Chain 6 ends on
+       ``u_zoom1.dout[21]``, behind a bank gate.
+     - medium
+     - Not changed in the flow. On ``g2c`` the mean is 5.54 ns and the port registers lie
+       within -0.045 and +0.285 ns of it (``queue_mode`` +0.251 ns); sign-off's ``clocks``
+       judges the routed layout.
+     - ``make port-registers`` on ``g2c`` at the tree step; the routed figures are in
+       ``runs/power_release.rst``
