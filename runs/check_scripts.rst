@@ -144,3 +144,151 @@ netlist, wait for the first routed run. Only the SPEF reading has been tried, wi
 placement estimate of ``4_cts.odb`` written out as SPEF (``estimate_parasitics -spef_file``).
 It read without a warning and gave the same figures as the clock tree column. The typical
 and fast corners of the stage slack script have not been used.
+
+Clock gate banks
+================
+
+Release 1.2 gates the clocks of 26 register banks with ``clock_gate`` instances, besides
+the six unit gates. ``scripts/gates/gates.tsv`` lists every instance with its kind (unit,
+exact or coarse), and both checks below read that one list. Yosys reads the RTL with
+``read_slang`` and ``proc``, with ``clock_gate`` kept as a black box, and a bank is every
+flop whose clock is the gate's ``gclk``. Either check fails when the list and the RTL
+disagree, or when a listed gate clocks no flop. Their first run did exactly that, because
+``u_regs.u_config_gate`` (APB configuration, on ``pclk``) had come into the RTL at f6845bb
+after the list was written::
+
+   GATE PROOF FAIL: u_regs.u_config_gate is in the RTL but not in the gate list
+
+It is a coarse gate, since the configuration still decodes ``write`` and ``word`` under
+the gated clock, and it was added to the list at 48e4986.
+
+``make gate-check`` builds the locked testbench with Verilator (``--binary --timing``, the
+flags of the sign-off bench build) under a top that adds one monitor for each gate, and
+runs the 12 runs of ``design.json`` twice. The first variant uses our own model of
+``sg13g2_slgcp_1`` (a latch open while ``CLK`` is low and an AND). In the second variant
+the five coarse gates pass ``clk`` straight through while their latches still run, and the
+exact and unit gates stay real. A closed edge is a rising edge of the gate's ``clk`` at
+which the latch holds 0, which means ``enable`` and ``scan_en`` were both low. The monitor
+samples the latch and the bank 0.1 ns after each edge, and an edge after a reset of the
+bank is not judged. The check fails on a bank change at a closed edge, a run without
+``BENCH PASS``, a gate never closed, or an open coarse gate whose ``gclk`` did not pulse at
+every edge.
+
+``make gate-proof`` proves, for each coarse gate, that its bank keeps its value at every
+``clk`` edge with ``enable`` and ``scan_en`` low. SymbiYosys runs on the module that holds
+the gate (``peak_sort``, ``acq_seq``, ``zoom_store`` and ``acq_regs``) with free inputs.
+The gate under proof passes ``clk`` through, and every other gate of the module is a latch
+and an AND, so the model has ``multiclock on``. The engine is smtbmc with z3 and the proof
+is k-induction of depth 6. A reset between two edges clears the check until the next edge.
+A failed, unknown or timed-out proof fails the target.
+
+Results at 8b4bdf3
+------------------
+
+Both checks pass on the RTL at 8b4bdf3. ``make gate-check`` took 6 min 53 s, of which the
+Verilator build was 396 s and the 24 runs 15 s on three jobs. The totals below are summed
+over the 12 runs. Edges are counted on each gate's own ``clk``, so the capture word gates
+count ``capture_clk``, the zoom holds count ``zoom_clk`` and the configuration counts
+``pclk``. The closed edges and the changes were the same in both variants, and every run
+printed ``BENCH PASS`` in both.
+
+=======================================  ======  =====  =========  =========  =======  ============  ============
+gate                                     kind     bits      edges     closed  changes  pulses, real  pulses, open
+=======================================  ======  =====  =========  =========  =======  ============  ============
+``u_capture_gate``                       unit       35  2,039,725  1,431,183        0       606,820       606,820
+``u_replica_gate``                       unit       63  2,039,725  2,006,426        0        31,578        31,578
+``u_pass_gate``                          unit    1,230  2,039,725    834,059        0     1,203,944     1,203,944
+``u_zoom_gate``                          unit      477  2,039,725  1,762,039        0       275,964       275,964
+``u_transform_gate``                     unit    3,266  2,039,725    802,482        0     1,235,522     1,235,522
+``u_seq.u_copy_gate``                    unit      439  2,039,725  2,037,830        0           173           173
+``u_peak_sort.u_list_gate``              coarse    472  2,039,725  2,036,380        0         3,332     2,039,725
+``u_peak_sort.u_queue_gate``             exact     456  2,039,725  2,037,893        0         1,819         1,819
+``u_bist_mux.g_group[0].u_group_gate``   exact     139  2,039,725  2,037,046        0         2,666         2,666
+``u_bist_mux.g_group[1].u_group_gate``   exact     136  2,039,725  2,037,134        0         2,578         2,578
+``u_bist_mux.g_group[2].u_group_gate``   exact      74  2,039,725  2,036,706        0         3,006         3,006
+``u_bist_mux.g_group[3].u_group_gate``   exact      75  2,039,725  2,037,186        0         2,526         2,526
+``u_bist_mux.g_group[0].u_return_gate``  exact      64  2,039,725  2,037,436        0         2,276         2,276
+``u_bist_mux.g_group[1].u_return_gate``  exact      64  2,039,725  2,037,471        0         2,241         2,241
+``u_bist_mux.g_group[2].u_return_gate``  exact      32  2,039,725  2,037,196        0         2,516         2,516
+``u_bist_mux.g_group[3].u_return_gate``  exact      32  2,039,725  2,037,499        0         2,213         2,213
+``u_seq.u_step_gate``                    coarse    170  2,039,725  2,033,269        0         6,443     2,039,725
+``u_seq.u_block_gate``                   exact      86  2,039,725  2,035,647        0         4,065         4,065
+``u_seq.u_base_gate``                    coarse     53  2,039,725  2,026,508        0        13,204     2,039,725
+``u_capture.u_partial_gate``             exact      56    606,820    261,219        0       345,576       345,576
+``u_capture.u_word_gate``                exact      74    606,820    563,603        0        43,192        43,192
+``u_zoom_store.u_hold_gate``             coarse    192    275,964    144,886        0       131,072       275,964
+``u_regs.u_config_gate``                 coarse    567    886,862    884,889        0         1,973       886,862
+``u_rec0.u_dout_gate``                   exact      64  2,039,725  2,019,036        0        20,676        20,676
+``u_rec1.u_dout_gate``                   exact      64  2,039,725  2,019,881        0        19,831        19,831
+``u_fftd128.u_dout_gate``                exact      64  2,039,725  1,442,806        0       596,906       596,906
+``u_fftd64.u_dout_gate``                 exact      64  2,039,725  1,447,249        0       592,463       592,463
+``u_replica.u_dout_gate``                exact      32  2,039,725  1,454,790        0       584,922       584,922
+``u_zoom0.u_dout_gate``                  exact      32  2,039,725  2,034,641        0         5,071         5,071
+``u_zoom1.u_dout_gate``                  exact      32  2,039,725  2,036,688        0         3,024         3,024
+``u_product.u_a_dout_gate``              exact      32  2,039,725  2,037,672        0         2,040         2,040
+``u_product.u_b_dout_gate``              exact      32  2,039,725  1,448,361        0       591,351       591,351
+=======================================  ======  =====  =========  =========  =======  ============  ============
+
+``make gate-proof`` took 1 min 33 s on one thread::
+
+   u_peak_sort.u_list_gate      peak_sort   472 bits  PASS by k-induction in 48 s
+   u_seq.u_step_gate            acq_seq     170 bits  PASS by k-induction in 3 s
+   u_seq.u_base_gate            acq_seq      53 bits  PASS by k-induction in 1 s
+   u_zoom_store.u_hold_gate     zoom_store  192 bits  PASS by k-induction in 4 s
+   u_regs.u_config_gate         acq_regs    567 bits  PASS by k-induction in 35 s
+   GATE PROOF PASS
+
+Failing runs
+------------
+
+Each change below was made in a copy of ``design.json``, ``rtl/``, ``tb/`` and
+``tests/cases`` under ``build/gates/scratch``, and the scripts were run on the copy at
+8b4bdf3.
+
+=======================================================  ==========  ===================================
+change in the copy                                       check       result
+=======================================================  ==========  ===================================
+``|| list_clear`` dropped from ``u_list_gate``'s enable  gate-check  fail, both variants
+same copy                                                gate-proof  fail, ``u_list_gate`` only
+``dout`` of ``sram_256x32`` clocked by ``clk``           gate-check  fail, empty bank
+one term dropped from each other coarse enable           gate-proof  fail, those four gates
+=======================================================  ==========  ===================================
+
+With ``list_clear`` left out of the enable, the real gate no longer clears the list, and
+five runs give wrong candidates. With the coarse gates open the bench passes, but the
+monitor sees the list cleared at closed edges::
+
+   GATE CHECK FAIL: real run test=workload,seed=1 did not print BENCH PASS (ERROR 1164981.380 ns, cycle 133968: candidate 11: expected 11007ada002500c9b8, seen 11011db2001e1df438 (tag 1, rank 3, p)
+   GATE CHECK FAIL: open run test=workload,seed=1: u_peak_sort.u_list_gate changed 8 bits at 867265.224 ns, the highest u_peak_sort.list_valid[0]
+   GATE CHECK FAIL: open: u_peak_sort.u_list_gate changed at 15 closed edges
+   GATE CHECK FAIL
+
+The proof of the same copy fails in its first step. The trace starts with ``list_clear``
+high, ``insert`` low and ``list_valid`` at ``01011110``, which is ``00000000`` after the
+edge::
+
+   u_peak_sort.u_list_gate      peak_sort   472 bits  FAIL after 1 s
+       ... failed assertion peak_sort._witness_.check_466 at bank_hold_check.sv:32.7-32.29 step 1
+   GATE PROOF FAIL
+
+With the ``always_ff`` of ``dout`` in ``sram_256x32`` moved back to ``clk`` without its
+enable, the replica spectrum's read gate clocks nothing, and the check stops before the
+build::
+
+   GATE CHECK FAIL: u_replica.u_dout_gate clocks no flop
+   GATE CHECK FAIL
+
+To see that none of the other proofs passes for want of a closed edge, we also narrowed
+the other four coarse enables in one copy: ``tag_reduce`` out of ``u_step_gate``,
+``inv_base_event`` out of ``u_base_gate``, ``inverse_out && !frame_first`` for
+``u_hold_gate`` and ``write_allowed && word != ADDR_COMMAND`` for ``u_config_gate``. Each
+of the four proofs fails at step 1 and the list proof passes.
+
+Not covered
+-----------
+
+The simulation judges only what the 12 runs exercise, and its closed edges rely on our
+model of the clock gate cell, not on the kit's netlist model. The proofs cover the coarse
+gates alone. An exact gate's bank loads at every gated edge by construction, so it is
+checked in simulation only. ``gate-check`` and ``gate-proof`` are not part of ``make ci``
+or ``make signoff`` yet.
