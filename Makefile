@@ -86,7 +86,7 @@ views: final
 SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(THREADS); status=$$?; \
-	$(MAKE) --no-print-directory -k xcheck reset-rule whitebox stage-slack scan-shift clock-channels control-fanout spare-distance \
+	$(MAKE) --no-print-directory -k xcheck reset-rule whitebox gate-check gate-proof stage-slack scan-shift clock-channels control-fanout spare-distance \
 		|| status=1; \
 	exit $$status
 
@@ -132,7 +132,7 @@ include scripts/checks.mk
 include scripts/eco.mk
 
 # CI: model self-check, bench with coverage and mutants, four-state reset check, reset rule,
-# white-box bench, flow to global placement
+# white-box bench, bank gate check and proof, flow to global placement
 .PHONY: ci model-check
 model-check:
 	python3 model/test_model.py
@@ -143,4 +143,6 @@ ci: model-check
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory reset-rule
 	$(MAKE) --no-print-directory whitebox
+	$(MAKE) --no-print-directory gate-check
+	$(MAKE) --no-print-directory gate-proof
 	$(MAKE) --no-print-directory ci-flow
