@@ -116,3 +116,14 @@ gate-check:
 # (build/gates/proof)
 gate-proof:
 	scripts/gates/gate_proof
+
+# Clock gates and their sub-trees over the whole die, each gate in its own colour
+GATE_TREE_SHAPES = build/$(notdir $(GATE_TREE_PNG:.png=.gates))
+.PHONY: gate-tree-picture
+gate-tree-picture: GATE_TREE_PNG = $(if $(filter command line environment,$(origin PNG)),$(PNG),build/gate_tree.png)
+gate-tree-picture:
+	mkdir -p build $(dir $(GATE_TREE_PNG))
+	rm -f $(GATE_TREE_SHAPES)
+	DB=$(DB) OUT=$(GATE_TREE_SHAPES) TITLE="$(or $(TITLE),$(DB))" \
+		openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/gate_tree_shapes.tcl
+	klayout -zz -r scripts/draw_gate_tree.py -rd shapes=$(GATE_TREE_SHAPES) -rd png_file=$(GATE_TREE_PNG)
