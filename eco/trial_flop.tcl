@@ -18,8 +18,10 @@ lassign $reads gate gate_pin
 set flop [eco_spare flop $gate]
 
 # Clock and reset: a pclk leaf and an APB reset net of the register file near the flop, each
-# with room for one more load (the tree and the reset buffers fill nets up to 8 loads)
-set clock [eco_net_with_room CLK {u_regs.*} $flop 100]
+# with room for one more load (the tree and the reset buffers fill nets up to 8 loads). The
+# configuration registers sit behind u_regs.u_config_gate since release 1.2, so the clock leaf
+# is taken from the read data registers, which stay on the free-running pclk like waiting_q.
+set clock [eco_net_with_room CLK {u_regs.apb_prdata*} $flop 100]
 set reset [eco_net_with_room RESET_B {u_regs.*} $flop 100]
 
 eco_connect $flop D apb_waiting

@@ -290,5 +290,5 @@ Not covered
 The simulation judges only what the 12 runs exercise, and its closed edges rely on our
 model of the clock gate cell, not on the kit's netlist model. The proofs cover the coarse
 gates alone. An exact gate's bank loads at every gated edge by construction, so it is
-checked in simulation only. ``gate-check`` and ``gate-proof`` are not part of ``make ci``
-or ``make signoff`` yet.
+checked in simulation only. ``make ci`` and ``make signoff`` run both checks since
+``0e5d731``.

@@ -1,0 +1,73 @@
+Release 1.2 power layouts
+=========================
+
+These are the flow runs that took the release 1.2 power plan (``doc/power.rst``) from the
+trials to the release flow. Each ran in a worktree of its commit with ``make route`` and the
+variant named below, and was judged at the clock tree step with ``make power`` at the
+placement estimate, ``make clock-channels`` at slow, ``make port-registers`` and the tree
+step's own log, before any was routed. ``CLOCK_LEAF_BUFFER`` chooses the leaf driver: ``buf_8``
+is the form of trial ``t1`` and ``buf_4`` that of ``t1c``.
+
+Tree step
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - commit
+     - leaves
+     - power, mW (clock network)
+     - setup, hold after the tree step, ns
+     - clock pins over 150 ps at slow
+     - port registers against the mean, ns
+   * - ``g1``
+     - ``a306379`` flow, ``c8c8aa4`` RTL
+     - ``buf_8``
+     - 46.13 (14.94)
+     - -0.03, -0.03
+     - 32 (384 ps), 5 nets across a macro
+     - -0.061 to +0.233
+   * - ``g1c``
+     - ``4b4f740``
+     - ``buf_4``
+     - not run
+     - -0.02, -0.27
+     - 41 (326 ps), 6 nets across a macro
+     - not run
+   * - ``g2``
+     - ``4b7e2cc`` (RTL of ``f6845bb``)
+     - ``buf_8``
+     - 44.75 (14.62)
+     - +0.01, -0.07
+     - none (138 ps)
+     - -0.058 to +0.226
+   * - ``g2c``
+     - ``4b7e2cc`` (RTL of ``f6845bb``)
+     - ``buf_4``
+     - 43.04 (12.99)
+     - +0.04, -0.07
+     - none (138 ps)
+     - -0.045 to +0.285
+
+``g1`` was the first flow with the bank gates of ``c8c8aa4`` and the step 1 tree. Its
+estimate left 2.0 mW in the APB configuration registers, which the next RTL gates
+(``f6845bb``), and the two banks that straddle ``u_fftd128`` broke the clock slew limit
+behind mouth buffers (design review G6). The tree builder had moved
+``u_fftd128.u_dout_gate`` from its placed spot north of the macro to the centre of all its
+sinks, in the delay channel. ``g1c`` moved such gates beside their loads but let the tree
+builder move them again, and ``g2`` and ``g2c`` also fix the gates before the tree and give a
+bank's registers just past a channel's open end to that channel's root
+(``flow/clock_roots.tcl``). Their hold misses at the end of the tree step are one scan input of
+``u_fft.u_delay2``, as in the 1.1 trials, which the repair after routing takes.
+
+The dead clock cells went in every run (208 in ``g1``, 213 in ``g2``, 207 in ``g2c``), and the
+hold repair after the removal inserted 3 to 137 buffers. At 58% utilization ``g2c`` has
+1,921,358 um2 of cells at the tree step, against 1,999,000 um2 in ``rel11e``.
+
+The tree builder balances the free register tree against the deeper gated trees with 288
+``buf_8`` delay buffers in ``g2c`` (2.64 mW), and the mean ``clk`` register arrival is 5.54 ns
+at slow against 4.07 ns in ``t1``. A scratch run of ``g2c``'s tree step with
+``-no_insertion_delay`` (``g2d``) left that balancing out and brought the mean to 4.07 ns, but
+the tap pass could not bring every gate early enough, and hold repair stood at -1.28 ns after
+3,400 iterations and 2.8% more area, so it was stopped and not used.
