@@ -308,14 +308,59 @@ proc pieced_nets {block} {
         error "eco: $list does not list its nets"
     }
     set nets {}
-    foreach name [lrange $lines 1 end] {
+    set ::pieced_loads [dict create]
+    foreach line [lrange $lines 1 end] {
+        set name [lindex $line 0]
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "eco: net $name of $list not found"
         }
         lappend nets $net
+        dict set ::pieced_loads $name [lrange $line 1 end]
     }
     return $nets
+}
+
+# A spare input tied low can take any tie of its cluster. Rerouting the same net gave the
+# same pieces on layouts g2 and g2c (spare_122_low, whose branch to spare_122_inv/A the
+# extraction did not join), so after the first reroute such a load moves to the cluster's
+# tie net with the fewest loads, below the fanout limit of 8, and both nets are routed anew.
+proc move_spare_loads {block net} {
+    set name [$net getName]
+    if {![regexp {^(spare_\d+)_low} $name -> cluster]} {
+        return {}
+    }
+    set others {}
+    foreach suffix {low low_gate low_flop} {
+        set other [$block findNet ${cluster}_$suffix]
+        if {$other ne "NULL" && [$other getName] ne $name} {
+            lappend others $other
+        }
+    }
+    set touched {}
+    foreach pin [dict get $::pieced_loads $name] {
+        if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $term_name]
+        set target ""
+        set fewest 8
+        foreach other $others {
+            set count [llength [$other getITerms]]
+            if {$count - 1 < $fewest} {
+                set target $other
+                set fewest [expr {$count - 1}]
+            }
+        }
+        if {$target eq ""} {
+            error "eco: no tie net of $cluster with room for $pin"
+        }
+        $iterm disconnect
+        $iterm connect $target
+        puts "eco: $pin moves from $name to [$target getName]"
+        lappend touched $target
+    }
+    return $touched
 }
 for {set round 0} {1} {incr round} {
     set pieced [pieced_nets $block]
@@ -327,6 +372,11 @@ for {set round 0} {1} {incr round} {
         error "eco: nets still extract in pieces after two reroutes"
     }
     global_route -start_incremental
+    if {$round >= 1} {
+        foreach net $pieced {
+            lappend pieced {*}[move_spare_loads $block $net]
+        }
+    }
     destroy_wires $pieced
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     detailed_route {*}$route_args

@@ -15,15 +15,26 @@ set text [utl::teeStringEnd]
 if {![regexp {Found (\d+) partially unannotated drivers\.\n(.*)$} $text -> count rest]} {
     error "eco_pieces: no count of partially unannotated drivers in report_parasitic_annotation"
 }
+# Each driver line is followed by the loads that its extracted net does not reach.
 set block [ord::get_db_block]
 set nets {}
+set loads [dict create]
+set name ""
 foreach line [split $rest \n] {
     if {[regexp {^ (\S+)$} $line -> pin]} {
         set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-        if {$net ne "NULL" && [$net getName] ni $nets} {
-            lappend nets [$net getName]
+        set name ""
+        if {$net ne "NULL"} {
+            set name [$net getName]
+            if {$name ni $nets} {
+                lappend nets $name
+            }
         }
-    } elseif {![string match "  *" $line]} {
+    } elseif {[regexp {^  (\S+)$} $line -> pin]} {
+        if {$name ne ""} {
+            dict lappend loads $name $pin
+        }
+    } else {
         break
     }
 }
@@ -33,6 +44,6 @@ if {[llength $nets] != $count} {
 set file [open $::env(RESULTS_DIR)/5_4_eco_pieces.txt w]
 puts $file "pieces $count"
 foreach name $nets {
-    puts $file $name
+    puts $file [list $name {*}[expr {[dict exists $loads $name] ? [dict get $loads $name] : {}}]]
 }
 close $file
