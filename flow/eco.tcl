@@ -355,8 +355,11 @@ proc move_spare_loads {block net} {
         if {$target eq ""} {
             error "eco: no tie net of $cluster with room for $pin"
         }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
         $iterm connect $target
+        $inst setDoNotTouch $kept
         puts "eco: $pin moves from $name to [$target getName]"
         lappend touched $target
     }
