@@ -533,3 +533,54 @@ What the plan leaves out
   multipliers. It is small against the clock, and sign-off's activity has no glitches, so a
   change there would not show in its figure.
 * Leakage (0.02 mW), supply voltage and clock frequency, which the requirements fix.
+
+Release 1.2 as built
+====================
+
+Release 1.2 carries out both steps of the plan on the full block.
+
+The clock tree (step 1) is built from a buffer list, ``buf_8`` above the leaves and ``buf_4``
+at the leaves (``CLOCK_LEAF_BUFFER`` in ``flow/config.mk``), with ``-dont_use_dummy_load``.
+After the tree step's own repairs ``flow/cts.tcl`` removes every clock buffer or inverter
+whose output drives nothing, repeatedly, then repairs hold again and legalizes, and it stops
+if any such cell is left. On layout ``g2c`` the removal took 207 cells, and the hold repair
+after it inserted 103 buffers.
+
+The bank gates (step 2) are 26 ``clock_gate`` instances in the RTL, listed with their enables
+in ``doc/spec.rst`` (Clocks and scan): 21 exact gates and 5 coarse gates (the peak sort's
+list, the sequencer's accumulators and base registers, the zoom holds and the APB
+configuration). Each gate's test enable is ``scan_en``, and each is held open while its reset
+is asserted. The BIST edge registers, the two BIST flops without reset and the ``clk`` port
+registers (the candidate words and the queue's count, tag and mode among them) stay on the
+free-running clock. ``make gate-check`` runs every testbench run with a monitor on each gate,
+once with the gates as built and once with the coarse gates held open, and ``make gate-proof``
+proves that each coarse bank holds at every edge where its gate is closed
+(``runs/check_scripts.rst``).
+
+Three flow changes came with the gates, each from a layout that failed
+(``runs/power_release.rst``). The tree builder moved a gate to the centre of all its sinks,
+and a bank split by a macro then hung its far leaves on mouth buffers round the macro's end
+(32 clock pins over 150 ps on ``g1``). ``flow/clock_roots.tcl`` now gives a bank gate's
+registers just past a channel's open end to that channel's root, moves a gate that a macro or
+channel edge separates from its loads beside them, and fixes every gate before the tree step.
+The tap pass of ``flow/clock_taps.tcl`` names every gate and leaves the ``pclk`` gate alone,
+since it reads only ``clk`` arrivals. The round after routing moves a spare input whose tie net
+still extracts in pieces after one reroute to another tie net of its cluster, since rerouting
+the same net gave the same pieces on ``g2`` and ``g2c``.
+
+Leaves of ``buf_4`` or ``buf_8``
+--------------------------------
+
+Both forms ran with the bank gates to the round after routing (``g2`` with ``buf_8`` leaves,
+``g2c`` with ``buf_4``). At the tree step ``g2c`` draws 43.04 mW at the estimate against
+44.75 mW, with 12.99 mW of clock network against 14.62, and both keep every clock pin within
+150 ps at slow (138 ps) and the port registers within the window (-0.045 to +0.285 ns and
+-0.058 to +0.226 ns). Both ended global routing without overflow and their detailed routing
+without markers. ``buf_8`` leaves leave only 0.25 mW, 0.6%, below the 45.0 mW goal before the
+round after routing adds its hold cells, so the release uses ``buf_4`` leaves.
+
+By phase, ``g2c`` at the estimate draws 11.4 mW in the capture (44.3 mW in ``rel11e``), 69.8 mW
+in a search pass (111.5) and 74.0 mW in a zoom pass (118.5). The capture phase is now mostly
+the free clock tree that remains (7.1 mW) and the port, BIST edge and sequencer registers
+(4.1 mW). The passes are mostly the transform's own datapath, which changes at 88% of its
+edges and was never a gating candidate.
