@@ -71,3 +71,45 @@ at slow against 4.07 ns in ``t1``. A scratch run of ``g2c``'s tree step with
 ``-no_insertion_delay`` (``g2d``) left that balancing out and brought the mean to 4.07 ns, but
 the tap pass could not bring every gate early enough, and hold repair stood at -1.28 ns after
 3,400 iterations and 2.8% more area, so it was stopped and not used.
+
+Routing
+-------
+
+Both forms ran on through routing with the bank gates (``g2`` and ``g2c``, five threads each).
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``g2`` (``buf_8`` leaves)
+     - ``g2c`` (``buf_4`` leaves)
+   * - global route overflow
+     - none
+     - none (Metal2 54%, Metal3 47%)
+   * - setup, hold after repair at global route, ns
+     - +0.021, -0.174 (one scan input)
+     - +0.050, -0.186 (one scan input)
+   * - hold buffers added at global route
+     - 378
+     - 109
+   * - detailed route
+     - 0 markers, 1,593 s
+     - 0 markers, 1,506 s
+   * - before the round after routing, extracted: setup, hold, slew
+     - +0.331, -0.080 ns, 1 slew violation
+     - +0.314, -0.220 ns, none
+   * - round after routing
+     - 300 cells added, stopped: ``spare_122_low`` extracts in pieces after two reroutes
+     - 460 cells added, stopped the same way
+
+Both layouts stopped in the round after routing (``flow/eco.tcl``) on the same spare tie net,
+whose branch to ``spare_122_inv/A`` the extraction does not join to the rest. Rerouting the
+net repeats the same wires, so the round now moves such a spare input to another tie net of its
+cluster after the first reroute (``40329d2``, ``10ef1f1``). On ``g2c``'s database of that round,
+after its hold repair, the extraction gave setup -0.018 ns, hold +0.021 ns and one slew
+violation: the D input of ``u_code_mult.replica_im[3]``, 0.134 pF on an ``o21ai_1`` (2.0 ns
+of slew), whose net runs from below ``u_replica`` into the product channel round the macro's
+end. The hold repair of the round had also put a 1 ns delay cell on the same path. A session
+that reloaded the database to finish the round met the router's diagonal pin-access jogs
+again and restarted detailed routing from 19,221 markers, so it was stopped; neither layout
+reached its final report.
