@@ -87,44 +87,49 @@ proc limit_violations {} {
     return $pins
 }
 
-set resized 0
-foreach pin [limit_violations] {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {$net eq ""} {
-        error "eco: no net on violating pin $pin"
-    }
-    set driver ""
-    foreach candidate [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set driver [get_cells -of_objects $candidate]
-    }
-    if {$driver eq ""} {
-        puts "eco: $pin is driven from a port, not sized"
-        continue
-    }
-    set inst [sta::sta_to_db_inst $driver]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
-        puts "eco: $pin, driver [$inst getName] ($master) has no stronger version"
-        continue
-    }
-    set stronger ""
-    foreach size {2 4 8 16} {
-        if {$size >= 4 * $strength || ($size > $strength && $stronger eq "")} {
-            set candidate [[ord::get_db] findMaster ${family}_$size]
-            if {$candidate ne "NULL"} {
-                set stronger $candidate
-                if {$size >= 4 * $strength} break
+proc size_up_violators {} {
+    set resized {}
+    foreach pin [limit_violations] {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {$net eq ""} {
+            error "eco: no net on violating pin $pin"
+        }
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set driver [get_cells -of_objects $candidate]
+        }
+        if {$driver eq ""} {
+            puts "eco: $pin is driven from a port, not sized"
+            continue
+        }
+        set inst [sta::sta_to_db_inst $driver]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_(\d+)$} $master -> family strength]} {
+            puts "eco: $pin, driver [$inst getName] ($master) has no stronger version"
+            continue
+        }
+        set stronger ""
+        foreach size {2 4 8 16} {
+            if {$size >= 4 * $strength || ($size > $strength && $stronger eq "")} {
+                set candidate [[ord::get_db] findMaster ${family}_$size]
+                if {$candidate ne "NULL"} {
+                    set stronger $candidate
+                    if {$size >= 4 * $strength} break
+                }
             }
         }
+        if {$stronger eq "" || [$inst isDoNotTouch] || $inst in $resized} {
+            puts "eco: $pin, driver [$inst getName] ($master) not sized"
+            continue
+        }
+        $inst swapMaster $stronger
+        lappend resized $inst
+        puts "eco: $pin, driver [$inst getName] from $master to [$stronger getName]"
     }
-    if {$stronger eq "" || [$inst isDoNotTouch]} {
-        puts "eco: $pin, driver [$inst getName] ($master) not sized"
-        continue
-    }
-    $inst swapMaster $stronger
-    incr resized
-    puts "eco: $pin, driver [$inst getName] from $master to [$stronger getName]"
+    return $resized
 }
+
+set resized [llength [size_up_violators]]
 puts "eco: $resized drivers sized up"
 
 # Incremental routing
@@ -383,6 +388,55 @@ for {set round 0} {1} {incr round} {
     destroy_wires $pieced
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     detailed_route {*}$route_args
+}
+
+# Drivers over their limits after the round's own route
+# The round's route can send a net on a detour that placement and global routing did not
+# see: on layout g2c the D input of u_code_mult.replica_im[3] ran round the end of u_replica
+# and came out at 0.134 pF on an o21ai_1 (2.0 ns of slew), and setup fell from +0.314 to
+# -0.018 ns. The wires are therefore extracted once more, the drivers of slew and load
+# violators are sized up as at the start of the round, and only those cells are legalized
+# and their nets routed again.
+extract_corners 5_4_eco_routed
+violations routed
+set resized [size_up_violators]
+if {[llength $resized]} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed [$inst getName]]
+            && [dict get $placed [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    destroy_wires [dict values $changed]
+    puts "eco: [llength $resized] drivers sized up after the route, [dict size $changed] nets to route again"
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    detailed_route {*}$route_args
+    if {[llength [pieced_nets $block]]} {
+        error "eco: nets extract in pieces after the last reroute"
+    }
 }
 
 filler_placement $::env(FILL_CELLS)
