@@ -96,10 +96,12 @@ foreach net $clock_nets {
 # port registers outside the channels are therefore put behind roots of their own as well,
 # one for each clock net and 400 um square of the core, and flow/clock_taps.tcl taps each root
 # so that its registers' mean arrival is the block's, as it does for the channel roots.
-# Ports that only test modes time (scan and test mode) are left out.
+# The scan and test mode inputs are left out. The chain ends on scan_out are kept, because
+# sign-off counts them in mode func, and a chain that ends behind a bank gate was clocked
+# 0.504 ns after the mean (u_zoom1.dout[19], layout rel12b).
 set port_regs [dict create]
 set from_ports [get_ports -quiet {sample_* replica_valid replica_i* replica_q* cand_ready apb_* bist_* rst_n presetn}]
-set to_ports [get_ports -quiet {replica_ready cand_* apb_prdata* apb_pready apb_pslverr bist_rdata*}]
+set to_ports [get_ports -quiet {replica_ready cand_* apb_prdata* apb_pready apb_pslverr bist_rdata* scan_out*}]
 foreach path [find_timing_paths -from $from_ports -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     if {![catch {get_cells -of_objects [get_property $path endpoint]} cell] && $cell ne ""} {
         dict set port_regs [[sta::sta_to_db_inst $cell] getName] 1

@@ -16,13 +16,14 @@ set ::boxes [macro_boxes]
 set mean [mean_clock_arrival clk slow]
 set lead 0.6
 
-# Mean of early and late rise arrival at the slow corner; a pin that clk does not reach reads as never.
-proc pin_arrival {pin} {
+# Mean of early and late rise arrival at the slow corner; a pin that the clock does not reach
+# reads as never.
+proc pin_arrival {pin {clock clk}} {
     set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-    if {![dict exists $times clk slow]} {
+    if {![dict exists $times $clock slow]} {
         return 1e9
     }
-    return [sta::time_sta_ui [dict get $times clk slow]]
+    return [sta::time_sta_ui [dict get $times $clock slow]]
 }
 
 proc is_tree_buffer {inst} {
@@ -39,7 +40,7 @@ proc driver_of {net} {
 }
 
 # Nets below a net through tree buffers, with the arrival and place of their driver
-proc tree_below {root} {
+proc tree_below {root {clock clk}} {
     set tree {}
     set pending [list $root]
     while {[llength $pending]} {
@@ -48,7 +49,7 @@ proc tree_below {root} {
         set driver [driver_of $net]
         if {$driver ne ""} {
             set inst [$driver getInst]
-            lappend tree [list $net [pin_arrival [$inst getName]/[[$driver getMTerm] getName]] {*}[iterm_xy $driver]]
+            lappend tree [list $net [pin_arrival [$inst getName]/[[$driver getMTerm] getName] $clock] {*}[iterm_xy $driver]]
         }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -101,7 +102,7 @@ proc retap {iterm tree target window} {
 
 # Clock arrival of the registers below a net, through tree buffers and clock gates: the sum
 # and count of all of them, then of those behind a port root
-proc registers_below {net} {
+proc registers_below {net {clock clk}} {
     set sum 0.0
     set count 0
     set port_sum 0.0
@@ -124,7 +125,7 @@ proc registers_below {net} {
                     if {$child ne "NULL"} { lappend pending [list $child $port] }
                 }
             } elseif {[[$load getMaster] isSequential]} {
-                set arrival [pin_arrival [$load getName]/[[$iterm getMTerm] getName]]
+                set arrival [pin_arrival [$load getName]/[[$iterm getMTerm] getName] $clock]
                 set sum [expr {$sum + $arrival}]
                 incr count
                 if {$port} {
@@ -158,29 +159,54 @@ proc tree_root {net} {
 # Where port roots hang below the gate, their registers set the target, because the roots
 # below a gate cannot tap earlier than its output (trial tree10d: the capture port registers
 # stayed 0.44 ns late), while the gate's other roots can still move later within its tree.
+# The pclk configuration gate is tapped on the pclk tree, to the mean of the free-running pclk
+# registers. Left where the tree builder put it, its 567 registers set the pclk mean 0.63 ns
+# after the status and read data registers, which sign-off holds within 0.6 ns of it as port
+# registers with the configuration itself (layout rel12b).
+lassign [registers_below [[$block findBTerm pclk] getNet] pclk] free_sum free_count
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]
+        && [pin_arrival [$inst getName]/CLK pclk] < 1e9 && [pin_arrival [$inst getName]/CLK clk] >= 1e9} {
+        lassign [registers_below [[$inst findITerm GCLK] getNet] pclk] gated_sum gated_count
+        set free_sum [expr {$free_sum - $gated_sum}]
+        set free_count [expr {$free_count - $gated_count}]
+    }
+}
+if {$free_count <= 0} {
+    error "clock taps: no free-running pclk register"
+}
+set means [dict create clk $mean pclk [expr {$free_sum / $free_count}]]
+puts [format "clock taps: free-running pclk registers at %.3f ns, %d of them" [dict get $means pclk] $free_count]
 foreach inst [$block getInsts] {
     if {![string match *lgcp* [[$inst getMaster] getName]]} continue
     set input [$inst findITerm CLK]
     if {[$input getNet] eq "NULL"} continue
-    lassign [registers_below [[$inst findITerm GCLK] getNet]] sum count port_sum port_count
+    set clock ""
+    foreach candidate {clk pclk} {
+        if {$clock eq "" && [pin_arrival [$inst getName]/CLK $candidate] < 1e9} {
+            set clock $candidate
+        }
+    }
+    if {$clock eq ""} {
+        puts "clock taps: gate [$inst getName] is on no clock and stays"
+        continue
+    }
+    set clock_mean [dict get $means $clock]
+    lassign [registers_below [[$inst findITerm GCLK] getNet] $clock] sum count port_sum port_count
     if {$count == 0} continue
     if {$port_count > 0} {
         set sum $port_sum
         set count $port_count
     }
-    set arrival [pin_arrival [$inst getName]/CLK]
-    if {$arrival >= 1e9} {
-        puts "clock taps: gate [$inst getName] is not on clk and stays"
-        continue
-    }
+    set arrival [pin_arrival [$inst getName]/CLK $clock]
     set registers [expr {$sum / $count}]
-    if {abs($registers - $mean) <= 0.1} {
+    if {abs($registers - $clock_mean) <= 0.1} {
         puts [format "clock taps: gate %s stays, %d registers at %.3f ns" [$inst getName] $count $registers]
         continue
     }
-    set target [expr {$mean - ($registers - $arrival)}]
+    set target [expr {$clock_mean - ($registers - $arrival)}]
     set old_name [[$input getNet] getName]
-    set tap [retap $input [tree_below [tree_root [$input getNet]]] $target 0.1]
+    set tap [retap $input [tree_below [tree_root [$input getNet]] $clock] $target 0.1]
     if {$tap eq ""} {
         puts [format "clock taps: gate %s keeps %s, registers at %.3f ns, target %.3f ns" \
             [$inst getName] $old_name $registers $target]

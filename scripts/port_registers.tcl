@@ -25,9 +25,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # Registers at the ends of functional port paths
-# Scan and test mode ports are left out, as in mode func.
+# Scan and test mode inputs are left out; the chain ends on scan_out count, as in sign-off's mode func.
 set from_ports [get_ports {sample_* replica_valid replica_i* replica_q* cand_ready apb_* bist_* rst_n presetn}]
-set to_ports [get_ports {replica_ready cand_* apb_prdata* apb_pready apb_pslverr bist_rdata*}]
+set to_ports [get_ports {replica_ready cand_* apb_prdata* apb_pready apb_pslverr bist_rdata* scan_out*}]
 set names {}
 foreach path [find_timing_paths -from $from_ports -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     if {![catch {get_cells -of_objects [get_property $path endpoint]} cell] && $cell ne ""} {
