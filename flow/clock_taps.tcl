@@ -217,6 +217,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
+dict set means clk $mean
 puts [format "clock taps: mean register clock arrival %.3f ns after the gates" $mean]
 
 # SRAM clock pins
@@ -278,7 +279,17 @@ global_connect
 foreach inst [$block getInsts] {
     if {![string match clkroot_* [$inst getName]]} continue
     set input [$inst findITerm A]
-    set arrival [pin_arrival [$inst getName]/A]
+    set clock ""
+    foreach candidate {clk pclk} {
+        if {$clock eq "" && [pin_arrival [$inst getName]/A $candidate] < 1e9} {
+            set clock $candidate
+        }
+    }
+    if {$clock eq ""} {
+        puts "clock taps: root [$inst getName] is on no clock and stays"
+        continue
+    }
+    set arrival [pin_arrival [$inst getName]/A $clock]
 
     # Mean arrival of the root's registers
     set sum 0.0
@@ -294,7 +305,7 @@ foreach inst [$block getInsts] {
                 set child [[$load findITerm [expr {[string match *inv* [[$load getMaster] getName]] ? "Y" : "X"}]] getNet]
                 if {$child ne "NULL"} { lappend pending $child }
             } elseif {[[$load getMaster] isSequential]} {
-                set sum [expr {$sum + [pin_arrival [$load getName]/[[$iterm getMTerm] getName]]}]
+                set sum [expr {$sum + [pin_arrival [$load getName]/[[$iterm getMTerm] getName] $clock]}]
                 incr count
             }
         }
@@ -304,9 +315,9 @@ foreach inst [$block getInsts] {
 
     # The root's own clock, up the tree to the port or the clock gate
     set root [tree_root [$input getNet]]
-    set target [expr {$mean - $latency}]
+    set target [expr {[dict get $means $clock] - $latency}]
     set old_name [[$input getNet] getName]
-    set tap [retap $input [tree_below $root] $target 0.1]
+    set tap [retap $input [tree_below $root $clock] $target 0.1]
     if {$tap eq ""} {
         puts "clock taps: no tap before [format %.3f $target] ns for [$inst getName]"
         continue
