@@ -56,7 +56,7 @@ layout-picture:
 # Clock arrival of the port registers against the mean (report, slow corner)
 .PHONY: port-registers
 port-registers:
-	DB=$(DB) $(if $(SPEF),SPEF=$(SPEF)) \
+	DB=$(DB) $(if $(SPEF),SPEF=$(SPEF)) $(if $(CLOCK),CLOCK=$(CLOCK)) \
 		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/port_registers.tcl
 
 # Clock tree flylines over the west macro column, or over REGION (x0 y0 x1 y1 in um)

@@ -11,6 +11,7 @@ foreach macro $macros {
     read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_db $::env(DB)
+set clock [expr {[info exists ::env(CLOCK)] && $::env(CLOCK) ne "" ? $::env(CLOCK) : "clk"}]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -42,13 +43,13 @@ foreach path [find_timing_paths -to $to_ports -group_path_count 100000 -endpoint
 
 proc clk_arrival {pin} {
     set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] name] ne "clk"} {
+    if {[llength $clocks] == 0 || [get_property [lindex $clocks 0] name] ne $::clock} {
         return ""
     }
     return [get_property $pin arrival_max_rise]
 }
 
-# Mean of every clk register
+# Mean of every register of the clock (CLOCK, clk by default)
 set sum 0.0
 set count 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name==CLK"] {
@@ -58,7 +59,7 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name=
     incr count
 }
 if {$count == 0} {
-    puts "port registers: no clk register has a clock arrival"
+    puts "port registers: no $::clock register has a clock arrival"
     exit 1
 }
 set mean [expr {$sum / $count}]
@@ -75,7 +76,7 @@ foreach name [lsort -unique $names] {
     dict lappend groups $group [expr {$arrival - $mean}]
 }
 set all {}
-puts [format "port registers: mean of %d clk registers %.3f ns" $count $mean]
+puts [format "port registers: mean of %d %s registers %.3f ns" $count $::clock $mean]
 puts [format "%-32s %6s %8s %8s" group count "min ns" "max ns"]
 dict for {group offsets} $groups {
     set offsets [lsort -real $offsets]
