@@ -98,7 +98,8 @@ foreach net $clock_nets {
 # so that its registers' mean arrival is the block's, as it does for the channel roots.
 # The scan and test mode inputs are left out. The chain ends on scan_out are kept, because
 # sign-off counts them in mode func, and a chain that ends behind a bank gate was clocked
-# 0.504 ns after the mean (u_zoom1.dout[19], layout rel12b).
+# 0.504 ns after the mean (u_zoom1.dout[19], layout rel12b). A port register alone in its
+# square gets a root too, since only the registers behind port roots set a gate's target.
 set port_regs [dict create]
 set from_ports [get_ports -quiet {sample_* replica_valid replica_i* replica_q* cand_ready apb_* bist_* rst_n presetn}]
 set to_ports [get_ports -quiet {replica_ready cand_* apb_prdata* apb_pready apb_pslverr bist_rdata* scan_out*}]
@@ -130,7 +131,7 @@ foreach net $clock_nets {
         dict lappend groups [expr {int($x / $bin)}]_[expr {int($y / $bin)}] $iterm
     }
     dict for {square sinks} $groups {
-        if {[llength $sinks] < 2} continue
+        if {[llength $sinks] < 1} continue
         set x 0.0
         set y 0.0
         foreach iterm $sinks {
