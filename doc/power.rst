@@ -584,3 +584,71 @@ in a search pass (111.5) and 74.0 mW in a zoom pass (118.5). The capture phase i
 the free clock tree that remains (7.1 mW) and the port, BIST edge and sequencer registers
 (4.1 mW). The passes are mostly the transform's own datapath, which changes at 88% of its
 edges and was never a gating candidate.
+
+Sign-off figures of the first release run
+-----------------------------------------
+
+The first release run of 1.2 (layout ``rel12b``, commit ``10ef1f1``, ``runs/release.rst``)
+draws 42.93 mW on the whole workload run at typical, 12.54 mW of it in the clock network, as
+sign-off's ``power`` reports it. ``make power`` on its sign-off output splits sign-off's own
+instance table below (``runs/power/rel12b/``), and its own activity taken as one window gives
+42.72 mW, 0.5% under sign-off's figure.
+
+.. list-table:: Power by unit on the whole workload run, mW (sign-off's instance tables)
+   :header-rows: 1
+
+   * - unit
+     - ``rel11e`` (1.1.1)
+     - ``rel12b`` (1.2 candidate)
+   * - transform
+     - 24.19
+     - 20.69
+   * - resampler
+     - 6.48
+     - 4.73
+   * - code multiply
+     - 4.87
+     - 4.27
+   * - tree shared by several units
+     - 10.70
+     - 4.14
+   * - peak sort
+     - 11.68
+     - 2.92
+   * - BIST
+     - 7.62
+     - 2.47
+   * - zoom
+     - 2.39
+     - 1.41
+   * - sequencer
+     - 3.63
+     - 1.12
+   * - capture
+     - 2.59
+     - 0.77
+   * - APB registers
+     - 2.47
+     - 0.26
+   * - crossings
+     - 0.15
+     - 0.16
+   * - tree cells with no sink
+     - 4.02
+     - 0.00
+   * - total
+     - 80.80
+     - 42.93
+
+The clock network of ``rel12b`` is 1,243 ``buf_8`` tree buffers (5.26 mW), 930 ``buf_4`` leaf
+buffers (3.48 mW), 288 balancing delay buffers of ``buf_8`` (2.56 mW), 90 buffers of the clock
+net repair (0.81 mW), the roots and mouth buffers (0.23 mW), the SRAM clock buffers (0.08 mW)
+and 32 clock gates (0.08 mW). The delay buffers are now the largest single kind left that does
+no switching work: the tree builder balances the free register tree against the deeper gated
+trees with them, and the mean ``clk`` register arrival is 5.15 ns at slow against 4.02 ns in
+``rel11e``. A trial without that balancing (``g2d``, ``runs/power_release.rst``) broke hold.
+
+By phase (own activity, macros scaled), ``rel12b`` draws 11.1 mW in the capture (44.3 mW in
+``rel11e``), 11.0 mW idle (41.7), 69.5 mW in a search pass (111.5) and 73.6 mW in a zoom pass
+(118.5). In a pass the transform's datapath now takes most of the power, and its registers
+change at most of their edges.

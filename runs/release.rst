@@ -1,3 +1,97 @@
+Release 1.2 candidate
+=====================
+
+Release 1.2 is not signed off yet. Its first release run, ``rel12b``, is one uninterrupted
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` from a clean clone of 10ef1f1 with an
+empty build folder, from 02:57 to 04:45 (the flow to the GDS took 1 h 16 min). Sign-off ended::
+
+   SIGNOFF FAIL e5_acq (not signed off): 25 passed; failed: mutants, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+.. list-table:: Items of ``rel12b`` that failed
+   :header-rows: 1
+
+   * - item
+     - result
+     - cause
+     - fix on ``main``
+   * - ``slack``, setup at slow
+     - -0.0177 ns, ``u_fft.out_q[1]`` to ``u_code_mult.replica_im[3]``
+     - the round after routing sent the D input net round ``u_replica``'s end (0.134 pF on
+       an ``o21ai_1``, 2.0 ns of slew) and put a 1 ns hold delay cell on the same path
+     - the round extracts once more after its route and sizes up the drivers of slew and
+       load violators (``176f763``)
+   * - ``electrical``, slew at slow
+     - ``u_zoom1.u_mem/A_MEN`` 0.608 ns against 0.595
+     - the same round's route
+     - as above
+   * - ``clocks``, ``clk`` port skew
+     - 0.504 ns against 0.5, chain end ``u_zoom1.dout[19]``
+     - a scan chain that ends behind a bank gate; the chain ends had no port root (design
+       review G8)
+     - chain ends on ``scan_out`` and lone port registers get port roots
+   * - ``clocks``, ``pclk`` port skew
+     - 0.632 ns against 0.6, 82 of 650 port registers over
+     - the tap pass read only ``clk`` arrivals, so the configuration's port roots below
+       ``u_regs.u_config_gate`` were moved to the gate output
+     - gates and roots are tapped on their own clock, ``pclk`` ones to the mean of the
+       free-running ``pclk`` registers
+   * - ``mutants``
+     - 25 of 30 over all modules against 26, control logic passed
+     - survivors 18, 21, 22, 27 and 32; 22 is a read gate enable stuck at 1, 32 a saturation
+       constant of ``u_code_mult``
+     - none: the testbench is locked; listed in ``signoff/pending``
+
+Every other check passed: design, bench, coverage, gatesim, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc,
+constrained, exceptions and goals. Its figures, against 1.1.1's ``rel11e``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rel11e``
+     - ``rel12b``
+   * - ``power_mw`` (whole run, typical)
+     - 80.80
+     - 42.93
+   * - ``clock_power_mw``
+     - 38.54
+     - 12.54
+   * - ``workload_ns``
+     - 1,165,903
+     - 1,165,903
+   * - setup at slow, hold at fast, ns
+     - +0.504, +0.019
+     - -0.018, +0.021
+   * - ``clock_slew_ps``
+     - 73
+     - 127
+   * - cell area, utilization
+     - 1,310,752 um2, 60.5%
+     - 1,235,960 um2, 58.2%
+   * - hold buffers, clock tree cells
+     - 1,865, 2,837 (523 dummy loads) and 6 gates
+     - 2,600, 2,624 and 32 gates
+   * - ``ir_drop_pct``
+     - 0.126
+     - 0.097
+   * - wire length
+     - 4,343,840 um
+     - 4,278,702 um
+
+The ``record`` check of ``rel12b`` passed, but it does not count: a separate ``signoff run
+--record --only bench,placement,exceptions,slack,goals,power,size,constrained,routing`` ran
+in the same clone from 04:15, while sign-off was running, and rewrote ``runs/signoff.csv`` there
+from ``rel12b``'s own layout before the release run's ``record`` check read it. The committed
+``runs/signoff.csv`` still holds 1.1.1's figures, which a release run of 1.2 does not meet
+(``power_mw`` 42.93 against 80.80). The next release run needs a record written from a layout
+of the same flow, then an uninterrupted run from the commit that holds it.
+
+The project checks of ``make signoff`` ran after sign-off in the same run; their results are
+in ``make_signoff.rst``. ``rel12b``'s flow is the same as that of layout ``g2c`` at five
+threads up to the round after routing (the same global route, hold repair and 460 cells of
+that round), so the flow repeats here across thread counts.
+
 Release 1.1.1
 =============
 

@@ -14,16 +14,21 @@ the products and the zoom values.
 Layout `rel11e` of release 1.1.1 (commit `b56e86d`), the same layout as `rel11d` of release
 1.1 (commit `20a9be0`). The spare cell clusters over the core are drawn in `runs/spares.png`.
 
-`rel11e` stays the released layout. The RTL on `main` is release 1.2 under development: its
-`ID` reads 0xE5AC0120 and nothing else has changed yet. Release 1.2 is to recover power, on the
-plan and the figures of `doc/power.rst`. Its testbench is the one on `main` since `6060e41`,
-which checks the start and end of every command, back-to-back commands and long idle gaps, and
-core resets in a memory test, and whose workload run drives the design exactly as in 1.1.1.
+`rel11e` stays the released layout. The RTL and flow on `main` are release 1.2, which recovers
+power: a clock tree of `buf_8` with `buf_4` leaves and nothing that drives no sink, and 26 clock
+gates over register banks in the RTL (`doc/power.rst`, Release 1.2 as built; `doc/spec.rst`,
+Clocks and scan). Its `ID` reads 0xE5AC0120. Release 1.2 is not signed off yet: its first
+release run, `rel12b` (commit `10ef1f1`), draws 42.93 mW on the workload run against the
+45.0 mW goal (80.80 mW in 1.1.1), and failed four items, which the flow on `main` since then
+addresses, and the mutants bar, which it does not (`runs/release.rst`, Release 1.2 candidate).
+Its clock gates and their sub-trees are drawn in `runs/gate_tree_rel12b.png`, its layout in
+`runs/routed_rel12b.png`.
 
 ## Releases
 
 | release | commit | layout | verdict | run record |
 |---|---|---|---|---|
+| 1.2 (candidate) | `10ef1f1` | `rel12b` | SIGNOFF FAIL: setup -0.018 ns, one SRAM pin slew, `clk` and `pclk` port skew, mutants 25 of 30; not released | `runs/release.rst` |
 | 1.1.1 | `b56e86d` | `rel11e` | SIGNOFF PASS with the release bars, every project check passing, the reset rule and white-box runs included | `runs/make_signoff.rst`, `runs/release.rst` |
 | 1.1 | `20a9be0` | `rel11d` | SIGNOFF PASS with the release bars, every project check passing | `runs/make_signoff.rst`, `runs/release.rst` |
 | 1.0 | `c69b5e1` | `clean10` | SIGNOFF PASS with the release bars | `runs/release.rst` |
@@ -66,27 +71,38 @@ passing, `RESET RULE PASS` and `WHITEBOX PASS: 12 runs` among them, and every si
 of the 1.1 column below. Its record run wrote the committed `runs/signoff.csv` again, and
 `make views` and `make views-check` passed on it.
 
-| target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 (`rel11d`, `20a9be0`) | state of 1.1 |
-|---|---|---|---|---|
-| core clock | 8.696 ns, setup uncertainty 0.261 ns | setup +0.068 ns | setup +0.504 ns | met |
-| hold, fast and slow | uncertainty 0.05 ns | +0.041 ns at fast, +0.160 ns at slow | +0.019 ns at fast, +0.149 ns at slow | met, worse |
-| APB clock | 20 ns, asynchronous | `pclk` port skew 0.129 ns against 0.6 | 0.142 ns | met |
-| scan shift | 25 MHz | setup +22.0 ns, `make scan-shift` passes | setup +21.0 ns, `SCAN PASS` | met |
-| `clk` port skew | 0.5 ns | 0.264 ns | 0.168 ns | met |
-| clock pin slew | 150 ps at typical | 88 ps | 73 ps | met |
-| static IR drop | 3% per rail | 0.110% | 0.126% | met, worse |
-| power | recorded | 80.15 mW (clock 37.90) | 80.80 mW (clock 38.54) | recorded, higher |
-| utilization | outline frozen, 52% at the start | 59.6%, 1,283,314 um2 of cells | 60.5%, 1,310,752 um2 of cells, spares included | recorded, higher |
-| stage slack spread after routing | 1.3 ns | 0.985 ns | 1.161 ns | met, worse |
-| spare cells | within about 100 um of every logic cell | none | 150 clusters of twelve cells, 95.2 um at most, 2.41% of the logic cells | met |
-| metal revision field | in `ID` | none | `ID[3:0]`, four tie cells, 0xE5AC0110 | met |
-| DRC, LVS, antenna | no marker | pass | pass | met |
-| parasitics | every loaded net extracted | pass | pass, 78,084 loaded nets | met |
-| equivalence, gate-level bench, crossings | pass | pass | pass | met |
-| coverage | 90% of lines and branches | 99.60% and 99.59% | 99.65% and 99.63% | met |
-| mutants | 85% over all modules, 70% in control logic | 86.7% (26 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20) | met |
-| four-state reset check | no unknown control output after reset | `XCHECK PASS` | `XCHECK PASS` | met |
-| throughput, latency | 512 cycles per block, at most 296 | 512, 294 | 512, 294 | met |
+| target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 and 1.1.1 (`rel11d`, `rel11e`) | 1.2 candidate (`rel12b`, `10ef1f1`) | state of 1.2 |
+|---|---|---|---|---|---|
+| power on the workload run, typical | at most 45.0 mW from 1.2, recorded before | 80.15 mW | 80.80 mW | 42.93 mW | met |
+| clock network power | recorded | 37.90 mW | 38.54 mW | 12.54 mW | recorded |
+| power window | the whole run, at least 1,160,000 ns | whole run | 1,165,903 ns | 1,165,903 ns | met |
+| core clock | 8.696 ns, setup uncertainty 0.261 ns, 5% OCV | setup +0.068 ns | setup +0.504 ns | setup -0.018 ns | missed, fixed on `main`, not re-run |
+| hold, fast and slow | uncertainty 0.05 ns; at fast at least 1.1's +0.019 ns | +0.041 ns at fast, +0.160 ns at slow | +0.019 ns at fast, +0.149 ns at slow | +0.021 ns at fast, +0.106 ns at slow | met |
+| APB clock | 20 ns, asynchronous | `pclk` port skew 0.129 ns against 0.6 | 0.142 ns | 0.632 ns | missed, fixed on `main` at the tree step (0.257 ns), not routed |
+| scan shift | 25 MHz | setup +22.0 ns, `make scan-shift` passes | setup +21.0 ns, `SCAN PASS` | see `runs/make_signoff.rst` | |
+| `clk` port skew | 0.5 ns | 0.264 ns | 0.168 ns | 0.504 ns | missed, fixed on `main` at the tree step (0.235 ns), not routed |
+| clock pin slew | 150 ps at typical | 88 ps | 73 ps | 127 ps | met |
+| SRAM pin slew | the Liberty limits | met | met | `u_zoom1.u_mem/A_MEN` 0.608 ns against 0.595 | missed, fixed on `main`, not re-run |
+| static IR drop | 3% per rail | 0.110% | 0.126% | 0.097% | met |
+| utilization | outline frozen, 52% at the start | 59.6%, 1,283,314 um2 of cells | 60.5%, 1,310,752 um2 of cells, spares included | 58.2%, 1,235,960 um2 of cells | recorded, lower |
+| hold buffers | recorded | 1,793 | 1,865 | 2,600 | recorded, higher |
+| clock tree cells | recorded | 2,786 (493 dummy loads), 6 gates | 2,837 (523 dummy loads), 6 gates | 2,624, no dummy load, 32 gates | recorded |
+| stage slack spread after routing | 1.3 ns | 0.985 ns | 1.161 ns | see `runs/make_signoff.rst` | |
+| spare cells | within about 100 um of every logic cell | none | 150 clusters of twelve cells, 95.2 um at most, 2.41% of the logic cells | see `runs/make_signoff.rst` | |
+| metal revision field | in `ID` | none | `ID[3:0]`, four tie cells, 0xE5AC0110 | 0xE5AC0120 | met |
+| DRC, LVS, antenna | no marker | pass | pass | pass | met |
+| parasitics | every loaded net extracted | pass | pass, 78,084 loaded nets | pass | met |
+| equivalence, gate-level bench, crossings | pass | pass | pass | pass | met |
+| coverage | 90% of lines and branches | 99.60% and 99.59% | 99.65% and 99.63% | pass | met |
+| mutants | 85% over all modules, 70% in control logic | 86.7% (26 of 30), 85% (17 of 20) | 90% (27 of 30), 90% (18 of 20) | 83.3% (25 of 30), control logic passed | missed, listed in `signoff/pending` |
+| bank gates | no change at a closed edge; coarse gates proved | | | `GATE CHECK PASS`, `GATE PROOF PASS` (5 proofs) at `8b4bdf3` | met |
+| four-state reset check | no unknown control output after reset | `XCHECK PASS` | `XCHECK PASS` | `XCHECK PASS` | met |
+| throughput, latency | 512 cycles per block, at most 296 | 512, 294 | 512, 294 | 512, 294 | met |
+
+Releases 1.0, 1.1 and 1.1.1 were signed against the limits of their time, which had no power
+goal: power was recorded only. From 1.2 the locked limits add `power_mw` at most 45.0 and
+`workload_ns` at least 1,160,000 (`signoff/e5_acq.limits.toml`, commit `40e7b2c`), and 1.2 is
+judged against them.
 
 Where 1.1 is worse, the causes are these. The 1,800 spare cells add 24,767 um2, most of the
 0.9 points of utilization, and the rest is repair. Power and IR drop follow the clock tree,
@@ -116,26 +132,41 @@ fixes) stays open: the flop trial lost 5 ps on the base's worst hold path (+0.01
 where the router moved wires far from the change. K5 and K7 of the 1.0 review also stay
 listed in `doc/design_review.rst`.
 
-On `main` since 1.1.1: the power breakdown of `rel11e` by unit, clock tree kind and phase
-(`make power`, within 0.17% of sign-off's figure), the register-bank activity of the RTL
-(`make power-gating`), the release 1.2 plan with its trials and review, `ID` 0xE5AC0120, and
-the testbench for 1.2. Open for 1.2: the power steps themselves, none of which is built yet,
-with the hold cost of the tree after the dead cells go and the exact and coarse bank gates of
-review items G1 and G2.
+On `main` since 1.1.1: the power breakdown of `rel11e` (`make power`), the register-bank
+activity of the RTL (`make power-gating`), and release 1.2 itself. Its clock tree and bank
+gates, the flow changes they needed and the choice of `buf_4` leaves are in `doc/power.rst`
+(Release 1.2 as built) and `runs/power_release.rst`; its design review found G6 to G8
+(`doc/design_review.rst`), all fixed but the chain ends of G8, which the flow fixed after
+`rel12b`. `make gate-check` and `make gate-proof` check the bank gates, both in `make signoff`
+and CI, and each was seen to fail on a scratch RTL change (`runs/check_scripts.rst`).
 
-Closed in release 1.1: every target of the table above, the spare clusters and the metal
+Closed for 1.2: the power goal (42.93 mW on `rel12b`, sign-off `power`), clock power (12.54 mW),
+hold at fast at least 1.1's (+0.021 ns), clock pin slew, IR drop, DRC, LVS, equivalence and
+the gate-level bench with the gates in the RTL. Open for 1.2, all from `rel12b` at `10ef1f1`:
+setup at slow (-0.018 ns) and one SRAM pin slew, both from the round after routing, which
+now sizes the drivers of slew and load violators after its own route (`176f763`); `clk` and
+`pclk` port skew (0.504 and 0.632 ns), which the tap changes of `5b5deb1`, `fb175f0` and
+`3c12cc7` bring to 0.235 and 0.257 ns at the tree step of `g3` (placement estimate), not yet
+routed; the mutants bar (25 of 30 against 26), which the locked testbench cannot raise
+(`signoff/pending`); a `runs/signoff.csv` written from a 1.2 layout, which the next release
+run must compare with; the metal-only trials of `runs/eco_trial.rst` on the 1.2 layout, which
+need the released layout and were not run; and the stage slack spread, scan shift and spare
+distance of `rel12b`, in `runs/make_signoff.rst`. Release 1.2 needs one more flow run at the
+commit after these, `signoff run --record` on it, and then the uninterrupted release run.
+
+Closed in release 1.1: every target of the 1.1 column above, the spare clusters and the metal
 revision field, the metal-only stage with its base-layer check, fingerprint and two trials,
 design review items M1, M2, M3 and M4, and CI. Closed in release 1.1.1: the last two of the
-seven mutants that 1.0 left. Open: design review items M5, K5 and K7, and what the sign-off does not
-cover, listed in `doc/integration.rst` (Open items): capture-mode timing and test patterns,
-IR drop with the chip's own grid, density, the kit's extra rules and the SRAMs' insides in DRC,
-and a typical-corner Liberty view, and `bist_mux`'s sampling of the core reset as data, found
-by reading the RTL. `signoff/pending` is empty.
+seven mutants that 1.0 left. Open: design review items M5, K5 and K7, and what the sign-off
+does not cover, listed in `doc/integration.rst` (Open items): capture-mode timing and test
+patterns, IR drop with the chip's own grid, density, the kit's extra rules and the SRAMs'
+insides in DRC, and a typical-corner Liberty view, and `bist_mux`'s sampling of the core
+reset as data, found by reading the RTL. `signoff/pending` holds the mutants row of 1.2.
 
 The RTL was frozen at commit `181a76e`, with the die of 2330.40 x 1466.64 um (3.418 mm2) and
-the core of 2310.24 x 1443.96 um (3.336 mm2). The one RTL change since then is the metal
-revision field of release 1.1, which a metal-only change needs; it changes no port, memory,
-latency or outline.
+the core of 2310.24 x 1443.96 um (3.336 mm2). The RTL changes since then are the metal
+revision field of release 1.1 and the bank clock gates of release 1.2, which change no port,
+memory, latency or outline.
 
 ## Layout of the repository
 
@@ -149,7 +180,7 @@ latency or outline.
 | `tests/unit/` | unit benches against the model |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | ORFS configuration and this block's floorplan, pin, power grid, scan, spare cell, clock, routing and metal-only change scripts |
-| `scripts/` | outline derivation, CI checks, stage slack spread, four-state reset check, scan shift simulation, reset rule, clock channel and control fan-out reports, spare distance, base-layer comparison, view read-back, power breakdown and register activity (`scripts/power/`) |
+| `scripts/` | outline derivation, CI checks, stage slack spread, four-state reset check, scan shift simulation, reset rule, clock channel and control fan-out reports, spare distance, base-layer comparison, view read-back, power breakdown and register activity (`scripts/power/`), bank gate check and proof (`scripts/gates/`), clock gate picture |
 | `eco/` | metal-only change lists with their RTL patches, and the fingerprint of the released base |
 | `tests/eco/` | probe of the metal-only change procedures on a routed base |
 | `tests/whitebox/` | the top-level testbench wrapped with checks on the SRAM wrappers inside the design |
@@ -160,24 +191,20 @@ latency or outline.
 ## Power
 
 Release 1.1.1 draws 80.80 mW on the testbench's workload run (`rel11e`, sign-off `power`):
-38.54 mW of clock network and 31.98 mW of registers, almost all of it clock pin power.
-`make power` splits this by unit, class, clock tree kind and phase of the run. Half the run is
-the capture of the record, where the block draws 44.3 mW and the capture unit 4.2 mW of it;
-the rest is the free-running clock domain (peak sort, BIST multiplexer, sequencer, APB
-registers), a tree built entirely of `buf_16`, and 4.0 mW of tree cells that drive nothing.
-The plan for release 1.2 rests on two trials taken to the clock tree step
-(`runs/power_trials.rst`): a tree of `buf_8` without dummy loads or dead cells (63.6 mW
-projected, 21.4 mW of clock) and clock gates over the register banks that share an enable
-(41.4 mW, 14.0 mW of clock). A `buf_8` tree with `buf_4` leaves keeps the clock pin slew at
-the slow corner (130 ps) and comes to 60.3 mW, at a cost in hold after the dead cells go, and
-39.7 mW with the bank gates. The target for 1.2 is about 41 mW and 13 mW of clock. The figures
-are from commits `60d6af9` to the trial record of `t2c`; the plan's review is in
-`doc/design_review.rst` (G1 to G5).
+38.54 mW of clock network and 31.98 mW of registers, almost all of it clock pin power, from a
+tree built entirely of `buf_16` and from the free-running clock domain (peak sort, BIST
+multiplexer, sequencer, APB registers), which no gate stopped (`doc/power.rst`). Release 1.2
+builds the tree of `buf_8` with `buf_4` leaves, without dummy loads and without cells that
+drive nothing, and adds 26 clock gates over the register banks in the RTL. Its candidate
+layout `rel12b` draws 42.93 mW (sign-off `power`, the whole run at typical), 12.54 mW of it in
+the clock network; at the tree step the capture phase fell from 44.3 to 11.4 mW
+(`runs/power_release.rst`). `make power` splits a layout's power by unit, class, clock tree
+kind and phase of the run.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD-flow-scripts with
-the IHP SG13G2 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, OpenROAD,
+the IHP SG13G2 platform, Yosys with `read_slang`, SymbiYosys with Z3, Verilator 5, Icarus Verilog, OpenROAD,
 KLayout, Magic, Netgen, Python 3 and GNU make. Only `SIGNOFF PASS` from `signoff` counts as
 signed off.
 
@@ -185,13 +212,13 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, four-state reset check, reset rule, white-box runs, flow to global placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model self-check, `signoff run --only lock,design,bench,coverage,mutants`, four-state reset check, reset rule, white-box runs, bank gate check and proof, flow to global placement with its checks and `signoff run --early` |
 | `make place`, `make cts`, `make route`, `make final` | the flow, one saved database per stage in `build/flow` |
 | `make views`, `make views-check` | hand-off views in `build/views`, and their read-back |
 | `make signoff` | every stage from a clean checkout to GDS, then the full sign-off and the project checks; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` (the two cannot be combined) |
 | `make stage-slack DB=...`, `make xcheck`, `make scan-shift NETLIST=...`, `make clock-channels DB=...` | project checks |
 | `make reset-rule`, `make whitebox` | asynchronous reset of every flop of the RTL, and the twelve runs of the testbench with checks on the SRAM wrapper read ports |
-| `make control-fanout`, `make port-registers DB=... SPEF=...` | control register fan-out report, clock arrival of the port registers against the mean |
+| `make control-fanout`, `make port-registers DB=... SPEF=... CLOCK=...` | control register fan-out report, clock arrival of the port registers of `clk` or `pclk` against the mean |
 | `make clock-picture DB=... PNG=...`, `make layout-picture DB=... PNG=...` | picture of the clock tree over the west column, picture of a layout |
 | `make spare-distance DB=...`, `make spare-picture DB=... PNG=...` | distance of every logic cell to a complete spare cluster (limit 100 um), and its picture |
 | `make eco CHANGES=eco/NAME.tcl` | metal-only change of the routed base: `eco-metal` (reconnection, reroute, GDS, base-layer check), `eco-synth` (patched RTL) and `eco-signoff` |
@@ -200,6 +227,8 @@ signed off.
 | `tests/mutants/run`, `tests/mutants/prove` | the 1.0 survivors caught by the bench or a project check, and the equivalence proofs |
 | `make power POWER_SIGNOFF=...`, `make power POWER_ODB=... POWER_NAME=...` | power of a signed-off layout, or of a scratch database at the placement estimate, by unit, class, clock tree kind and phase of the workload run |
 | `make power-gating` | share of edges at which each register bank of the RTL changes, and the gate enables by phase |
+| `make gate-check`, `make gate-proof` | every testbench run with a monitor on each clock gate's bank (gates as built, then coarse gates held open), and the proofs that each coarse bank holds at closed edges |
+| `make gate-tree-picture DB=... PNG=...` | picture of the die with every clock gate and its own sub-tree |
 | `runs/power_trials/run TRIAL PLACED OUT` | the release 1.2 power trials to the clock tree step (`t1`, `t1b`, `t2`) |
 
 `build/` is a scratch folder; a link to a disk with room for several GB is convenient.
