@@ -71,3 +71,10 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [ci_flow](ci_flow.rst), `.ci/run` at `447d3d9`, release 1.2 opened, testbench for 1.2, fresh clone, empty `HOME`, four threads | 3_3_place_gp, early sign-off | | | | | not run | 53.0% at the floorplan |
 | [power_trials](power_trials.rst), `t2c`: `t1c`'s tree with the Yosys clock gates of `t2`, 39.74 mW | 4_cts | -0.05 (flow) | | -0.12 (flow), 1,766 hold buffers | | not run | 1,895,645 um2 (57%) |
 | [ci_flow](ci_flow.rst), `.ci/run` at `dc1ca76`, fresh clone, empty `HOME`, four threads | 3_3_place_gp, early sign-off | | | | | not run | 53.0% at the floorplan |
+| [power_release](power_release.rst), `g1`: bank gates of `c8c8aa4` and the step 1 tree (`buf_8` leaves), 46.13 mW at the estimate | 4_cts | -0.03 (flow) | | -0.03 (flow) | | 32 clock pins over 150 ps at slow | 58% |
+| [power_release](power_release.rst), `g2`: APB gate, gates held open in reset, gate placement before the tree, `buf_8` leaves, 44.75 mW at the estimate | 4_cts to the round after routing (stopped: spare tie net in pieces) | +0.01 (flow) | 0 | -0.07 (flow) | 0 | clock channels pass (138 ps) | 1,928,091 um2 (58%) |
+| [power_release](power_release.rst), `g2c`: as `g2` with `buf_4` leaves, 43.04 mW at the estimate | 4_cts to the round after routing (stopped: spare tie net in pieces) | +0.04 (flow); -0.018 after the round's route | 0 | -0.07 (flow); +0.021 after the round | 0 | clock channels pass (138 ps) | 1,921,358 um2 (58%) |
+| [power_release](power_release.rst), `g2d`: `g2c`'s tree step with `-no_insertion_delay` | 4_cts, stopped | | | -1.28 (flow) after 3,400 iterations | | not run | +2.8% |
+| [release](release.rst), clean checkout of `bab6839` (`rel12a`), release bars | stopped in routing, to start again with the spare tie fix | | | | | | |
+| [release](release.rst), clean checkout of `10ef1f1` (`rel12b`), one uninterrupted run with the release bars, 42.93 mW | 6_final, GDS, whole sign-off, SIGNOFF FAIL (slack, electrical, clocks, mutants) | -0.018 (sign-off) | 0.000 | +0.021 (sign-off) | 0 | kit DRC and LVS clean | 1,235,960 um2 of cells (58.2%) |
+| [power_release](power_release.rst), `g3`: tree step of `3c12cc7` on `g2c`'s placement, taps on each gate's own clock, chain ends with port roots | 4_cts | +0.04 (flow) | | +0.05 (flow) | | port registers -0.020 to +0.235 ns (`clk`), -0.257 to +0.144 ns (`pclk`) | |
