@@ -113,3 +113,34 @@ end. The hold repair of the round had also put a 1 ns delay cell on the same pat
 that reloaded the database to finish the round met the router's diagonal pin-access jogs
 again and restarted detailed routing from 19,221 markers, so it was stopped; neither layout
 reached its final report.
+
+Port skew after rel12b
+----------------------
+
+Sign-off of the first release run, ``rel12b``, failed ``clocks`` on port skew: ``clk`` 0.504 ns
+at the chain end ``u_zoom1.dout[19]``, behind a bank gate, and ``pclk`` 0.632 ns, with 82 of
+650 port registers over 0.6 ns. The tap pass read only ``clk`` arrivals, so the four port roots
+of the configuration below ``u_regs.u_config_gate`` read 1e9 ns and moved to the gate output,
+and the scan chain ends had no port roots. ``g3`` repeats ``g2c``'s tree step from the same
+placement with the tap pass of ``3c12cc7``: gates and roots are tapped on their own clock,
+``pclk`` ones to the mean of the 105 free-running ``pclk`` registers (1.987 ns), and the chain
+ends on ``scan_out`` and any lone port register get port roots. ``make port-registers``
+(now with the chain ends and ``CLOCK=pclk``) at the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - ``clk`` port registers against the mean, ns
+     - ``pclk`` port registers against the mean, ns
+   * - ``g2c`` (as ``rel12b``)
+     - -0.117 to +0.441
+     - -0.743 to +0.237
+   * - ``g3``
+     - -0.020 to +0.235
+     - -0.257 to +0.144
+
+On ``rel12b``'s routed layout with the flow's extraction the same report gives -0.090 to
++0.512 ns and -0.617 to +0.238 ns, close to sign-off's 0.504 and 0.632 ns. ``g3`` kept every
+clock pin within 150 ps at slow (138 ps) and ended its tree step at +0.04 ns setup and +0.05
+ns hold. It was not routed.
