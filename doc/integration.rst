@@ -516,6 +516,12 @@ run is the capture of the record, in which the block draws 44 mW, mostly in its 
 clock domain. The power of a layout in the chip's own use depends on how much of the time it
 spends in each phase, and the phase figures there allow for that.
 
+Release 1.2, not yet signed off, gates those registers and builds a lighter clock tree. Its
+first release run (layout ``rel12b``) draws 42.93 mW on the same run (35.8 mA from 1.2 V),
+12.54 mW of it in the clock network, and 11.1 mW in the capture phase (``doc/power.rst``,
+Release 1.2 as built). The figures of the table above stay those of the released layout until
+1.2 is signed off.
+
 Spare cells and metal revision
 ==============================
 
