@@ -772,3 +772,37 @@ network, IR drop 0.126%, utilization 60.47%, lines 99.65%, branches 99.63%, muta
 ``6_final.gds`` differs from ``rel11d``'s only in its time stamps: KLayout's ``strmcmp`` finds
 no difference between the two (exit status 0), and on ``rel11d`` against the flop trial's GDS
 it lists the moved vias and exits with 1.
+
+Commit 10ef1f1 (layout ``rel12b``, release 1.2 candidate)
+---------------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` in a clean clone of 10ef1f1, from 02:57 to
+04:47 (the GDS at 04:13). Sign-off ended ``SIGNOFF FAIL e5_acq (not signed off): 25 passed;
+failed: mutants, slack, clocks, electrical`` (``release.rst``, Release 1.2 candidate). The project
+checks ran after it in the same run::
+
+   XCHECK PASS
+   RESET RULE PASS: 9489 flop bits, 9487 with an asynchronous reset, 2 named exceptions
+   WHITEBOX PASS: 12 runs
+   GATE CHECK PASS
+   GATE PROOF PASS
+   FAIL stage slack: spread 1.339 ns exceeds 1.30 ns
+   SCAN PASS
+   PASS clock channels
+   PASS control fanout
+   SPARE DISTANCE FAIL 2 problems, largest distance 157.4 um (limit 100 um)
+
+The stage slack spread is 1.339 ns, from twiddle_3_reduce at 2.242 ns to butterfly_6 at
+3.581 ns, against 1.161 ns in 1.1; the lowest stage sits 0.26 ns below the flow's 2.5 ns stage
+target after the round after routing. All eight scan chains shifted every bit (1,205 flops in
+chain 0, 672 in the ``pclk`` chain 7). The clock channels kept every pin within 150 ps at
+typical (128 ps at worst).
+
+The spare distance failed on the fix that let the round after routing finish. Cluster 122's
+tie net ``spare_122_low`` extracted in pieces after each reroute, and the round moved
+``spare_122_inv/A`` to ``spare_122_low_flop`` (``40329d2``). Sign-off's ``parasitics`` then
+passed, but ``make spare-distance`` holds each spare input to the tie that the specification's
+table gives it, so it counts cluster 122 as incomplete, and 524 logic cells near it are farther
+than 100 um from a complete cluster (157.4 um at most). That fix must be replaced by one that
+keeps the cluster's wiring, or the table and the check must allow any tie of the cluster, which
+is a change of the specification. Neither is done.
