@@ -3,7 +3,7 @@ Release 1.2 candidate
 
 Release 1.2 is not signed off yet. Its first release run, ``rel12b``, is one uninterrupted
 ``make signoff THREADS=12 SIGNOFF_FLAGS=--release`` from a clean clone of 10ef1f1 with an
-empty build folder, from 02:57 to 04:45 (the flow to the GDS took 1 h 16 min). Sign-off ended::
+empty build folder, from 02:57 to 04:47 (the flow to the GDS took 1 h 16 min). Sign-off ended::
 
    SIGNOFF FAIL e5_acq (not signed off): 25 passed; failed: mutants, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
@@ -87,8 +87,11 @@ from ``rel12b``'s own layout before the release run's ``record`` check read it. 
 (``power_mw`` 42.93 against 80.80). The next release run needs a record written from a layout
 of the same flow, then an uninterrupted run from the commit that holds it.
 
-The project checks of ``make signoff`` ran after sign-off in the same run; their results are
-in ``make_signoff.rst``. ``rel12b``'s flow is the same as that of layout ``g2c`` at five
+The project checks of ``make signoff`` ran after sign-off in the same run, and the run ended at
+04:47 (``make_signoff.rst``). Stage slack (spread 1.339 ns against 1.3) and spare distance
+(cluster 122 rewired by the round after routing) failed; the reset rule, white-box runs, bank
+gate check and proof, four-state reset check, scan shift, clock channels and control fan-out
+passed. ``rel12b``'s flow is the same as that of layout ``g2c`` at five
 threads up to the round after routing (the same global route, hold repair and 460 cells of
 that round), so the flow repeats here across thread counts.
 

@@ -28,7 +28,7 @@ Its clock gates and their sub-trees are drawn in `runs/gate_tree_rel12b.png`, it
 
 | release | commit | layout | verdict | run record |
 |---|---|---|---|---|
-| 1.2 (candidate) | `10ef1f1` | `rel12b` | SIGNOFF FAIL: setup -0.018 ns, one SRAM pin slew, `clk` and `pclk` port skew, mutants 25 of 30; not released | `runs/release.rst` |
+| 1.2 (candidate) | `10ef1f1` | `rel12b` | SIGNOFF FAIL: setup -0.018 ns, one SRAM pin slew, `clk` and `pclk` port skew, mutants 25 of 30; stage slack spread and spare distance failed among the project checks; not released | `runs/release.rst`, `runs/make_signoff.rst` |
 | 1.1.1 | `b56e86d` | `rel11e` | SIGNOFF PASS with the release bars, every project check passing, the reset rule and white-box runs included | `runs/make_signoff.rst`, `runs/release.rst` |
 | 1.1 | `20a9be0` | `rel11d` | SIGNOFF PASS with the release bars, every project check passing | `runs/make_signoff.rst`, `runs/release.rst` |
 | 1.0 | `c69b5e1` | `clean10` | SIGNOFF PASS with the release bars | `runs/release.rst` |
@@ -79,7 +79,7 @@ of the 1.1 column below. Its record run wrote the committed `runs/signoff.csv` a
 | core clock | 8.696 ns, setup uncertainty 0.261 ns, 5% OCV | setup +0.068 ns | setup +0.504 ns | setup -0.018 ns | missed, fixed on `main`, not re-run |
 | hold, fast and slow | uncertainty 0.05 ns; at fast at least 1.1's +0.019 ns | +0.041 ns at fast, +0.160 ns at slow | +0.019 ns at fast, +0.149 ns at slow | +0.021 ns at fast, +0.106 ns at slow | met |
 | APB clock | 20 ns, asynchronous | `pclk` port skew 0.129 ns against 0.6 | 0.142 ns | 0.632 ns | missed, fixed on `main` at the tree step (0.257 ns), not routed |
-| scan shift | 25 MHz | setup +22.0 ns, `make scan-shift` passes | setup +21.0 ns, `SCAN PASS` | see `runs/make_signoff.rst` | |
+| scan shift | 25 MHz | setup +22.0 ns, `make scan-shift` passes | setup +21.0 ns, `SCAN PASS` | `SCAN PASS`, eight chains | met |
 | `clk` port skew | 0.5 ns | 0.264 ns | 0.168 ns | 0.504 ns | missed, fixed on `main` at the tree step (0.235 ns), not routed |
 | clock pin slew | 150 ps at typical | 88 ps | 73 ps | 127 ps | met |
 | SRAM pin slew | the Liberty limits | met | met | `u_zoom1.u_mem/A_MEN` 0.608 ns against 0.595 | missed, fixed on `main`, not re-run |
@@ -87,8 +87,8 @@ of the 1.1 column below. Its record run wrote the committed `runs/signoff.csv` a
 | utilization | outline frozen, 52% at the start | 59.6%, 1,283,314 um2 of cells | 60.5%, 1,310,752 um2 of cells, spares included | 58.2%, 1,235,960 um2 of cells | recorded, lower |
 | hold buffers | recorded | 1,793 | 1,865 | 2,600 | recorded, higher |
 | clock tree cells | recorded | 2,786 (493 dummy loads), 6 gates | 2,837 (523 dummy loads), 6 gates | 2,624, no dummy load, 32 gates | recorded |
-| stage slack spread after routing | 1.3 ns | 0.985 ns | 1.161 ns | see `runs/make_signoff.rst` | |
-| spare cells | within about 100 um of every logic cell | none | 150 clusters of twelve cells, 95.2 um at most, 2.41% of the logic cells | see `runs/make_signoff.rst` | |
+| stage slack spread after routing | 1.3 ns | 0.985 ns | 1.161 ns | 1.339 ns (twiddle_3_reduce 2.242 ns) | missed, open |
+| spare cells | within about 100 um of every logic cell | none | 150 clusters of twelve cells, 95.2 um at most, 2.41% of the logic cells | cluster 122 rewired by the round after routing, 157.4 um at most | missed, open |
 | metal revision field | in `ID` | none | `ID[3:0]`, four tie cells, 0xE5AC0110 | 0xE5AC0120 | met |
 | DRC, LVS, antenna | no marker | pass | pass | pass | met |
 | parasitics | every loaded net extracted | pass | pass, 78,084 loaded nets | pass | met |
@@ -148,11 +148,13 @@ now sizes the drivers of slew and load violators after its own route (`176f763`)
 `pclk` port skew (0.504 and 0.632 ns), which the tap changes of `5b5deb1`, `fb175f0` and
 `3c12cc7` bring to 0.235 and 0.257 ns at the tree step of `g3` (placement estimate), not yet
 routed; the mutants bar (25 of 30 against 26), which the locked testbench cannot raise
-(`signoff/pending`); a `runs/signoff.csv` written from a 1.2 layout, which the next release
+(`signoff/pending`); the stage slack spread (1.339 ns against 1.3); the spare distance, which
+fails because the round after routing moved a spare input of cluster 122 to another tie net
+of its cluster to get its tie net extracted in one piece (`runs/make_signoff.rst`); a `runs/signoff.csv` written from a 1.2 layout, which the next release
 run must compare with; the metal-only trials of `runs/eco_trial.rst` on the 1.2 layout, which
-need the released layout and were not run; and the stage slack spread, scan shift and spare
-distance of `rel12b`, in `runs/make_signoff.rst`. Release 1.2 needs one more flow run at the
-commit after these, `signoff run --record` on it, and then the uninterrupted release run.
+need the released layout and were not run. Release 1.2 needs a fix of the spare tie net that
+keeps the cluster's wiring, one more flow run at the commit after it, `signoff run --record`
+on that run, and then the uninterrupted release run.
 
 Closed in release 1.1: every target of the 1.1 column above, the spare clusters and the metal
 revision field, the metal-only stage with its base-layer check, fingerprint and two trials,
