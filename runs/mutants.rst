@@ -209,3 +209,45 @@ limits beside it::
 The sign-off check still lists the three proven mutants as survivors
 (``reset_sync.sv:12``, ``acq_seq.sv:354``, ``sync_2ff.sv:11``), since its own proof gets
 about a minute, and the two that only the project checks catch.
+
+Survivors of the release 1.2 candidate
+--------------------------------------
+
+Sign-off's mutants check of ``rel12b`` (RTL of ``f6845bb``, with the bank gates) caught 25 of
+30 mutants over all modules, one short of the bar, and passed in control logic. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - what catches it
+   * - 18
+     - ``rtl/fft_delay_sram.sv:94``, ``u_fft.u_delay2.leaving`` never reset
+     - the reset rule (``delay2_leaving_reset``)
+   * - 21
+     - ``rtl/sram_64x64.sv:53``, ``bist_men & bist_ren`` stuck at 1 in ``u_fftd64.read_issued``
+     - the white-box ``bist`` run (``fftd64_bist_read_issued``, regenerated for the gated
+       wrapper)
+   * - 22
+     - ``rtl/sram_512x64.sv:63``, ``u_rec1.u_dout_gate`` enable stuck at 1
+     - the white-box ``workload`` run (``rec1_dout_gate_enable``)
+   * - 27
+     - ``rtl/reset_sync.sv:12``, ``u_core_reset_view.meta`` stuck at 1
+     - proved equivalent on the 1.1 RTL by ``tests/mutants/prove``; not run again on the 1.2
+       RTL
+   * - 32
+     - ``rtl/code_mult.sv:207``, bit 0 of ``-12'sd2048`` inverted in the saturation of
+       ``product_im``
+     - no check yet; the testbench's products never saturate negative
+
+``tests/mutants/run`` at ``bab6839`` and ``ad5fe45`` printed::
+
+   delay2_leaving_reset         check 1 (scripts/reset_rule) caught reset rule violation: u_fft.u_delay2.leaving: 24 bits without an asynchronous reset
+   fftd64_bist_read_issued      check 2 (tests/whitebox/run) caught ERROR 775609.284 ns: u_fftd64 read data changed from 0000000000000000 to 208d06e08a799fc8 at a clk edge that follows no read
+   rec1_dout_gate_enable        check 1 (tests/whitebox/run) caught ERROR 273.924 ns: u_rec1 read data changed from 0000000000000000 to ffffffffffffffff at a clk edge that follows no read
+   MUTANTS PASS
+
+Sign-off counts only its own testbench runs, which are locked, so the check stays at 25 of 30
+and ``signoff/pending`` lists it. Survivor 32 is the only one that no check of the project
+catches.
