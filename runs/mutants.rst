@@ -239,7 +239,7 @@ Sign-off's mutants check of ``rel12b`` (RTL of ``f6845bb``, with the bank gates)
    * - 32
      - ``rtl/code_mult.sv:207``, bit 0 of ``-12'sd2048`` inverted in the saturation of
        ``product_im``
-     - no check yet; the testbench's products never saturate negative
+     - no check yet; no testbench run tells the two constants apart
 
 ``tests/mutants/run`` at ``bab6839`` and ``ad5fe45`` printed::
 
