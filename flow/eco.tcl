@@ -397,18 +397,33 @@ for {set round 0} {1} {incr round} {
 # -0.018 ns. The wires are therefore extracted once more, the drivers of slew and load
 # violators are sized up as at the start of the round, and only those cells are legalized
 # and their nets routed again.
+# Setup is repaired on the same extraction where it is missed, since layout g2c's worst path
+# had no limit violation to size: its D input sits on a flop pin whose slew limit is the
+# Liberty default.
 extract_corners 5_4_eco_routed
 violations routed
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
 set resized [size_up_violators]
-if {[llength $resized]} {
-    set placed [dict create]
-    foreach inst [$block getInsts] {
-        dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+}
+set touched {}
+foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]
+        || [dict get $placed [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        lappend touched $inst
     }
-    global_route -start_incremental
+}
+if {![llength $touched]} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $touched} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -431,7 +446,7 @@ if {[llength $resized]} {
         }
     }
     destroy_wires [dict values $changed]
-    puts "eco: [llength $resized] drivers sized up after the route, [dict size $changed] nets to route again"
+    puts "eco: [llength $resized] drivers sized up and [llength $touched] cells changed after the route, [dict size $changed] nets to route again"
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     detailed_route {*}$route_args
     if {[llength [pieced_nets $block]]} {
