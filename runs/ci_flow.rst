@@ -109,3 +109,13 @@ At dc1ca76, the last commit of the power plan's documents, ``.ci/run`` passed ag
 way with four threads in 19 min 52 s, every step printing the lines it gave at 447d3d9. The
 one later change, in ``scripts/power/cells.tcl``, is not part of ``make ci``; on ``rel11e`` it
 writes the same tables as before.
+
+At ad5fe45, with the RTL and flow of release 1.2 (the bank gates, the gate check and proof in
+``make ci``, and the mutants row in ``signoff/pending``), ``.ci/run`` passed in a fresh clone
+with four threads and an empty ``HOME`` in 30 min 12 s. Sign-off's ``design``, ``bench`` and
+``coverage`` passed, and ``mutants`` was open on its pending row (25 of 30 caught, as in
+``rel12b``); ``XCHECK PASS``, ``RESET RULE PASS``, ``WHITEBOX PASS: 12 runs``, ``GATE CHECK
+PASS`` and ``GATE PROOF PASS`` followed, then the flow to global placement with its checks and
+``constrained``, ``exceptions`` and ``sdc`` in the early sign-off. The gate check added about
+seven minutes, most of it its Verilator build. The commits after ad5fe45 change only records
+and ``flow/eco.tcl``, whose round after routing ``make ci`` does not run.
