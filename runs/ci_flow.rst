@@ -116,6 +116,7 @@ with four threads and an empty ``HOME`` in 30 min 12 s. Sign-off's ``design``, `
 ``coverage`` passed, and ``mutants`` was open on its pending row (25 of 30 caught, as in
 ``rel12b``); ``XCHECK PASS``, ``RESET RULE PASS``, ``WHITEBOX PASS: 12 runs``, ``GATE CHECK
 PASS`` and ``GATE PROOF PASS`` followed, then the flow to global placement with its checks and
-``constrained``, ``exceptions`` and ``sdc`` in the early sign-off. The gate check added about
+``constrained``, ``exceptions`` and ``sdc`` in the early sign-off (148 unclocked pins in each
+mode, all of them spare flop clocks, as the clusters follow the placement). The gate check added about
 seven minutes, most of it its Verilator build. The commits after ad5fe45 change only records
 and ``flow/eco.tcl``, whose round after routing ``make ci`` does not run.

@@ -144,3 +144,17 @@ On ``rel12b``'s routed layout with the flow's extraction the same report gives -
 +0.512 ns and -0.617 to +0.238 ns, close to sign-off's 0.504 and 0.632 ns. ``g3`` kept every
 clock pin within 150 ps at slow (138 ps) and ended its tree step at +0.04 ns setup and +0.05
 ns hold. It was not routed.
+
+The round after routing again
+-----------------------------
+
+``g2c``'s round after routing ran once more from its ``5_3_fillcell.odb`` with the flow of
+``176f763`` (three threads, 1 h 50 min beside other runs). The spare load move let it finish
+(``eco: spare_122_inv/A moves from spare_122_low to spare_122_low_flop``, then ``eco: 0 nets
+extract in pieces``), and the new extraction after its route printed ``eco routed: setup -0.018
+ns, hold 0.021 ns, 1 slew and 0 load violations``. It sized the driver of
+``u_zoom1.u_mem/A_MEN`` up (``a21oi_1`` to ``a21oi_2``), but recorded the cells only after the
+sizing, so it routed no net again, and setup stayed at -0.018 ns: the worst path's D input has
+no limit violation to size. ``09dc8d8`` records the cells first and repairs setup on the same
+extraction; it has not run yet. ``make spare-distance`` on ``rel12b`` showed that the spare
+load move leaves cluster 122 incomplete (``make_signoff.rst``).
