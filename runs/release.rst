@@ -18,12 +18,13 @@ empty build folder, from 02:57 to 04:47 (the flow to the GDS took 1 h 16 min). S
      - -0.0177 ns, ``u_fft.out_q[1]`` to ``u_code_mult.replica_im[3]``
      - the round after routing sent the D input net round ``u_replica``'s end (0.134 pF on
        an ``o21ai_1``, 2.0 ns of slew) and put a 1 ns hold delay cell on the same path
-     - the round extracts once more after its route and sizes up the drivers of slew and
-       load violators (``176f763``)
+     - the round extracts once more after its route and repairs setup there (``09dc8d8``,
+       not yet run)
    * - ``electrical``, slew at slow
      - ``u_zoom1.u_mem/A_MEN`` 0.608 ns against 0.595
      - the same round's route
-     - as above
+     - the round sizes up the drivers of slew and load violators after its route
+       (``176f763``, seen on ``g2c``; the reroute of their nets in ``09dc8d8``)
    * - ``clocks``, ``clk`` port skew
      - 0.504 ns against 0.5, chain end ``u_zoom1.dout[19]``
      - a scan chain that ends behind a bank gate; the chain ends had no port root (design

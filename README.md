@@ -144,7 +144,9 @@ Closed for 1.2: the power goal (42.93 mW on `rel12b`, sign-off `power`), clock p
 hold at fast at least 1.1's (+0.021 ns), clock pin slew, IR drop, DRC, LVS, equivalence and
 the gate-level bench with the gates in the RTL. Open for 1.2, all from `rel12b` at `10ef1f1`:
 setup at slow (-0.018 ns) and one SRAM pin slew, both from the round after routing, which
-now sizes the drivers of slew and load violators after its own route (`176f763`); `clk` and
+now extracts once more after its own route, sizes the drivers of slew and load violators and
+repairs setup there (`176f763`, `09dc8d8`; the sizing was seen to fix the SRAM pin on `g2c`,
+the setup repair has not run yet); `clk` and
 `pclk` port skew (0.504 and 0.632 ns), which the tap changes of `5b5deb1`, `fb175f0` and
 `3c12cc7` bring to 0.235 and 0.257 ns at the tree step of `g3` (placement estimate), not yet
 routed; the mutants bar (25 of 30 against 26), which the locked testbench cannot raise
