@@ -628,8 +628,9 @@ found, not five.
        chain ends ``scan_out[0]`` and ``[1]`` +0.430 and +0.421 ns. Chain 6 ends on
        ``u_zoom1.dout[21]``, behind a bank gate.
      - medium
-     - Not changed in the flow. On ``g2c`` the mean is 5.54 ns and the port registers lie
-       within -0.045 and +0.285 ns of it (``queue_mode`` +0.251 ns); sign-off's ``clocks``
-       judges the routed layout.
-     - ``make port-registers`` on ``g2c`` at the tree step; the routed figures are in
-       ``runs/power_release.rst``
+     - Not changed at first; sign-off of ``rel12b`` then failed on it (0.504 ns at the chain end
+       ``u_zoom1.dout[19]``). ``3c12cc7``: the chain ends on ``scan_out`` count as port
+       registers and every port register, a lone one too, gets a port root, so that it sets
+       its gate's tap.
+     - ``make port-registers`` (chain ends included) at the tree step: ``g2c`` -0.117 to
+       +0.441 ns, ``g3`` -0.020 to +0.235 ns; not yet routed (``runs/power_release.rst``)
