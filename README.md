@@ -19,8 +19,10 @@ power: a clock tree of `buf_8` with `buf_4` leaves and nothing that drives no si
 gates over register banks in the RTL (`doc/power.rst`, Release 1.2 as built; `doc/spec.rst`,
 Clocks and scan). Its `ID` reads 0xE5AC0120. Release 1.2 is not signed off yet: its first
 release run, `rel12b` (commit `10ef1f1`), draws 42.93 mW on the workload run against the
-45.0 mW goal (80.80 mW in 1.1.1), and failed four items, which the flow on `main` since then
-addresses, and the mutants bar, which it does not (`runs/release.rst`, Release 1.2 candidate).
+45.0 mW goal (80.80 mW in 1.1.1). It failed setup, one SRAM pin slew and port skew, which the
+flow on `main` since then addresses but has not yet taken through routing, the mutants bar,
+which the locked testbench cannot raise, and two project checks, the stage slack spread and
+the spare distance (`runs/release.rst`, Release 1.2 candidate).
 Its clock gates and their sub-trees are drawn in `runs/gate_tree_rel12b.png`, its layout in
 `runs/routed_rel12b.png`.
 
