@@ -143,7 +143,12 @@ ends on ``scan_out`` and any lone port register get port roots. ``make port-regi
 On ``rel12b``'s routed layout with the flow's extraction the same report gives -0.090 to
 +0.512 ns and -0.617 to +0.238 ns, close to sign-off's 0.504 and 0.632 ns. ``g3`` kept every
 clock pin within 150 ps at slow (138 ps) and ended its tree step at +0.04 ns setup and +0.05
-ns hold. It was not routed.
+ns hold. Routed on (eight threads), its global route ended at setup +0.053 ns and hold +0.050
+ns with 439 hold buffers, and its detailed route with no marker. On the routed database, with
+the extraction at the start of the round after routing (setup +0.199 ns, hold -0.086 ns, one
+slew violation before that round's repairs), the same report gives -0.103 to +0.360 ns for
+``clk`` and -0.280 to +0.120 ns for ``pclk``, within the 0.5 and 0.6 ns that sign-off allows.
+The round after routing of ``g3`` was stopped unfinished when this record was written.
 
 The round after routing again
 -----------------------------

@@ -80,9 +80,9 @@ of the 1.1 column below. Its record run wrote the committed `runs/signoff.csv` a
 | power window | the whole run, at least 1,160,000 ns | whole run | 1,165,903 ns | 1,165,903 ns | met |
 | core clock | 8.696 ns, setup uncertainty 0.261 ns, 5% OCV | setup +0.068 ns | setup +0.504 ns | setup -0.018 ns | missed, fixed on `main`, not re-run |
 | hold, fast and slow | uncertainty 0.05 ns; at fast at least 1.1's +0.019 ns | +0.041 ns at fast, +0.160 ns at slow | +0.019 ns at fast, +0.149 ns at slow | +0.021 ns at fast, +0.106 ns at slow | met |
-| APB clock | 20 ns, asynchronous | `pclk` port skew 0.129 ns against 0.6 | 0.142 ns | 0.632 ns | missed, fixed on `main` at the tree step (0.257 ns), not routed |
+| APB clock | 20 ns, asynchronous | `pclk` port skew 0.129 ns against 0.6 | 0.142 ns | 0.632 ns | missed; 0.280 ns on the routed `g3` with the fix on `main` |
 | scan shift | 25 MHz | setup +22.0 ns, `make scan-shift` passes | setup +21.0 ns, `SCAN PASS` | `SCAN PASS`, eight chains | met |
-| `clk` port skew | 0.5 ns | 0.264 ns | 0.168 ns | 0.504 ns | missed, fixed on `main` at the tree step (0.235 ns), not routed |
+| `clk` port skew | 0.5 ns | 0.264 ns | 0.168 ns | 0.504 ns | missed; 0.360 ns on the routed `g3` with the fix on `main` |
 | clock pin slew | 150 ps at typical | 88 ps | 73 ps | 127 ps | met |
 | SRAM pin slew | the Liberty limits | met | met | `u_zoom1.u_mem/A_MEN` 0.608 ns against 0.595 | missed, fixed on `main`, not re-run |
 | static IR drop | 3% per rail | 0.110% | 0.126% | 0.097% | met |
@@ -150,8 +150,8 @@ now extracts once more after its own route, sizes the drivers of slew and load v
 repairs setup there (`176f763`, `09dc8d8`; the sizing was seen to fix the SRAM pin on `g2c`,
 the setup repair has not run yet); `clk` and
 `pclk` port skew (0.504 and 0.632 ns), which the tap changes of `5b5deb1`, `fb175f0` and
-`3c12cc7` bring to 0.235 and 0.257 ns at the tree step of `g3` (placement estimate), not yet
-routed; the mutants bar (25 of 30 against 26), which the locked testbench cannot raise
+`3c12cc7` bring to 0.235 and 0.257 ns at the tree step of `g3` and to 0.360 and 0.280 ns on its
+routed database, before the round after routing; the mutants bar (25 of 30 against 26), which the locked testbench cannot raise
 (`signoff/pending`); the stage slack spread (1.339 ns against 1.3); the spare distance, which
 fails because the round after routing moved a spare input of cluster 122 to another tie net
 of its cluster to get its tie net extracted in one piece (`runs/make_signoff.rst`); a `runs/signoff.csv` written from a 1.2 layout, which the next release
