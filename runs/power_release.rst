@@ -156,7 +156,8 @@ The round after routing again
 ``g2c``'s round after routing ran once more from its ``5_3_fillcell.odb`` with the flow of
 ``176f763`` (three threads, 1 h 50 min beside other runs). The spare load move let it finish
 (``eco: spare_122_inv/A moves from spare_122_low to spare_122_low_flop``, then ``eco: 0 nets
-extract in pieces``), and the new extraction after its route printed ``eco routed: setup -0.018
+extract in pieces``; it was stopped before its final report when this record was written), and
+the new extraction after its route printed ``eco routed: setup -0.018
 ns, hold 0.021 ns, 1 slew and 0 load violations``. It sized the driver of
 ``u_zoom1.u_mem/A_MEN`` up (``a21oi_1`` to ``a21oi_2``), but recorded the cells only after the
 sizing, so it routed no net again, and setup stayed at -0.018 ns: the worst path's D input has

@@ -77,4 +77,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [power_release](power_release.rst), `g2d`: `g2c`'s tree step with `-no_insertion_delay` | 4_cts, stopped | | | -1.28 (flow) after 3,400 iterations | | not run | +2.8% |
 | [release](release.rst), clean checkout of `bab6839` (`rel12a`), release bars | stopped in routing, to start again with the spare tie fix | | | | | | |
 | [release](release.rst), clean checkout of `10ef1f1` (`rel12b`), one uninterrupted run with the release bars, 42.93 mW | 6_final, GDS, whole sign-off, SIGNOFF FAIL (slack, electrical, clocks, mutants) | -0.018 (sign-off) | 0.000 | +0.021 (sign-off) | 0 | kit DRC and LVS clean | 1,235,960 um2 of cells (58.2%) |
-| [power_release](power_release.rst), `g3`: tree step of `3c12cc7` on `g2c`'s placement, taps on each gate's own clock, chain ends with port roots | 4_cts | +0.04 (flow) | | +0.05 (flow) | | port registers -0.020 to +0.235 ns (`clk`), -0.257 to +0.144 ns (`pclk`) | |
+| [power_release](power_release.rst), `g3`: `3c12cc7` on `g2c`'s placement, taps on each gate's own clock, chain ends with port roots | 4_cts to 5_3_fillcell, round after routing stopped | +0.053 at global route, +0.199 routed (flow) | 0 | +0.050 at global route, -0.086 routed before the round (flow) | 0 | port registers -0.103 to +0.360 ns (`clk`), -0.280 to +0.120 ns (`pclk`) routed | |
