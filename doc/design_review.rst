@@ -147,7 +147,7 @@ plan alone.
    * - C1
      - The reset state crossed through a plain ``sync_2ff``. ``rst_n`` falling clears the done toggle and raises the reset state together, and with 0.5 ns of skew a ``pclk`` edge can take the toggle change first, so the APB side reports a completion and never gives result 6. ``presetn`` alone is the same in the other direction.
      - high
-     - Each side's view of the other's reset is a ``reset_sync`` of its own clock fed by the other reset pin, asserted at once. Toggles pass two more stages than that view.
+     - Toggles pass two more stages than the alive flag that shows the other side's reset, so the flag always arrives first. No flop reads the other reset pin as data (``make reset-crossings``).
      - bench ``reset_core``, ``reset_apb``
    * - C2
      - An abort by ``presetn`` or ``bist_en`` leaves frames in the transform. A replica load started 20 cycles later stages samples on ``u_product`` port A while aborted products still write it, and a new pass's list takes aborted inverse outputs.
@@ -157,7 +157,7 @@ plan alone.
    * - C3
      - For two ``pclk`` cycles after ``rst_n`` falls, a ``COMMAND`` write is still accepted. After ``presetn`` alone, the first access sees the reset values of the status synchronizers and a pass is refused although the record is valid.
      - medium
-     - The core-reset view asserts at once. For four ``pclk`` cycles after ``presetn`` ends, ``STATUS`` shows ``core_reset`` and ``COMMAND`` is refused, as the interface states.
+     - A ``COMMAND`` write taken in the first three ``pclk`` edges after ``rst_n`` falls is dropped with result 6, and the interface gives that window. For four ``pclk`` cycles after ``presetn`` ends, ``STATUS`` shows ``core_reset`` and ``COMMAND`` is refused, as the interface states.
      - bench ``reset_core``, ``reset_apb`` (an access in the first cycle after each reset)
    * - C4
      - ``rst_n`` falling in a BIST write clears the memory enable and the macro BIST enable in the same instant, breaking the datasheet's idle cycle around ``A_BIST_EN``. The BIST port's behaviour in reset was not specified.

@@ -262,9 +262,11 @@ Resets
 may be asserted at any time, and are released inside the block through a two-flop
 ``reset_sync`` of their own clock. The chip needs no synchronizer of its own for them. The
 constraints only bound the wire from each reset pin to its synchronizers (one period of its
-clock). Each domain also watches the other's reset pin through a ``reset_sync`` of its own
-clock, which asserts at once, so a reset of one side is seen by the other before any toggle
-that the reset clears.
+clock). Each domain learns of the other's reset from an alive flag that the other reset
+clears, passed by a two-stage synchronizer of its own clock, two or three of its own edges
+after the reset falls. The command and completion toggles pass two more stages than that
+flag, so a reset of one side is seen by the other before any toggle edge that the reset
+makes.
 
 Each reset must be held low for at least 160 ns (8 ``pclk`` periods). This covers the
 two-stage synchronizers and the toggle edge detectors of ``acq_cdc`` in both directions. The
@@ -280,9 +282,10 @@ every cycle of a command crossing.
      - The core returns to idle. A running capture, replica load or pass stops, the candidate
        queue empties, ``cand_valid`` and ``replica_ready`` fall, the record and replica are
        no longer valid and the pass tag restarts at 0. The APB side keeps its registers,
-       shows ``STATUS.core_reset`` for the whole reset, refuses ``COMMAND`` writes with
-       ``apb_pslverr`` and reports an outstanding command as dropped (result 6). After the
-       reset no command starts until a new one is written. BIST requests are ignored during
+       shows ``STATUS.core_reset`` from the third or fourth ``pclk`` edge after ``rst_n``
+       falls, refuses ``COMMAND`` writes with ``apb_pslverr`` from then on and reports an
+       outstanding command as dropped (result 6). After the reset no command starts until a
+       new one is written. BIST requests are ignored during
        the reset, and if ``bist_en`` is still high they may be presented again from the
        eighth cycle after it ends.
    * - ``presetn`` alone
@@ -292,7 +295,7 @@ every cycle of a command crossing.
        replica stay valid, and words already in the candidate queue still leave. For the
        first four ``pclk`` edges after the release a ``COMMAND`` write is refused.
 
-``test_mode`` bypasses all four reset synchronizers. It must be 0 in function.
+``test_mode`` bypasses both reset synchronizers. It must be 0 in function.
 
 Port budgets
 ============

@@ -411,7 +411,10 @@ Memory test against the function
    ``record_valid`` and ``replica_valid``, since the test may overwrite any macro. The aborted
    command completes with result 2 once its frames have left the pipeline, about 1,050
    cycles after ``bist_en`` rises, and sends no candidate. Words already in the queue still
-   leave. A command accepted while ``bist_en`` is high completes at once with result 2. A
+   leave. A pass has completed once its list is copied into the queue, so a pass either
+   completes with result 1 and sends its words, or is aborted with result 2, count 0 and no
+   word. A copy that would fall in the first cycle in which the core sees ``bist_en`` high
+   is not made, and from the cycle after a copy the pass is no longer aborted. A command accepted while ``bist_en`` is high completes at once with result 2. A
    pass needs a new capture and replica load after a memory test.
 
 Equal zoom phases
@@ -438,13 +441,16 @@ Both resets must be held low for at least 160 ns.
 ``rst_n`` alone
    The ``clk`` domain returns to idle. A running command stops, the queue empties,
    ``cand_valid`` falls, ``record_valid`` and ``replica_valid`` clear and the pass tag restarts
-   at 0. The APB side sees ``core_reset`` for the whole reset and drops an outstanding command
-   with result 6. After the reset, no command starts and no completion is reported until a
+   at 0. The APB side sees ``core_reset`` from the third ``pclk`` edge after ``rst_n`` falls
+   (the fourth if its synchronizer's first stage resolves late) until after the reset ends,
+   and drops an outstanding command with result 6. After the reset, no command starts and no completion is reported until a
    new command is written.
 
 ``presetn`` alone
    The registers return to their reset values, ``busy`` clears and the result reads 0. A
-   running command is aborted, sends no candidate and reports no completion. The record and
+   running command is aborted, sends no candidate and reports no completion. The core sees
+   the reset two or three ``clk`` cycles after ``presetn`` falls, and a pass whose list was
+   copied before then has completed, so its words leave. The record and
    replica stay valid. Words already in the queue still leave. A transfer whose setup phase
    ends at one of the first two ``pclk`` edges after ``presetn`` rises, while the APB side's
    reset synchronizer releases, gets ``apb_pslverr`` and does nothing, and a read returns 0.
@@ -458,9 +464,11 @@ Both together
 
 No port takes a transfer while the logic behind it is in reset: ``replica_ready`` and
 ``cand_valid`` are low, strobes are ignored, BIST requests are ignored, and a ``COMMAND``
-write whose setup phase ends after ``rst_n`` falls gets ``apb_pslverr``. The APB slave
-decides a transfer at the end of its setup phase, so a ``COMMAND`` write already in its
-access phase when ``rst_n`` falls is taken, and then dropped with result 6 as above.
+write whose setup phase ends at the fourth ``pclk`` edge after ``rst_n`` falls, or later, gets
+``apb_pslverr``. The APB side learns of the core reset through a two-stage synchronizer, and
+the slave decides a transfer at the end of its setup phase, so a ``COMMAND`` write whose
+setup phase ends at one of the first three edges, or that is already in its access phase,
+may still be taken. It is then dropped with result 6 as above.
 
 A core reset during a memory test clears every memory enable at once and drops the BIST
 enables of the macros two cycles later, so the datasheet's idle cycle around them holds.

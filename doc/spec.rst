@@ -39,20 +39,22 @@ The two clocks are asynchronous. ``rst_n`` resets the ``clk`` domain and ``prese
 two flip-flops in their own domain. ``test_mode`` bypasses the reset synchronizers so that
 scan controls every reset.
 
-Each domain sees the other's reset in two ways: through a ``reset_sync`` of its own clock
-fed by the other side's reset pin, which is asserted in the same instant as the other side's
-toggle is cleared, and through an alive flag of the other side passed by a ``sync_2ff``. A
-toggle passes its ``sync_2ff`` and then two more delay stages before its edge detector, so a
-toggle change made by a reset always arrives while that reset is seen. While the other side
-is in reset, and for five cycles after its own reset, each edge detector follows its toggle
-without reporting an edge. The effect of each reset alone
+Each domain sees the other's reset only through an alive flag of the other side, which
+that side's reset clears and which is passed by a ``sync_2ff``. No flop reads the other
+reset pin, or a register that it clears, as data except through such a synchronizer, because
+a reset asserted between two clock edges would otherwise reach the flops that read it at
+different edges (``make reset-crossings`` checks this on the RTL). A toggle passes its
+``sync_2ff`` and then two more delay stages before its edge detector, so a toggle change made
+by a reset always arrives while that reset is seen. While the other side is in reset, and
+for five cycles after its own reset, each edge detector follows its toggle without reporting
+an edge. A reset of one side is therefore seen by the other two or three of its own clock
+edges after it falls. The effect of each reset alone
 is given in ``interface.rst``.
 Each reset must be held low for at least 160 ns (8 ``pclk`` cycles, 19 ``clk`` cycles), which
 covers the two-stage synchronizers and edge detectors of both directions.
 
 Every flop of the logic has an asynchronous reset: ``core_rst_n`` in the ``clk`` domain and
-``apb_rst_n`` in the ``pclk`` domain, and the reset pin itself in the synchronizers and reset
-views. A register therefore holds its reset value from the instant its reset falls, whether
+``apb_rst_n`` in the ``pclk`` domain, and the reset pin itself in the reset synchronizers. A register therefore holds its reset value from the instant its reset falls, whether
 its clock runs or is gated off, as the unit clocks are in reset. Two flops of ``bist_mux`` are
 the exception: the macros' BIST enable and the flop that sees the core reset for it have no
 asynchronous reset, so that the enable falls on the second ``clk`` edge in reset and the
@@ -311,7 +313,9 @@ repeats in every block cannot crowd out the others.
 
 At the end of a pass the list is copied into the eight-entry candidate queue if the queue is
 empty. Otherwise the sequencer waits, shows it in ``STATUS.waiting``, and copies the list once
-the queue has drained. The pass completes when the list is copied. The word layout is in
+the queue has drained. The pass completes when the list is copied, so an abort applies only
+before the copy: the sequencer allows the copy only in a cycle in which it sees no abort,
+and once the copy is made it takes no abort for that pass. The word layout is in
 ``interface.rst``.
 
 Schedules and latency

@@ -4,13 +4,13 @@
 // crosses back the same way with the status words held by the core. Each side watches
 // the other's reset state and swallows toggle edges while the other side is in reset and
 // until its own synchronizers have filled, so a reset of one side alone never looks like
-// a command or a completion. The other side's reset pin also reaches each side through a
-// reset synchronizer of its own clock (the *_up inputs), which is asserted in the
-// same instant as the other side's toggle is cleared.
+// a command or a completion. Each side learns of the other's reset only through the
+// synchronized alive flag, never from the other reset pin directly, because a reset that
+// is asserted between two edges would otherwise reach the flops that read it at different
+// edges.
 module acq_cdc (
   input  logic pclk,
   input  logic presetn,
-  input  logic apb_core_up,
   input  logic apb_command,
   output logic apb_done,
   output logic apb_core_reset,
@@ -20,7 +20,6 @@ module acq_cdc (
 
   input  logic clk,
   input  logic rst_n,
-  input  logic core_apb_up,
   input  logic core_ready,
   output logic core_command,
   output logic core_apb_reset,
@@ -84,9 +83,9 @@ module acq_cdc (
     .q     (command_synced)
   );
 
-  // The toggle runs two stages behind the reset state, so a toggle that a pclk reset
+  // The toggle runs two stages behind the alive flag, so a toggle that a pclk reset
   // clears always arrives after that reset is seen.
-  assign core_listen  = apb_alive_synced & core_apb_up & core_fill[4];
+  assign core_listen  = apb_alive_synced & core_fill[4];
   assign core_command = core_listen & core_ready & (command_delay[1] ^ command_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,7 +102,7 @@ module acq_cdc (
     end
   end
 
-  assign core_apb_reset = ~(apb_alive_synced & core_apb_up);
+  assign core_apb_reset = ~apb_alive_synced;
 
   // Done toggle into pclk
   logic       core_alive_synced;
@@ -127,7 +126,7 @@ module acq_cdc (
     .q     (done_synced)
   );
 
-  assign apb_listen = core_alive_synced & apb_core_up & apb_fill[4];
+  assign apb_listen = core_alive_synced & apb_fill[4];
   assign apb_done   = apb_listen & (done_delay[1] ^ done_seen);
 
   always_ff @(posedge pclk or negedge presetn) begin
@@ -142,7 +141,7 @@ module acq_cdc (
     end
   end
 
-  assign apb_core_reset = ~(core_alive_synced & apb_core_up);
+  assign apb_core_reset = ~core_alive_synced;
 
   // Live status flags
   sync_2ff u_record_valid_sync (

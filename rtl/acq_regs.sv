@@ -2,7 +2,7 @@
 // Transfers have no wait state. The read data and the refusal of a write are decided in
 // the setup phase and registered, so both leave from flip-flops in the access phase and
 // a write acts in the access phase only if it was not refused. A command sets busy until
-// the core reports completion, and the core's status words are copied at that point.
+// the core reports completion, and the core's status words are shown when busy falls.
 module acq_regs (
   input  logic         pclk,
   input  logic         presetn,
@@ -279,18 +279,34 @@ module acq_regs (
     end
   end
 
-  // Command state. A completion is held back three cycles before busy falls, because a
-  // core reset that lands while the status words are copied reaches us only that late.
+  // Command state
+  // The core's status words are copied into a staging bank on a completion and shown only
+  // when busy falls, three cycles later. A core reset can clear those words between two
+  // pclk edges, and it reaches us through a two-stage synchronizer, so a copy taken while it
+  // lands is always followed by core_reset before busy falls, and is then dropped.
+  logic [3:0]  staged_result;
+  logic [3:0]  staged_pass_tag;
+  logic [3:0]  staged_count;
+  logic [15:0] staged_block_cycles;
+  logic [8:0]  staged_latency_min;
+  logic [8:0]  staged_latency_max;
+
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      busy         <= 1'b0;
-      finishing    <= 2'd0;
-      result       <= 4'd0;
-      pass_tag     <= 4'd0;
-      count        <= 4'd0;
-      block_cycles <= 16'd0;
-      latency_min  <= 9'd0;
-      latency_max  <= 9'd0;
+      busy                <= 1'b0;
+      finishing           <= 2'd0;
+      result              <= 4'd0;
+      pass_tag            <= 4'd0;
+      count               <= 4'd0;
+      block_cycles        <= 16'd0;
+      latency_min         <= 9'd0;
+      latency_max         <= 9'd0;
+      staged_result       <= 4'd0;
+      staged_pass_tag     <= 4'd0;
+      staged_count        <= 4'd0;
+      staged_block_cycles <= 16'd0;
+      staged_latency_min  <= 9'd0;
+      staged_latency_max  <= 9'd0;
     end else if (busy && core_reset) begin
       busy      <= 1'b0;
       finishing <= 2'd0;
@@ -298,17 +314,23 @@ module acq_regs (
     end else if (command) begin
       busy <= 1'b1;
     end else if (busy && done && finishing == 2'd0) begin
-      finishing    <= 2'd3;
-      result       <= core_result;
-      pass_tag     <= core_pass_tag;
-      count        <= core_count;
-      block_cycles <= core_block_cycles;
-      latency_min  <= core_latency_min;
-      latency_max  <= core_latency_max;
+      finishing           <= 2'd3;
+      staged_result       <= core_result;
+      staged_pass_tag     <= core_pass_tag;
+      staged_count        <= core_count;
+      staged_block_cycles <= core_block_cycles;
+      staged_latency_min  <= core_latency_min;
+      staged_latency_max  <= core_latency_max;
     end else if (finishing != 2'd0) begin
       finishing <= finishing - 2'd1;
       if (finishing == 2'd1) begin
-        busy <= 1'b0;
+        busy         <= 1'b0;
+        result       <= staged_result;
+        pass_tag     <= staged_pass_tag;
+        count        <= staged_count;
+        block_cycles <= staged_block_cycles;
+        latency_min  <= staged_latency_min;
+        latency_max  <= staged_latency_max;
       end
     end
   end

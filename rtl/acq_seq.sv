@@ -94,6 +94,7 @@ module acq_seq (
   output logic         mode,
   output logic         list_clear,
   output logic         copy_req,
+  output logic         copy_allowed,
   input  logic         copy_done,
   input  logic [3:0]   list_count,
   input  logic         queue_empty,
@@ -540,6 +541,10 @@ module acq_seq (
   assign ready = (state == IDLE);
   assign stop  = bist_active || apb_reset;
 
+  // The list copy completes a pass, so a copy and an abort never share a cycle: the peak
+  // sort copies only in COPY without a stop, and from the copy on the pass is complete.
+  assign copy_allowed = (state == COPY) && !stop;
+
   assign pass_dispatch    = (state == SETTLE) && (settle_count == 2'd0) && !stop && is_pass
                             && record_valid && replica_valid;
   assign replica_dispatch = (state == REPLICA) && !stop && replica_done;
@@ -671,7 +676,7 @@ module acq_seq (
 
       // Abort. Units that work on the transform may still have frames in flight, so
       // every abort waits out the drain before the core takes the next command.
-      if (stop && state != IDLE && state != SETTLE && state != DRAIN) begin
+      if (stop && state != IDLE && state != SETTLE && state != DRAIN && !(state == COPY && copy_done)) begin
         state        <= DRAIN;
         drain_count  <= 10'd0;
         drain_report <= !apb_reset;
@@ -692,7 +697,7 @@ module acq_seq (
     if (!rst_n) begin
       waiting <= 1'b0;
     end else begin
-      waiting <= (state == COPY) && !queue_empty;
+      waiting <= (state == COPY) && !copy_done && !queue_empty;
     end
   end
 

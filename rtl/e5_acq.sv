@@ -68,24 +68,6 @@ module e5_acq (
     .rst_n_sync (apb_rst_n)
   );
 
-  // Each domain's view of the other reset, asserted at once
-  logic apb_core_up;
-  logic core_apb_up;
-
-  reset_sync u_core_reset_view (
-    .clk        (pclk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (apb_core_up)
-  );
-
-  reset_sync u_apb_reset_view (
-    .clk        (clk),
-    .rst_n      (presetn),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_apb_up)
-  );
-
   // APB registers
   logic         apb_command;
   logic [2:0]   cfg_opcode;
@@ -171,7 +153,6 @@ module e5_acq (
   acq_cdc u_cdc (
     .pclk               (pclk),
     .presetn            (apb_rst_n),
-    .apb_core_up        (apb_core_up),
     .apb_command        (apb_command),
     .apb_done           (apb_done),
     .apb_core_reset     (apb_core_reset),
@@ -180,7 +161,6 @@ module e5_acq (
     .apb_waiting        (apb_waiting),
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .core_apb_up        (core_apb_up),
     .core_ready         (core_ready),
     .core_command       (core_command),
     .core_apb_reset     (core_apb_reset),
@@ -231,6 +211,7 @@ module e5_acq (
   logic         mode;
   logic         list_clear;
   logic         copy_req;
+  logic         copy_allowed;
   logic         copy_done;
   logic [3:0]   list_count;
   logic         queue_empty;
@@ -311,6 +292,7 @@ module e5_acq (
     .mode               (mode),
     .list_clear         (list_clear),
     .copy_req           (copy_req),
+    .copy_allowed       (copy_allowed),
     .copy_done          (copy_done),
     .list_count         (list_count),
     .queue_empty        (queue_empty),
@@ -655,30 +637,31 @@ module e5_acq (
 
   // Peak sort
   peak_sort u_peak_sort (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .fft_valid   (out_valid),
-    .fft_kind    (out_kind),
-    .fft_frame   (out_frame),
-    .fft_pos     (out_pos),
-    .fft_i       (out_i),
-    .fft_q       (out_q),
-    .inv_base    (inv_base),
-    .code_period (code_period),
-    .threshold   (threshold),
-    .mode        (mode),
-    .zoom_phase  (zoom_phase),
-    .pass_tag    (core_pass_tag),
-    .list_clear  (list_clear),
-    .copy_req    (copy_req),
-    .abort       (unit_abort),
-    .copy_done   (copy_done),
-    .list_count  (list_count),
-    .queue_empty (queue_empty),
-    .cand_data   (cand_data),
-    .cand_valid  (cand_valid),
-    .cand_ready  (cand_ready)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .fft_valid    (out_valid),
+    .fft_kind     (out_kind),
+    .fft_frame    (out_frame),
+    .fft_pos      (out_pos),
+    .fft_i        (out_i),
+    .fft_q        (out_q),
+    .inv_base     (inv_base),
+    .code_period  (code_period),
+    .threshold    (threshold),
+    .mode         (mode),
+    .zoom_phase   (zoom_phase),
+    .pass_tag     (core_pass_tag),
+    .list_clear   (list_clear),
+    .copy_req     (copy_req),
+    .copy_allowed (copy_allowed),
+    .abort        (unit_abort),
+    .copy_done    (copy_done),
+    .list_count   (list_count),
+    .queue_empty  (queue_empty),
+    .cand_data    (cand_data),
+    .cand_valid   (cand_valid),
+    .cand_ready   (cand_ready)
   );
 
   // Memory test access

@@ -25,6 +25,7 @@ module peak_sort (
 
   input  logic         list_clear,
   input  logic         copy_req,
+  input  logic         copy_allowed,
   input  logic         abort,
   output logic         copy_done,
   output logic [3:0]   list_count,
@@ -269,7 +270,7 @@ module peak_sort (
 
   assign queue_more = (read_pointer != queue_count);
   assign queue_empty = !cand_valid && !queue_more;
-  assign copy = (copy_pending || copy_req) && queue_empty;
+  assign copy = (copy_pending || copy_req) && queue_empty && copy_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
