@@ -326,69 +326,98 @@ proc pieced_nets {block} {
     return $nets
 }
 
-# A spare input tied low can take any tie of its cluster. Rerouting the same net gave the
-# same pieces on layouts g2 and g2c (spare_122_low, whose branch to spare_122_inv/A the
-# extraction did not join), so after the first reroute such a load moves to the cluster's
-# tie net with the fewest loads, below the fanout limit of 8, and both nets are routed anew.
-proc move_spare_loads {block net} {
-    set name [$net getName]
-    if {![regexp {^(spare_\d+)_low} $name -> cluster]} {
-        return {}
+# Rerouting the same net gave the same pieces on layouts g2 and g2c (spare_122_low, whose
+# branch to spare_122_inv/A the extraction did not join). So from the second reroute on,
+# each cell with a pin that the extraction does not reach moves a few sites along its row
+# to free space, which gives the router other access points. Its nets stay as they are, so
+# a spare cluster keeps its tie wiring, and no other cell moves.
+proc free_site_offset {block inst} {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set width [expr {[$box xMax] - $x0}]
+    set pitch [[[$inst getMaster] getSite] getWidth]
+    set core [$block getCoreArea]
+    set reach [expr {12 * $pitch}]
+    set neighbours {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+        if {[$other_box xMax] <= $x0 - $reach || [$other_box xMin] >= $x0 + $width + $reach} continue
+        lappend neighbours [list [$other_box xMin] [$other_box xMax]]
     }
-    set others {}
-    foreach suffix {low low_gate low_flop} {
-        set other [$block findNet ${cluster}_$suffix]
-        if {$other ne "NULL" && [$other getName] ne $name} {
-            lappend others $other
-        }
-    }
-    set touched {}
-    foreach pin [dict get $::pieced_loads $name] {
-        if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} continue
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm $term_name]
-        set target ""
-        set fewest 8
-        foreach other $others {
-            set count [llength [$other getITerms]]
-            if {$count - 1 < $fewest} {
-                set target $other
-                set fewest [expr {$count - 1}]
+    foreach sites {2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
+        set x [expr {$x0 + $sites * $pitch}]
+        if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+        set free 1
+        foreach span $neighbours {
+            if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                set free 0
+                break
             }
         }
-        if {$target eq ""} {
-            error "eco: no tie net of $cluster with room for $pin"
-        }
-        set kept [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $target
-        $inst setDoNotTouch $kept
-        puts "eco: $pin moves from $name to [$target getName]"
-        lappend touched $target
-    }
-    return $touched
-}
-for {set round 0} {1} {incr round} {
-    set pieced [pieced_nets $block]
-    puts "eco: [llength $pieced] nets extract in pieces: [lmap net $pieced {$net getName}]"
-    if {![llength $pieced]} {
-        break
-    }
-    if {$round == 2} {
-        error "eco: nets still extract in pieces after two reroutes"
-    }
-    global_route -start_incremental
-    if {$round >= 1} {
-        foreach net $pieced {
-            lappend pieced {*}[move_spare_loads $block $net]
+        if {$free} {
+            return [expr {$x - $x0}]
         }
     }
-    destroy_wires $pieced
-    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    detailed_route {*}$route_args
+    return ""
 }
+
+proc shift_unreached_cells {block nets} {
+    set moved {}
+    set touched [dict create]
+    foreach net $nets {
+        foreach pin [dict get $::pieced_loads [$net getName]] {
+            if {![regexp {^(.+)/[^/]+$} $pin -> inst_name]} continue
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || $inst in $moved || [[$inst getMaster] isBlock]
+                || [$inst getPlacementStatus] ne "PLACED"} continue
+            set offset [free_site_offset $block $inst]
+            if {$offset eq ""} {
+                error "eco: no free site beside $inst_name for $pin"
+            }
+            set location [$inst getLocation]
+            $inst setLocation [expr {[lindex $location 0] + $offset}] [lindex $location 1]
+            lappend moved $inst
+            puts [format "eco: %s moves %.2f um along its row for %s" $inst_name \
+                [expr {$offset / double([$block getDbUnitsPerMicron])}] $pin]
+            foreach iterm [$inst getITerms] {
+                set other [$iterm getNet]
+                if {$other ne "NULL" && ![$other isSpecial]} {
+                    dict set touched [$other getName] $other
+                }
+            }
+        }
+    }
+    return [dict values $touched]
+}
+
+# Up to three reroutes of the nets that extract in pieces, the last two with the cells
+# that the pieces miss moved beside their places
+proc route_pieces {block route_args} {
+    for {set round 0} {1} {incr round} {
+        set pieced [pieced_nets $block]
+        puts "eco: [llength $pieced] nets extract in pieces: [lmap net $pieced {$net getName}]"
+        if {![llength $pieced]} {
+            return
+        }
+        if {$round == 3} {
+            error "eco: nets still extract in pieces after three reroutes"
+        }
+        global_route -start_incremental
+        if {$round >= 1} {
+            foreach net [shift_unreached_cells $block $pieced] {
+                if {$net ni $pieced} {
+                    lappend pieced $net
+                }
+            }
+        }
+        destroy_wires $pieced
+        global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+        detailed_route {*}$route_args
+    }
+}
+route_pieces $block $route_args
 
 # Drivers over their limits after the round's own route
 # The round's route can send a net on a detour that placement and global routing did not
@@ -449,9 +478,7 @@ if {![llength $touched]} {
     puts "eco: [llength $resized] drivers sized up and [llength $touched] cells changed after the route, [dict size $changed] nets to route again"
     global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
     detailed_route {*}$route_args
-    if {[llength [pieced_nets $block]]} {
-        error "eco: nets extract in pieces after the last reroute"
-    }
+    route_pieces $block $route_args
 }
 
 filler_placement $::env(FILL_CELLS)
