@@ -18,11 +18,15 @@ whitebox:
 	JOBS=$(CHECK_THREADS) tests/whitebox/run
 
 # Stage slack spread at the slow corner
-# The final database takes the flow's extracted SPEF when there is one.
+# The final database is timed on sign-off's slow extraction, whose capacitance carries the
+# corner's scale, so the run needs a sign-off output in SIGNOFF_OUT. Another database gets
+# the flow's wire estimate.
+SIGNOFF_OUT ?= build/signoff/e5_acq
 DB ?= $(CHECK_RESULTS)/6_final.odb
 SPEF ?= $(if $(filter %/6_final.odb,$(DB)),$(wildcard $(DB:.odb=.spef)))
+STAGE_SPEF ?= $(if $(filter %/6_final.odb,$(DB)),$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 stage-slack:
-	DB=$(DB) $(if $(SPEF),SPEF=$(SPEF)) \
+	DB=$(DB) $(if $(STAGE_SPEF),SPEF=$(STAGE_SPEF)) \
 		openroad -exit -no_init -threads $(CHECK_THREADS) scripts/stage_slack.tcl
 
 # Scan shift through every chain of a scan-inserted netlist

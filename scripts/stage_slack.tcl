@@ -54,8 +54,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {[info exists ::env(SPEF)]} {
+    # The capacitance scale must be the corner's, as in sign-off's extraction
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    if {![file exists $::env(SPEF)]} {
+        puts "FAIL stage slack: no SPEF $::env(SPEF)"
+        exit 1
+    }
+    set spef_file [open $::env(SPEF)]
+    set header [read $spef_file 4096]
+    close $spef_file
+    if {![regexp {\*C_UNIT\s+(\S+)\s+PF} $header -> unit] || ![string is double -strict $unit]} {
+        puts "FAIL stage slack: no *C_UNIT in PF in the header of $::env(SPEF)"
+        exit 1
+    }
+    if {abs($unit - $scale) > 1e-6} {
+        puts "FAIL stage slack: $::env(SPEF) has *C_UNIT $unit PF, corner $corner needs $scale"
+        exit 1
+    }
     read_spef $::env(SPEF)
-    set wires "SPEF"
+    set wires "SPEF, *C_UNIT $unit PF"
 } elseif {$placed} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
