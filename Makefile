@@ -86,7 +86,7 @@ views: final
 SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(THREADS); status=$$?; \
-	$(MAKE) --no-print-directory -k xcheck reset-rule whitebox gate-check gate-proof stage-slack scan-shift clock-channels control-fanout spare-distance \
+	$(MAKE) --no-print-directory -k xcheck reset-rule reset-crossings whitebox gate-check gate-proof stage-slack scan-shift clock-channels control-fanout spare-distance \
 		|| status=1; \
 	exit $$status
 
@@ -142,6 +142,7 @@ ci: model-check
 		--out build/signoff/$(DESIGN).ci -j $(THREADS)
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory reset-rule
+	$(MAKE) --no-print-directory reset-crossings
 	$(MAKE) --no-print-directory whitebox
 	$(MAKE) --no-print-directory gate-check
 	$(MAKE) --no-print-directory gate-proof

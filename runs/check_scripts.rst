@@ -292,3 +292,69 @@ model of the clock gate cell, not on the kit's netlist model. The proofs cover t
 gates alone. An exact gate's bank loads at every gated edge by construction, so it is
 checked in simulation only. ``make ci`` and ``make signoff`` run both checks since
 ``0e5d731``.
+
+Reset-domain crossings
+======================
+
+Sign-off checks the clock-domain crossings but not the reset-domain ones, so
+``scripts/reset_crossings`` (``make reset-crossings``) does. It reads the RTL as the reset
+rule does, with Yosys ``read_slang`` and ``proc``, the SRAM macros and ``sg13g2_slgcp_1`` as
+black boxes and no opt pass. The reset domain of a flop is the set of reset pins behind its
+asynchronous reset, traced through logic and through the reset synchronizer flops to
+``rst_n`` and ``presetn``. The script then walks the D, enable and synchronous reset cone of
+every flop back to the flops and reset pins that feed it. A source whose domain holds a pin
+that the reader's domain lacks is a crossing, and a reset pin read as data is a source of
+that pin's domain. The enable of each clock gate is judged in the same way against every flop
+that the gate clocks. A crossing into the first stage (``meta``) of a ``sync_2ff`` is allowed
+and printed as ``sync_2ff``. Every other crossing must match an entry of
+``scripts/reset_crossings.tsv`` (reader pattern, source pattern, reason), and an entry that
+matches nothing fails as well.
+
+Only the functional mode is analysed. ``test_mode`` and ``scan_en`` are held at 0, so the
+bypass of the reset synchronizers and the scan enables of the gates are not judged. Neither
+are the pins of the SRAM macros or the inside of the kit cells, and a macro output counts as
+a source without a reset domain. The cones are structural, so a path that no state can
+sensitize still counts. The timing stated in the reasons of the list (for example that an
+APB reset reaches ``apb_reset`` by the third ``clk`` edge after a copy) comes from reading the
+RTL and is not proven by the script.
+
+Results
+-------
+
+We ran the script with the list of the mended RTL on the RTL of da9c14c, which still had the
+reset views ``u_core_reset_view`` and ``u_apb_reset_view``, and on the RTL of 0640543, which
+removed them and stages the status words on the APB side. Each run takes about 3 s, and
+``make ci`` and ``make signoff`` run the script after the reset rule.
+
+=======  =========  ======  ========  ========  =================  ======
+RTL      crossings  listed  unlisted  sync_2ff  unmatched entries  result
+=======  =========  ======  ========  ========  =================  ======
+da9c14c         77      19        51         7                  6  FAIL
+0640543         32      25         0         7                  0  PASS
+=======  =========  ======  ========  ========  =================  ======
+
+At da9c14c, 45 of the unlisted crossings come from the two views, among them the enables of
+``u_seq.u_copy_gate`` and ``u_seq.u_step_gate``. The other six are the status words that the
+APB side then copied straight into ``result``, ``pass_tag`` and the rest. The run ends with::
+
+   u_cdc.command_seen               flop  u_apb_reset_view.held   presetn  1     unlisted
+   u_regs.busy                      flop  u_core_reset_view.held  rst_n    1     unlisted
+   u_seq.state                      flop  u_apb_reset_view.held   presetn  3     unlisted
+   u_seq.u_copy_gate                gate  u_apb_reset_view.held   presetn  439   unlisted
+   reset crossings violation: list line 24 (u_regs.staged_result from u_seq.result) matches no crossing
+   RESET CROSSINGS FAIL: 51 crossings not in the list, 6 list entries matching no crossing
+
+At 0640543 the crossings left are the 16 configuration copies and accumulator loads of
+``acq_seq`` on a command, the six staged status words of ``acq_regs`` and the two flops of
+``bist_mux`` without a reset, each listed with its reason::
+
+   RESET CROSSINGS PASS: 25 crossings listed, 7 crossings into sync_2ff first stages, 25 list entries
+
+A list line without three tab-separated fields, a missing list and RTL that Yosys cannot
+read each failed the script as well. In a copy of the script with ``test_mode`` left free,
+the synchronizer bypass lets ``reset_seen`` and ``macro_bist_en`` read the pin ``rst_n``
+itself, and the run on 0640543 fails on those two crossings from ``rst_n``::
+
+   u_bist_mux.macro_bist_en         flop  rst_n                  rst_n    1     unlisted
+   u_bist_mux.reset_seen            flop  rst_n                  rst_n    1     unlisted
+   RESET CROSSINGS FAIL: 2 crossings not in the list

@@ -13,6 +13,11 @@ xcheck:
 reset-rule:
 	scripts/reset_rule
 
+# Reset-domain crossings of the RTL against the list in scripts/reset_crossings.tsv
+.PHONY: reset-crossings
+reset-crossings:
+	scripts/reset_crossings
+
 # Top-level testbench with the SRAM wrapper checks inside the design
 whitebox:
 	JOBS=$(CHECK_THREADS) tests/whitebox/run
