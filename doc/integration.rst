@@ -283,11 +283,13 @@ every cycle of a command crossing.
        queue empties, ``cand_valid`` and ``replica_ready`` fall, the record and replica are
        no longer valid and the pass tag restarts at 0. The APB side keeps its registers,
        shows ``STATUS.core_reset`` from the third or fourth ``pclk`` edge after ``rst_n``
-       falls, refuses ``COMMAND`` writes with ``apb_pslverr`` from then on and reports an
-       outstanding command as dropped (result 6). After the reset no command starts until a
-       new one is written. BIST requests are ignored during
-       the reset, and if ``bist_en`` is still high they may be presented again from the
-       eighth cycle after it ends.
+       falls until the third, fourth or fifth edge after it rises, refuses ``COMMAND``
+       writes with ``apb_pslverr`` in that time and reports an outstanding command as
+       dropped (result 6). ``STATUS`` keeps ``pass_tag`` and ``count`` until the next command
+       completes, which shows both as 0, and the next pass has tag 0. After the reset no
+       command starts until a new one is written. BIST requests are ignored during the
+       reset, and if ``bist_en`` is still high they may be presented again from the eighth
+       cycle after it ends.
    * - ``presetn`` alone
      - The registers return to their reset values, ``busy`` clears and the result reads 0. A
        running command is aborted, sends no candidate and reports no completion. The core
@@ -440,7 +442,9 @@ Raising ``bist_en`` aborts a running command with result 2 and no candidates, an
 record and replica valid flags, because the test may overwrite any macro. Software must
 capture and load the replica again before the next pass. Words already in the candidate queue
 still leave. A ``rst_n`` during a test clears every memory enable at once and the macros'
-BIST enables two cycles later, and ``bist_rdata`` reads 0 during the reset.
+BIST enables two cycles later, and ``bist_rdata`` reads 0 during the reset. Reads in flight
+are lost, and a write presented in the cycle in which ``rst_n`` falls or in the two cycles
+before may be lost.
 
 Scan
 ====

@@ -161,7 +161,7 @@ byte addresses of 32-bit registers. Reads of unmapped addresses return 0 without
      - ``COMMAND``
      - WO
      - 0
-     - [2:0] 1 capture, 2 replica load, 3 search pass, 4 zoom pass
+     - [2:0] 1 capture, 2 replica load, 3 search pass, 4 zoom pass (reads as 0)
    * - 0x008
      - ``STATUS``
      - RO
@@ -246,12 +246,16 @@ byte addresses of 32-bit registers. Reads of unmapped addresses return 0 without
      - ``BLOCK_CYCLES``
      - RO
      - 0
-     - [15:0] largest interval between the first product writes of consecutive blocks in the last pass
+     - [15:0] largest interval between the first product writes of consecutive blocks in the
+       last pass that the core started since its reset (0 if none). A core reset leaves it
+       unchanged until the next command completes. After a pass aborted by ``bist_en`` it
+       covers only the blocks that wrote a product before the abort (0 if none did).
    * - 0x054
      - ``LATENCY``
      - RO
      - 0
-     - [8:0] least and [24:16] largest record-to-product latency of a block in the last pass
+     - [8:0] least and [24:16] largest record-to-product latency of a block in the same pass
+       as ``BLOCK_CYCLES``, kept and limited in the same way
    * - 0x080 + 4c
      - ``ZOOM_PHASE0..7``
      - RW
@@ -316,7 +320,9 @@ Releases 1.1 and 1.1.1 read 0xE5AC0110, and release 1.0 read 0xE5AC0100.
      - a pass has finished and waits for the candidate queue to drain
    * - [11:8]
      - ``result``
-     - 0 none, 1 completed, 2 aborted by ``bist_en``, 3 refused for an invalid record or replica, 6 dropped by a core reset
+     - 0 none, 1 completed, 2 aborted by ``bist_en``, 3 refused for an invalid record or replica, 6 dropped by a core reset.
+       While ``busy`` is set, ``result``, ``pass_tag`` and ``count`` keep the values of the
+       previous command.
    * - [15:12]
      - ``pass_tag``
      - tag of the last pass
@@ -339,16 +345,24 @@ Commands
 ========
 
 A command written to ``COMMAND`` sets ``busy`` at once. An idle core accepts it within 10
-``clk`` cycles of the APB access phase. A capture counts strobes from the first one after
-that, so a source that must place sample 0 exactly holds ``sample_valid`` low for those
-cycles. After an aborted command the core accepts the next one only once the aborted frames
-have left the pipeline, 1,024 ``clk`` cycles after the abort. The core copies every configuration
-register when it accepts the command, so registers written later apply to the next one.
+``clk`` cycles after the ``pclk`` edge that ends the APB access phase. A capture stores
+strobes from the one sampled at the ninth ``clk`` edge after that ``pclk`` edge, 8 to 9
+``clk`` cycles after it, or at the tenth edge if the first stage of the command synchronizer
+resolves late. A source that must place sample 0 exactly therefore holds ``sample_valid``
+low for 10 ``clk`` cycles after that ``pclk`` edge. After an aborted command the core accepts
+the next one only once the aborted frames have left the pipeline, 1,024 ``clk`` cycles after
+the abort. The core copies every configuration register when it accepts the command, so
+registers written later apply to the next one.
 When the command completes, ``STATUS`` shows its result and ``busy`` clears. A command
 can still be refused by the core if a memory test started after the APB check (result 2
-or 3).
+or 3). A pass that the core takes while ``bist_en`` is high completes with result 2 even
+when ``record_valid`` or ``replica_valid`` is already clear, because result 2 takes
+precedence over result 3.
 
-Pass tags count accepted passes from 0 after a core reset, modulo 16.
+Pass tags count the passes that the core starts, from 0 after a core reset, modulo 16. A
+pass that completes at once with result 2, or that the core refuses with result 3, uses no
+tag, and ``STATUS`` then keeps the ``pass_tag`` and ``count`` of the pass before. A pass that
+``presetn`` aborts before the core has started it uses no tag either.
 
 Candidate word
 --------------
@@ -410,12 +424,15 @@ Memory test against the function
    Raising ``bist_en`` aborts a running capture, replica load or pass, and clears
    ``record_valid`` and ``replica_valid``, since the test may overwrite any macro. The aborted
    command completes with result 2 once its frames have left the pipeline, about 1,050
-   cycles after ``bist_en`` rises, and sends no candidate. Words already in the queue still
-   leave. A pass has completed once its list is copied into the queue, so a pass either
-   completes with result 1 and sends its words, or is aborted with result 2, count 0 and no
-   word. A copy that would fall in the first cycle in which the core sees ``bist_en`` high
-   is not made, and from the cycle after a copy the pass is no longer aborted. A command accepted while ``bist_en`` is high completes at once with result 2. A
-   pass needs a new capture and replica load after a memory test.
+   cycles after ``bist_en`` rises, and sends no candidate. A replica load can still take
+   samples on ``replica_ready`` in the first four cycles in which ``bist_en`` is high, and the
+   aborted load discards them. Words already in the queue still leave. A pass has completed
+   once its list is copied into the queue, so a pass either completes with result 1 and
+   sends its words, or is aborted with result 2, count 0 and no word. A copy that would fall
+   in the first cycle in which the core sees ``bist_en`` high is not made, and from the cycle
+   after a copy the pass is no longer aborted. A command accepted while ``bist_en`` is high
+   completes at once with result 2. A pass needs a new capture and replica load after a
+   memory test.
 
 Equal zoom phases
    Each candidate has its own holding register and its own bank address, so equal
@@ -442,9 +459,14 @@ Both resets must be held low for at least 160 ns.
    The ``clk`` domain returns to idle. A running command stops, the queue empties,
    ``cand_valid`` falls, ``record_valid`` and ``replica_valid`` clear and the pass tag restarts
    at 0. The APB side sees ``core_reset`` from the third ``pclk`` edge after ``rst_n`` falls
-   (the fourth if its synchronizer's first stage resolves late) until after the reset ends,
-   and drops an outstanding command with result 6. After the reset, no command starts and no completion is reported until a
-   new command is written.
+   (the fourth if its synchronizer's first stage resolves late) and drops an outstanding
+   command with result 6. A transfer whose setup phase ends at the third, fourth or fifth
+   ``pclk`` edge after ``rst_n`` rises, or later, reads ``core_reset`` clear and can write
+   ``COMMAND``. Which of the three it is depends on the phase of ``clk`` against ``pclk``. A
+   synchronizer's first stage that resolves late can move it one edge later, but never past
+   the fifth. ``STATUS`` keeps ``pass_tag`` and ``count`` until the next command completes,
+   which shows both as 0, and the next pass has tag 0. After the reset, no command starts
+   and no completion is reported until a new command is written.
 
 ``presetn`` alone
    The registers return to their reset values, ``busy`` clears and the result reads 0. A
@@ -472,9 +494,10 @@ may still be taken. It is then dropped with result 6 as above.
 
 A core reset during a memory test clears every memory enable at once and drops the BIST
 enables of the macros two cycles later, so the datasheet's idle cycle around them holds.
-BIST reads in flight are lost and ``bist_rdata`` reads 0 during the reset. If ``bist_en`` is
-still high when the reset ends, the rising sequence runs again and requests may be
-presented from the eighth cycle after the reset ends.
+BIST reads in flight are lost, a BIST write presented in the cycle in which ``rst_n`` falls
+or in the two cycles before may be lost, and ``bist_rdata`` reads 0 during the reset. If
+``bist_en`` is still high when the reset ends, the rising sequence runs again and requests
+may be presented from the eighth cycle after the reset ends.
 
 BIST
 ====
@@ -487,7 +510,8 @@ is high, and the function resumes eight cycles after ``bist_en`` falls.
 
 ``bist_sel`` chooses the macro port: 0 ``u_rec0``, 1 ``u_rec1``, 2 ``u_fftd128``, 3 ``u_fftd64``,
 4 ``u_replica``, 5 ``u_product`` port A, 6 ``u_product`` port B, 7 ``u_zoom0``, 8 ``u_zoom1``. Other
-values select nothing. Address bits above the macro's depth and data and mask bits above its
-width are ignored. A read request presented in cycle ``t`` (``bist_men`` and ``bist_ren``
+values (9 to 15) select nothing, so a read with one of them returns no word and
+``bist_rdata`` keeps its value. Address bits above the macro's depth and data and mask bits
+above its width are ignored. A read request presented in cycle ``t`` (``bist_men`` and ``bist_ren``
 high) returns its word on ``bist_rdata`` in cycle ``t + 6``, with bits above the macro's width
 zero.

@@ -39,27 +39,34 @@ The two clocks are asynchronous. ``rst_n`` resets the ``clk`` domain and ``prese
 two flip-flops in their own domain. ``test_mode`` bypasses the reset synchronizers so that
 scan controls every reset.
 
-Each domain sees the other's reset only through an alive flag of the other side, which
-that side's reset clears and which is passed by a ``sync_2ff``. No flop reads the other
-reset pin, or a register that it clears, as data except through such a synchronizer, because
-a reset asserted between two clock edges would otherwise reach the flops that read it at
-different edges (``make reset-crossings`` checks this on the RTL). A toggle passes its
-``sync_2ff`` and then two more delay stages before its edge detector, so a toggle change made
-by a reset always arrives while that reset is seen. While the other side is in reset, and
-for five cycles after its own reset, each edge detector follows its toggle without reporting
-an edge. A reset of one side is therefore seen by the other two or three of its own clock
-edges after it falls. The effect of each reset alone
-is given in ``interface.rst``.
-Each reset must be held low for at least 160 ns (8 ``pclk`` cycles, 19 ``clk`` cycles), which
-covers the two-stage synchronizers and edge detectors of both directions.
+Each domain sees the other's reset only through an alive flag of the other side, which that
+side's reset clears and which is passed by a ``sync_2ff``. No control flop reads the other
+reset pin, or a register that it clears, except through such a synchronizer, because a reset
+asserted between two clock edges would otherwise reach the flops that read it at different
+edges. Two kinds of data words do cross without one. The core copies the configuration on a
+command, and an APB reset during the copy reaches the core's SETTLE state in time to drop
+the command. The APB side stages the core's status words on a completion, and a core reset
+during the copy shows ``core_reset`` before ``busy`` falls, so the command is dropped with
+result 6 and the staged words are never shown. ``make reset-crossings`` checks the RTL
+against that list. A toggle passes its ``sync_2ff`` and then two more delay stages before
+its edge detector, so a toggle change made by a reset always arrives while that reset is
+seen. While the other side is in reset, and for five cycles after its own reset, each edge
+detector follows its toggle without reporting an edge. A reset of one side is therefore seen
+by the other two or three of its own clock edges after it falls. The effect of each reset
+alone is given in ``interface.rst``. Each reset must be held low for at least 160 ns (8
+``pclk`` cycles, 18.4 ``clk`` cycles), which covers the two-stage synchronizers and edge
+detectors of both directions.
 
 Every flop of the logic has an asynchronous reset: ``core_rst_n`` in the ``clk`` domain and
-``apb_rst_n`` in the ``pclk`` domain, and the reset pin itself in the reset synchronizers. A register therefore holds its reset value from the instant its reset falls, whether
-its clock runs or is gated off, as the unit clocks are in reset. Two flops of ``bist_mux`` are
-the exception: the macros' BIST enable and the flop that sees the core reset for it have no
+``apb_rst_n`` in the ``pclk`` domain, and the reset pin itself in the reset synchronizers. A
+register therefore holds its reset value from the instant its reset falls, whether its clock
+runs or is gated off, as the unit clocks are in reset. Two flops of ``bist_mux`` are the
+exception: the macros' BIST enable and the flop that sees the core reset for it have no
 asynchronous reset, so that the enable falls on the second ``clk`` edge in reset and the
-datasheet's idle cycle holds around the change (``interface.rst``, Resets). The SRAM macros
-keep their contents and their output latches through a reset.
+datasheet's idle cycle holds around the change (``interface.rst``, Resets). Both read the
+core reset as data, so a reset that falls inside their setup and hold window moves that edge
+to the first or the third, which only the macros' ``BIST_EN`` pins see while every memory
+enable is low. The SRAM macros keep their contents and their output latches through a reset.
 
 Sample format and rounding
 ==========================
@@ -134,10 +141,10 @@ A pass (search or zoom) runs the 64 blocks through the same chain with the confi
 copied when the command was accepted. It is refused unless both the record-valid and the
 replica-valid flags are set.
 
-A command is accepted at most 10 ``clk`` cycles after the APB access phase that wrote it,
-provided the core is idle. After an abort the core first waits until every frame in flight
-has left the pipeline (1,024 cycles), so a new capture, replica load or pass never meets the
-products, list offers or memory writes of an aborted one.
+A command is accepted at most 10 ``clk`` cycles after the ``pclk`` edge that ends the APB
+access phase that wrote it, provided the core is idle. After an abort the core first waits
+until every frame in flight has left the pipeline (1,024 cycles), so a new capture, replica
+load or pass never meets the products, list offers or memory writes of an aborted one.
 
 Per-block parameters
 --------------------
@@ -281,7 +288,9 @@ inverse output at that lag is stored, otherwise zero is stored. Each value goes 
 active zoom bank at address ``{c, b}`` (``c`` in bits [8:6]), 12-bit parts sign-extended into
 16-bit fields. Equal lags of several candidates each get their own copy. After the last
 block the banks swap, and the eight 64-point zoom transforms read the written bank in the
-order ``c = 0..7``, ``b = 0..63``. Each value ``v`` becomes::
+order ``c = 0..7``, ``b = 0..63``. Which bank the first zoom pass after a reset writes, and
+whether a zoom pass aborted before its last block swaps the banks, is left free, since only
+the memory test can see either. Each value ``v`` becomes::
 
    u = -v if SIGN bit b is 1, else v              (secondary-code sign, saturating)
    t = chirp(b)[31:22]
