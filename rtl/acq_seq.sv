@@ -662,10 +662,16 @@ module acq_seq (
 
         DRAIN: begin
           drain_count <= drain_count + 10'd1;
+
+          // An APB reset in the drain cancels the report of a memory-test abort, since the
+          // APB side has dropped that command and may already hold the next one.
+          if (apb_reset) begin
+            drain_report <= 1'b0;
+          end
           if (drain_count == 10'h3FF) begin
             state  <= IDLE;
-            done   <= drain_report;
-            result <= drain_report ? RESULT_BIST : result;
+            done   <= drain_report && !apb_reset;
+            result <= (drain_report && !apb_reset) ? RESULT_BIST : result;
           end
         end
 
