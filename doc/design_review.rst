@@ -634,3 +634,79 @@ found, not five.
        its gate's tap.
      - ``make port-registers`` (chain ends included) at the tree step: ``g2c`` -0.117 to
        +0.441 ns, ``g3`` -0.020 to +0.235 ns; not yet routed (``runs/power_release.rst``)
+
+Review of the reset crossings and the end of a pass
+===================================================
+
+The reset crossing between the two domains changed: each side now learns of the other's
+reset only through the synchronized alive flag, the APB side stages the core's status words
+until ``busy`` falls, and the list copy and an abort exclude each other (``0640543``). The
+change was reviewed against the requirements and the changed plan alone, edge by edge with
+``clk`` at 8.696 ns and ``pclk`` at 20 ns, resets at any instant and synchronizer first
+stages resolving either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A pass is aborted by ``bist_en`` and the core drains, to report result 2 at the end.
+       ``presetn`` falls in the drain. The APB side drops the command, a ``COMMAND`` written
+       after the reset waits for the core, and the drain's result 2 completes it. The core
+       then runs that command, and the two sides stay one command apart.
+     - high
+     - An APB reset seen in the drain cancels its report, also in its last cycle
+       (``6a78586``).
+     - bench run still to be written
+   * - R2
+     - ``presetn`` falls with a capture a third written. The interface said that the record
+       stays valid, so a pass after the reset would run on a part-written record.
+     - high
+     - None in the RTL: ``record_valid`` and ``replica_valid`` clear when their command
+       starts. The interface now says so.
+     - bench ``reset_apb`` (APB reset in a capture, ``record_valid`` 0 afterwards)
+   * - R3
+     - A pass completes and its words leave, then ``rst_n`` falls before the completion has
+       crossed. The APB side shows result 6 although the words were sent.
+     - medium
+     - None possible, since the APB side learns of the completion after the words leave.
+       Result 6 is defined in the interface as ending with a core reset, words of a pass
+       that completed just before it perhaps sent.
+     - text only
+   * - R4
+     - ``presetn`` rises a few ps before a ``pclk`` edge and its synchronizer's first stage
+       resolves late. Each window after the release (``apb_pslverr`` and read data 0, then
+       ``core_reset`` and refused ``COMMAND``) ends one edge later than the interface said,
+       as does the eighth cycle for BIST requests after ``rst_n``.
+     - medium
+     - The interface gives the extra edge for each window.
+     - not coverable in RTL simulation, which resolves no stage late
+   * - R5
+     - The configuration copy and the status staging read words that the other reset clears,
+       without a synchronizer. With the first stage resolving late, the reset is seen exactly
+       at the window's last edge (SETTLE's third edge, the edge at which ``busy`` falls), and
+       is safe only if it wins there.
+     - medium
+     - The specification names both paths and the reset's priority at that edge, which the
+       RTL has. ``scripts/reset_crossings.tsv`` lists both with their reason.
+     - ``make reset-crossings``; the priority was read in the RTL, not simulated
+   * - R6
+     - ``rst_n`` falls and the alive flag's synchronizer resolves an edge before that of
+       ``record_valid`` or ``waiting``. A ``STATUS`` read shows ``core_reset`` with
+       ``record_valid`` still set.
+     - low
+     - ``record_valid``, ``replica_valid`` and ``waiting`` read 0 while ``core_reset`` is set.
+     - not coverable in RTL simulation
+
+Cases that were worked and did not fail: a toggle change made by a reset reaches its edge
+detector at the fourth or fifth edge, after the alive flag at the second or third; ``presetn``
+near a command toggle is swallowed, caught in SETTLE or aborts the command; every completion
+after ``presetn`` falls lands inside the 160 ns reset; the fill counters after each reset;
+the refusal of ``COMMAND`` after ``rst_n`` falls (by the fourth edge); the R1 fix inside the
+drain; both resets released together; ``waiting`` and ``busy``; command acceptance within 10
+``clk`` cycles.

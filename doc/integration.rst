@@ -293,9 +293,10 @@ every cycle of a command crossing.
    * - ``presetn`` alone
      - The registers return to their reset values, ``busy`` clears and the result reads 0. A
        running command is aborted, sends no candidate and reports no completion. The core
-       drains its pipeline for 1,024 cycles before it takes the next command. The record and
-       replica stay valid, and words already in the candidate queue still leave. For the
-       first four ``pclk`` edges after the release a ``COMMAND`` write is refused.
+       drains its pipeline for 1,024 cycles before it takes the next command. A valid record
+       or replica stays valid, and words already in the candidate queue still leave. For the
+       first four ``pclk`` edges after the release (five where the reset synchronizer's first
+       stage resolves late) a ``COMMAND`` write is refused.
 
 ``test_mode`` bypasses both reset synchronizers. It must be 0 in function.
 

@@ -308,19 +308,20 @@ Releases 1.1 and 1.1.1 read 0xE5AC0110, and release 1.0 read 0xE5AC0100.
      - a command was written and has not completed
    * - [1]
      - ``core_reset``
-     - the ``clk`` domain is in reset
+     - the ``clk`` domain is in reset. ``record_valid``, ``replica_valid`` and ``waiting`` read 0
+       while it is set.
    * - [2]
      - ``record_valid``
-     - a capture completed and no memory test or core reset has followed
+     - a capture completed and no capture, memory test or core reset has followed
    * - [3]
      - ``replica_valid``
-     - a replica load completed and no memory test or core reset has followed
+     - a replica load completed and no replica load, memory test or core reset has followed
    * - [4]
      - ``waiting``
      - a pass has finished and waits for the candidate queue to drain
    * - [11:8]
      - ``result``
-     - 0 none, 1 completed, 2 aborted by ``bist_en``, 3 refused for an invalid record or replica, 6 dropped by a core reset.
+     - 0 none, 1 completed, 2 aborted by ``bist_en``, 3 refused for an invalid record or replica, 6 dropped by a core reset (words of a pass that completed just before the reset may have left).
        While ``busy`` is set, ``result``, ``pass_tag`` and ``count`` keep the values of the
        previous command.
    * - [15:12]
@@ -472,13 +473,15 @@ Both resets must be held low for at least 160 ns.
    The registers return to their reset values, ``busy`` clears and the result reads 0. A
    running command is aborted, sends no candidate and reports no completion. The core sees
    the reset two or three ``clk`` cycles after ``presetn`` falls, and a pass whose list was
-   copied before then has completed, so its words leave. The record and
-   replica stay valid. Words already in the queue still leave. A transfer whose setup phase
-   ends at one of the first two ``pclk`` edges after ``presetn`` rises, while the APB side's
-   reset synchronizer releases, gets ``apb_pslverr`` and does nothing, and a read returns 0.
-   At the next two edges its synchronizers are still filling: ``STATUS`` reads
-   ``core_reset`` set and the other core flags clear, and a ``COMMAND`` write gets
-   ``apb_pslverr``.
+   copied before then has completed, so its words leave. A valid record or replica stays
+   valid, while a capture or replica load that the reset aborts leaves its flag clear, since
+   each flag clears when its command starts. Words already in the queue still leave. A
+   transfer whose setup phase ends at one of the first two ``pclk`` edges after ``presetn``
+   rises, while the APB side's reset synchronizer releases, gets ``apb_pslverr`` and does
+   nothing, and a read returns 0. At the next two edges its synchronizers are still filling:
+   ``STATUS`` reads ``core_reset`` set and the other core flags clear, and a ``COMMAND``
+   write gets ``apb_pslverr``. Where the first stage of that reset synchronizer resolves
+   late, each of these windows ends one edge later.
 
 Both together
    Every register returns to its reset value, and the first four ``pclk`` edges after
@@ -497,7 +500,8 @@ enables of the macros two cycles later, so the datasheet's idle cycle around the
 BIST reads in flight are lost, a BIST write presented in the cycle in which ``rst_n`` falls
 or in the two cycles before may be lost, and ``bist_rdata`` reads 0 during the reset. If
 ``bist_en`` is still high when the reset ends, the rising sequence runs again and requests
-may be presented from the eighth cycle after the reset ends.
+may be presented from the eighth cycle after the reset ends (the ninth where the first stage
+of the core's reset synchronizer resolves late).
 
 BIST
 ====

@@ -47,15 +47,18 @@ edges. Two kinds of data words do cross without one. The core copies the configu
 command, and an APB reset during the copy reaches the core's SETTLE state in time to drop
 the command. The APB side stages the core's status words on a completion, and a core reset
 during the copy shows ``core_reset`` before ``busy`` falls, so the command is dropped with
-result 6 and the staged words are never shown. ``make reset-crossings`` checks the RTL
-against that list. A toggle passes its ``sync_2ff`` and then two more delay stages before
-its edge detector, so a toggle change made by a reset always arrives while that reset is
-seen. While the other side is in reset, and for five cycles after its own reset, each edge
-detector follows its toggle without reporting an edge. A reset of one side is therefore seen
-by the other two or three of its own clock edges after it falls. The effect of each reset
-alone is given in ``interface.rst``. Each reset must be held low for at least 160 ns (8
-``pclk`` cycles, 18.4 ``clk`` cycles), which covers the two-stage synchronizers and edge
-detectors of both directions.
+result 6 and the staged words are never shown. Where the synchronizer's first stage resolves
+late, the reset arrives at the last edge of each window (the third after the copy), and at
+that edge the reset takes priority, over the start of the command and over the fall of
+``busy``. ``make reset-crossings`` checks the RTL against that list. A toggle passes its
+``sync_2ff`` and then two more delay stages before its edge detector, so a toggle change
+made by a reset always arrives while that reset is seen. While the other side is in reset,
+and for five cycles after its own reset, each edge detector follows its toggle without
+reporting an edge. A reset of one side is therefore seen by the other two or three of its
+own clock edges after it falls. The effect of each reset alone is given in
+``interface.rst``. Each reset must be held low for at least 160 ns (8 ``pclk`` cycles, 18.4
+``clk`` cycles), which covers the two-stage synchronizers and edge detectors of both
+directions.
 
 Every flop of the logic has an asynchronous reset: ``core_rst_n`` in the ``clk`` domain and
 ``apb_rst_n`` in the ``pclk`` domain, and the reset pin itself in the reset synchronizers. A

@@ -108,8 +108,13 @@ module acq_regs (
   logic [8:0]  latency_max;
   logic [31:0] status;
 
-  assign status = {12'd0, count, pass_tag, result, 3'd0, waiting, replica_valid,
-                   record_valid, core_reset, busy};
+  // The core's flags cross through synchronizers of their own, which can resolve an edge
+  // after core_reset, so they read 0 while core_reset is set.
+  logic core_up;
+
+  assign core_up = ~core_reset;
+  assign status  = {12'd0, count, pass_tag, result, 3'd0, waiting & core_up,
+                    replica_valid & core_up, record_valid & core_up, core_reset, busy};
 
   // Address decode
   logic       is_config;
