@@ -803,7 +803,7 @@ own, which never reach sign-off:
    * - margin
      - where
      - reason
-   * - setup target of 2.5 ns on the capture registers of every arithmetic stage
+   * - setup target of 2.8 ns on the capture registers of every arithmetic stage
      - repair after the tree and at global route
      - The worst slack of the arithmetic stages on the latency path may spread by at most
        1.3 ns after routing. Repair otherwise leaves every path above 0.05 ns alone.

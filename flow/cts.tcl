@@ -45,7 +45,10 @@ source $::env(E5_FLOW_DIR)/clock_channels.tcl
 # after routing, but repair leaves every path above its margin alone, so the slowest stages
 # keep their operand fanout on the smallest buffers. In the flow only, their capture registers
 # get the SDC's 0.261 ns of setup uncertainty plus the stage target, which makes repair
-# bring every stage to about 2.5 ns of slack. flow/eco.tcl takes the extra uncertainty off.
+# bring every stage to about the target. flow/eco.tcl takes the extra uncertainty off.
+# On layout rel12b the lowest stage (twiddle_3_reduce) ended 0.26 ns under a 2.5 ns target
+# after routing, on the flow's nominal extraction, and sign-off's slow extraction carries 12%
+# more wire capacitance, so the target is 2.8 ns.
 source $::env(E5_FLOW_DIR)/stages.tcl
 set references {}
 foreach words [list $core $apb] {
@@ -56,7 +59,7 @@ foreach words [list $core $apb] {
 if {[llength $references] != 2} {
     error "cts: the SDC gave [llength $references] port budget reference pins, expected 2"
 }
-set stage_target 2.5
+set stage_target 2.8
 set stage_pins [without_pins [stage_clock_pins] $references]
 set_clock_uncertainty -setup [expr {0.261 + $stage_target - $::env(SETUP_SLACK_MARGIN)}] $stage_pins
 puts "cts: setup target $stage_target ns on [llength $stage_pins] stage registers, port budget references $references"
