@@ -80,7 +80,10 @@
       "+test=equal_lags +seed=9",
       "+test=code_doppler +seed=10",
       "+test=apb +seed=11",
-      "+test=two_phases +seed=12"
+      "+test=two_phases +seed=12",
+      "+test=waiting_flag +seed=13",
+      "+test=bist_at_copy +seed=14",
+      "+test=bist_at_drain +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -737,6 +737,24 @@ module e5_acq_tb;
         endcase
     end
 
+    // Clk edges and times at which words are taken, counted like cycle. Runs that time an
+    // input against a word clear take_first_edge before the pass.
+    longint take_edges = 0;
+    longint take_first_edge = -1;
+    longint take_last_edge = -1;
+    real take_first_ns = 0.0;
+
+    always @(posedge clk) begin
+        take_edges++;
+        if (rst_n && cand_valid === 1'b1 && cand_ready === 1'b1) begin
+            if (take_first_edge < 0) begin
+                take_first_edge = take_edges;
+                take_first_ns = $realtime;
+            end
+            take_last_edge = take_edges;
+        end
+    end
+
     task automatic expect_words(input logic zoom, input int tag, input logic tag_free);
         int count;
         logic [69:0] word;
@@ -1361,8 +1379,9 @@ module e5_acq_tb;
 
     // The reset falls k clk cycles after the access edge of a replica COMMAND write, for
     // k from -6 to 12. That runs from before the setup phase through the toggle crossing to
-    // the start of the load. After an APB reset the core drains an aborted load for 1,024
-    // cycles, so those steps wait longer.
+    // the start of the load. A core reset starts at k = -14 instead, where the setup phase
+    // ends at the fifth pclk edge after rst_n falls. After an APB reset the core
+    // drains an aborted load for 1,024 cycles, so those steps wait longer.
     task automatic sweep_resets(input int kind);
         logic [31:0] status_before;
         logic [31:0] status_after;
@@ -1373,18 +1392,20 @@ module e5_acq_tb;
         real fall_delay;
         real fall_ns;
         real write_setup_ns;
+        int setup_edge;
         string what;
-        for (int step = -6; step <= 12; step++) begin
+        for (int step = kind == RESET_CORE ? -14 : -6; step <= 12; step++) begin
             what = $sformatf("%s reset %0d clk cycles after a replica command",
                              pick(kind == RESET_CORE, "core", pick(kind == RESET_APB, "APB", "double")), step);
             if (kind == RESET_APB)
                 write_expect(ADDR_THRESHOLD, 32'h00000100 | 32'(random_below(256)), 1'b0, "THRESHOLD");
             read_status(status_before);
             replica_start_offer();
-            fall_delay = 60.0 + (step + 0.1 + 0.8 * random_fraction()) * clk_period_ns;
+            fall_delay = 140.0 + (step + 0.1 + 0.8 * random_fraction()) * clk_period_ns;
             @(posedge pclk);
             fork
                 begin
+                    pclk_cycles(4);
                     apb_transfer(1'b1, ADDR_COMMAND, OP_REPLICA, 1'b0, ignored, write_error);
                     write_setup_ns = setup_edge_ns;
                 end
@@ -1398,10 +1419,17 @@ module e5_acq_tb;
                 end
             join
 
-            // The slave decides a COMMAND write at the end of its setup phase
-            if (kind == RESET_CORE && write_error != (fall_ns < write_setup_ns))
-                fail($sformatf("%s: COMMAND write with its setup phase ending at %0.3f ns %s, rst_n fell at %0.3f ns",
-                               what, write_setup_ns, pick(write_error, "got apb_pslverr", "was taken"), fall_ns));
+            // The APB side sees rst_n through a two-stage synchronizer, so a COMMAND write
+            // whose setup phase ends at one of the first three pclk edges after the fall, or
+            // earlier, may still be taken. It must then end with result 6.
+            if (kind == RESET_CORE) begin
+                setup_edge = write_setup_ns > fall_ns ? int'($floor((write_setup_ns - fall_ns) / pclk_period_ns)) + 1 : 0;
+                $display("%s: setup phase ends at pclk edge %0d after rst_n falls, COMMAND %s", what, setup_edge,
+                         pick(write_error, "refused", "taken"));
+                if (setup_edge >= 4 && !write_error)
+                    fail($sformatf("%s: COMMAND write with its setup phase ending at %0.3f ns, pclk edge %0d after rst_n fell at %0.3f ns, was taken",
+                                   what, write_setup_ns, setup_edge, fall_ns));
+            end
 
             // First pclk edge after the release
             if (kind == RESET_CORE && read_error)
@@ -2422,6 +2450,284 @@ module e5_acq_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // List copy against waiting and bist_en
+    // ------------------------------------------------------------------
+
+    // Part of a clk period from the last clk edge to time_ns
+    function automatic real clk_phase(input real time_ns);
+        real periods;
+        periods = (time_ns - clk_edge_ns) / clk_period_ns;
+        return periods - $floor(periods);
+    endfunction
+
+    // The COMMAND write waits for the first pclk edge that places its access edge between
+    // low and high parts of a clk period after a clk edge. Writes placed in one window are
+    // taken by the core at the same number of clk edges after their access edge.
+    task automatic command_at_phase(input int opcode, input real low, input real high, input string what);
+        logic [31:0] ignored;
+        logic error;
+        real phase;
+        do begin
+            @(posedge pclk);
+            phase = clk_phase($realtime + 2.0 * pclk_period_ns);
+        end while (phase < low || phase > high);
+        #(DRIVE_DELAY_NS);
+        apb_transfer(1'b1, ADDR_COMMAND, opcode, 1'b1, ignored, error);
+        if (error)
+            fail($sformatf("%s: COMMAND write got apb_pslverr", what));
+    endtask
+
+    // STATUS is read back to back from the COMMAND write until the pass has completed. The
+    // queue is empty when the pass ends, so no read may show waiting, not even in the cycles
+    // after the list copy, when the pass's own words are in the queue. The access edge of
+    // the command lies in third phase_window of a clk period, and the reads end their setup
+    // phases at odd or even pclk edges after it, which moves the reads against the first word.
+    int reads_near_copy = 0;
+
+    task automatic pass_with_reads(input int opcode, input int phase_window, input logic odd_edges);
+        logic [31:0] status;
+        logic error;
+        real low;
+        real setup_ns [$];
+        real offset;
+        longint limit;
+        longint command_edge;
+        int after_completion;
+        string what;
+        string offsets;
+        what = $sformatf("%s pass %0d", pick(opcode == OP_ZOOM, "zoom", "search"), passes_done);
+        low = 0.03 + phase_window / 3.0;
+        take_first_edge = -1;
+        command_at_phase(opcode, low, low + 0.27, what);
+        command_edge = edges_until(access_edge_ns);
+        note_pass_start(opcode);
+        if (!odd_edges) begin
+            @(posedge pclk);
+            #(DRIVE_DELAY_NS);
+        end
+        limit = cycle + 45000;
+        after_completion = 0;
+        while (after_completion < 4 && cycle < limit) begin
+            apb_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b1, status, error);
+            setup_ns.push_back(setup_edge_ns);
+            if (error)
+                fail($sformatf("%s: STATUS read got apb_pslverr", what));
+            if (status[4])
+                fail($sformatf("%s: %s in a read with its setup phase ending at %0.3f ns, %s", what, status_text(status),
+                               setup_edge_ns, pick(take_first_edge < 0, "before the first word",
+                               $sformatf("%0.2f clk cycles after the first word", (setup_edge_ns - take_first_ns) / clk_period_ns))));
+            if (!status[0])
+                after_completion++;
+        end
+        if (after_completion == 0) begin
+            fail($sformatf("%s did not complete within 45000 cycles: %s", what, status_text(status)));
+            return;
+        end
+        check_pass_status(status);
+        wait_drained(4000, what);
+
+        // Reads that ended their setup phase in the 8 clk cycles after the first word
+        offsets = "";
+        foreach (setup_ns[i]) begin
+            offset = (setup_ns[i] - take_first_ns) / clk_period_ns;
+            if (offset > 0.0 && offset < 8.0) begin
+                offsets = {offsets, $sformatf(" %0.2f", offset)};
+                reads_near_copy++;
+            end
+        end
+        $display("%s: first word %0d clk edges after the command, reads%s clk cycles after it", what,
+                 take_first_edge - command_edge, offsets);
+    endtask
+
+    // Search and zoom passes in turn, three command phases and both read phases of each
+    task automatic test_waiting_flag();
+        ready_mode = READY_HIGH;
+        power_on();
+        load_case(run_case_name("workload"));
+        if (!case_has_zoom || search_count != 8 || zoom_count != 8)
+            fail($sformatf("case %s needs eight search and eight zoom words for the waiting_flag run", loaded_case));
+        apply_registers(1'b0);
+        capture_record();
+        load_replica();
+        for (int i = 0; i < 12; i++) begin
+            apply_registers(i % 2 == 1);
+            pass_with_reads(i % 2 == 1 ? OP_ZOOM : OP_SEARCH, i / 4, (i / 2) % 2 == 1);
+        end
+        $display("%0d STATUS reads ended their setup phase in the 8 clk cycles after a first word", reads_near_copy);
+    endtask
+
+    // A pass that bist_en meets at its end either completes, with result 1 and every word,
+    // or is aborted, with result 2, count 0 and no word. The interface leaves open whether
+    // the tag of an aborted pass is its own or that of the pass before.
+    int outcome_before = -1;
+
+    task automatic judge_pass_at_bist(input int words_before, input int tag_before, input string what,
+                                      output logic completed);
+        logic [31:0] status;
+        longint limit;
+        int words;
+        limit = bist_rise_cycle + BIST_ABORT_CYCLES + BIST_ABORT_TOLERANCE;
+        do
+            read_status(status);
+        while ((status[0] || status[2] || status[3]) && cycle < limit);
+        clk_cycles(20);
+        words = words_received - words_before;
+        $display("%s: %s after %0d cycles, %0d words", what, status_text(status), cycle - bist_rise_cycle, words);
+        expect_status(status, 0, 0, 0, 0, -1, what);
+        completed = int'(status[11:8]) == RESULT_DONE;
+        if (completed) begin
+            if (words != pass_count || int'(status[19:16]) != pass_count || int'(status[15:12]) != pass_tag)
+                fail($sformatf("%s: result 1 with %0d words and %s, a completed pass sends its %0d words and shows tag %0d",
+                               what, words, status_text(status), pass_count, pass_tag));
+            check_schedule_registers();
+            passes_done++;
+        end else if (int'(status[11:8]) == RESULT_BIST) begin
+            if (words != 0 || status[19:16] != 4'h0 ||
+                (int'(status[15:12]) != pass_tag && int'(status[15:12]) != tag_before))
+                fail($sformatf("%s: result 2 with %0d words and %s, an aborted pass sends no word and shows count 0",
+                               what, words, status_text(status)));
+            expected_head = expected_tail;
+            abort_cycle = bist_rise_cycle;
+        end else begin
+            fail($sformatf("%s: result %0d, 1 or 2 expected", what, status[11:8]));
+        end
+
+        // The core sees bist_en a fixed number of cycles after it rises, so over a sweep
+        // that raises it later each time the outcome changes once, from abort to completion
+        if (outcome_before == 1 && !completed)
+            fail($sformatf("%s: the pass was aborted, although one that met bist_en earlier completed", what));
+        if (outcome_before == 0 && completed)
+            $display("%s: first pass of the sweep that completes", what);
+        outcome_before = completed;
+        bist_drop();
+    endtask
+
+    // bist_en is first sampled high at the clk edge edge_high
+    task automatic bist_raise_at(input longint edge_high);
+        while (cycle < edge_high - 1)
+            after_clk_edge();
+        bist_en <= 1'b1;
+        bist_men <= 1'b0;
+        bist_rise_cycle = cycle;
+    endtask
+
+    // Input with an empty queue: a reference pass gives the clk edge of the first word, then
+    // bist_en is first sampled high 9 to 0 edges before that edge. Each memory test clears
+    // the record and replica, so every later step captures and loads again.
+    task automatic test_bist_at_copy();
+        logic [31:0] status;
+        longint first_word_cycles;
+        longint first_word_edge;
+        logic completed;
+        int tag_before;
+        int words;
+        string what;
+        ready_mode = READY_HIGH;
+        power_on();
+        load_case(run_case_name("replica_offsets"));
+        apply_registers(1'b0);
+        capture_record();
+        load_replica();
+
+        take_first_edge = -1;
+        command_at_phase(OP_SEARCH, 0.35, 0.65, "reference pass");
+        first_word_edge = edges_until(access_edge_ns);
+        note_pass_start(OP_SEARCH);
+        finish_pass(1'b1);
+        first_word_cycles = take_first_edge - first_word_edge;
+        $display("reference pass: first word taken %0d clk edges after the access edge of the command", first_word_cycles);
+
+        for (int step = 9; step >= 0; step--) begin
+            what = $sformatf("bist_en %0d clk edges before the first word of a pass", step);
+            if (step != 9) begin
+                capture_record();
+                load_replica();
+            end
+            read_status(status);
+            tag_before = int'(status[15:12]);
+            take_first_edge = -1;
+            words = words_received;
+            command_at_phase(OP_SEARCH, 0.35, 0.65, what);
+            first_word_edge = edges_until(access_edge_ns) + first_word_cycles;
+            note_pass_start(OP_SEARCH);
+            bist_raise_at(first_word_edge - step);
+            judge_pass_at_bist(words, tag_before, what, completed);
+
+            // bist_en first high at the edge of the first word comes after the list copy, so
+            // the pass must complete as the reference did
+            if (take_first_edge >= 0 && take_first_edge != first_word_edge)
+                $display("%s: first word at edge %0d, %0d expected", what, take_first_edge, first_word_edge);
+            if (step == 0 && !completed)
+                fail($sformatf("%s: the pass was aborted after its list copy", what));
+            else if (step == 0 && take_first_edge != first_word_edge)
+                fail($sformatf("%s: first word at edge %0d, the reference pass gives %0d", what, take_first_edge,
+                               first_word_edge));
+        end
+    endtask
+
+    // Input with a waiting pass: the eight words of pass A stay queued with cand_ready low,
+    // pass B ends and waits, then seven words are taken and the last one at edge T. bist_en
+    // is first sampled high from T - 4 to T + 2.
+    task automatic test_bist_at_drain();
+        logic [31:0] status;
+        longint limit;
+        longint last_edge;
+        logic completed;
+        int tag_before;
+        int words;
+        string what;
+        power_on();
+        load_case(run_case_name("replica_offsets"));
+        if (search_count != 8)
+            fail($sformatf("case %s needs eight search words for the bist_at_drain run", loaded_case));
+        apply_registers(1'b0);
+        for (int step = -4; step <= 2; step++) begin
+            what = $sformatf("bist_en first high at T %s %0d, T the edge of the last queued word", pick(step < 0, "-", "+"),
+                             step < 0 ? -step : step);
+            ready_mode = READY_LOW;
+            capture_record();
+            load_replica();
+            start_pass(OP_SEARCH);
+            finish_pass(1'b0);
+            tag_before = pass_tag;
+            words = words_received;
+
+            start_pass(OP_SEARCH);
+            limit = cycle + 45000;
+            do begin
+                pclk_cycles(16);
+                read_status(status);
+            end while (!status[4] && cycle < limit);
+            expect_status(status, 1, 0, 1, 1, -1, what);
+            if (!status[4])
+                fail($sformatf("%s: the second pass never showed waiting: %s", what, status_text(status)));
+            pop_words(search_count - 1);
+
+            // cand_ready is set at edge T - 1 and sampled at T
+            after_clk_edge();
+            last_edge = cycle + 8;
+            while (cycle < last_edge + 2) begin
+                after_clk_edge();
+                if (cycle == last_edge - 2) begin
+                    pop_remaining = 1;
+                    ready_mode = READY_POP;
+                end
+                if (cycle == last_edge + step - 1) begin
+                    bist_en <= 1'b1;
+                    bist_men <= 1'b0;
+                    bist_rise_cycle = cycle;
+                end
+            end
+            if (take_last_edge != last_edge || words_received != words + search_count)
+                fail($sformatf("%s: last queued word taken at edge %0d, %0d expected, %0d of %0d words taken", what,
+                               take_last_edge, last_edge, words_received - words, search_count));
+            pop_remaining = 0;
+            ready_mode = READY_HIGH;
+            judge_pass_at_bist(words + search_count, tag_before, what, completed);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------
 
@@ -2461,6 +2767,9 @@ module e5_acq_tb;
             "code_doppler":    test_code_doppler();
             "apb":             test_apb();
             "two_phases":      test_single_case("two_phases", 5, 100);
+            "waiting_flag":    test_waiting_flag();
+            "bist_at_copy":    test_bist_at_copy();
+            "bist_at_drain":   test_bist_at_drain();
             default: begin
                 fail($sformatf("unknown run '%s'", test_name));
                 stop_with_failure();
