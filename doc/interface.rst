@@ -429,7 +429,7 @@ Memory test against the function
    samples on ``replica_ready`` in the first four cycles in which ``bist_en`` is high, and the
    aborted load discards them. Words already in the queue still leave. A pass has completed
    once its list is copied into the queue, so a pass either completes with result 1 and
-   sends its words, or is aborted with result 2, count 0 and no word. A copy that would fall
+   sends its words, or is aborted with result 2, count 0, its own tag and no word. A copy that would fall
    in the first cycle in which the core sees ``bist_en`` high is not made, and from the cycle
    after a copy the pass is no longer aborted. A command accepted while ``bist_en`` is high
    completes at once with result 2. A pass needs a new capture and replica load after a
