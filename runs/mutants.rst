@@ -251,3 +251,53 @@ Sign-off's mutants check of ``rel12b`` (RTL of ``f6845bb``, with the bank gates)
 Sign-off counts only its own testbench runs, which are locked, so the check stays at 25 of 30
 and ``signoff/pending`` lists it. Survivor 32 is the only one that no check of the project
 catches.
+
+Mutants after the reset crossing mend
+-------------------------------------
+
+``signoff run --only bench,coverage,mutants`` on ``6471eec`` (the mended RTL, with the bench
+runs ``waiting_flag``, ``bist_at_copy`` and ``bist_at_drain``) caught 26 of 30 mutants over all
+modules, the bar, and 18 of 20 in control logic. It failed only on the pending row of the
+1.2 candidate, under which nothing failed any more, and the row was removed::
+
+   FAIL  mutants      2 of 3 items passed, 918 s
+           fail pending/all: nothing fails under the pending row e5_acq:mutants:all: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - what catches it
+   * - 18
+     - ``rtl/fft_delay_sram.sv:94``, ``u_fft.u_delay2.leaving`` never reset
+     - the reset rule (``delay2_leaving_reset``)
+   * - 21
+     - ``rtl/sram_64x64.sv:53``, ``bist_men & bist_ren`` stuck at 1 in ``u_fftd64.read_issued``
+     - the white-box ``bist`` run (``fftd64_bist_read_issued``)
+   * - 22
+     - ``rtl/sram_512x64.sv:63``, ``u_rec1.u_dout_gate`` enable stuck at 1
+     - the white-box ``workload`` run (``rec1_dout_gate_enable``)
+   * - 32
+     - ``rtl/code_mult.sv:207``, bit 0 of ``-12'sd2048`` inverted in the saturation of
+       ``product_im``
+     - no check; no case of the bench drives the imaginary product to negative saturation
+   * - 103 (control)
+     - ``rtl/acq_regs.sv:321``, the completion condition stuck at 1 for ``staged_block_cycles``
+     - no check; the core holds the word from its completion until the next command, so the
+       staged copy reloads the same value until ``busy`` falls
+   * - 105 (control)
+     - ``rtl/acq_regs.sv:259``, ``write`` stuck at 1 for ``carrier_baccel``
+     - no check; the configuration clock gate opens only on an allowed write, which is the
+       only edge at which ``write`` is high
+
+Survivor 27 of ``rel12b`` (``u_core_reset_view.meta`` stuck at 1) went with the view. The patch
+of ``u_cdc.u_apb_alive_sync.q`` stuck at 1, proved equivalent while the view stood beside the
+alive flag, is now caught by the bench, since the core no longer sees ``presetn`` at all::
+
+   apb_alive_sync_q             test=reset_apb,seed=6        caught ERROR 79332.745 ns, cycle 9123: capture completed after 3902 strobes, the record needs 8192
+   MUTANTS PASS: 1 mutants caught, unmutated copy passes
+
+The last proof, ``block_index_event``, no longer applied after the block parameters moved behind
+``u_seq.u_block_gate`` in release 1.2, and sign-off does not draw that mutant any more, so
+``tests/mutants/prove`` and its scopes, rules and lemma were removed.
