@@ -18,21 +18,20 @@ unset_clock_uncertainty -hold [get_pins -quiet {u_bist_mux.edge_*/CLK}]
 
 # Extraction
 # OpenRCX with the kit's rules, the cut resistances of sign-off's extraction, and the
-# capacitance scaled per corner as sign-off scales it (C_UNIT 1.12 slow, 0.88 fast).
+# capacitance scaled per corner as sign-off scales it (C_UNIT 1.12 slow, 0.88 fast). The
+# extraction runs on a copy in a session of its own (flow/eco_extract.tcl), because
+# extract_parasitics drops the router's patches from the database that it extracts: on layout
+# b of 8efa164 the round made no change after its last extraction, routed nothing more, and
+# sign-off found 9,789 Min_Area markers on Metal2 to Metal4.
 proc extract_corners {name} {
-    set tech [ord::get_db_tech]
-    set saved [dict create]
-    foreach {cut ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-        set layer [$tech findLayer $cut]
-        dict set saved $cut [$layer getResistance]
-        $layer setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/$name.spef
-    write_spef $spef
-    dict for {cut ohms} $saved {
-        [$tech findLayer $cut] setResistance $ohms
+    write_db $::env(RESULTS_DIR)/5_4_eco_extract.odb
+    set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$name.spef
+    file delete $::env(EXTRACT_SPEF)
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) \
+        $::env(E5_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+    set spef $::env(EXTRACT_SPEF)
+    if {![file exists $spef]} {
+        error "eco: the extraction wrote no $spef"
     }
     foreach {corner unit} {slow 1.12 fast 0.88} {
         set source [open $spef]
