@@ -83,7 +83,8 @@
       "+test=two_phases +seed=12",
       "+test=waiting_flag +seed=13",
       "+test=bist_at_copy +seed=14",
-      "+test=bist_at_drain +seed=15"
+      "+test=bist_at_drain +seed=15",
+      "+test=apb_reset_in_drain +seed=16 +watchdog_ns=12000000"
     ]
   },
   "spec": "doc/spec.rst",

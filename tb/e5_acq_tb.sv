@@ -2728,6 +2728,218 @@ module e5_acq_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // APB reset in the drain of a memory-test abort
+    // ------------------------------------------------------------------
+
+    real bist_rise_ns = 0.0;
+
+    // A capture or a search pass is aborted by bist_en, which falls again 26 cycles after it
+    // rises, long before the drain ends. bist_rise_ns is the clk edge after which bist_en
+    // rises, so it is first sampled high one period later.
+    task automatic abort_by_bist(input int opcode);
+        if (opcode == OP_CAPTURE)
+            capture_begin();
+        else
+            start_pass_unchecked(opcode);
+        clk_cycles(100 + random_below(500));
+        bist_raise();
+        abort_cycle = bist_rise_cycle;
+        bist_rise_ns = clk_edge_ns - (cycle - bist_rise_cycle) * clk_period_ns;
+        bist_drop();
+        sample_mode = SAMPLES_NOISE;
+    endtask
+
+    // presetn falls in the clk cycle after edge `offset` of the drain, counted from the rise
+    // of bist_en, and stays low for 160 to 165 ns
+    real apb_release_ns = 0.0;
+
+    task automatic reset_at_drain_edge(input int offset, input string what);
+        real fall_ns;
+        fall_ns = bist_rise_ns + (offset + 0.2 + 0.6 * random_fraction()) * clk_period_ns;
+        if (fall_ns < $realtime)
+            fail($sformatf("%s: the abort took too long to reach the reset", what));
+        wait_until(fall_ns);
+        assert_resets(RESET_APB);
+        #(160.0 + 5.0 * random_fraction());
+        release_resets(RESET_APB);
+        apb_release_ns = $realtime;
+    endtask
+
+    // COMMAND writes back to back, the first with its setup phase ending at pclk edge
+    // first_edge after presetn rises, until one is taken. A write with its setup phase ending
+    // at edge 6 or later must be taken, even where the reset synchronizer resolves late.
+    task automatic command_after_apb_reset(input int opcode, input int first_edge, input string what,
+                                           output int setup_index, output logic taken);
+        logic [31:0] ignored;
+        logic error;
+        if (first_edge == 2) begin
+            @(posedge pclk);
+            #(DRIVE_DELAY_NS);
+        end
+        do begin
+            apb_transfer(1'b1, ADDR_COMMAND, opcode, 1'b1, ignored, error);
+            setup_index = int'($floor((setup_edge_ns - apb_release_ns) / pclk_period_ns)) + 1;
+        end while (error && setup_index < 6);
+        taken = !error;
+        if (error)
+            fail($sformatf("%s: COMMAND write refused with its setup phase ending at pclk edge %0d after presetn rose",
+                           what, setup_index));
+    endtask
+
+    // STATUS is read back to back until the abort shows result 2. The drain end is the number
+    // of clk edges from the rise of bist_en to the end of that read's setup phase.
+    task automatic drain_reference(input int opcode, output int drain_edges);
+        logic [31:0] status;
+        logic error;
+        longint limit;
+        string what;
+        what = $sformatf("reference %s aborted by bist_en", pick(opcode == OP_CAPTURE, "capture", "search pass"));
+        abort_by_bist(opcode);
+        limit = bist_rise_cycle + BIST_ABORT_CYCLES + BIST_ABORT_TOLERANCE;
+        @(posedge pclk);
+        #(DRIVE_DELAY_NS);
+        do begin
+            apb_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b1, status, error);
+            if (error)
+                fail($sformatf("%s: STATUS read got apb_pslverr", what));
+        end while (status[0] && cycle < limit);
+        drain_edges = int'($floor((setup_edge_ns - bist_rise_ns) / clk_period_ns));
+        $display("%s: %s in the read whose setup phase ends %0d clk edges after the rise", what,
+                 status_text(status), drain_edges);
+        expect_status(status, 0, 0, 0, 0, RESULT_BIST, what);
+        if (drain_edges < DRAIN_CYCLES || drain_edges > BIST_ABORT_CYCLES + BIST_ABORT_TOLERANCE)
+            fail($sformatf("%s: result 2 seen %0d cycles after the rise, %0d to %0d expected", what, drain_edges,
+                           DRAIN_CYCLES, BIST_ABORT_CYCLES + BIST_ABORT_TOLERANCE));
+        capture_record();
+        load_replica();
+    endtask
+
+    // First clk edge that samples replica_ready high once ready_watch is set
+    logic ready_watch = 1'b0;
+    real ready_first_ns = 0.0;
+
+    always @(posedge clk)
+        if (ready_watch && replica_ready === 1'b1) begin
+            ready_first_ns = $realtime;
+            ready_watch = 1'b0;
+        end
+
+    // A replica load written after presetn early in the drain must wait for the drain end,
+    // which replica_ready shows at the port. The port carries noise until shortly before, so
+    // a load that starts early takes a sample nobody offered.
+    task automatic replica_after_reset_in_drain();
+        logic [31:0] status;
+        logic taken;
+        int setup_index;
+        string what;
+        what = "replica load after presetn at edge 40 of the drain of an aborted capture";
+        abort_by_bist(OP_CAPTURE);
+        replica_stop();
+        replica_noise = 1'b1;
+        reset_at_drain_edge(40, what);
+        command_after_apb_reset(OP_REPLICA, 1, what, setup_index, taken);
+        ready_watch = 1'b1;
+        while (cycle < abort_cycle + DRAIN_CYCLES - 7)
+            @(posedge clk);
+        replica_start_offer();
+        replica_end();
+        ready_watch = 1'b0;
+        $display("%s: replica_ready first sampled high %0.0f clk edges after the rise of bist_en", what,
+                 $floor((ready_first_ns - bist_rise_ns) / clk_period_ns + 0.5));
+        read_status(status);
+        expect_status(status, 0, 0, 0, 1, RESULT_DONE, what);
+        capture_record();
+    endtask
+
+    // After presetn a capture is written as soon as the APB side takes it. The old drain must
+    // not complete it, so it must still be busy with result 0 after the drain, and complete
+    // with result 1 and a valid record once its strobes are in. A replica load follows.
+    task automatic reset_in_drain(input int opcode, input int offset, input int first_edge, input int drain_edges);
+        logic [31:0] status;
+        logic taken;
+        real taken_ns;
+        int setup_index;
+        longint drain_end;
+        longint start_edge;
+        string what;
+        what = $sformatf("presetn %0d clk edges after bist_en rose in a %s (%0d from the drain end)", offset,
+                         pick(opcode == OP_CAPTURE, "capture", "search pass"), offset - drain_edges);
+        abort_by_bist(opcode);
+        reset_at_drain_edge(offset, what);
+        command_after_apb_reset(OP_CAPTURE, first_edge, what, setup_index, taken);
+        if (!taken)
+            return;
+        taken_ns = access_edge_ns;
+        start_edge = edges_until(taken_ns) + 10;
+
+        // Noise until the core may take the capture, then the record
+        drain_end = abort_cycle + DRAIN_CYCLES;
+        while (cycle < drain_end - 4)
+            @(posedge clk);
+        if (start_edge < drain_end + 16)
+            start_edge = drain_end + 16;
+        strobe_count = 0;
+        record_last_edge = 0;
+        record_start_edge = start_edge;
+        sample_mode = SAMPLES_HELD;
+
+        // Past the end of the old drain
+        while (cycle < abort_cycle + BIST_ABORT_CYCLES + BIST_ABORT_TOLERANCE)
+            @(posedge clk);
+        read_status(status);
+        expect_status(status, 1, 0, 0, 0, RESULT_NONE, {what, ", capture after the old drain"});
+        capture_end();
+        $display("%s: capture taken at pclk edge %0d after presetn rose, result 1 after %0d strobes, %0.0f clk cycles after its command",
+                 what, setup_index, strobe_count, (capture_end_ns - taken_ns) / clk_period_ns);
+
+        load_replica();
+        read_status(status);
+        expect_status(status, 0, 0, 1, 1, RESULT_DONE, {what, ", replica load after the capture"});
+    endtask
+
+    // The drain end is measured in STATUS. presetn then falls early and in the middle of the
+    // drain, and after each of the last 50 edges before the drain end and the first two
+    // after it. A capture written after presetn reaches its access edge about 31 cycles
+    // after the fall, and the core takes a waiting command some 14 cycles before STATUS shows
+    // the end, so only falls from about 45 edges before the end leave the capture waiting for
+    // the drain. The passes are swept around that point. The captures run with the register
+    // reset values, and the last trial of each kind is searched.
+    task automatic test_apb_reset_in_drain();
+        int drain_edges;
+        int trial;
+        power_on();
+        load_case(run_case_name("replica_offsets"));
+        if (case_interval != 128)
+            fail($sformatf("case %s needs block interval 128 for the apb_reset_in_drain run", loaded_case));
+        apply_registers(1'b0);
+        capture_record();
+        load_replica();
+
+        drain_reference(OP_CAPTURE, drain_edges);
+        reset_in_drain(OP_CAPTURE, 40, 1, drain_edges);
+        reset_in_drain(OP_CAPTURE, 520, 2, drain_edges);
+        replica_after_reset_in_drain();
+        trial = 0;
+        for (int offset = drain_edges - 50; offset <= drain_edges + 2; offset++) begin
+            reset_in_drain(OP_CAPTURE, offset, 1 + trial % 2, drain_edges);
+            trial++;
+        end
+        apply_registers(1'b0);
+        start_pass(OP_SEARCH);
+        finish_pass(1'b1);
+
+        drain_reference(OP_SEARCH, drain_edges);
+        reset_in_drain(OP_SEARCH, 520, 1, drain_edges);
+        for (int offset = drain_edges - 50; offset <= drain_edges - 35; offset++) begin
+            reset_in_drain(OP_SEARCH, offset, 1 + trial % 2, drain_edges);
+            trial++;
+        end
+        apply_registers(1'b0);
+        start_pass(OP_SEARCH);
+        finish_pass(1'b1);
+    endtask
+
+    // ------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------
 
@@ -2770,6 +2982,7 @@ module e5_acq_tb;
             "waiting_flag":    test_waiting_flag();
             "bist_at_copy":    test_bist_at_copy();
             "bist_at_drain":   test_bist_at_drain();
+            "apb_reset_in_drain": test_apb_reset_in_drain();
             default: begin
                 fail($sformatf("unknown run '%s'", test_name));
                 stop_with_failure();
