@@ -82,3 +82,34 @@ proc iterm_xy {iterm} {
     }
     return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+
+# Tree nets below the clock ports, through buffers, inverters and clock gates
+proc clock_tree_nets {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach port {clk pclk} {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    set nets {}
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_*lgcp* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $master]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}

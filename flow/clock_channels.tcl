@@ -19,37 +19,6 @@ dict for {name box} $channels {
     dict set mouths $name [list [expr {$side eq "east" ? $x1 + 15.0 : $x0 - 15.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 
-# Tree nets below the clock ports, through buffers, inverters and clock gates
-proc clock_tree_nets {} {
-    set block [ord::get_db_block]
-    set pending {}
-    foreach port {clk pclk} {
-        lappend pending [[$block findBTerm $port] getNet]
-    }
-    set nets {}
-    set seen [dict create]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_*lgcp* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
-            if {![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $master]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return $nets
-}
-
 set added 0
 foreach net [clock_tree_nets] {
     set driver ""

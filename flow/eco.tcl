@@ -47,6 +47,40 @@ proc extract_corners {name} {
     }
 }
 
+# First of the offsets (in database units, along the row) at which an instance overlaps no
+# other cell and stays inside the core, or "" when none is free
+proc free_site_offset {block inst offsets} {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set width [expr {[$box xMax] - $x0}]
+    set core [$block getCoreArea]
+    set low [expr {$x0 + min(0, [tcl::mathfunc::min {*}$offsets])}]
+    set high [expr {$x0 + $width + max(0, [tcl::mathfunc::max {*}$offsets])}]
+    set neighbours {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+        if {[$other_box xMax] <= $low || [$other_box xMin] >= $high} continue
+        lappend neighbours [list [$other_box xMin] [$other_box xMax]]
+    }
+    foreach offset $offsets {
+        set x [expr {$x0 + $offset}]
+        if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+        set free 1
+        foreach span $neighbours {
+            if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            return $offset
+        }
+    }
+    return ""
+}
+
 proc violations {label} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
@@ -131,10 +165,123 @@ proc size_up_violators {} {
 set resized [llength [size_up_violators]]
 puts "eco: $resized drivers sized up"
 
+# Clock pins over the slew limit, read on the extraction before any change
+set clock_slew_limit 0.150
+set slow_clock_pins {}
+foreach pin [get_pins -quiet */CLK] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $clock_slew_limit} {
+        lappend slow_clock_pins [list [sta::sta_to_db_pin $pin] $slew]
+    }
+}
+puts "eco: [llength $slow_clock_pins] clock pins over [format %.3f $clock_slew_limit] ns at slow"
+
 # Incremental routing
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
+
+# Clock tree nets across a macro, and clock pins over the slew limit
+# The mouth pass of the tree step puts a buffer at a channel's open end, but legalization can
+# move it back under the macro's end, and its net then crosses the macro (layout b of 8efa164:
+# clkmouth_delay_u_fftd128_dout_clk at x 822 against the end of u_fftd128 at 834.4). Such a
+# mouth buffer moves along its row to free space just beyond the macro's end. A leaf that
+# reaches registers round a macro's end can also come out over the 150 ps clock pin limit
+# once extracted: on the same layout a mouth buffer drove six u_fftd128.dout registers north
+# of the macro from 650 um away, at 270 ps at typical. Loads over the limit at slow, the corner
+# the tree is built for, move behind a new buffer of the driver's master at their centre, so
+# the long wire drives one input.
+source $::env(E5_FLOW_DIR)/channels.tcl
+set dbu [$block getDbUnitsPerMicron]
+set boxes [macro_boxes]
+set mouth_moves 0
+foreach net [clock_tree_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+        set unit [macro_between $boxes {*}[iterm_xy $driver] {*}[iterm_xy $iterm]]
+        if {$unit eq ""} continue
+        foreach end [list $driver $iterm] {
+            set inst [$end getInst]
+            if {![string match clkmouth_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+            lassign [dict get $boxes $unit] mx0 my0 mx1 my1
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] / double($dbu)}]
+            set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+            if {$x0 > $mx1 || $x0 + $width < $mx0} continue
+            set pitch [[[$inst getMaster] getSite] getWidth]
+            set east [expr {$x0 > ($mx0 + $mx1) / 2.0}]
+            set target [expr {$east ? $mx1 + 5.0 : $mx0 - 5.0 - $width}]
+            set sites [expr {int(ceil(abs($target - $x0) * $dbu / $pitch))}]
+            set step [expr {$east ? $pitch : -$pitch}]
+            set offset [free_site_offset $block $inst \
+                [lmap k [lsearch -all [lrepeat 40 x] x] {expr {($sites + $k) * $step}}]]
+            if {$offset eq ""} {
+                puts "eco: no free site beyond $unit for [$inst getName]"
+                continue
+            }
+            set location [$inst getLocation]
+            $inst setLocation [expr {[lindex $location 0] + $offset}] [lindex $location 1]
+            incr mouth_moves
+            puts [format "eco: %s moves %.2f um beyond %s" [$inst getName] [expr {$offset / double($dbu)}] $unit]
+        }
+    }
+}
+puts "eco: $mouth_moves mouth buffers moved beyond their macro"
+
+set slow_groups [dict create]
+foreach entry $slow_clock_pins {
+    set iterm [lindex $entry 0]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+        dict lappend slow_groups [$net getName] $iterm
+    }
+}
+set slew_buffers 0
+dict for {name loads} $slow_groups {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+        lassign [iterm_xy $iterm] lx ly
+        set x [expr {$x + $lx / [llength $loads]}]
+        set y [expr {$y + $ly / [llength $loads]}]
+    }
+    set buffer_name "clkslew_$slew_buffers"
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set load_net [odb::dbNet_create $block ${buffer_name}_clk]
+    $load_net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr slew_buffers
+    puts [format "eco: %d loads of %s over the slew limit move behind %s at (%.1f %.1f)" \
+        [llength $loads] $name $buffer_name $x $y]
+}
+global_connect
+puts "eco: $slew_buffers clock slew buffers"
 
 # Clock nets over the fanout limit
 # The tree builder drove 16 leaf buffers from the first buffer below the peak sorter's port
@@ -142,8 +289,6 @@ global_route -start_incremental
 # 8, and repair_design leaves clock nets alone. The loads of such a net are split, in order of
 # x, into groups of at most eight, each behind a new buffer of the driver's master at the
 # group's centre, so every load sees one more buffer and the net drives the new buffers.
-source $::env(E5_FLOW_DIR)/channels.tcl
-set dbu [$block getDbUnitsPerMicron]
 set fanout_limit 8
 set splits 0
 foreach net [$block getNets] {
@@ -330,38 +475,6 @@ proc pieced_nets {block} {
 # each cell with a pin that the extraction does not reach moves a few sites along its row
 # to free space, which gives the router other access points. Its nets stay as they are, so
 # a spare cluster keeps its tie wiring, and no other cell moves.
-proc free_site_offset {block inst} {
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set width [expr {[$box xMax] - $x0}]
-    set pitch [[[$inst getMaster] getSite] getWidth]
-    set core [$block getCoreArea]
-    set reach [expr {12 * $pitch}]
-    set neighbours {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
-        if {[$other_box xMax] <= $x0 - $reach || [$other_box xMin] >= $x0 + $width + $reach} continue
-        lappend neighbours [list [$other_box xMin] [$other_box xMax]]
-    }
-    foreach sites {2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
-        set x [expr {$x0 + $sites * $pitch}]
-        if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
-        set free 1
-        foreach span $neighbours {
-            if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
-                set free 0
-                break
-            }
-        }
-        if {$free} {
-            return [expr {$x - $x0}]
-        }
-    }
-    return ""
-}
-
 proc shift_unreached_cells {block nets} {
     set moved {}
     set touched [dict create]
@@ -371,7 +484,9 @@ proc shift_unreached_cells {block nets} {
             set inst [$block findInst $inst_name]
             if {$inst eq "NULL" || $inst in $moved || [[$inst getMaster] isBlock]
                 || [$inst getPlacementStatus] ne "PLACED"} continue
-            set offset [free_site_offset $block $inst]
+            set pitch [[[$inst getMaster] getSite] getWidth]
+            set offset [free_site_offset $block $inst \
+                [lmap sites {2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {expr {$sites * $pitch}}]]
             if {$offset eq ""} {
                 error "eco: no free site beside $inst_name for $pin"
             }
