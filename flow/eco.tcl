@@ -189,8 +189,8 @@ global_route -start_incremental
 # reaches registers round a macro's end can also come out over the 150 ps clock pin limit
 # once extracted: on the same layout a mouth buffer drove six u_fftd128.dout registers north
 # of the macro from 650 um away, at 270 ps at typical. Loads over the limit at slow, the corner
-# the tree is built for, move behind a new buffer of the driver's master at their centre, so
-# the long wire drives one input.
+# the tree is built for, and more than 200 um from their driver move behind a new buffer of the
+# driver's master at their centre, so the long wire drives one input.
 source $::env(E5_FLOW_DIR)/channels.tcl
 set dbu [$block getDbUnitsPerMicron]
 set boxes [macro_boxes]
@@ -221,7 +221,7 @@ foreach net [clock_tree_nets] {
             set sites [expr {int(ceil(abs($target - $x0) * $dbu / $pitch))}]
             set step [expr {$east ? $pitch : -$pitch}]
             set offset [free_site_offset $block $inst \
-                [lmap k [lsearch -all [lrepeat 40 x] x] {expr {($sites + $k) * $step}}]]
+                [lmap k [lsearch -all [lrepeat 300 x] x] {expr {($sites + $k) * $step}}]]
             if {$offset eq ""} {
                 puts "eco: no free site beyond $unit for [$inst getName]"
                 continue
@@ -235,11 +235,23 @@ foreach net [clock_tree_nets] {
 }
 puts "eco: $mouth_moves mouth buffers moved beyond their macro"
 
+# Only loads far from their driver are taken, since a leaf just over the limit at slow with
+# its loads close by meets the limit at typical, and a buffer would only add skew there.
 set slow_groups [dict create]
 foreach entry $slow_clock_pins {
     set iterm [lindex $entry 0]
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [iterm_xy $driver] dx dy
+    lassign [iterm_xy $iterm] lx ly
+    if {abs($dx - $lx) + abs($dy - $ly) > 200.0} {
         dict lappend slow_groups [$net getName] $iterm
     }
 }
