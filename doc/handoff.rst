@@ -97,8 +97,9 @@ run is ``build/signoff/e5_acq/bench/run.test=workload,seed=1.log``. ``--only gat
 runs on the synthesized and the final netlist of ``build/flow``.
 
 After routing, the worst setup slack of the arithmetic stages on this path spreads over
-1.161 ns, from butterfly_2 at 2.452 ns to butterfly_6 at 3.614 ns (``make stage-slack`` in
-the sign-off run of ``rel11``), within the limit of 1.3 ns.
+1.212 ns, from butterfly_2 at 2.264 ns to butterfly_6 at 3.476 ns, within the limit of 1.3 ns.
+That is ``make stage-slack`` on sign-off's slow extraction of the released layout, rebuilt
+from ``b56e86d`` with every sign-off timing figure equal (``runs/stage_slack.rst``).
 
 Cloned registers
 ================

@@ -76,3 +76,25 @@ farrow_v2_rows by 1.26 and twiddle_3_add by 0.57, but stages we had not touched 
 arithmetic stage registers a setup target of 2.5 ns in the flow's repair (``doc/spec.rst``,
 Timing closure), which took the spread at the tree to 1.392 ns with a target of 2.4 ns, and
 to 1.037 ns after routing in ``clean5``. That passes the limit of 1.3 ns.
+
+Sign-off's slow extraction
+--------------------------
+
+From ``clean4`` on, ``make stage-slack`` read the flow's ``6_final.spef``, the nominal OpenRCX
+extraction (``*C_UNIT 1 PF``), while sign-off times the slow corner with the wire capacitance
+scaled by 1.12. Since ``0dff230`` the check reads sign-off's ``parasitics/slow_1p08V_125C.spef``
+(``*C_UNIT 1.12 PF``), and the script fails on a SPEF whose scale is not the corner's.
+
+The released layout was rebuilt for the measurement: ``make final THREADS=4`` in a clean
+checkout of ``b56e86d`` (release 1.1.1), then ``signoff run --only slack``, which read setup
++0.50418 ns and hold +0.019311 ns, the figures of ``rel11e``. On that run's slow SPEF::
+
+   spread 1.212 ns (butterfly_2 2.264 to butterfly_6 3.476), limit 1.30 ns
+   PASS stage slack
+
+against 1.161 ns on the nominal extraction, so release 1.1.1 meets the spread on sign-off's
+basis as well. Layout ``b`` of the mended RTL (``8efa164``, stage target 2.8 ns) read::
+
+   spread 1.154 ns (butterfly_5 2.500 to rotator_lower 3.654), limit 1.30 ns
+
+against 1.339 ns of ``rel12b`` on the nominal extraction with the 2.5 ns target.
