@@ -80,11 +80,7 @@
       "+test=equal_lags +seed=9",
       "+test=code_doppler +seed=10",
       "+test=apb +seed=11",
-      "+test=two_phases +seed=12",
-      "+test=waiting_flag +seed=13",
-      "+test=bist_at_copy +seed=14",
-      "+test=bist_at_drain +seed=15",
-      "+test=apb_reset_in_drain +seed=16 +watchdog_ns=12000000"
+      "+test=two_phases +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,6 +62,7 @@ module e5_acq_tb;
     real pclk_period_ns = 20.0;
     real pclk_phase_ns = 3.1;
     real watchdog_ns = 6.0e6;
+    logic watchdog_given = 1'b0;
     logic settings_ready = 1'b0;
     logic checks_armed = 1'b0;
     logic finished = 1'b0;
@@ -238,17 +239,11 @@ module e5_acq_tb;
             stop_with_failure();
     end
 
-    // Settings and clocks
-    initial begin
+    // Random streams and pclk phase of a seed, set at the start of the run and again at
+    // each fresh power-on within it
+    task automatic seed_streams(input int stream_seed);
         int phase_step;
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed));
-        void'($value$plusargs("max_errors=%d", max_errors));
-        void'($value$plusargs("period_ns=%f", clk_period_ns));
-        void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-        if (!$value$plusargs("case=%s", case_name))
-            case_name = "";
-        main_state = 32'h9E3779B9 ^ (32'(seed) * 32'h01000193);
+        main_state = 32'h9E3779B9 ^ (32'(stream_seed) * 32'h01000193);
         if (main_state == 0)
             main_state = 32'h1;
         sample_state = next_random(main_state ^ 32'h5A5A0001);
@@ -258,24 +253,51 @@ module e5_acq_tb;
         // pclk phase is a non-integer number of ns and moves with the seed
         phase_step = random_below(97);
         pclk_phase_ns = 1.37 + 0.1873 * phase_step;
+    endtask
+
+    // Settings and clocks
+    logic clocks_on = 1'b0;
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("max_errors=%d", max_errors));
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        watchdog_given = $value$plusargs("watchdog_ns=%f", watchdog_ns);
+        if (!$value$plusargs("case=%s", case_name))
+            case_name = "";
+        seed_streams(seed);
+        clocks_on = 1'b1;
         settings_ready = 1'b1;
     end
 
-    initial begin
-        wait (settings_ready);
-        forever #(clk_period_ns / 2.0) clk = ~clk;
+    // Both clocks start when clocks_on rises, clk at its first half period and pclk after its
+    // phase. When clocks_on falls each clock stops low at its next edge.
+    initial forever begin
+        wait (clocks_on);
+        while (clocks_on) begin
+            #(clk_period_ns / 2.0);
+            clk = clocks_on ? ~clk : 1'b0;
+        end
     end
 
-    initial begin
-        wait (settings_ready);
+    initial forever begin
+        wait (clocks_on);
         #(pclk_phase_ns);
-        forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+        while (clocks_on) begin
+            #(pclk_period_ns / 2.0);
+            pclk = clocks_on ? ~pclk : 1'b0;
+        end
     end
+
+    // The watchdog counts from the start of the run and again from that of each further part
+    real part_start_ns = 0.0;
 
     initial begin
         wait (settings_ready);
-        #(watchdog_ns);
-        fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+        while ($realtime < part_start_ns + watchdog_ns)
+            wait_until(part_start_ns + watchdog_ns);
+        fail($sformatf("watchdog expired %0.0f ns after the start of the part", watchdog_ns));
         stop_with_failure();
     end
 
@@ -2943,10 +2965,83 @@ module e5_acq_tb;
     // Main
     // ------------------------------------------------------------------
 
-    task automatic finish_run();
+    task automatic check_words_arrived();
         clk_cycles(50);
         if (expected_head != expected_tail)
             fail($sformatf("%0d expected candidate words never arrived", expected_tail - expected_head));
+    endtask
+
+    // A further part of a run starts as a run of its own. Both resets fall and the clocks
+    // stop, the bench's state and inputs return to those at time 0, and the random streams
+    // and pclk phase are set from the part's seed. The clocks then restart from there, and
+    // the part's own power_on releases the resets. A +watchdog_ns plusarg replaces the
+    // part's watchdog time.
+    task automatic start_part(input string name, input int part_seed, input real part_watchdog_ns);
+        check_words_arrived();
+        mid_clk_cycle();
+        assert_resets(RESET_BOTH);
+        clocks_on = 1'b0;
+        #(4.0 * pclk_period_ns);
+
+        // Inputs
+        sample_valid = 1'b0;
+        {sample_q, sample_i} = 8'h0;
+        replica_valid = 1'b0;
+        {replica_q, replica_i} = 8'h0;
+        cand_ready = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_paddr = 12'h0;
+        apb_pwdata = 32'h0;
+        bist_en = 1'b0;
+        bist_sel = 4'h0;
+        bist_addr = 9'h0;
+        bist_wdata = 64'h0;
+        bist_mask = 64'h0;
+        bist_men = 1'b0;
+        bist_wen = 1'b0;
+        bist_ren = 1'b0;
+
+        // Port drivers and bookkeeping
+        sample_mode = SAMPLES_OFF;
+        sample_gap_percent = 0;
+        strobe_count = 0;
+        record_start_edge = 0;
+        record_last_edge = 0;
+        burst_strobes = 0;
+        replica_offer = 1'b0;
+        replica_noise = 1'b0;
+        replica_allowed = 1'b0;
+        replica_stall_percent = 0;
+        replica_taken = 0;
+        ready_mode = READY_HIGH;
+        ready_percent = 70;
+        pop_remaining = 0;
+        free_tag_seen = -1;
+        take_first_edge = -1;
+        take_last_edge = -1;
+        abort_cycle = -100000;
+        pass_tag = 0;
+        pass_tag_free = 1'b0;
+        pass_count = 0;
+        bist_checking = 1'b0;
+        bist_reference.retained = 8'h00;
+        reads_near_copy = 0;
+        outcome_before = -1;
+        ready_watch = 1'b0;
+
+        seed_streams(part_seed);
+        if (!watchdog_given)
+            watchdog_ns = part_watchdog_ns;
+        $display("part %s, seed %0d, pclk phase %0.3f ns, watchdog %0.0f ns", name, part_seed, pclk_phase_ns,
+                 watchdog_ns);
+        part_start_ns = $realtime;
+        clocks_on = 1'b1;
+    endtask
+
+    task automatic finish_run();
+        check_words_arrived();
         if (passes_done > 0) begin
             $display("FIGURE block_cycles %0d", block_cycles_largest);
             $display("FIGURE latency_cycles %0d", latency_largest);
@@ -2966,23 +3061,35 @@ module e5_acq_tb;
         wait (settings_ready);
         $display("run %s, seed %0d, clk %0.3f ns, pclk %0.3f ns with phase %0.3f ns", test_name, seed,
                  clk_period_ns, pclk_period_ns, pclk_phase_ns);
+        // The further parts of queue, reset_apb and bist take the run's seed plus an offset,
+        // which gives them seeds 13 to 16 at the seeds of design.json
         case (test_name)
             "workload":        test_workload();
             "replica_offsets": test_replica_offsets();
             "satellite":       test_satellite();
-            "queue":           test_queue();
+            "queue": begin
+                test_queue();
+                start_part("waiting_flag", seed + 9, 6.0e6);
+                test_waiting_flag();
+            end
             "reset_core":      test_reset_core();
-            "reset_apb":       test_reset_apb();
+            "reset_apb": begin
+                test_reset_apb();
+                start_part("apb_reset_in_drain", seed + 10, 12.0e6);
+                test_apb_reset_in_drain();
+            end
             "reset_both":      test_reset_both();
-            "bist":            test_bist();
+            "bist": begin
+                test_bist();
+                start_part("bist_at_copy", seed + 6, 6.0e6);
+                test_bist_at_copy();
+                start_part("bist_at_drain", seed + 7, 6.0e6);
+                test_bist_at_drain();
+            end
             "equal_lags":      test_equal_lags();
             "code_doppler":    test_code_doppler();
             "apb":             test_apb();
             "two_phases":      test_single_case("two_phases", 5, 100);
-            "waiting_flag":    test_waiting_flag();
-            "bist_at_copy":    test_bist_at_copy();
-            "bist_at_drain":   test_bist_at_drain();
-            "apb_reset_in_drain": test_apb_reset_in_drain();
             default: begin
                 fail($sformatf("unknown run '%s'", test_name));
                 stop_with_failure();
