@@ -256,7 +256,7 @@ Mutants after the reset crossing mend
 -------------------------------------
 
 ``signoff run --only bench,coverage,mutants`` on ``6471eec`` (the mended RTL, with the bench
-runs ``waiting_flag``, ``bist_at_copy`` and ``bist_at_drain``) caught 26 of 30 mutants over all
+tests ``waiting_flag``, ``bist_at_copy`` and ``bist_at_drain``, then separate runs) caught 26 of 30 mutants over all
 modules, the bar, and 18 of 20 in control logic. It failed only on the pending row of the
 1.2 candidate, under which nothing failed any more, and the row was removed::
 
