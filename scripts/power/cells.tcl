@@ -28,7 +28,6 @@ set unit_of_instance {
     u_regs apb_registers
     u_bist_mux bist
     u_cdc crossings u_core_reset crossings u_apb_reset crossings
-    u_core_reset_view crossings u_apb_reset_view crossings
 }
 
 proc master_class {master} {
