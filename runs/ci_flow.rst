@@ -120,3 +120,13 @@ PASS`` and ``GATE PROOF PASS`` followed, then the flow to global placement with 
 mode, all of them spare flop clocks, as the clusters follow the placement). The gate check added about
 seven minutes, most of it its Verilator build. The commits after ad5fe45 change only records
 and ``flow/eco.tcl``, whose round after routing ``make ci`` does not run.
+
+At d1e0700, with the reset crossing mend, ``make reset-crossings`` in ``make ci`` and the bench
+parts of the mend, ``.ci/run`` passed in a fresh clone with four threads and an empty
+``HOME`` in 47 min 42 s, while the sign-off runs of layout ``m2`` took most of the machine.
+Sign-off's ``design``, ``bench``, ``coverage`` and ``mutants`` passed (``signoff/pending`` is
+empty), then ``XCHECK PASS``, ``RESET RULE PASS``, ``RESET CROSSINGS PASS``, ``WHITEBOX PASS: 12
+runs``, ``GATE CHECK PASS`` and ``GATE PROOF PASS``, the flow to global placement with its checks
+(``check: func: 149 unclocked pins, all of them spare flop clocks``, 52.4% with eight chains),
+and ``constrained``, ``exceptions`` and ``sdc`` in the early sign-off. The commits after d1e0700
+change only documents and run records.

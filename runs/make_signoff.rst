@@ -806,3 +806,69 @@ table gives it, so it counts cluster 122 as incomplete, and 524 logic cells near
 than 100 um from a complete cluster (157.4 um at most). That fix must be replaced by one that
 keeps the cluster's wiring, or the table and the check must allow any tie of the cluster, which
 is a change of the specification. Neither is done.
+
+Layouts of the mended RTL
+-------------------------
+
+Layout ``b`` is the RTL of the reset crossing mend with the flow of ``8efa164`` (stage setup
+target 2.8 ns), built by ``make final THREADS=11`` in a clean checkout (48 min of flow). Its
+sign-off, with the files of ``136dfa7``, failed ``routing`` and ``clocks``::
+
+   fail rules/Min_Area/Metal2: 8577 in .../routing/violations.txt: _006047_ at 238.560 420.420 um, ...
+   fail slew/func/typ_1p20V_25C: 269.78 ps (at most 150), u_fftd128.dout[10]$_DFF_PN0_/CLK; 6 of 9142 pins over
+
+The Min_Area markers (9,789 on Metal2 to Metal4) came from the extraction that the round after
+routing ran after its own route (``09dc8d8``): ``extract_parasitics`` drops the router's
+patches from the database that it extracts, and on ``b`` that round changed nothing after it,
+so nothing was routed again. The round now extracts a copy in a session of its own
+(``be2725a``). The slew was on six registers of ``u_fftd128.dout`` north of the macro, which a
+mouth buffer in the delay channel drove from 650 um away; ``make clock-channels`` also found two
+tree nets across ``u_fftd128``, whose mouth buffers the tree step had legalized back under the
+macro's end. The round now moves such mouth buffers beyond the macro and puts loads that are
+over 150 ps at slow and more than 200 um from their driver behind a buffer of their own
+(``eafa26e``, ``e713d3d``). Setup +0.204 ns and hold +0.032 ns after ``b``'s round;
+``make stage-slack`` read 1.154 ns on its slow SPEF.
+
+Layout ``m2`` is ``b`` with the round after routing of ``e713d3d`` run again on its
+``5_3_fillcell.odb`` (``make final THREADS=10``, the round and the final report in 13 min)::
+
+   eco: 17 clock pins over 0.150 ns at slow
+   eco: clkmouth_delay_u_fftd128_dout_clk moves 108.00 um beyond u_fftd128
+   eco: clkmouth_delay_clknet_3_0_0_u_bist_mux_g_group_1_u_return_gate_gclk_regs moves 111.84 um beyond u_fftd128
+   eco: 6 loads of clkmouth_delay_clknet_2_0_leaf_u_fftd128_dout_clk_regs_clk over the slew limit move behind clkslew_1 at (251.3 344.0)
+   eco: 3 clock slew buffers
+   eco after: setup 0.168 ns, hold 0.036 ns, 0 slew and 0 load violations
+
+``make signoff THREADS=12`` in the same checkout then ran sign-off and the project checks on it.
+Sign-off ended ``SIGNOFF FAIL e5_acq (not signed off): 28 passed; failed: record``, since
+``runs/signoff.csv`` still held release 1.1.1's figures (power 80.798 mW against 43.289, setup
++0.504 against +0.019 ns, cell area and wire length). Every other check passed: setup +0.0187
+ns at slow (``bist_men`` to ``u_bist_mux.edge_mask[26]``), hold +0.0364 ns at fast and +0.126 ns
+at slow, ``clk`` port skew 0.300 ns and ``pclk`` 0.114 ns, clock pin slew 118 ps at typical,
+IR drop 0.085%, routing, DRC, LVS, mutants 26 of 30 and 18 of 20.
+
+With ``runs/signoff.csv`` written from ``m2`` (``signoff run --record --only
+bench,placement,exceptions,slack,goals,power,size,constrained,routing`` in its own out folder)
+and committed in ``a9e28a0``, ``signoff run -j 10`` in the repository's checkout of ``a9e28a0``,
+on the same layout, ended::
+
+   SIGNOFF PASS e5_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``lock`` passed in it, and ``record`` compared 26 figures. The project checks of ``m2``'s
+``make signoff`` all passed::
+
+   XCHECK PASS
+   RESET RULE PASS: 9531 flop bits, 9529 with an asynchronous reset, 2 named exceptions
+   RESET CROSSINGS PASS: 25 crossings listed, 7 crossings into sync_2ff first stages, 25 list entries
+   WHITEBOX PASS: 12 runs
+   GATE CHECK PASS
+   GATE PROOF PASS
+   spread 1.177 ns (butterfly_5 2.514 to rotator_lower 3.691), limit 1.30 ns
+   PASS stage slack
+   SCAN PASS
+   PASS clock channels
+   PASS control fanout
+   SPARE DISTANCE PASS largest distance 93.7 um (limit 100 um), 149 clusters, spare share 2.52%
+
+The clock channels read 119 ps at worst at typical on the flow's SPEF. ``m2`` was not built by
+one uninterrupted run from a clean clone, and the release bars were not applied.

@@ -78,3 +78,6 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [release](release.rst), clean checkout of `bab6839` (`rel12a`), release bars | stopped in routing, to start again with the spare tie fix | | | | | | |
 | [release](release.rst), clean checkout of `10ef1f1` (`rel12b`), one uninterrupted run with the release bars, 42.93 mW | 6_final, GDS, whole sign-off, SIGNOFF FAIL (slack, electrical, clocks, mutants) | -0.018 (sign-off) | 0.000 | +0.021 (sign-off) | 0 | kit DRC and LVS clean | 1,235,960 um2 of cells (58.2%) |
 | [power_release](power_release.rst), `g3`: `3c12cc7` on `g2c`'s placement, taps on each gate's own clock, chain ends with port roots | 4_cts to 5_3_fillcell, round after routing stopped | +0.053 at global route, +0.199 routed (flow) | 0 | +0.050 at global route, -0.086 routed before the round (flow) | 0 | port registers -0.103 to +0.360 ns (`clk`), -0.280 to +0.120 ns (`pclk`) routed | |
+| [stage_slack](stage_slack.rst), release 1.1.1 rebuilt from `b56e86d` (`make final THREADS=4`), `signoff run --only slack` | 6_final, slack only | +0.504 (sign-off) | | +0.019 (sign-off) | 0 | not run | as `rel11e` |
+| [make_signoff](make_signoff.rst), `b`: the mended RTL, flow of `8efa164` (stage target 2.8 ns), eleven threads | 6_final, GDS, whole sign-off, SIGNOFF FAIL (routing: 9,789 Min_Area markers, clocks: 270 ps pin slew, record) | +0.204 after the round (flow) | 0.000 | +0.032 after the round (flow) | 0 | 9,789 Min_Area markers | |
+| [make_signoff](make_signoff.rst), `m2`: `b`'s `5_3_fillcell.odb` with the round after routing of `e713d3d`, ten threads; sign-off with the files of `a9e28a0` | 6_final, GDS, whole sign-off and every project check | +0.019 (sign-off) | 0.000 | +0.036 fast, +0.126 slow (sign-off), 2,421 hold cells | 0 | kit DRC and LVS clean | 1,236,967 um2 of cells (58.3%) |
