@@ -662,7 +662,7 @@ stages resolving either way.
      - high
      - An APB reset seen in the drain cancels its report, also in its last cycle
        (``6a78586``).
-     - bench run still to be written
+     - bench ``reset_apb``, part ``apb_reset_in_drain`` (fails on ``0640543``)
    * - R2
      - ``presetn`` falls with a capture a third written. The interface said that the record
        stays valid, so a pass after the reset would run on a part-written record.

@@ -17,12 +17,11 @@ reset crossing mend, routed by the flow of commit `e713d3d` and signed off with 
 not a release: the released layout stays `rel11e` of release 1.1.1 (commit `b56e86d`,
 `runs/routed.png`).
 
-`main` is signed off on `m2`: `signoff run` with the files of `a9e28a0`, on the layout that
-`make signoff THREADS=12` had built and checked, ended
+`main` is signed off on `m2`. `signoff run` with the files of `a9e28a0` ended
 
     SIGNOFF PASS e5_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-and every project check passed on `m2` in that `make signoff` (`XCHECK PASS`, `RESET RULE PASS`,
+and every project check passed on `m2` in the `make signoff THREADS=12` run before it (`XCHECK PASS`, `RESET RULE PASS`,
 `RESET CROSSINGS PASS`, `WHITEBOX PASS: 12 runs`, `GATE CHECK PASS`, `GATE PROOF PASS`,
 `PASS stage slack` at 1.177 ns, `SCAN PASS`, `PASS clock channels`, `PASS control fanout`,
 `SPARE DISTANCE PASS`). Its sign-off itself failed only `record`, against the figures of
