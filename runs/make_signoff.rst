@@ -872,3 +872,81 @@ on the same layout, ended::
 
 The clock channels read 119 ps at worst at typical on the flow's SPEF. ``m2`` was not built by
 one uninterrupted run from a clean clone, and the release bars were not applied.
+
+Commit 90e0f5c (layout ``m2``, one uninterrupted run)
+-----------------------------------------------------
+
+``make signoff THREADS=12`` in a fresh clone of ``90e0f5c``, with an empty build folder, ran
+from 18:53:00 to 20:43:42 (1 h 50 min 42 s) with no other run beside it: the flow to the GDS
+until 19:41, sign-off until 20:15, then the project checks. ``90e0f5c`` holds the RTL, flow,
+constraints and sign-off files of ``a9e28a0``; the commits between them change documents only.
+The make target ended with status 0. The round after routing printed::
+
+   eco before: setup 0.167 ns, hold -0.171 ns, 1 slew and 0 load violations
+   eco: 328 cells added, 648 nets to route again
+   eco: 0 nets extract in pieces:
+   eco after: setup 0.168 ns, hold 0.036 ns, 0 slew and 0 load violations
+
+Its ``5_2_route.odb``, ``5_3_fillcell.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v``
+are byte for byte those of ``m2``, which was assembled from a flow at eleven threads and a
+round after routing at ten, so this run rebuilt ``m2``. Its ``4_cts.odb`` equals that of
+``b``; its ``5_1_grt.odb`` differs in bytes from ``b``'s, with the same repair lines in the
+log. ``strmcmp`` (KLayout) found the two ``6_final.gds`` files equal (exit 0; it exits 1 with
+``ERROR: Layouts differ`` against ``rel11e``'s GDS); their bytes differ in the time stamps.
+Sign-off::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  placement    3 of 3 items passed, 77 s
+   PASS  bench        16 of 16 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 115 s
+   PASS  grid         7 of 7 items passed, 121 s
+   PASS  parasitics   3 of 3 items passed, 145 s
+   PASS  electrical   19 of 19 items passed, 146 s
+   PASS  corners      12 of 12 items passed, 149 s
+   PASS  slack        36 of 36 items passed, 150 s
+   PASS  antenna      1 of 1 items passed, 155 s
+   PASS  crossings    6 of 6 items passed, 180 s
+   PASS  clocks       16 of 16 items passed, 282 s
+   PASS  constrained  19 of 19 items passed, 282 s
+   PASS  exceptions   3 of 3 items passed, 283 s
+   PASS  sdc          21 of 21 items passed, 295 s
+   PASS  coverage     4 of 4 items passed, 506 s
+   PASS  routing      6 of 6 items passed, 511 s
+   PASS  macros       23 of 23 items passed, 584 s
+   PASS  power        4 of 4 items passed, 589 s
+   PASS  gatesim      24 of 24 items passed, 610 s
+   PASS  rtl          6 of 6 items passed, 644 s
+   PASS  ir           2 of 2 items passed, 666 s
+   PASS  mutants      2 of 2 items passed, 729 s
+   PASS  lvs          14 of 14 items passed, 828 s
+   PASS  drc          3 of 3 items passed, 2050 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS e5_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` were not applicable (no frozen item, no
+rebuilt view, no hardened block, no listed fault). ``record`` compared the figures with
+``runs/signoff.csv`` of ``a9e28a0``, written from ``m2``, and each equals it: setup
++0.018742 ns at slow, hold +0.036388 ns at fast and +0.126221 ns at slow, 43.289 mW,
+1,236,967 um2 of cells, 4,247,946 um of wire, lines 99.66%, branches 99.52%, mutants 86.7% and
+90%, ``clk`` port skew 0.300 ns, clock pin slew 117.8 ps, IR drop 0.085%. The project checks
+of the same run::
+
+   XCHECK PASS
+   RESET RULE PASS: 9531 flop bits, 9529 with an asynchronous reset, 2 named exceptions
+   RESET CROSSINGS PASS: 25 crossings listed, 7 crossings into sync_2ff first stages, 25 list entries
+   WHITEBOX PASS: 12 runs
+   GATE CHECK PASS
+   GATE PROOF PASS
+   spread 1.177 ns (butterfly_5 2.514 to rotator_lower 3.691), limit 1.30 ns
+   PASS stage slack
+   SCAN PASS
+   PASS clock channels
+   PASS control fanout
+   SPARE DISTANCE PASS largest distance 93.7 um (limit 100 um), 149 clusters, spare share 2.52%
+
+This is the sign-off of ``main``. The release bars were not applied, and ``make views``,
+``make views-check`` and ``make power`` were not run on this build.

@@ -11,19 +11,21 @@ the products and the zoom values.
 
 ![routed layout](runs/routed_m2.png)
 
-Layout `m2` of `main` is the best layout so far: the RTL of release 1.2 (bank clock gates,
-`ID` 0xE5AC0120) with the reset crossing mend. Its clock gates and their sub-trees are drawn
+Layout `m2` of `main` holds the RTL of release 1.2 (bank clock gates, `ID` 0xE5AC0120) with
+the reset crossing mend. Its clock gates and their sub-trees are drawn
 in `runs/gate_tree_m2.png`. The released layout stays `rel11e` of release 1.1.1 (commit
 `b56e86d`, `runs/routed.png`).
 
-`main` is not signed off. `m2` was assembled from two runs at two thread counts: the flow of
-`8efa164` to the GDS with eleven threads, then the round after routing and the final report of
-`e713d3d` with ten threads on that run's database. No `make signoff` from a clean clone
-rebuilds it, since the flow repeats a layout exactly only at one thread count. On `m2`,
-`signoff run` with the files of `a9e28a0` ended `SIGNOFF PASS e5_acq: 30 passed`, and every
-project check passed (`runs/make_signoff.rst`, Layouts of the mended RTL). The run that would
-sign off `main` is one uninterrupted `make signoff THREADS=12` from a clean clone of `main`,
-with every project check in the same run.
+`main` is signed off on `m2`: `make signoff THREADS=12` in a clean clone of `90e0f5c`, with
+an empty `build/`, rebuilt every level to the GDS, the round after routing included, and ended
+
+    SIGNOFF PASS e5_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every project check of the same run passing (`XCHECK PASS`, `RESET RULE PASS`,
+`RESET CROSSINGS PASS`, `WHITEBOX PASS: 12 runs`, `GATE CHECK PASS`, `GATE PROOF PASS`,
+`PASS stage slack` at 1.177 ns, `SCAN PASS`, `PASS clock channels`, `PASS control fanout`,
+`SPARE DISTANCE PASS`); record in `runs/make_signoff.rst`, Commit 90e0f5c. The release bars
+were not applied: `m2` is not a release.
 
 The mend on `main` (`runs/reset_crossings.rst`): each domain sees the other's reset only
 through its synchronized alive flag, since the two reset views that were read as data could
@@ -38,7 +40,7 @@ the change is R1 to R6 of `doc/design_review.rst`.
 
 | release | commit | layout | verdict | run record |
 |---|---|---|---|---|
-| `main`, not released | `a9e28a0` | `m2` | not signed off: `m2` was assembled from two runs at two thread counts; `signoff run` on it gave SIGNOFF PASS (without the release bars) and every project check passed | `runs/make_signoff.rst`, `runs/reset_crossings.rst` |
+| `main`, not released | `90e0f5c` | `m2` | SIGNOFF PASS without the release bars, every project check passing, in one `make signoff THREADS=12` from a clean clone | `runs/make_signoff.rst`, `runs/reset_crossings.rst` |
 | 1.2 (candidate) | `10ef1f1` | `rel12b` | SIGNOFF FAIL: setup -0.018 ns, one SRAM pin slew, `clk` and `pclk` port skew, mutants 25 of 30; stage slack spread and spare distance failed among the project checks; not released | `runs/release.rst`, `runs/make_signoff.rst` |
 | 1.1.1 | `b56e86d` | `rel11e` | SIGNOFF PASS with the release bars, every project check passing, the reset rule and white-box runs included | `runs/make_signoff.rst`, `runs/release.rst` |
 | 1.1 | `20a9be0` | `rel11d` | SIGNOFF PASS with the release bars, every project check passing | `runs/make_signoff.rst`, `runs/release.rst` |
@@ -48,8 +50,10 @@ A release is named by its commit; git tags are not part of the repository. To bu
 clone the repository, check out its commit and run
 `make signoff THREADS=12 SIGNOFF_FLAGS=--release` with an empty `build/`; release 1.0 is
 rebuilt that way from `c69b5e1` (its ID reads 0xE5AC0100 and it has no spare cells). The
-thread count is part of the recipe, since the flow repeats a layout exactly only at the same
-count. Release 1.1 adds a metal revision field to `ID` (0xE5AC0110), 150 spare cell clusters
+thread count is part of the recipe, since a layout is repeated exactly at the same count;
+the databases of `m2` came out equal at eleven and twelve threads up to the routed and filled
+database and at ten and twelve in the round after routing, which is not assured for other
+counts. Release 1.1 adds a metal revision field to `ID` (0xE5AC0110), 150 spare cell clusters
 and a metal-only change stage (`doc/spec.rst`, Spare cells and metal fixes;
 `doc/handoff.rst`, Metal-only changes), with the outline, ports, memories and latency of 1.0.
 Release 1.1.1 is the layout of 1.1, rebuilt byte for byte apart from the GDS time stamps, with
@@ -63,7 +67,7 @@ has not run on a layout of `main`.
 
 Slack is at `slow_1p08V_125C` with extracted parasitics and 5% OCV unless a row names another
 corner. The 1.1 column holds `rel11d`'s figures, which `rel11e` repeats. The `m2` column is
-the sign-off of `m2` with the files of `a9e28a0` and the project checks of its `make signoff`.
+the `make signoff THREADS=12` run of `90e0f5c` from a clean clone.
 
 | target | required | 1.0 (`clean10`, `c69b5e1`) | 1.1 and 1.1.1 (`rel11d`, `rel11e`) | 1.2 candidate (`rel12b`, `10ef1f1`) | `main` (`m2`) |
 |---|---|---|---|---|---|
@@ -103,7 +107,7 @@ corner. `make stage-slack` now reads sign-off's slow extraction, and the release
 rebuilt from `b56e86d` with every sign-off timing figure equal, reads 1.212 ns on it
 (`runs/stage_slack.rst`); 1.0 was not measured again.
 
-Met on `m2`, which is not signed off: every target of the `m2` column, power included (43.29 mW against 45.0),
+Closed on `main`: every target of the `m2` column, power included (43.29 mW against 45.0),
 and the mend above with its bench parts (`waiting_flag` in the `queue` run, `bist_at_copy` and
 `bist_at_drain` in `bist`, `apb_reset_in_drain` in `reset_apb`), each seen to fail on the RTL
 before the mend (`runs/reset_crossings.rst`); the stage slack measured on sign-off's slow
@@ -114,8 +118,7 @@ of 20; survivors 18, 21 and 22 are caught by the reset rule and the white-box ru
 conditions of `acq_regs` that a clock gate or a held word makes equivalent in practice) by no
 check (`runs/mutants.rst`).
 
-Open: the sign-off of `main` (one uninterrupted `make signoff THREADS=12` from a clean clone
-of `main`, every project check in the same run); release 1.2 itself (one uninterrupted `make signoff THREADS=12 SIGNOFF_FLAGS=--release`
+Open: release 1.2 itself (one uninterrupted `make signoff THREADS=12 SIGNOFF_FLAGS=--release`
 from a clean clone, then `signoff run --record`, `make views`, `make views-check` and
 `make power`), the metal-only trials of `runs/eco_trial.rst` on a 1.2 layout with a new base
 fingerprint, and the design review items M5 (no slack kept for metal fixes: `m2`'s setup is

@@ -81,3 +81,4 @@ without fill plus 706,378 um2 of SRAM, with the utilization of the core in brack
 | [stage_slack](stage_slack.rst), release 1.1.1 rebuilt from `b56e86d` (`make final THREADS=4`), `signoff run --only slack` | 6_final, slack only | +0.504 (sign-off) | | +0.019 (sign-off) | 0 | not run | as `rel11e` |
 | [make_signoff](make_signoff.rst), `b`: the mended RTL, flow of `8efa164` (stage target 2.8 ns), eleven threads | 6_final, GDS, whole sign-off, SIGNOFF FAIL (routing: 9,789 Min_Area markers, clocks: 270 ps pin slew, record) | +0.204 after the round (flow) | 0.000 | +0.032 after the round (flow) | 0 | 9,789 Min_Area markers | |
 | [make_signoff](make_signoff.rst), `m2`: `b`'s `5_3_fillcell.odb` with the round after routing of `e713d3d`, ten threads; sign-off with the files of `a9e28a0` | 6_final, GDS, whole sign-off and every project check | +0.019 (sign-off) | 0.000 | +0.036 fast, +0.126 slow (sign-off), 2,421 hold cells | 0 | kit DRC and LVS clean | 1,236,967 um2 of cells (58.3%) |
+| [make_signoff](make_signoff.rst), clean clone of `90e0f5c`, `make signoff THREADS=12` in one run (rebuilds `m2` byte for byte), SIGNOFF PASS | 6_final, GDS, whole sign-off and every project check | +0.019 (sign-off) | 0.000 | +0.036 fast, +0.126 slow (sign-off) | 0 | kit DRC and LVS clean | 1,236,967 um2 of cells (58.3%) |
