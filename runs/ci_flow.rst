@@ -130,3 +130,12 @@ runs``, ``GATE CHECK PASS`` and ``GATE PROOF PASS``, the flow to global placemen
 (``check: func: 149 unclocked pins, all of them spare flop clocks``, 52.4% with eight chains),
 and ``constrained``, ``exceptions`` and ``sdc`` in the early sign-off. The commits after d1e0700
 change only documents and run records.
+
+At c2300ab, the commit that names the sign-off of ``main``, ``.ci/run`` passed in a fresh clone
+with eight threads and an empty ``HOME`` (``env -i`` with ``PATH``, ``PDK_ROOT``, ``PDK``,
+``FLOW_HOME`` and ``PYTHON_EXE``) in 39 min 37 s, with no other run beside it. Sign-off's
+``design``, ``bench``, ``coverage`` and ``mutants`` passed, then ``XCHECK PASS``, ``RESET RULE
+PASS``, ``RESET CROSSINGS PASS``, ``WHITEBOX PASS: 12 runs``, ``GATE CHECK PASS`` and ``GATE
+PROOF PASS``, the flow to global placement with its checks (``check: func: 149 unclocked pins,
+all of them spare flop clocks``, 52.4%), and ``constrained``, ``exceptions`` and ``sdc`` in the
+early sign-off.

@@ -101,18 +101,17 @@ the `make signoff THREADS=12` run of `90e0f5c` from a clean clone.
 Releases 1.0, 1.1 and 1.1.1 were signed against the limits of their time, which had no power
 goal: power was recorded only. From 1.2 the locked limits add `power_mw` at most 45.0 and
 `workload_ns` at least 1,160,000 (`signoff/e5_acq.limits.toml`, commit `40e7b2c`); `rel12b`
-and `m2` are judged against them. The stage slack spread of 1.0 to 1.2 was first measured on
+and `m2` are judged against them. The stage slack spread of the 1.0 and 1.2 candidate columns is on
 the flow's nominal extraction, which has about 11% less wire capacitance than sign-off's slow
-corner. `make stage-slack` now reads sign-off's slow extraction, and the released layout,
-rebuilt from `b56e86d` with every sign-off timing figure equal, reads 1.212 ns on it
-(`runs/stage_slack.rst`); 1.0 was not measured again.
+corner; `make stage-slack` reads sign-off's slow extraction, on which the released layout,
+rebuilt from `b56e86d` with every sign-off timing figure equal, reads 1.212 ns
+(`runs/stage_slack.rst`).
 
 Closed on `main`: every target of the `m2` column, power included (43.29 mW against 45.0),
 and the mend above with its bench parts (`waiting_flag` in the `queue` run, `bist_at_copy` and
 `bist_at_drain` in `bist`, `apb_reset_in_drain` in `reset_apb`), each seen to fail on the RTL
-before the mend (`runs/reset_crossings.rst`); the stage slack measured on sign-off's slow
-extraction, for the released layout too; the interface's reset windows and the gaps that
-`doc/interface.rst`, `doc/spec.rst` and `doc/integration.rst` left. Mutants: 26 of 30 and 18
+before the mend (`runs/reset_crossings.rst`); the reset windows of the interface, written in
+`doc/interface.rst`, `doc/spec.rst` and `doc/integration.rst`. Mutants: 26 of 30 and 18
 of 20; survivors 18, 21 and 22 are caught by the reset rule and the white-box runs
 (`tests/mutants/run`), and 32 (a saturation constant of `u_code_mult`), 103 and 105 (two
 conditions of `acq_regs` that a clock gate or a held word makes equivalent in practice) by no
@@ -134,9 +133,8 @@ the core of 2310.24 x 1443.96 um (3.336 mm2). The RTL changes since then are the
 revision field of release 1.1, the bank clock gates of release 1.2 and the reset crossing mend,
 which change no port, memory, latency or outline.
 
-`.ci/run` passed in a fresh clone of `d1e0700` with four threads and an empty `HOME`, in
-47 min 42 s beside the sign-off runs of `m2` (`runs/ci_flow.rst`); the later commits change
-documents and run records only.
+`.ci/run` passed in a fresh clone of `c2300ab` with eight threads and an empty `HOME`, in
+39 min 37 s (`runs/ci_flow.rst`); the later commits change documents and run records only.
 
 ## Layout of the repository
 
